@@ -1,0 +1,72 @@
+gpm_refine design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone.
+Each finding below came with a failing case, and the plan carries its fix.
+A second reading of the plan added the later rows.
+The last column names the bench run (``test=NAME`` in design.json), sign-off check or run record that covers the case, and says so where it does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - clk_cfg arrives about 40 ps after clk_core at the pins (divider flop at FF). A short core-to-cfg path with +19 ps of hold slack at aligned clocks drops to about -21 ps, and no hand-off view shows such internal paths to the top.
+     - high
+     - The top must deliver clk_cfg within 50 ps of clk_core at the pins, at every corner and in both modes (:doc:`integration`). Paths between the clocks carry 50 ps more setup and hold uncertainty in both SDCs.
+     - The inter-clock uncertainty in constraints/gpm_refine_func.sdc and constraints/gpm_refine_shift.sdc; setup and hold of those paths at SS and FF in the sign-off timing check, which has not run on a routed layout yet.
+   * - DR-2
+     - With u_pred_a0 (84 um) and u_source (46.8 um) stacked on the west edge, 12.2 um of edge is left, about 82 pin slots on M6 against 151 west pins (107 on the east).
+     - high
+     - West and east pins are spread along the whole edge on M6, above the macros, whose obstructions stop at M4, with M4 as a second layer in the corridors.
+     - scripts/check_floorplan.tcl (pin sides and layers) in CI; a global route with no pin overflow, not run yet.
+   * - DR-3
+     - A passing record reaches the FIFO head in the cycle in which the local record becomes ready after a FIFO grant, and alternation makes it take 4 cycles pin to pin. With 4 credits on a 6-cycle loop a fifth record in a row waits 2 cycles.
+     - medium
+     - Passing records have strict priority, and the local record leaves only with the FIFO and the south register empty. FIFO and credits are 8 deep.
+     - test=chain (a passing and a local record meeting in one cycle, a burst of more than eight passing records, each asserted at 3 cycles pin to pin).
+   * - DR-4
+     - A CU of 865 beats makes the intake take the next descriptor's first beat as prediction data, and every later CU is one beat off. A 32x16 descriptor writes tiles 16 to 31 into the source buffer that the CU under evaluation reads.
+     - medium
+     - Each CU is framed on job_last and its descriptor is checked before any write. A bad CU is discarded through job_last, writes nothing into buffers in use, sets FRAME_ERR and sends an error record with its tag. The job-stream sender shares rst_core_n.
+     - test=framing (illegal size, early and late job_last, each followed by legal CUs matched against the model).
+   * - DR-5
+     - rst_core_n is released at edge R, but the chain's south register and FIFO leave the reset pipeline at R+2 or later, while a neighbor whose credit counter reset to full sends at R. The record is lost and its credit never returns.
+     - medium
+     - Each sender's credit counter resets to zero, and each receiver grants its credits only after its own reset pipeline has ended.
+     - test=reset_core (south neighbor ready to send in the first legal cycle, no record lost, credit count back at eight).
+   * - DR-6
+     - The clock gate enables reset to 0, so during a reset outside a pass the lanes and the blend unit see no clock edge, and their valid bits and counters stay unknown into the next pass.
+     - medium
+     - An asserted reset opens every clock gate, and each reset's minimum length counts the gate's latency.
+     - The four-state reset simulation with the reset asserted between passes and in the middle of one, not written yet.
+   * - DR-7
+     - CU2's descriptor is accepted at about cycle 866 while CU1 computes its costs at about cycles 1,740 to 2,240, so with one snapshot at CU start CU1 uses CU2's lambda and tables.
+     - medium
+     - Each descriptor slot carries its own copy of the register values, taken when its descriptor is accepted.
+     - test=regs (lambda and both tables rewritten between two back-to-back CUs, both records matched against the model).
+   * - DR-8
+     - The west stack is 84 + 13 + 46.8 = 143.8 um against a 143 um core, and the units count to about 48,000 cells rather than 39,500, with an estimate of about 57,000 placed.
+     - medium
+     - The outline is derived from the trial synthesis, and the corridor is the core height less the stacked macros.
+     - The first synthesis's cell count by unit in runs/, and scripts/check_floorplan.tcl (utilization, macro positions).
+   * - DR-9
+     - From the west pin to the east read registers is a 132 um trunk and about 155 um of tree, which gives 350 to 450 ps of insertion with LVT buffers at SS, against the 350 ps cap.
+     - medium, estimate
+     - A wide trunk with the clock gates high in their branches, and SLVT clock buffers if LVT misses. A tree trial on the placed trial netlist decides before the outline is frozen.
+     - The insertion and skew measurement at SS with the SRAM clock pins, not written yet.
+   * - DR-10
+     - With the south chain registers clocked 20 ps after the north ones, the abutted path at FF has 31 ps of clock-to-output against 8 ps of uncertainty and about 17 ps of OCV, a hold slack of about -9 ps.
+     - medium
+     - The south chain registers are clocked no later than the north ones and at most 25 ps earlier.
+     - The chain arrival measurement with its sign and the abutment check at FF, not written yet.
+   * - DR-11
+     - The top pipelines rst_core_n along a 1.2 mm column with no bound on the release difference. An upper instance released 12 cycles before the lower one grants its eight credits while the lower one's counter is still held at zero, so they are lost for good and the column hangs. A collector that is not reset with the column does the same.
+     - high
+     - The collector shares the column's rst_core_n, neighbors must be released within 16 cycles of each other (:doc:`integration`), and each receiver waits 32 cycles after its own release before granting its first credit.
+     - test=reset_core (neighbor releases up to 16 cycles apart in either order, all eight credits arriving).

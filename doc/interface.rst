@@ -1,0 +1,253 @@
+gpm_refine interface
+====================
+
+This note specifies what is seen at the ports and registers of gpm_refine, fully enough to verify the block from it.
+The job format, the arithmetic and the record format are in :doc:`plan`.
+All signals are active high unless their names end in ``_n``, and every input is sampled on the rising edge of its clock.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - clk_core
+     - in
+     - 1
+     -
+     - west
+     - core clock, 1.125 GHz
+   * - clk_cfg
+     - in
+     - 1
+     -
+     - west
+     - register clock, clk_core's source divided by two
+   * - rst_core_n
+     - in
+     - 1
+     - clk_core
+     - west
+     - synchronous reset of the core domain
+   * - job_valid
+     - in
+     - 1
+     - clk_core
+     - west
+     - job beat valid
+   * - job_ready
+     - out
+     - 1
+     - clk_core
+     - west
+     - job beat accepted when both are high
+   * - job_data
+     - in
+     - 128
+     - clk_core
+     - west
+     - job beat
+   * - job_last
+     - in
+     - 1
+     - clk_core
+     - west
+     - last beat of a CU
+   * - scan_en
+     - in
+     - 1
+     - both
+     - west
+     - scan shift enable, 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     - both
+     - west
+     - chain inputs; chain 0 is on clk_cfg
+   * - scan_out
+     - out
+     - 8
+     - both
+     - west
+     - chain outputs
+   * - rst_cfg_n
+     - in
+     - 1
+     - clk_cfg
+     - east
+     - synchronous reset of the register domain
+   * - s_axi_aw*, s_axi_w*, s_axi_b*, s_axi_ar*, s_axi_r*
+     - 
+     - 
+     - clk_cfg
+     - east
+     - AXI4-Lite slave: awaddr and araddr 12 bits, wdata and rdata 32 bits, wstrb 4 bits, bresp and rresp 2 bits, with valid and ready on each channel
+   * - chain_s_valid
+     - in
+     - 1
+     - clk_core
+     - south
+     - record from the south neighbor
+   * - chain_s_data
+     - in
+     - 64
+     - clk_core
+     - south
+     - the record
+   * - chain_s_credit
+     - out
+     - 1
+     - clk_core
+     - south
+     - one credit returned to the south neighbor for each cycle that it is high
+   * - chain_n_valid
+     - out
+     - 1
+     - clk_core
+     - north
+     - record to the north neighbor
+   * - chain_n_data
+     - out
+     - 64
+     - clk_core
+     - north
+     - the record
+   * - chain_n_credit
+     - in
+     - 1
+     - clk_core
+     - north
+     - one credit from the north neighbor for each cycle that it is high
+
+The scan ports are inert in functional mode and in the RTL, where scan_out is tied low.
+The flow connects them to the chains.
+
+Job stream
+----------
+
+A beat is transferred in each clk_core cycle in which job_valid and job_ready are both high.
+Once the sender raises job_valid it holds job_valid, job_data and job_last stable until the beat is transferred.
+job_ready can fall in any cycle without a transfer, and the sender must not wait for job_ready before raising job_valid.
+
+The block accepts the descriptor and source of a CU while the CU before it is still being evaluated or refined, because both have double buffers.
+It takes the predictions of a CU only after the CU before it has finished its refinement, so job_ready stays low at the first prediction beat until then.
+A CU with an illegal size is consumed at full rate through its job_last without waiting for a buffer.
+In a sustained stream of 16x16 CUs, with job_valid always high and credits always available, a record leaves at most 2,400 cycles after the previous one, and the first record at most 2,400 cycles after the first beat.
+
+After rst_core_n, the first beat that the block accepts is taken as a descriptor.
+job_ready is low while rst_core_n is low and for at least four cycles after it rises.
+
+Result chain
+------------
+
+The chain carries 64-bit records from south to north through every instance of a column to a collector at its north end.
+A record is transferred in a cycle in which chain_n_valid is high, and the sender must hold a credit for it.
+
+Credits
+~~~~~~~
+
+- The credit counter for the north neighbor resets to zero, counts one for each cycle in which chain_n_credit is high, and counts down by one for each record sent. The block sends only while it holds a credit.
+- The receive FIFO holds eight records. Once the core reset has ended, the block waits 32 cycles and then grants its eight credits to the south neighbor, one a cycle, on chain_s_credit. After that it returns one credit each time a record leaves the FIFO.
+- chain_s_credit is low, and chain_s_valid is ignored, while rst_core_n is low and until the first credit has been granted.
+- The wait of 32 cycles covers a difference of up to 16 cycles between the releases of rst_core_n at neighboring instances, which :doc:`integration` requires. A credit granted while the south neighbor is still in reset would be lost for good and would hang the column.
+
+Priority and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Records from the south have strict priority over the local record.
+The local record leaves only in a cycle in which the FIFO is empty, the south input register holds nothing and a credit is held.
+A record on chain_s in cycle c is on chain_n in cycle c + 3 whenever a credit is held at that time, so a passing record is never delayed by a local one.
+Passing records keep their order, and local records keep theirs.
+The chain_n outputs and the chain_s inputs are registered at the pins.
+
+Registers
+---------
+
+The registers are on clk_cfg, behind an AXI4-Lite slave with a 12-bit byte address.
+Address bits 1:0 are ignored, unmapped addresses read 0 and ignore writes, and every response is OKAY (0).
+A write updates only the bytes whose wstrb bit is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x47504D01
+     - block identifier
+   * - 0x004
+     - STATUS
+     - W1C
+     - 0
+     - bit 0 FRAME_ERR, set when an error record is produced, cleared by writing 1; other bits read 0
+   * - 0x008
+     - LAMBDA
+     - RW
+     - 0
+     - bits 15:0, the Lagrange multiplier in units of 1/256; bits 31:16 read 0
+   * - 0x010 to 0x01C
+     - SPLIT_BITS0 to 3
+     - RW
+     - 0
+     - byte b of SPLIT_BITSi is the rate of shortlist position 4i + b
+   * - 0x020 to 0x02C
+     - OFFSET_BITS0 to 3
+     - RW
+     - 0
+     - byte b of OFFSET_BITSi is the rate of offset 4i + b; only byte 0 of OFFSET_BITS3 (offset 12) exists, and its other bytes read 0
+
+FRAME_ERR keeps its value through rst_core_n and is cleared by rst_cfg_n.
+
+AXI4-Lite behaviour
+~~~~~~~~~~~~~~~~~~~
+
+- The slave holds one write and one read at a time. awready is high when no write address is held and no write response is pending, and wready likewise for write data.
+- The address and the data can come in either order, or together. The write takes effect at the clk_cfg edge at which the later of the two handshakes completes, and bvalid rises after that edge and stays high until bready.
+- arready is high when no read response is pending. The read data are taken at the edge of the AR handshake, and rvalid rises after it and stays high until rready.
+- A read whose AR handshake is at the same edge at which a write to the same register takes effect returns the value before the write.
+- A FRAME_ERR set and a write of 1 to it at the same edge leave it set.
+- awready, wready and arready are low while rst_cfg_n is low and for at least two clk_cfg cycles after it rises. bvalid and rvalid are low while it is low.
+
+Register snapshots
+~~~~~~~~~~~~~~~~~~
+
+LAMBDA, SPLIT_BITS and OFFSET_BITS are copied into a CU's descriptor slot at the clk_core edge that accepts the CU's second descriptor beat.
+A register write changes only the CUs whose second descriptor beat is accepted after the edge at which the write takes effect.
+A CU already accepted, including one being refined, keeps its copy through register writes and through rst_cfg_n.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI write and read of one register at one edge
+     - the read returns the value before the write
+   * - AW before W, W before AW, or both together
+     - the same write, taking effect when the later one is accepted
+   * - write of FRAME_ERR and an error record at one edge
+     - FRAME_ERR stays set
+   * - source write for the next CU against a read of the source macro for the current CU
+     - the write takes the port and the read waits one cycle; no result changes
+   * - passing record at the FIFO head and a local record waiting
+     - the passing record goes first
+   * - register write during a running CU
+     - the running CU keeps its snapshot; the write applies from the next descriptor accepted after it
+   * - register write at the edge that accepts a second descriptor beat
+     - that CU gets the value before the write
+   * - error record of a later CU ready while an earlier CU is being refined
+     - the records leave in CU order, so the error record waits

@@ -1,0 +1,450 @@
+gpm_refine implementation plan
+==============================
+
+gpm_refine is the offset refinement engine for geometric partitioning (GPM) in our encoder.
+It is hardened as one ASAP7 macro of about 50,000 placed cells and six SRAM macros, clocked at 1.125 GHz, and the accelerator arrays it eight times per encoder core in north-south columns.
+For each luma CU of 8x8 to 16x16 samples it takes a descriptor, the source block and 13 predictions per side from the job stream, scores the 16 shortlisted splits, refines the best eight with blended SATD, and sends one 64-bit record up the column's result chain.
+
+The block is one flat hardened level, named ``gpm_refine`` in the RTL, in signoff/ and in the limits.
+What is seen at the ports and registers is specified in :doc:`interface`, and what the top must provide in :doc:`integration`.
+
+Data flow
+---------
+
+We process one CU at a time in four phases.
+Only the descriptor and the source are double-buffered, so the predictions of the next CU wait until the current CU has finished its refinement phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Units
+     - Cycles at 16x16
+     - Work
+   * - intake
+     - intake, mask generator
+     - 866 beats
+     - descriptor (2 beats), source (32), 2 x 13 x 32 prediction beats into the prediction SRAMs, 64 weight words written in parallel
+   * - evaluation
+     - evaluator front end, four lanes
+     - 4 x 208 plus fill
+     - each pass reads 13 offsets x 16 tiles, one tile of both sides a cycle, and lane l scores split 4p + l
+   * - ranking
+     - split ranking
+     - about 8
+     - the 16 splits are ranked by their best side A plus best side B distortion, and the best eight go on
+   * - refinement
+     - blend-and-SATD, cost and decision
+     - 8 x 4 x 16 plus fill
+     - four offset pairings of each of the eight splits are blended, scored by SATD and costed
+
+A 16x16 CU alone takes about 2,260 cycles.
+Back to back, the next descriptor and source arrive during the current CU, and the interval is about 2,220 cycles.
+The specification allows 2,400.
+The sequencer owns every SRAM port and issues reads as a stream with a valid bit, so a read that cannot be issued becomes a bubble in the pipeline and never a global stall.
+
+The evaluation has 208 x ceil(16 / M) cycles for M lanes.
+We use M = 4 (``NUM_EVAL``), because one weight word holds exactly four splits, so one weight read serves a whole pass.
+M = 3 needs 1,248 evaluation cycles and misses the cycle limit, and M = 5 needs two weight words in one cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Role
+     - Planned cells
+   * - intake
+     - gpm_intake
+     - job-stream handshake, CU framing on job_last with the descriptor checked before any write, SRAM write assembly, descriptor and register snapshot double buffer
+     - 3,000
+   * - mask generator
+     - gpm_mask_gen
+     - GPM weights (0 to 8) for 4 splits x 16 samples a cycle
+     - 5,000
+   * - evaluator front end
+     - gpm_eval_front
+     - rounds both predictions to 10 bits, absolute difference with the source, 32 values a cycle
+     - 3,300
+   * - evaluator lane (x 4)
+     - gpm_evaluator
+     - weighted SAD of its split for side A (w) and side B (8 - w), accumulation over the tiles, best two offsets per side
+     - 4,100 each
+   * - split ranking
+     - gpm_split_rank
+     - the eight best splits, ties to the lower shortlist position
+     - 2,000
+   * - blend-and-SATD
+     - gpm_blend_satd
+     - weighted blend to 10 bits, difference with the source, 4x4 Hadamard, (sum + 1) >> 1, sum over the tiles
+     - 10,000
+   * - cost and decision
+     - gpm_decision
+     - D + ((lambda x R + 128) >> 8), running minimum in the tie order below
+     - 1,500
+   * - sequencer
+     - gpm_sequencer
+     - phases, SRAM addresses and read valid bits, clock gate enables
+     - 2,000
+   * - registers
+     - gpm_regs
+     - AXI4-Lite slave and register file on clk_cfg
+     - 2,500
+   * - result chain
+     - gpm_chain
+     - south input registers, receive FIFO, priority, north output registers, credits
+     - 2,000
+   * - wrappers
+     - gpm_sram_256x128, gpm_sram_64x256, gpm_clock_gate
+     - SRAM macros and clock gate cells
+     -
+
+The units add up to about 48,000 cells.
+SRAM read registers, hold buffers on the SRAM inputs, bus repeaters and the clock and scan_en trees bring the estimate to about 57,000 placed cells.
+The first synthesis sets the figure, recorded by unit in runs/, and the planned size is corrected from it rather than padded or cut.
+
+Job format
+----------
+
+A CU of W x H samples (W and H are 8 or 16) has T = W x H / 16 tiles of 4x4 samples.
+Tiles are numbered in raster order, tile j covering columns 4 (j mod W/4) to 4 (j mod W/4) + 3 and rows 4 (j div W/4) to 4 (j div W/4) + 3.
+Sample i of a tile (0 to 15) is at row i div 4 and column i mod 4 of the tile.
+
+Every picture (the source and each prediction) is sent as 2T beats in tile order.
+Beat 2j carries rows 0 and 1 of tile j and beat 2j + 1 carries rows 2 and 3, so sample i of the tile goes in beat 2j + (i div 8), bits 16 (i mod 8) + 15 to 16 (i mod 8).
+A CU is sent as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beats
+     - Contents
+   * - 0, 1
+     - descriptor
+   * - 2 to 2T + 1
+     - source, 10-bit samples in the low bits of 16-bit fields (bits 15 to 10 are ignored)
+   * - next 13 x 2T
+     - side A predictions for offsets k = 0 to 12, one picture each
+   * - next 13 x 2T
+     - side B predictions for offsets k = 0 to 12
+   * - last
+     - job_last is set on the last beat and on no other
+
+A CU therefore has 2 + 54T beats: 218 at 8x8, 434 at 8x16 and 16x8, and 866 at 16x16.
+Predictions are signed 16-bit two's-complement values.
+The motion-compensation engine sends them at 14-bit intermediate precision, but every rule below is defined for the whole 16-bit range.
+Offset 0 is the unrefined motion vector, and offsets 1 to 12 are the four directions at three distances in the order that the motion-compensation engine fixes; the block only uses their indices.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 15:0
+     - tag, returned in the record
+   * - 0
+     - 18:16
+     - log2 of the width W (3 or 4 are legal)
+   * - 0
+     - 22:20
+     - log2 of the height H (3 or 4 are legal)
+   * - 0
+     - 31:23, 19
+     - ignored
+   * - 0
+     - 32 + 6s + 5 : 32 + 6s
+     - partition index (0 to 63) of shortlist position s, for s = 0 to 15
+   * - 1
+     - 2:0
+     - merge index of side A
+   * - 1
+     - 6:4
+     - merge index of side B
+   * - 1
+     - 127:7, 3
+     - ignored
+
+Any other width or height code makes the CU illegal.
+
+Arithmetic
+----------
+
+Every right shift below is arithmetic (it rounds toward minus infinity), and Clip3(a, b, x) limits x to the range a to b.
+
+Weights
+~~~~~~~
+
+The weight of a sample follows the weighted sample prediction process for geometric partitioning in ITU-T H.266, clause 8.5.7.2, for luma at 10 bits.
+Partition index n selects angleIdx and distanceIdx from this table (index: angleIdx/distanceIdx):
+
+.. code-block:: text
+
+   0:0/1   1:0/3   2:2/0   3:2/1   4:2/2   5:2/3   6:3/0   7:3/1
+   8:3/2   9:3/3  10:4/0  11:4/1  12:4/2  13:4/3  14:5/0  15:5/1
+  16:5/2  17:5/3  18:8/1  19:8/3  20:11/0 21:11/1 22:11/2 23:11/3
+  24:12/0 25:12/1 26:12/2 27:12/3 28:13/0 29:13/1 30:13/2 31:13/3
+  32:14/0 33:14/1 34:14/2 35:14/3 36:16/1 37:16/3 38:18/1 39:18/2
+  40:18/3 41:19/1 42:19/2 43:19/3 44:20/1 45:20/2 46:20/3 47:21/1
+  48:21/2 49:21/3 50:24/1 51:24/3 52:27/1 53:27/2 54:27/3 55:28/1
+  56:28/2 57:28/3 58:29/1 59:29/2 60:29/3 61:30/1 62:30/2 63:30/3
+
+disLut, for index 0 to 31:
+
+.. code-block:: text
+
+   8  8  8  8  4  4  2  1  0 -1 -2 -4 -4 -8 -8 -8
+  -8 -8 -8 -8 -4 -4 -2 -1  0  1  2  4  4  8  8  8
+
+For a sample at column x and row y of the CU:
+
+.. code-block:: text
+
+   hwRatio       = H / W                      (integer division: 0, 1 or 2)
+   dispX         = angleIdx
+   dispY         = (angleIdx + 8) mod 32
+   partFlip      = (13 <= angleIdx <= 27) ? 0 : 1
+   shiftHor      = (angleIdx mod 16 == 8 || (angleIdx mod 16 != 0 && hwRatio >= 1)) ? 0 : 1
+   if shiftHor == 0:
+       offsetX = -W >> 1
+       offsetY = (-H >> 1) + (angleIdx < 16 ? (distanceIdx * H) >> 3 : -((distanceIdx * H) >> 3))
+   else:
+       offsetX = (-W >> 1) + (angleIdx < 16 ? (distanceIdx * W) >> 3 : -((distanceIdx * W) >> 3))
+       offsetY = -H >> 1
+   weightIdx     = (((x + offsetX) << 1) + 1) * disLut[dispX] + (((y + offsetY) << 1) + 1) * disLut[dispY]
+   weightIdxL    = partFlip ? 32 + weightIdx : 32 - weightIdx
+   w             = Clip3(0, 8, (weightIdxL + 4) >> 3)
+
+Side A takes weight w and side B takes 8 - w.
+
+Evaluation
+~~~~~~~~~~
+
+A prediction p is rounded to 10 bits as p10 = Clip3(0, 1023, (p + 8) >> 4).
+For shortlist position s and offset k the two distortions are
+
+.. code-block:: text
+
+   SAD_A(s, k) = sum over the CU of  w      x |src - p10A(k)|
+   SAD_B(s, k) = sum over the CU of (8 - w) x |src - p10B(k)|
+
+Each fits 21 bits (at most 8 x 1023 x 256).
+For each side, kA1 is the offset with the lowest SAD_A and kA2 the offset other than kA1 with the lowest SAD_A, ties going to the lower offset.
+kB1 and kB2 are found alike from SAD_B.
+
+Ranking
+~~~~~~~
+
+The score of position s is SAD_A(s, kA1) + SAD_B(s, kB1), 22 bits.
+The eight positions with the lowest scores go on to refinement, ties going to the lower position.
+
+Refinement
+~~~~~~~~~~
+
+Each selected position is refined with the four pairings (kA1, kB1), (kA1, kB2), (kA2, kB1) and (kA2, kB2).
+For a pairing (ka, kb) the blended sample and its difference are
+
+.. code-block:: text
+
+   pb   = Clip3(0, 1023, (pA(ka) x w + pB(kb) x (8 - w) + 64) >> 7)
+   diff = src - pb                                   (11 bits, signed)
+
+For each tile the 4x4 Hadamard transform of the differences is taken with the unnormalized +1/-1 matrix
+
+.. code-block:: text
+
+   1  1  1  1
+   1 -1  1 -1
+   1  1 -1 -1
+   1 -1 -1  1
+
+on the rows and on the columns (the order does not change the result), and SATD(tile) = (sum of the 16 absolute coefficients + 1) >> 1.
+The distortion D of the pairing is the sum of SATD over the CU's tiles, which fits 20 bits; the datapath carries 22.
+
+Cost and decision
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   R    = SPLIT_BITS[s] + OFFSET_BITS[ka] + OFFSET_BITS[kb]          (10 bits)
+   cost = D + ((LAMBDA x R + 128) >> 8)                             (23 bits)
+
+LAMBDA, SPLIT_BITS and OFFSET_BITS are the register values copied into the CU's descriptor slot when its descriptor was accepted.
+The result is the pairing with the lowest cost.
+Ties go to the lowest position s, then the lowest ka, then the lowest kb, where ka and kb compare as offset indices.
+Results are bit-exact with the reference model in model/.
+
+Result record
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Result record
+     - Error record
+   * - 63:48
+     - tag
+     - tag (beat 0 of the CU, as received)
+   * - 47
+     - 0
+     - 1
+   * - 46:44
+     - merge index of side A
+     - 0
+   * - 43:41
+     - merge index of side B
+     - 0
+   * - 40:37
+     - shortlist position s
+     - 0
+   * - 36:31
+     - partition index of s
+     - 0
+   * - 30:27
+     - ka
+     - 0
+   * - 26:23
+     - kb
+     - 0
+   * - 22:0
+     - cost
+     - cause: 1 illegal size, 2 early job_last, 3 late job_last
+
+Framing
+~~~~~~~
+
+The intake frames each CU on job_last and checks the descriptor's size codes before it writes anything.
+
+- An illegal size makes the intake discard every beat through the next job_last. Nothing is written.
+- A job_last on a beat before the CU's last (the descriptor beats included) is an early job_last. The CU ends on that beat.
+- A CU whose expected last beat lacks job_last has a late job_last. The intake discards the beats that follow, through the next job_last.
+
+A CU with one of these faults never reaches evaluation.
+It writes nothing into a buffer that a CU in progress is using, sets the sticky FRAME_ERR bit of STATUS, and produces an error record.
+Where two faults meet, the first one seen in beat order is the cause.
+Records, results and errors alike, leave in the order in which their CUs began.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Contents and address
+   * - u_pred_a0, u_pred_a1
+     - fakeram_256x128
+     - 256 x 128
+     - side A prediction k, tile j at k x 16 + j; a0 holds rows 0 and 1 of the tile (the even beat), a1 rows 2 and 3 (the odd beat)
+   * - u_pred_b0, u_pred_b1
+     - fakeram_256x128
+     - 256 x 128
+     - side B, the same layout
+   * - u_weight
+     - fakeram7_64x256
+     - 64 x 256
+     - weights of positions 4g to 4g + 3 for tile j at g x 16 + j; position 4g + l in bits 64l + 63 to 64l, sample i in 4 bits at 64l + 4i
+   * - u_source
+     - fakeram7_64x256
+     - 64 x 256
+     - source tile j of buffer b at b x 16 + j, sample i in bits 16i + 15 to 16i
+
+All macros are single-ported, with 218 ps clock-to-output, 50 ps setup and 50 ps hold in a typical-only timing view, so they are derated by 10%.
+Every read is registered beside the macro.
+The source macro is written for the next CU while the current one reads it, and each write takes one read slot.
+fakeram7_64x256 ships no behavioural model and the model shipped with fakeram_256x128 ORs writes into the old word, so we keep our own models of both in models/.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - func
+     - shift
+   * - clk_core
+     - clock port
+     - 888.9 ps
+     - 5 ns
+   * - clk_cfg
+     - clock port, clk_core's source divided by two at the top, rising edges within 50 ps of clk_core's at the pins
+     - 1,777.8 ps
+     - 5 ns
+   * - rst_core_n
+     - synchronous active-low reset of the clk_core domain
+     -
+     -
+   * - rst_cfg_n
+     - synchronous active-low reset of the clk_cfg domain
+     -
+     -
+
+The two clocks are related, so paths between them are timed single-cycle and carry no synchronizer.
+The top must deliver the rising edge of clk_cfg within 50 ps of that of clk_core at every corner and in both modes.
+Paths between the two clocks carry 50 ps more uncertainty for setup and hold, so that hold repair pads them against that window.
+Uncertainty is otherwise 27 ps for setup and 8 ps for hold on both clocks in both modes.
+In ``shift`` both clocks run at 200 MHz and scan_en is free, so shift and capture are both timed at 5 ns; in ``func`` scan_en is held at 0.
+
+Resets
+~~~~~~
+
+Each reset is registered at its pin and distributed through a pipeline of three registers in its own domain.
+An asserted reset opens every clock gate, so that gated flops see clock edges during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - rst_core_n
+     - 16 clk_core cycles
+     - drops the CU in flight and any CU already accepted, with no record; empties the chain FIFO and drops the records in it; clears the credit counter; holds job_ready, chain_n_valid and chain_s_credit low. The register file and STATUS keep their values.
+   * - rst_cfg_n
+     - 8 clk_cfg cycles
+     - returns the registers to their defaults and the AXI channels to idle, dropping a write or read in progress without a response; holds the AXI ready and valid outputs low. The core goes on, and keeps the register snapshots of the CUs that it holds.
+
+The minimum lengths cover the pin register, the pipeline, the clock gates' latch and the double buffer's handshakes with margin.
+When both are asserted, each domain does what it does alone.
+After rst_core_n rises, job_ready stays low for at least four cycles, the first beat accepted is taken as a descriptor, and chain credits are granted as described in :doc:`interface`.
+
+Scan
+----
+
+Scan is full, with every flop in a chain.
+There are eight chains, one on clk_cfg and seven balanced chains on clk_core, and no chain mixes clocks.
+ASAP7's scan flops (SDFH) have only an inverted output, so chains invert, and no scan flop has an asynchronous reset, so every reset in the RTL is synchronous.
+The scan ports stand in the RTL with scan_out tied low, and are inserted by the flow.
+Clock gates (ICG, test enable on scan_en) sit on each evaluator lane and on the blend-and-SATD unit, and the sequencer drives their enables from registers.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 wide to 1 tall, sized for 52% starting utilization (cells and macros over the core).
+The trial synthesis sets the final figure, which is derived in runs/ and frozen at RTL freeze.
+
+- West edge: u_pred_a0 (MY, pins east) flush with the core's south-west corner, a 20 um pin channel, then u_pred_a1 (R0, pins west) facing it. The read registers and hold buffers of the pair sit in the channel. u_source (MY) is at the north-west corner. The corridor between them holds the clock entry and the start of the intake.
+- East edge: u_pred_b0 and u_pred_b1 mirror the side A pair. u_weight (R0) is at the north-east corner, with the register file in the corridor below it.
+- Centre, south band: the evaluator front end on the centre line, lanes 0 and 1 west of it and lanes 2 and 3 east. Centre, north band: blend-and-SATD, with ranking, decision and sequencer beside the chain strip. The mask generator sits next to u_weight.
+- The chain strip runs from south to north on the vertical centre line, its input registers at the south pins and its output registers at the north pins.
+- The fakeram obstructions cover M1 to M4 only, so the wide buses cross the macros on M5 and M6. West and east pins are spread along the whole edge on M6, above the macros, with M4 as a second layer in the corridors. North and south pins are on M5, each chain output at the x of its input twin.
+
+The widest buses run east-west on M4 and M6: side A from the west, side B from the east, source and weights from the north corners.
+The vertical layers carry the chain and the lanes' short links, because the top takes every third M7 track.
+
+Power and clock
+---------------
+
+- The supply grid has M1 rails, M5 and M6 straps over the whole core and the macros, and narrow M7 straps that are the block's supply pins. M8 and M9 belong to the top, and the block has no metal above M7. Every third M7 track, counted from the block's west edge, carries no block metal.
+- Static IR drop must stay within 2% per rail, with 1.4 mW per 256x128 SRAM and 1.1 mW per 64x256. Feed points are where the top's M8 straps cross the block's M7 pins, at the pitch that :doc:`integration` states.
+- clk_core enters in the west corridor. A root buffer drives a wide trunk (double width and spacing on M6) to the centre of the sinks, then a balanced tree reaches the registers, with the clock gates high in their branches. The six SRAM clock pins hang on the register tree, not on a separate macro tree. Insertion is at most 350 ps and skew at most 80 ps at SS.
+- The south chain registers are clocked no later than the north ones and at most 25 ps earlier, because a later south register eats the hold margin of the abutted path. clk_cfg is balanced to clk_core's insertion.
