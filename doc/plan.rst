@@ -326,7 +326,7 @@ The intake frames each CU on job_last and checks the descriptor's size codes bef
 
 A CU with one of these faults never reaches evaluation.
 It writes nothing into a buffer that a CU in progress is using, sets the sticky FRAME_ERR bit of STATUS, and produces an error record.
-Where two faults meet, the first one seen in beat order is the cause.
+Where two faults meet, the first one seen in beat order is the cause, and on one beat an illegal size comes before an early job_last.
 Records, results and errors alike, leave in the order in which their CUs began.
 
 Memories
