@@ -138,11 +138,11 @@ job_ready can fall in any cycle without a transfer, and the sender must not wait
 
 The block accepts the descriptor and source of a CU while the CU before it is still being evaluated or refined, because both have double buffers.
 It takes the predictions of a CU only after the CU before it has finished its refinement, so job_ready stays low at the first prediction beat until then.
-A CU with an illegal size is consumed at full rate through its job_last without waiting for a buffer.
+A CU with an illegal size waits only for a descriptor slot, which keeps its error record in CU order, and is then consumed at full rate through its job_last.
 In a sustained stream of 16x16 CUs, with job_valid always high and credits always available, a record leaves at most 2,400 cycles after the previous one, and the first record at most 2,400 cycles after the first beat.
 
 After rst_core_n, the first beat that the block accepts is taken as a descriptor.
-job_ready is low while rst_core_n is low and for at least four cycles after it rises.
+job_ready is low from the fifth clk_core edge after rst_core_n falls until at least four cycles after it rises. A beat offered in the four cycles after rst_core_n falls may still be accepted, and is dropped with the CU in flight.
 
 Result chain
 ------------
@@ -155,7 +155,7 @@ Credits
 
 - The credit counter for the north neighbor resets to zero, counts one for each cycle in which chain_n_credit is high, and counts down by one for each record sent. The block sends only while it holds a credit.
 - The receive FIFO holds eight records. Once the core reset has ended, the block waits 32 cycles and then grants its eight credits to the south neighbor, one a cycle, on chain_s_credit. After that it returns one credit each time a record leaves the FIFO.
-- chain_s_credit is low, and chain_s_valid is ignored, while rst_core_n is low and until the first credit has been granted.
+- chain_s_credit and chain_n_valid are low from the fifth clk_core edge after rst_core_n falls, and chain_s_valid is ignored from then until the first credit has been granted.
 - The wait of 32 cycles covers a difference of up to 16 cycles between the releases of rst_core_n at neighboring instances, which :doc:`integration` requires. A credit granted while the south neighbor is still in reset would be lost for good and would hang the column.
 
 Priority and latency
@@ -208,7 +208,7 @@ A write updates only the bytes whose wstrb bit is set.
      - 0
      - byte b of OFFSET_BITSi is the rate of offset 4i + b; only byte 0 of OFFSET_BITS3 (offset 12) exists, and its other bytes read 0
 
-FRAME_ERR keeps its value through rst_core_n and is cleared by rst_cfg_n.
+FRAME_ERR is set after the beat that shows the fault has been accepted and before the error record leaves on chain_n. It keeps its value through rst_core_n and is cleared by rst_cfg_n.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -218,7 +218,7 @@ AXI4-Lite behaviour
 - arready is high when no read response is pending. The read data are taken at the edge of the AR handshake, and rvalid rises after it and stays high until rready.
 - A read whose AR handshake is at the same edge at which a write to the same register takes effect returns the value before the write.
 - A FRAME_ERR set and a write of 1 to it at the same edge leave it set.
-- awready, wready and arready are low while rst_cfg_n is low and for at least two clk_cfg cycles after it rises. bvalid and rvalid are low while it is low.
+- awready, wready, arready, bvalid and rvalid are low from the fifth clk_cfg edge after rst_cfg_n falls. The ready outputs stay low for at least two clk_cfg cycles after it rises.
 
 Register snapshots
 ~~~~~~~~~~~~~~~~~~

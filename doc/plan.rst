@@ -397,7 +397,7 @@ In ``shift`` both clocks run at 200 MHz and scan_en is free, so shift and captur
 Resets
 ~~~~~~
 
-Each reset is registered at its pin and distributed through a pipeline of three registers in its own domain.
+Each reset passes through three registers of its own domain, the first at the pin, so the logic sees it four edges after the pin.
 An asserted reset opens every clock gate, so that gated flops see clock edges during reset.
 
 .. list-table::
@@ -408,10 +408,10 @@ An asserted reset opens every clock gate, so that gated flops see clock edges du
      - What it does alone
    * - rst_core_n
      - 16 clk_core cycles
-     - drops the CU in flight and any CU already accepted, with no record; empties the chain FIFO and drops the records in it; clears the credit counter; holds job_ready, chain_n_valid and chain_s_credit low. The register file and STATUS keep their values.
+     - drops the CU in flight and any CU already accepted, with no record; empties the chain FIFO and drops the records in it; clears the credit counter; holds job_ready, chain_n_valid and chain_s_credit low from the fifth edge after the pin falls. The register file and STATUS keep their values.
    * - rst_cfg_n
      - 8 clk_cfg cycles
-     - returns the registers to their defaults and the AXI channels to idle, dropping a write or read in progress without a response; holds the AXI ready and valid outputs low. The core goes on, and keeps the register snapshots of the CUs that it holds.
+     - returns the registers to their defaults and the AXI channels to idle, dropping a write or read in progress without a response; holds the AXI ready and valid outputs low from the fifth clk_cfg edge after the pin falls. The core goes on, and keeps the register snapshots of the CUs that it holds.
 
 The minimum lengths cover the pin register, the pipeline, the clock gates' latch and the double buffer's handshakes with margin.
 When both are asserted, each domain does what it does alone.

@@ -1,0 +1,28 @@
+// Single-port 64 x 256 SRAM macro with its read register.
+module gpm_sram_64x256 (
+    input          clk,
+    input          enable,
+    input          write,
+    input  [5:0]   address,
+    input  [255:0] write_data,
+    output [255:0] read_data
+);
+
+    wire [255:0] macro_data;
+    reg  [255:0] read_data_q;
+
+    fakeram7_64x256 u_macro (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (macro_data)
+    );
+
+    always @(posedge clk)
+        read_data_q <= macro_data;
+
+    assign read_data = read_data_q;
+
+endmodule
