@@ -1,0 +1,49 @@
+# DESIGN
+export DESIGN_NAME        = gpm_refine
+export PLATFORM           = asap7
+export THREADS            = 8
+
+# FLOORPLAN
+export CORE_UTILIZATION   = 52         # cells and macros over the core, from the synthesized area
+export CORE_ASPECT_RATIO  = 1.6        # width over height
+export CORE_MARGIN        = 2.16       # die to core; a multiple of the row height and the M4 pitch
+export PLACE_SITE         = asap7sc7p5t
+export MACRO_PIN_CHANNEL  = 20         # between the two prediction macros of one side
+export MACRO_HALO         = 2.16       # rows kept clear around every macro
+export CORRIDOR_MIN       = 5          # between the prediction pair and the corner macro above it
+export TAP_CELL           = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE       = 40         # tap step along a row; alternate rows are offset by half
+export TAP_REACH          = 30         # furthest a cell may sit from a tap along either of its wells
+export READ_STRIP_FILL    = 0.5        # share of a read register strip taken by the flops
+export READ_STRIP_MIN     = 5.4        # four SDFHx1 side by side
+
+# PINS
+export PIN_LAYER_SIDE     = M6         # west and east edges, over the macros
+export PIN_LAYER_CORRIDOR = M4         # second layer, only where no macro lies at the edge
+export PIN_LAYER_CHAIN    = M5         # south and north edges
+export PIN_CHAIN_STEP     = 3          # M5 tracks between chain pins
+export PIN_LENGTH         = 0.5
+
+# POWER GRID
+export PDN_M5_WIDTH       = 0.12
+export PDN_M5_PITCH       = 5.4
+export PDN_M6_WIDTH       = 0.16
+export PDN_M6_PITCH       = 5.4
+export PDN_M7_WIDTH       = 0.032      # one track, so that the reserved tracks on both sides stay free
+export PDN_M7_PITCH       = 5.76       # 90 M7 tracks
+export PDN_M67_CUT_PITCH  = 0.34 0.08
+export M7_TRACK_OFFSET    = 0.016      # first M7 track from the die's west edge, as on the top
+export M7_RESERVED_EVERY  = 3          # every third M7 track from there belongs to the top
+
+# SCAN
+export SCAN_CHAINS        = 8
+export SCAN_CFG_CHAIN     = 0          # the only chain on clk_cfg
+
+# PLACEMENT
+export PLACE_DENSITY      = 0.62
+export UTILIZATION_BAND   = 50 62      # placed cells, taps and macros over the core, percent
+
+# ROUTING
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export CLOCK_WIRE_LAYER   = M5

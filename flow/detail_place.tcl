@@ -1,0 +1,40 @@
+source flow/load.tcl
+
+set stage_dir $::env(STAGE_DIR)
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# LEGALIZATION
+detailed_placement
+improve_placement
+check_placement
+
+# SUPPLY
+global_connect
+check_power_grid -net VDD -error_file $stage_dir/grid_vdd.rpt
+check_power_grid -net VSS -error_file $stage_dir/grid_vss.rpt
+
+# CHECKPOINT
+write_db $stage_dir/[setting DESIGN_NAME].odb
+write_def $stage_dir/[setting DESIGN_NAME].def
+write_verilog $stage_dir/[setting DESIGN_NAME].v
+
+# TIMING
+estimate_parasitics -placement
+set report $stage_dir/detail_place.rpt
+report_design_area > $report
+report_worst_slack -max >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} \
+  -digits 1 >> $report
+
+# CONGESTION
+# A trial global route shows where the placement crowds the wires. It is not
+# kept: the database above is written before it.
+global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+exit

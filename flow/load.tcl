@@ -1,0 +1,32 @@
+proc setting {name} {
+  return [string trim $::env($name)]
+}
+
+set_thread_count [setting THREADS]
+
+# LIBRARIES
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# DESIGN
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design [setting DESIGN_NAME]
+}
+
+# CONSTRAINTS
+read_sdc $::env(FUNC_SDC)
+source $::env(RC_FILE)
+
+# The platform prices clock wires at the lower layers' resistance, and the tree
+# will run on M5, which has less than half of it.
+set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
+
+# DFFHQx4 has no scan twin, so repair must not bring it back.
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
