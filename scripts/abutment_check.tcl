@@ -1,0 +1,236 @@
+# SETTINGS
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set views_dir [setting ABUTMENT_VIEWS build/gpm_refine/views]
+set final_dir [setting ABUTMENT_FINAL build/gpm_refine/final]
+set work_dir [setting ABUTMENT_WORK build/own_checks/abutment]
+set corners {SS TT FF}
+set agreement_limit 10.0
+set period_core 888.9
+set period_cfg 1777.8
+
+# Chain paths as the abutted pair sees them: through the upper input pins, and the credit back through the lower one.
+set chain_pins [list u_north/chain_s_valid u_south/chain_n_credit]
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend chain_pins "u_north/chain_s_data\[$bit\]"
+}
+
+proc find_one {dir pattern what} {
+  set found [lsearch -all -inline -nocase [glob -nocomplain -tails -directory $dir *] $pattern]
+  if {[llength $found] != 1} {
+    puts "abutment_check: FAIL: expected one $what matching $pattern in $dir, found [llength $found]"
+    exit 1
+  }
+  return [file join $dir [lindex $found 0]]
+}
+
+# TIMING SESSION
+# Each corner and each view of the block is timed in a session of its own, because the view and the netlist
+# both define gpm_refine and one session can't hold two corners without mixing their clock-to-output.
+if {[info exists ::env(ABUTMENT_METHOD)]} {
+  set corner $::env(ABUTMENT_CORNER)
+  set method $::env(ABUTMENT_METHOD)
+  set platform $::env(FLOW_HOME)/platforms/asap7
+
+  if {$method eq "views"} {
+    read_liberty [find_one $views_dir *${corner}*.lib "view"]
+  } else {
+    foreach flavor {R L SL} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavor}VT_${corner}_nldm_*.lib*] {
+        read_liberty $lib
+      }
+    }
+    read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+    read_verilog [find_one $final_dir gpm_refine.v "netlist"]
+  }
+  read_verilog $work_dir/gpm_refine_pair.v
+  link_design -hier gpm_refine_pair
+  if {$method eq "flat"} {
+    set spef [find_one $final_dir *${corner}*.spef "SPEF"]
+    read_spef -path u_south $spef
+    read_spef -path u_north $spef
+  }
+
+  create_clock -name clk_core -period $period_core [get_ports clk_core]
+  create_clock -name clk_cfg -period $period_cfg [get_ports clk_cfg]
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -setup 27 [all_clocks]
+  set_clock_uncertainty -hold 8 [all_clocks]
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Both ways carry the block's OCV, so that the views are judged as the top will time them.
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  if {$method eq "flat"} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+  }
+
+  set result [open $work_dir/${corner}_${method}.tsv w]
+  foreach pin $chain_pins {
+    set setup [find_timing_paths -through [get_pins $pin] -path_delay max]
+    set hold [find_timing_paths -through [get_pins $pin] -path_delay min]
+    if {[llength $setup] != 1 || [llength $hold] != 1} {
+      puts "abutment_check: FAIL: no timed path through $pin ($method, $corner)"
+      exit 1
+    }
+    puts $result [format "%s\t%.2f\t%.2f\t%s\t%s" $pin [get_property $setup slack] [get_property $hold slack] \
+      [get_full_name [get_property $hold startpoint]] [get_full_name [get_property $hold endpoint]]]
+  }
+  close $result
+  exit 0
+}
+
+# WRAPPER
+file mkdir $work_dir
+set netlist [find_one $final_dir gpm_refine.v "netlist"]
+set handle [open $netlist]
+set ports {}
+set inside 0
+while {[gets $handle line] >= 0} {
+  if {!$inside} {
+    set inside [regexp {^\s*module\s+gpm_refine\M} $line]
+  } elseif {[regexp {^\s*endmodule} $line]} {
+    break
+  } elseif {[regexp {^\s*(input|output)\s*(\[\d+:\d+\])?\s*([\w\s,]+);} $line -> direction range names]} {
+    foreach name [split [string map {, " "} $names]] {
+      if {$name ne ""} {
+        lappend ports [list $name $range]
+      }
+    }
+  }
+}
+close $handle
+if {[llength $ports] == 0} {
+  puts "abutment_check: FAIL: no ports of gpm_refine found in $netlist"
+  exit 1
+}
+
+set links {
+  u_south,chain_n_valid chain_valid
+  u_south,chain_n_data chain_data
+  u_south,chain_n_credit chain_credit
+  u_north,chain_s_valid chain_valid
+  u_north,chain_s_data chain_data
+  u_north,chain_s_credit chain_credit
+  u_south,clk_core clk_core u_north,clk_core clk_core
+  u_south,clk_cfg clk_cfg u_north,clk_cfg clk_cfg
+  u_south,scan_en scan_en u_north,scan_en scan_en
+}
+set wrapper [open $work_dir/gpm_refine_pair.v w]
+puts $wrapper "module gpm_refine_pair (input clk_core, input clk_cfg, input scan_en);"
+puts $wrapper "  wire chain_valid;"
+puts $wrapper "  wire \[63:0\] chain_data;"
+puts $wrapper "  wire chain_credit;"
+
+# Every other port goes to a wire of its own, because read_spef -path refuses a port net that leaves the instance open.
+foreach instance {u_south u_north} {
+  set connections {}
+  foreach port $ports {
+    lassign $port name range
+    if {[dict exists $links $instance,$name]} {
+      lappend connections ".$name\([dict get $links $instance,$name]\)"
+    } else {
+      set wire "[string range $instance 2 end]_$name"
+      puts $wrapper "  wire $range $wire;"
+      lappend connections ".$name\($wire\)"
+    }
+  }
+  puts $wrapper "  gpm_refine $instance ([join $connections {, }]);"
+}
+puts $wrapper "endmodule"
+close $wrapper
+
+# SESSIONS
+# ABUTMENT_TIMER is the timing command, which must leave at the end of the script it is given.
+if {![info exists ::env(ABUTMENT_TIMER)]} {
+  puts "abutment_check: FAIL: ABUTMENT_TIMER names no timing command"
+  exit 1
+}
+set failures {}
+foreach corner $corners {
+  foreach method {views flat} {
+    set ::env(ABUTMENT_CORNER) $corner
+    set ::env(ABUTMENT_METHOD) $method
+    set log $work_dir/${corner}_${method}.log
+    file delete -force $work_dir/${corner}_${method}.tsv
+    set stopped [catch {exec {*}$::env(ABUTMENT_TIMER) [info script] < /dev/null >& $log}]
+    if {$stopped || ![file exists $work_dir/${corner}_${method}.tsv]} {
+      puts "abutment_check: FAIL: the $method session at $corner stopped, see $log"
+      exit 1
+    }
+  }
+}
+unset ::env(ABUTMENT_METHOD)
+
+# COMPARE
+proc read_slacks {file} {
+  set slacks {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] pin setup hold start end
+    dict set slacks $pin [list $setup $hold $start $end]
+  }
+  close $handle
+  return $slacks
+}
+
+puts "abutment_check: chain paths between two abutted gpm_refine, views against flat"
+puts [format "  %-6s %10s %10s %10s %10s %10s" corner "setup view" "setup flat" "hold view" "hold flat" "worst diff"]
+foreach corner $corners {
+  set views [read_slacks $work_dir/${corner}_views.tsv]
+  set flat [read_slacks $work_dir/${corner}_flat.tsv]
+  set worst {1e9 1e9 1e9 1e9}
+  set worst_difference {0.0 ""}
+  foreach pin $chain_pins {
+    if {![dict exists $views $pin] || ![dict exists $flat $pin]} {
+      lappend failures "$pin is missing from the $corner results"
+      continue
+    }
+    lassign [dict get $views $pin] view_setup view_hold
+    lassign [dict get $flat $pin] flat_setup flat_hold
+    set worst [list [expr {min([lindex $worst 0], $view_setup)}] [expr {min([lindex $worst 1], $flat_setup)}] \
+      [expr {min([lindex $worst 2], $view_hold)}] [expr {min([lindex $worst 3], $flat_hold)}]]
+    foreach {check view_slack flat_slack} [list setup $view_setup $flat_setup hold $view_hold $flat_hold] {
+      set difference [expr {abs($view_slack - $flat_slack)}]
+      if {$difference > [lindex $worst_difference 0]} {
+        set worst_difference [list $difference "$check $pin"]
+      }
+      if {$difference > $agreement_limit} {
+        lappend failures [format "%s %s at %s: view %.1f ps and flat %.1f ps differ by %.1f ps" \
+          $check $pin $corner $view_slack $flat_slack $difference]
+      }
+      if {$flat_slack < 0.0} {
+        lappend failures [format "%s %s at %s: flat slack %.1f ps" $check $pin $corner $flat_slack]
+      }
+    }
+  }
+  puts [format "  %-6s %10.1f %10.1f %10.1f %10.1f %10.1f  %s" $corner {*}$worst {*}$worst_difference]
+}
+
+# FLAT HOLD AT FF
+set flat [read_slacks $work_dir/FF_flat.tsv]
+set ranked [lsort -real -index 1 [lmap pin $chain_pins {list $pin [lindex [dict get $flat $pin] 1]}]]
+puts "  flat hold slack at FF, the five tightest of [llength $chain_pins] paths (all in $work_dir/FF_flat.tsv):"
+foreach entry [lrange $ranked 0 4] {
+  lassign $entry pin slack
+  lassign [dict get $flat $pin] setup hold start end
+  puts [format "    %7.1f ps  %s -> %s" $slack $start $end]
+}
+
+# VERDICT
+foreach failure [lrange $failures 0 19] {
+  puts "abutment_check: FAIL: $failure"
+}
+if {[llength $failures] > 20} {
+  puts "abutment_check: FAIL: and [expr {[llength $failures] - 20}] more"
+}
+if {[llength $failures] > 0} {
+  exit 1
+}
+puts "abutment_check: PASS"

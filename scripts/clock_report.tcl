@@ -1,0 +1,183 @@
+# SETTINGS
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set design [setting CLOCK_INPUT build/gpm_refine/final/gpm_refine.def]
+set spef [setting CLOCK_SPEF build/gpm_refine/final/gpm_refine_SS.spef]
+set sdc [setting CLOCK_SDC constraints/gpm_refine_func.sdc]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set insertion_limit 350.0
+set skew_limit 80.0
+set chain_early_limit 25.0
+
+# SPEF "estimate" times a tree from its placement alone, before routing.
+set estimate [expr {$spef eq "estimate"}]
+foreach file [concat $design $sdc [expr {$estimate ? {} : $spef}]] {
+  if {![file exists $file]} {
+    puts "clock_report: FAIL: $file does not exist"
+    exit 1
+  }
+}
+
+# READ DESIGN AT SS
+foreach flavor {R L SL} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavor}VT_SS_nldm_*.lib*] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+if {[string match *.odb $design]} {
+  read_db $design
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor {R L SL SRAM} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $platform/lef/fakeram7_64x256.lef
+  read_def $design
+}
+if {$estimate} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
+
+# Insertion is read from an ideal edge at the pin, as the hand-off views give it to the top, so the
+# driving cells of the SDC are left out.
+set ::clock_tree_built 1
+set ::no_driving_cell 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Insertion and skew are properties of the built tree, so they are read without the OCV derates.
+unset_timing_derate
+
+# CLK_CORE SINKS
+set failures {}
+set origin [get_property [get_ports clk_core] arrival_max_rise]
+set sinks [all_registers -clock clk_core -clock_pins]
+if {[llength $sinks] == 0} {
+  puts "clock_report: FAIL: clk_core reaches no register"
+  exit 1
+}
+
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+set memory_pins {}
+foreach memory $memories {
+  foreach pin [get_pins -of_objects $memory -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      lappend memory_pins [get_full_name $pin]
+    }
+  }
+}
+foreach sink $sinks {
+  set is_sink([get_full_name $sink]) 1
+}
+foreach pin $memory_pins {
+  if {![info exists is_sink($pin)]} {
+    lappend failures "SRAM clock pin $pin is not clocked by clk_core"
+  }
+}
+
+set total 0.0
+set latest {"" -1e9}
+set earliest {"" 1e9}
+foreach sink $sinks {
+  set arrival [expr {[get_property $sink arrival_max_rise] - $origin}]
+  set total [expr {$total + $arrival}]
+  if {$arrival > [lindex $latest 1]} {
+    set latest [list [get_full_name $sink] $arrival]
+  }
+  if {$arrival < [lindex $earliest 1]} {
+    set earliest [list [get_full_name $sink] $arrival]
+  }
+}
+set mean [expr {$total / [llength $sinks]}]
+set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+
+puts "clock_report: clk_core at SS, func, $design"
+if {$estimate} {
+  puts "  parasitics estimated from the placement, not extracted"
+}
+puts [format "  sinks              %6d  (%d of them SRAM clock pins)" [llength $sinks] [llength $memory_pins]]
+puts [format "  insertion max      %6.1f ps  at %s  (limit %.0f)" [lindex $latest 1] [lindex $latest 0] $insertion_limit]
+puts [format "  insertion mean     %6.1f ps" $mean]
+puts [format "  insertion min      %6.1f ps  at %s" [lindex $earliest 1] [lindex $earliest 0]]
+puts [format "  skew               %6.1f ps  (limit %.0f)" $skew $skew_limit]
+if {[lindex $latest 1] > $insertion_limit} {
+  lappend failures [format "insertion %.1f ps is over %.0f ps" [lindex $latest 1] $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  lappend failures [format "skew %.1f ps is over %.0f ps" $skew $skew_limit]
+}
+
+# CHAIN REGISTERS
+# Each chain port must meet exactly one register, because the chain is registered at both edges.
+proc pin_register {port direction} {
+  if {$direction eq "input"} {
+    set pins [get_fanout -from [get_ports $port] -endpoints_only]
+  } else {
+    set pins [get_fanin -to [get_ports $port] -startpoints_only]
+  }
+  set clock_pins {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $candidate is_register_clock]} {
+        lappend clock_pins $candidate
+      }
+    }
+  }
+  return $clock_pins
+}
+
+set pairs {{chain_s_valid chain_n_valid}}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend pairs [list "chain_s_data\[$bit\]" "chain_n_data\[$bit\]"]
+}
+set worst_late {"" -1e9}
+set worst_early {"" 1e9}
+foreach pair [concat $pairs {{chain_s_credit chain_n_credit}}] {
+  lassign $pair south north
+  set south_clock [pin_register $south [get_property [get_ports $south] direction]]
+  set north_clock [pin_register $north [get_property [get_ports $north] direction]]
+  if {[llength $south_clock] != 1 || [llength $north_clock] != 1} {
+    lappend failures "$south or $north is not registered at its pin ([llength $south_clock] and [llength $north_clock] registers)"
+    continue
+  }
+  set difference [expr {[get_property $south_clock arrival_max_rise] - [get_property $north_clock arrival_max_rise]}]
+  if {$difference > [lindex $worst_late 1]} {
+    set worst_late [list "$south - $north" $difference]
+  }
+  if {$difference < [lindex $worst_early 1]} {
+    set worst_early [list "$south - $north" $difference]
+  }
+}
+if {[lindex $worst_late 0] ne ""} {
+  puts "  chain arrival, south register minus north register (negative: south earlier)"
+  puts [format "    latest          %+6.1f ps  %s  (limit +0)" [lindex $worst_late 1] [lindex $worst_late 0]]
+  puts [format "    earliest        %+6.1f ps  %s  (limit -%.0f)" [lindex $worst_early 1] [lindex $worst_early 0] $chain_early_limit]
+  if {[lindex $worst_late 1] > 0.0} {
+    lappend failures [format "a south chain register is clocked %.1f ps after its north twin (%s)" [lindex $worst_late 1] [lindex $worst_late 0]]
+  }
+  if {[lindex $worst_early 1] < -$chain_early_limit} {
+    lappend failures [format "a south chain register is clocked %.1f ps before its north twin (%s)" [expr {-[lindex $worst_early 1]}] [lindex $worst_early 0]]
+  }
+}
+
+# VERDICT
+foreach failure $failures {
+  puts "clock_report: FAIL: $failure"
+}
+if {[llength $failures] > 0} {
+  exit 1
+}
+puts "clock_report: PASS"

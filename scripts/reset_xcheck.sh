@@ -1,0 +1,65 @@
+#!/bin/bash
+set -euo pipefail
+
+work=build/own_checks/reset
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+netlist=""
+if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
+  netlist=$1
+  shift
+fi
+
+if [ -n "$netlist" ]; then
+  simulator=${SIM_GATES:-}
+  run=netlist
+  if [ ! -f "$netlist" ]; then
+    echo "reset_xcheck: FAIL: $netlist does not exist" >&2
+    exit 1
+  fi
+else
+  simulator=${SIM:-}
+  run=rtl
+fi
+if [ -z "$simulator" ]; then
+  echo "reset_xcheck: FAIL: no simulator command (SIM for the RTL, SIM_GATES for a netlist)" >&2
+  exit 1
+fi
+mkdir -p "$work/cells"
+
+# CELL MODELS
+# The kit models the RVT cells only. The other flavors behave alike, so each gets a renamed copy.
+for model in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
+  for flavor in R L SL; do
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$model" > "$work/cells/${flavor}_$(basename "$model")"
+  done
+done
+
+# FILES
+{
+  for model in "$work"/cells/*.v; do
+    echo "-v $model"
+  done
+  echo "models/fakeram_256x128.v"
+  echo "models/fakeram7_64x256.v"
+  if [ -n "$netlist" ]; then
+    echo "$netlist"
+  else
+    echo "+define+RESET_X_RTL"
+    ls rtl/*.v
+  fi
+  echo "tests/reset/reset_x_tb.sv"
+} > "$work/$run.f"
+
+# SIMULATION
+log=$work/$run.log
+if ! $simulator -f "$work/$run.f" "$@" > "$log" 2>&1; then
+  grep "reset_x_tb" "$log" >&2 || tail -20 "$log" >&2
+  echo "reset_xcheck: FAIL: $run, see $log" >&2
+  exit 1
+fi
+grep "reset_x_tb" "$log"
+if ! grep -q "reset_x_tb: no control output was unknown" "$log"; then
+  echo "reset_xcheck: FAIL: $run, see $log" >&2
+  exit 1
+fi
+echo "reset_xcheck: PASS ($run)"

@@ -1,0 +1,53 @@
+#!/bin/bash
+set -euo pipefail
+
+netlist=${1:-build/gpm_refine/final/gpm_refine.v}
+work=build/own_checks/scan
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+
+if [ -z "${SIM_GATES:-}" ]; then
+  echo "scan_shift: FAIL: SIM_GATES names no simulator command for netlists" >&2
+  exit 1
+fi
+if [ ! -f "$netlist" ]; then
+  echo "scan_shift: FAIL: $netlist does not exist" >&2
+  exit 1
+fi
+mkdir -p "$work/cells"
+
+# CELL MODELS
+# The kit models the RVT cells only. The other flavors behave alike, so each gets a renamed copy.
+for model in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
+  for flavor in R L SL; do
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$model" > "$work/cells/${flavor}_$(basename "$model")"
+  done
+done
+
+# CHAINS
+if ! python3 tests/scan/scan_chains.py "$netlist" --order "$work/order.tsv" > "$work/chains.txt"; then
+  echo "scan_shift: FAIL: the chains of $netlist are not whole" >&2
+  exit 1
+fi
+
+# SHIFT
+{
+  for model in "$work"/cells/*.v; do
+    echo "-v $model"
+  done
+  echo "models/fakeram_256x128.v"
+  echo "models/fakeram7_64x256.v"
+  echo "$netlist"
+  echo "tests/scan/scan_shift_tb.sv"
+} > "$work/files.f"
+
+if ! $SIM_GATES -f "$work/files.f" +chains="$work/chains.txt" > "$work/shift.log" 2>&1; then
+  grep "scan_shift_tb" "$work/shift.log" >&2 || tail -20 "$work/shift.log" >&2
+  echo "scan_shift: FAIL: see $work/shift.log" >&2
+  exit 1
+fi
+grep "scan_shift_tb" "$work/shift.log"
+if grep -q "scan_shift_tb: chain .* wrong" "$work/shift.log"; then
+  echo "scan_shift: FAIL: see $work/shift.log" >&2
+  exit 1
+fi
+echo "scan_shift: PASS"
