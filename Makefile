@@ -1,0 +1,91 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+DESIGN_NAME := gpm_refine
+BUILD_DIR := build/$(DESIGN_NAME)
+
+include tools/tools.mk
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+# SOURCES
+DESIGN_JSON := design.json
+# The macros' simulation models stay out: synthesis takes the macros from Liberty.
+RTL_FILES := $(shell python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); print(" ".join(f for f in design["files"] if os.path.basename(f).split(".")[0] not in design["macros"]))' $(DESIGN_JSON))
+FUNC_SDC := constraints/$(DESIGN_NAME)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN_NAME)_shift.sdc
+
+export DESIGN_NAME SLOW_LIBS MACRO_LIBS RTL_FILES
+
+# A stage depends on a stamp that holds a hash of its input files and settings.
+# The stamp is rewritten only when that hash changes, so a stage is redone when
+# the content of its inputs changes and not when their dates do.
+# Use: $(call stamp,FILES,SETTINGS) as the recipe of a stamp that has FORCE.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(if $(RTL_FILES),,$(error $(DESIGN_JSON) lists no RTL files))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis"
+	@SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(FUNC_SDC) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+.PHONY: synth
+
+# LAYOUT
+include flow/flow.mk
+
+ci-flow: place
+
+.PHONY: ci-flow
+
+# CHECKS
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_CORES := 8
+
+eqcheck: place
+	$(EQUIV) $(PLACE_DIR)/$(DESIGN_NAME).v $(SYNTH_DIR)/stages $(BUILD_DIR)/eqcheck/place
+
+eqcheck-synth: synth
+	$(EQUIV) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD_DIR)/eqcheck/synth
+
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACE_DIR)/$(DESIGN_NAME).def
+
+check-floorplan: place
+	PLACE_DEF=$(PLACE_DIR)/$(DESIGN_NAME).def $(PNR) scripts/check_floorplan.tcl
+
+# The mutants run only once the testbench passes on the RTL.
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
+
+ci: bench synth eqcheck early check-floorplan
+
+clean:
+	rm -rf $(BUILD_DIR) build/signoff
+
+.PHONY: eqcheck eqcheck-synth early check-floorplan bench ci clean
