@@ -1,0 +1,40 @@
+Runs of gpm_refine
+==================
+
+Each row is a run that decided something, with its record beside it.
+Slacks are at SS in the func mode, with OCV derates, uncertainty, scan flops and clock gates in.
+Until the tree is built they are with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 9db7f99
+     - synthesis
+     - -106 (estimate, no repair)
+     - -4,120
+     -
+     -
+     -
+     - 7,022 cells, 15,560 with macros
+     - :doc:`r01_synthesis`
+   * - r02
+     - 89c8981
+     - detailed placement
+     - +22.9
+     - 0
+     -
+     - 0 (trial global route)
+     -
+     - 16,482 with macros
+     - :doc:`r02_placement`
