@@ -1,0 +1,127 @@
+# CORNERS
+# The SRAM views in LIB_FILES carry no corner in their names, so every corner
+# keeps them.
+export SS_LIB_FILES = $(LIB_FILES)
+export TT_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
+export FF_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
+REPAIR_CORNERS = ss ff
+SIGNOFF_CORNERS = ss tt ff
+
+# CLOCK TREE SETTINGS
+export CTS_VT               = L          # SL needs the SLVT views in FLOW_VTS
+export CTS_MAX_SKEW         = 60         # ps, the builder's own bound
+export CTS_BRANCH_TOLERANCE = 8          # ps between the mean arrivals of branches
+export CTS_CHAIN_LEAD       = 10 20      # ps of lead of the south chain registers at ss; it shrinks by half at ff
+export CLOCK_TRUNK_LAYERS   = M5-M6
+export SETUP_MARGIN         = 0
+export HOLD_MARGIN          = 15         # ps; extraction reads FF hold about 9 ps under the route estimate, and a flat top 4 to 6 ps under the block
+CTS_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CTS_VT) $(CTS_MAX_SKEW) \
+               $(CTS_BRANCH_TOLERANCE) $(CTS_CHAIN_LEAD) $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+
+# ROUTING SETTINGS
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.15
+export ROUTE_SETUP_LIMIT       = 30      # ps of setup miss on global routes that stops the flow
+export FILL_CELLS = $(foreach vt,$(FLOW_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
+                      $(cell)_ASAP7_75t_$(vt)))
+GLOBAL_ROUTE_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CLOCK_TRUNK_LAYERS) \
+                        $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_SETUP_LIMIT)
+ROUTE_SETTINGS = $(PNR) $(PYTHON_EXE) $(CLOCK_TRUNK_LAYERS) $(FILL_CELLS)
+
+# FINAL SETTINGS
+export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+export PHYSICAL_CELLS    = $(FILL_CELLS) $(TAP_CELL)
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES         = $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_BLACK_BOXES   = fakeram.*     # the kit has no layout of the fakerams
+KLAYOUT ?= klayout
+FINAL_SETTINGS = $(PNR) $(KLAYOUT) $(SIGNOFF_CORNERS) $(SS_LIB_FILES) $(TT_LIB_FILES) $(FF_LIB_FILES) \
+                 $(RCX_RULES) $(PHYSICAL_CELLS) $(KLAYOUT_TECH_FILE) $(GDS_FILES) $(GDS_BLACK_BOXES)
+
+# VIEW SETTINGS
+export VIEW_CORNERS   = $(SIGNOFF_CORNERS)
+export ABSTRACT_BLOAT = 0          # shapes as drawn, so that no obstruction closes a reserved M7 track
+VIEWS_SETTINGS = $(PNR) $(PYTHON_EXE) $(VIEW_CORNERS) $(SS_LIB_FILES) $(TT_LIB_FILES) $(FF_LIB_FILES) \
+                 $(ABSTRACT_BLOAT) $(PHYSICAL_CELLS)
+
+TECH_LEF = $(firstword $(LEF_FILES))
+
+.PHONY: cts global_route route final views
+
+# CLOCK TREE
+CTS_DIR    = $(LAYOUT_DIR)/cts
+CTS_INPUTS = $(DETAIL_PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
+             flow/corners.tcl flow/clock_figures.tcl flow/cts.tcl
+
+cts: $(CTS_DIR)/$(DESIGN_NAME).odb
+
+$(CTS_DIR)/inputs.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(CTS_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/inputs.sha
+	$(call layout_stage,cts,CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$(DETAIL_PLACE_DIR)/$(DESIGN_NAME).odb)
+
+# GLOBAL ROUTE
+ROUTE_DIR           = $(LAYOUT_DIR)/route
+GLOBAL_ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
+                      flow/corners.tcl flow/clock_figures.tcl flow/global_route.tcl
+
+global_route: $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb
+
+$(ROUTE_DIR)/global_inputs.sha: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(GLOBAL_ROUTE_SETTINGS))
+
+$(ROUTE_DIR)/$(DESIGN_NAME)_global.odb: $(ROUTE_DIR)/global_inputs.sha
+	$(call layout_stage,global_route,CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$(CTS_DIR)/$(DESIGN_NAME).odb)
+
+# DETAILED ROUTE AND FILL
+ROUTE_INPUTS = $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb $(FUNC_SDC) flow/config.mk \
+               flow/corners.tcl flow/route.tcl flow/check_m7_tracks.py
+
+route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+
+$(ROUTE_DIR)/inputs.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+# The reserved M7 tracks are checked on the routed DEF, supply straps included.
+$(ROUTE_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/inputs.sha
+	$(call layout_stage,route,CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$(ROUTE_DIR)/$(DESIGN_NAME)_global.odb)
+	$(PYTHON_EXE) flow/check_m7_tracks.py --def $(@D)/$(DESIGN_NAME).def --tech-lef $(TECH_LEF) \
+	  > $(@D)/m7_tracks.rpt || { cat $(@D)/m7_tracks.rpt; exit 1; }
+
+# EXTRACTION, FINAL TIMING AND GDS
+FINAL_DIR    = $(LAYOUT_DIR)/final
+FINAL_INPUTS = $(ROUTE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
+               flow/corners.tcl flow/clock_figures.tcl flow/final.tcl flow/stream.py
+
+final: $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+$(FINAL_DIR)/inputs.sha: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
+
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha
+	$(call layout_stage,final,CORNERS="$(SIGNOFF_CORNERS)" INPUT_DB=$(ROUTE_DIR)/$(DESIGN_NAME).odb)
+
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb
+	STAGE_DIR=$(@D) $(KLAYOUT) -zz -r flow/stream.py > $(@D)/stream.log 2>&1 || { tail -n 20 $(@D)/stream.log; exit 1; }
+
+$(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: $(FINAL_DIR)/$(DESIGN_NAME).odb ;
+
+# HAND-OFF VIEWS
+# One session for each corner; the first also writes the abstract, netlist,
+# SDC and SPEF.
+VIEWS_DIR    = $(LAYOUT_DIR)/views
+VIEWS_INPUTS = $(FINAL_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
+               flow/corners.tcl flow/views.tcl flow/check_m7_tracks.py
+
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
+
+$(VIEWS_DIR)/inputs.sha: $(VIEWS_INPUTS) FORCE
+	$(call stamp,$(VIEWS_INPUTS),$(VIEWS_SETTINGS))
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/inputs.sha
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views $$corner"; \
+	  STAGE_DIR=$(@D) CORNERS=$$corner INPUT_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(FINAL_DIR) \
+	    $(PNR) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -n 40 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) flow/check_m7_tracks.py --lef $@ > $(@D)/m7_tracks.rpt || { cat $(@D)/m7_tracks.rpt; exit 1; }

@@ -1,0 +1,315 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_figures.tcl]
+
+set design [setting DESIGN_NAME]
+set out_dir [setting STAGE_DIR]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set vt [setting CTS_VT]
+set root_cell BUFx16f_ASAP7_75t_$vt
+set trunk_cell BUFx24_ASAP7_75t_$vt
+
+proc location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc microns {point} {
+  global dbu
+  return [lmap value $point { expr {$value / $dbu} }]
+}
+
+proc box_centre {points} {
+  set xs [lsort -real [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -real [lmap point $points { lindex $point 1 }]]
+  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]]
+}
+
+proc mean_point {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# SRAM CLOCK PINS
+# The tree builder puts macros on a separate tree, clocked well before their read registers.
+# Take the SRAM clock pins off the clock net now and hang them on the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [clock_pin_of [get_cells [$inst getName]]]
+  set net [get_nets -of_objects $pin]
+  lappend sram_pins [list [get_full_name $pin] [get_full_name $net]]
+  disconnect_pin $net $pin
+}
+
+# CLOCK GATES
+# Each gate heads its own branch: it stands at the centre of its registers,
+# and its clock comes straight from the end of the trunk, with no tree between.
+set gates [lmap gate [get_cells -filter "ref_name =~ ICG*"] {
+  set clock_net [get_nets -of_objects [get_pins -of_objects $gate -filter "is_clock"]]
+  if {[get_full_name $clock_net] ne [get_full_name [get_nets -of_objects [get_ports clk_core]]]} continue
+  set gate
+}]
+set gated_nets {}
+foreach gate $gates {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set gated_net [get_nets -of_objects $output]
+  set sinks [lmap pin [get_pins -of_objects $gated_net -filter "direction == input"] {
+    location [$block findITerm [get_full_name $pin]]
+  }]
+  lassign [microns [mean_point $sinks]] x y
+  place_inst -name [get_full_name $gate] -location [list $x $y] -status PLACED
+  lappend gated_nets [get_full_name $gated_net]
+}
+
+# TRUNK
+# clk_core enters in the west corridor. A root buffer beside the pin drives a
+# trunk on M5 and M6 to the centre of the sinks, where two buffers split
+# it: one heads the register tree and the other feeds the clock gates.
+set core_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk_core]] -filter "direction == input"]
+set core_points [lmap pin $core_loads { location [$block findITerm [get_full_name $pin]] }]
+foreach entry $sram_pins {
+  if {[lindex $entry 1] eq "clk_core"} { lappend core_points [location [$block findITerm [lindex $entry 0]]] }
+}
+set sink_centre [microns [box_centre $core_points]]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set root_x [expr {[$core_box xMin] / double($dbu) + 2.0}]
+set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+
+set root [insert_buffer -net clk_core -buffer_cell $root_cell -location [list $root_x $root_y] \
+  -buffer_name clk_core_root -net_name clk_core_trunk]
+set trunk_net [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
+set gate_pins [lmap gate $gates { get_full_name [get_pins -of_objects $gate -filter "is_clock"] }]
+set gate_root [insert_buffer -load_pins [get_pins $gate_pins] -buffer_cell $trunk_cell -location $sink_centre \
+  -buffer_name clk_core_gates -net_name clk_core_gates]
+set register_pins [lmap pin [get_pins -of_objects $trunk_net -filter "direction == input"] {
+  if {[get_property $pin instance] eq $gate_root} continue
+  get_full_name $pin
+}]
+set tree_root [insert_buffer -load_pins [get_pins $register_pins] -buffer_cell $trunk_cell -location $sink_centre \
+  -buffer_name clk_core_tree -net_name clk_core_tree]
+set tree_net [get_full_name [get_nets -of_objects [get_pins -of_objects $tree_root -filter "direction == output"]]]
+set trunk_cells [list $root $gate_root $tree_root]
+foreach cell $trunk_cells { set_dont_touch $cell }
+
+# The width tables of M5 and M6 allow no double width (the next widths, 0.12
+# and 0.16 um, need wide cut classes that the router does not make), so the
+# trunk keeps the normal width and gets double spacing.
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
+assign_ndr -ndr clock_trunk -net [get_full_name $trunk_net]
+set_routing_layers -clock [setting CLOCK_TRUNK_LAYERS]
+puts "trunk [get_full_name $trunk_net] from ($root_x, $root_y) to ([join $sink_centre {, }])"
+
+# TREE
+set buffers [lmap size {4 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_ $vt }]
+set cfg_net [get_full_name [get_nets -of_objects [get_ports clk_cfg]]]
+clock_tree_synthesis -clk_nets [concat $tree_net $gated_nets $cfg_net] \
+  -buf_list $buffers -root_buf $root_cell -max_skew [setting CTS_MAX_SKEW]
+set_propagated_clock [all_clocks]
+foreach cell $trunk_cells { unset_dont_touch $cell }
+
+# SRAM CLOCK LEAVES
+# An SRAM clock pin loads as much as fifty registers, so each one gets a leaf
+# of its own: a copy of the leaf buffer of the nearest ungated register of its
+# clock, driven from the same parent net.
+proc behind_gate {net} {
+  while 1 {
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} { return 0 }
+    set cell [get_property $driver instance]
+    if {[string match ICG* [get_property $cell ref_name]]} { return 1 }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} { return 0 }
+    set net [get_nets -of_objects $inputs]
+  }
+}
+
+set core_registers [lmap pin [all_registers -clock clk_core -clock_pins] {
+  if {[[[[$block findITerm [get_full_name $pin]] getInst] getMaster] isBlock]} continue
+  set pin
+}]
+set cfg_registers [all_registers -clock clk_cfg -clock_pins]
+foreach entry $sram_pins {
+  lassign $entry pin_name source_net
+  set sram_iterm [$block findITerm $pin_name]
+  lassign [location $sram_iterm] x y
+  set best ""
+  set best_distance 1e30
+  foreach pin [expr {$source_net eq "clk_core" ? $core_registers : $cfg_registers}] {
+    lassign [location [$block findITerm [get_full_name $pin]]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance && ![behind_gate [get_nets -of_objects $pin]]} {
+      set best $pin
+      set best_distance $distance
+    }
+  }
+  set leaf [get_property [get_pins -of_objects [get_nets -of_objects $best] -filter "direction == output"] instance]
+  set parent [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
+  connect_pin $parent [get_pins $pin_name]
+  lappend trunk_cells [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [get_property $leaf ref_name] \
+    -location [microns [location [$block findITerm [get_full_name $best]]]] \
+    -buffer_name sram_clock -net_name sram_clock]
+  puts "$pin_name: own leaf beside [get_full_name $leaf], under [get_full_name $parent],\
+ [format %.1f [expr {$best_distance / $dbu}]] um from the nearest register"
+}
+estimate_parasitics -placement
+
+# BRANCH BALANCE
+# The register tree, each gated branch and clk_cfg are built apart, so each is
+# delayed at its root until its mean arrival is within the tolerance of the
+# latest clk_core branch.
+proc branch_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        lappend sinks $pin
+        continue
+      }
+      set cell [get_property $pin instance]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $output] == 1 && [llength [get_pins -of_objects $cell -filter "direction == input"]] == 1} {
+        lappend nets [get_full_name [get_nets -of_objects $output]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_late {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+set branches [dict create]
+foreach net [concat $tree_net $gated_nets $cfg_net] {
+  dict set branches $net [branch_sinks $net]
+}
+set target 0.0
+foreach net [concat $tree_net $gated_nets] {
+  set target [expr {max($target, [mean_late [dict get $branches $net]])}]
+}
+set delay_cell BUFx4_ASAP7_75t_$vt
+dict for {net sinks} $branches {
+  set added 0
+  while {$target - [mean_late $sinks] > [setting CTS_BRANCH_TOLERANCE] && $added < 16} {
+    lappend trunk_cells [insert_buffer -net $net -buffer_cell $delay_cell -buffer_name clock_balance -net_name clock_balance]
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "branch %-40s %5d sinks, mean late arrival %6.1f ps, %d delay buffers" $net [llength $sinks] [mean_late $sinks] $added]
+}
+
+# CHAIN REGISTERS
+# The south chain registers must clock no later than the north ones and at
+# most 25 ps earlier, or the abutted path between two instances loses its hold
+# or setup margin. The groups are found from the chain ports (port_registers). Their leaf
+# drivers are resized a step at a time until the south group leads by an amount
+# inside CTS_CHAIN_LEAD; a delay buffer is the last resort, because one buffer
+# moves a group by more than the whole window.
+proc leaf_drivers {pins} {
+  set drivers {}
+  foreach pin $pins {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    lappend drivers [get_full_name [get_property $driver instance]]
+  }
+  return [lsort -unique $drivers]
+}
+
+# Moves each driver one size along the buffer list; returns how many moved.
+proc resize_drivers {drivers step} {
+  global buffers
+  set moved 0
+  foreach name $drivers {
+    set cell [get_cells $name]
+    set index [lsearch $buffers [get_property $cell ref_name]]
+    set next [expr {$index + $step}]
+    if {$index < 0 || $next < 0 || $next >= [llength $buffers]} continue
+    replace_cell $cell [lindex [get_lib_cells */[lindex $buffers $next]] 0]
+    incr moved
+  }
+  return $moved
+}
+
+proc delay_group {pins name} {
+  global delay_cell trunk_cells
+  foreach net [lsort -unique [lmap pin $pins { get_full_name [get_nets -of_objects $pin] }]] {
+    set loads [lmap pin $pins {
+      if {[get_full_name [get_nets -of_objects $pin]] ne $net} continue
+      get_full_name $pin
+    }]
+    lappend trunk_cells [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $loads] \
+      -buffer_name ${name}_skew -net_name ${name}_skew]
+  }
+}
+
+set south [port_registers {chain_s_*}]
+set north [port_registers {chain_n_*}]
+lassign [setting CTS_CHAIN_LEAD] lead_least lead_most
+for {set round 0} {$round < 10} {incr round} {
+  lassign [arrival_stats $south ss] - south_mean -
+  lassign [arrival_stats $north ss] - north_mean -
+  set lead [expr {$north_mean - $south_mean}]
+  puts [format "chain round %d: south leads north by %.1f ps" $round $lead]
+  if {$lead < $lead_least} {
+    if {![resize_drivers [leaf_drivers $south] 1] && ![resize_drivers [leaf_drivers $north] -1]} {
+      delay_group $north chain_north
+    }
+  } elseif {$lead > $lead_most} {
+    if {![resize_drivers [leaf_drivers $south] -1] && ![resize_drivers [leaf_drivers $north] 1]} {
+      delay_group $south chain_south
+    }
+  } else {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets follow the mean arrival at the registers once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+# Timing repair must leave the hand-built parts of the tree as they are.
+foreach cell $trunk_cells { set_dont_touch $cell }
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+set report [open $out_dir/$design.rpt w]
+clock_figures $report [setting CORNERS]
+set masters [lmap inst [$block getInsts] { [$inst getMaster] getName }]
+puts $report [format "cells %d, SLVT %d" [llength $masters] [llength [lsearch -all -regexp $masters {_SL$}]]]
+sta::with_output_to_variable slack { report_worst_slack -max; report_worst_slack -min; report_tns }
+puts -nonewline $report $slack
+close $report
+puts [exec cat $out_dir/$design.rpt]
+
+report_clock_latency > $out_dir/latency.rpt
+report_clock_skew > $out_dir/skew.rpt
+report_cts -out_file $out_dir/tree.rpt
+report_checks -path_delay max -group_path_count 5 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $out_dir/hold.rpt
+
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
