@@ -9,6 +9,7 @@ PNR := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 # SIMULATION
 SIM_THREADS := 8
 SIM := poppy sim --threads $(SIM_THREADS)
+SIM_GATES := $(SIM) -nospecify
 
 # EQUIVALENCE
 EQUIV_THREADS := 8
