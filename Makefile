@@ -56,6 +56,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # LAYOUT
 include flow/flow.mk
+include flow/back_end.mk
 
 ci-flow: place
 
@@ -84,6 +85,36 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
 ci: bench synth eqcheck early check-floorplan
+
+# OWN MEASUREMENTS
+# What the sign-off command does not measure, on the routed layout.
+SS_SPEF := $(FINAL_DIR)/$(DESIGN_NAME)_ss.spef
+
+slvt-share: final
+	SLVT_INPUT=$(FINAL_DIR)/$(DESIGN_NAME).def $(PNR) scripts/slvt_share.tcl
+
+clock-report: final
+	CLOCK_INPUT=$(FINAL_DIR)/$(DESIGN_NAME).def CLOCK_SPEF=$(SS_SPEF) $(PNR) scripts/clock_report.tcl
+
+abutment: final views
+	ABUTMENT_TIMER="$(PNR)" tclsh scripts/abutment_check.tcl
+
+scan-shift: final
+	SIM_GATES="$(SIM_GATES)" scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN_NAME).v
+
+reset-x: synth
+	SIM="$(SIM)" scripts/reset_xcheck.sh
+	SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(SYNTH_NETLIST)
+
+own-checks: slvt-share clock-report abutment scan-shift reset-x
+
+# SIGN-OFF
+# The whole run, then the own measurements; a miss in either fails.
+signoff: final views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks
+
+.PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks signoff
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff
