@@ -67,11 +67,11 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_CORES := 8
 
-eqcheck: place
-	$(EQUIV) $(PLACE_DIR)/$(DESIGN_NAME).v $(SYNTH_DIR)/stages $(BUILD_DIR)/eqcheck/place
+equiv: place
+	$(EQUIV) $(PLACE_DIR)/$(DESIGN_NAME).v $(SYNTH_DIR)/stages $(BUILD_DIR)/equiv/place
 
-eqcheck-synth: synth
-	$(EQUIV) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD_DIR)/eqcheck/synth
+equiv-synth: synth
+	$(EQUIV) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD_DIR)/equiv/synth
 
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACE_DIR)/$(DESIGN_NAME).def
@@ -84,7 +84,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
-ci: bench synth eqcheck early check-floorplan
+ci: bench synth equiv early check-floorplan
 
 # OWN MEASUREMENTS
 # What the sign-off command does not measure, on the routed layout.
@@ -119,4 +119,4 @@ signoff: final views
 clean:
 	rm -rf $(BUILD_DIR) build/signoff
 
-.PHONY: eqcheck eqcheck-synth early check-floorplan bench ci clean
+.PHONY: equiv equiv-synth early check-floorplan bench ci clean
