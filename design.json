@@ -37,6 +37,7 @@
       "+test=workload",
       "+test=sizes",
       "+test=ties",
+      "+test=selection",
       "+test=random +seed=7",
       "+test=framing",
       "+test=regs",

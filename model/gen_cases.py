@@ -476,7 +476,109 @@ def random_case():
     return case
 
 
-CASES = (workload_case, sizes_case, ties_case, framing_case, regs_case, random_case)
+def descending_second_cu(rng, tag, position, side):
+    """Offsets 1 to 12 each take over kX2 at one position, a few SAD units below the offset before."""
+    for _ in range(40):
+        partitions = rng.sample(range(64), gpm.NUM_POSITIONS)
+        near_own, near_other = [480] * 13, [480] * 13
+        near_own[0] = 16
+        near_other[rng.randrange(1, 13)] = 16
+        near_a, near_b = (near_own, near_other) if side == "A" else (near_other, near_own)
+        job = region_job(rng, tag, 3, 3, partitions, partitions[position], near_a, near_b)
+        weight_map = gpm.weights(partitions[position], 3, 3)
+
+        # One sample that this side owns fully moves away from the source by m_k, so SAD_X(k) = SAD_X(0) + 8 m_k
+        preds = job.preds_a if side == "A" else job.preds_b
+        owned = [n for n, w in enumerate(weight_map) if (w if side == "A" else 8 - w) == 8]
+        sample = rng.choice(owned)
+        direction = 1 if gpm.round10(preds[0][sample]) >= job.source[sample] else -1
+        table_a, table_b = gpm.sad_tables(job.source, job.preds_a, job.preds_b, weight_map)
+        base_sad = (table_a if side == "A" else table_b)[0]
+
+        # SAD_X(1) has bit 7 set and the descent spans less than 128, so a kX2 SAD that
+        # lost a high bit when stored would keep offset 1 to the end of the pass
+        first_step = next(m for m in range(12, 44) if (base_sad + 8 * m) & 0x80)
+        for k in range(1, gpm.NUM_OFFSETS):
+            preds[k] = list(preds[0])
+            preds[k][sample] = clip16(preds[0][sample] + 16 * direction * (first_step + 1 - k))
+
+        split_bits = [255] * gpm.NUM_POSITIONS
+        split_bits[position] = 0
+        offset_bits = [rng.randint(0, 20) for _ in range(gpm.NUM_OFFSETS)]
+        offset_bits[0] = 255
+        registers = gpm.Registers(256, split_bits, offset_bits)
+
+        evaluation = gpm.evaluate(job, registers)
+        table = (evaluation.sad_a if side == "A" else evaluation.sad_b)[position]
+        bests = (evaluation.best_a if side == "A" else evaluation.best_b)[position]
+        best = evaluation.decision
+        own_k = best.ka if side == "A" else best.kb
+        falling = all(table[k] > table[k + 1] > table[0] for k in range(1, 12))
+        if (falling and table[1] & 0x80 and table[1] - table[12] < 128 and bests == (0, 12)
+                and best.position == position and own_k == 12):
+            return job, registers, (f"side {side} at position {position}: SAD falls from "
+                                    f"{table[1]} to {table[12]} over offsets 1 to 12, "
+                                    f"k{side}1 0, k{side}2 12")
+    raise RuntimeError(f"tag 0x{tag:04x}: no falling kX2 sequence found")
+
+
+def lowest_selected_cu(rng, tag, lowest):
+    """Positions below lowest hold partitions far from the content, so the first refined position is lowest."""
+    true_partition = rng.randrange(64)
+    true_map = gpm.weights(true_partition, 3, 3)
+    by_distance = sorted(range(64), key=lambda n: sum(abs(a - b) for a, b in
+                                                      zip(gpm.weights(n, 3, 3), true_map)))
+    near, far = by_distance[1:24], by_distance[-16:]
+    for _ in range(40):
+        partitions = (rng.sample(far, lowest) + [true_partition]
+                      + rng.sample(near, gpm.NUM_POSITIONS - lowest - 1))
+        job = region_job(rng, tag, 3, 3, partitions, true_partition, [24] * 13, [24] * 13)
+        split_bits = [255] * gpm.NUM_POSITIONS
+        split_bits[lowest] = 0
+        registers = gpm.Registers(256, split_bits, [rng.randint(0, 20) for _ in range(13)])
+        evaluation = gpm.evaluate(job, registers)
+        if min(evaluation.selected) == lowest and evaluation.decision.position == lowest:
+            return job, registers, f"positions 0 to {lowest - 1} not selected, position {lowest} wins"
+    raise RuntimeError(f"tag 0x{tag:04x}: no selection above position {lowest - 1} found")
+
+
+def selection_case():
+    rng = random.Random(0x5EED0007)
+    case = Case("selection")
+    builders = (
+        lambda r: descending_second_cu(r, 0x0600, 8, "B"),
+        lambda r: descending_second_cu(r, 0x0601, 0, "A"),
+        lambda r: descending_second_cu(r, 0x0602, 5, "B"),
+        lambda r: descending_second_cu(r, 0x0603, 14, "A"),
+        lambda r: lowest_selected_cu(r, 0x0604, 4),
+        lambda r: lowest_selected_cu(r, 0x0605, 7),
+    )
+    for build in builders:
+        job, registers, note = build(rng)
+        case.add_job(job, registers, note)
+    return case
+
+
+def snapshot_case():
+    """One CU twice, with LAMBDA the only register that differs and a different split chosen."""
+    rng = random.Random(0x5EED0008)
+    case = Case("snapshot")
+    job = realistic_job(rng, 0x0700, 3, 3)
+    for _ in range(200):
+        before = random_registers(rng, (64, 2048), (0, 255))
+        after = gpm.Registers(rng.randint(64, 2048), list(before.split_bits), list(before.offset_bits))
+        decisions = [gpm.evaluate(job, r).decision for r in (before, after)]
+        if decisions[0].position != decisions[1].position:
+            break
+    else:
+        raise RuntimeError("snapshot: no LAMBDA pair with distinct decisions")
+    case.add_job(job, before, "LAMBDA of cu 1 written at the edge that accepts beat 1")
+    case.add_job(job, after, "same beats as cu 0, LAMBDA written one clk_cfg edge before beat 1")
+    return case
+
+
+CASES = (workload_case, sizes_case, ties_case, framing_case, regs_case, random_case,
+         selection_case, snapshot_case)
 
 
 def main():
