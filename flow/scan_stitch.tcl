@@ -59,6 +59,91 @@ foreach inst [$block getInsts] {
   }
 }
 
+# RESET FLOPS
+# The resets are synchronous, so a flop resets when the gate that drives its D
+# has an input on a reset net. Those nets start at the register of each reset
+# pipe that drives out of the pipe, and run on through buffers and inverters.
+set reset_nets {}
+foreach pipe [$block getModInsts] {
+  if {![regexp {^gpm_reset_pipe} [[$pipe getMaster] getName]]} {
+    continue
+  }
+  set prefix "[$pipe getName]/"
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] != 0 || ![regexp {^SDFH} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[string first $prefix [[$iterm getInst] getName]] != 0} {
+        lappend reset_nets $net
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    error "[$pipe getName]: no register drives the reset out of the pipe"
+  }
+}
+
+# Buffers and inverters
+set queue $reset_nets
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set is_reset([$net getName]) 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set next [$output getNet]
+      if {[$output isOutputSignal] && $next ne "NULL" && ![info exists is_reset([$next getName])]} {
+        lappend queue $next
+      }
+    }
+  }
+}
+
+proc has_reset {flop} {
+  global is_reset
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[info exists is_reset([$net getName])]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [info exists is_reset([[$input getNet] getName])]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A chain's last flop needs a reset, and a QN that drives no other port.
+proc can_end {flop} {
+  set net [[$flop findITerm QN] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [has_reset $flop]}]
+}
+
+proc distance {inst box} {
+  set inst_box [$inst getBBox]
+  return [expr {abs([$inst_box xMin] - [$box xMin]) + abs([$inst_box yMin] - [$box yMin])}]
+}
+
 # ORDER BY LOCATION
 # A chain covers a horizontal band. It runs east along the lower half of the
 # band and back west along the upper half, so that it starts and ends near its
@@ -91,19 +176,32 @@ proc band_order {flops} {
   return $order
 }
 
-proc stitch {block index flops} {
-  # The scan output must come from a flop whose QN drives no other port.
-  set last [lindex $flops end]
-  set position [expr {[llength $flops] - 1}]
-  while {[llength [[[$last findITerm QN] getNet] getBTerms]] > 0 || [[$last findITerm QN] getNet] eq "NULL"} {
-    incr position -1
-    if {$position < 0} {
-      error "chain $index: no flop can drive scan_out\[$index\]"
+# LAST FLOP
+# scan_out is read in functional mode too, so it must be known once reset
+# ends: a chain ends on its flop with a reset nearest the port, and the rest
+# keep their order by location.
+proc last_flop {block index flops} {
+  set port [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+  set last NULL
+  foreach flop $flops {
+    if {[can_end $flop] && ($last eq "NULL" || [distance $flop $port] < [distance $last $port])} {
+      set last $flop
     }
-    set last [lindex $flops $position]
   }
-  set flops [concat [lreplace $flops $position $position] [list $last]]
+  if {$last eq "NULL"} {
+    error "chain $index: no flop with a reset can drive scan_out\[$index\]"
+  }
+  return $last
+}
 
+proc chain_order {block index flops} {
+  set last [last_flop $block $index $flops]
+  set others [lsearch -all -inline -exact -not $flops $last]
+  return [concat [band_order $others] [list $last]]
+}
+
+proc stitch {block index flops} {
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
@@ -123,7 +221,6 @@ proc stitch {block index flops} {
   }
 
   # Drop the tie-off that held the port low in the RTL once nothing else uses it.
-  set scan_out [$block findBTerm "scan_out\[$index\]"]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
@@ -150,7 +247,7 @@ proc stitch {block index flops} {
   foreach from [lrange $boxes 0 end-1] to [lrange $boxes 1 end] {
     incr length [expr {abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])}]
   }
-  return [list [llength $flops] [expr {$length / [$block getDbUnitsPerMicron]}]]
+  return [list [llength $flops] [expr {$length / [$block getDbUnitsPerMicron]}] [[lindex $flops end] getName]]
 }
 
 # CHAINS
@@ -173,16 +270,85 @@ foreach flop $core_flops {
 set by_height [lsort -integer -index 1 $by_height]
 
 set report [open $::env(STAGE_DIR)/scan_chains.rpt w]
-puts $report [format "%-6s %-9s %6s %9s" chain clock flops "wire um"]
-puts $report [format "%-6s %-9s %6d %9d" $cfg_chain clk_cfg {*}[stitch $block $cfg_chain [band_order $cfg_flops]]]
+puts $report [format "%-6s %-9s %6s %9s  %s" chain clock flops "wire um" "last flop"]
+puts $report [format "%-6s %-9s %6d %9d  %s" $cfg_chain clk_cfg {*}[stitch $block $cfg_chain [chain_order $block $cfg_chain $cfg_flops]]]
 
 set bands [llength $core_chains]
 set total [llength $by_height]
+set band_flops {}
 for {set band 0} {$band < $bands} {incr band} {
   set first [expr {$band * $total / $bands}]
   set last [expr {($band + 1) * $total / $bands - 1}]
-  set flops [lmap point [lrange $by_height $first $last] {lindex $point 0}]
+  lappend band_flops [lmap point [lrange $by_height $first $last] {lindex $point 0}]
+}
+
+# RESET FLOP TRADES
+# Only control flops have a reset, and they gather mid-core, so a band may
+# have none. Such a band takes the one nearest its scan_out from a band that
+# has two or more. Each band in between hands its edge flop on towards the
+# donor, so that every band keeps its count and stays compact.
+proc ends_of {flops} {
+  set ends {}
+  foreach flop $flops {
+    if {[can_end $flop]} {
+      lappend ends $flop
+    }
+  }
+  return $ends
+}
+
+for {set band 0} {$band < $bands} {incr band} {
+  set last_of($band) NULL
+}
+for {set band 0} {$band < $bands} {incr band} {
+  if {[llength [ends_of [lindex $band_flops $band]]] > 0} {
+    continue
+  }
   set chain [lindex $core_chains $band 0]
-  puts $report [format "%-6s %-9s %6d %9d" $chain clk_core {*}[stitch $block $chain [band_order $flops]]]
+  set port [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set taken NULL
+  for {set other 0} {$other < $bands} {incr other} {
+    set ends [ends_of [lindex $band_flops $other]]
+    if {[llength $ends] < 2} {
+      continue
+    }
+    foreach flop $ends {
+      if {$taken eq "NULL" || [distance $flop $port] < [distance $taken $port]} {
+        set taken $flop
+        set donor $other
+      }
+    }
+  }
+  if {$taken eq "NULL"} {
+    error "chain $chain: no flop with a reset in its band, and no band has one to spare"
+  }
+  lset band_flops $donor [lsearch -all -inline -exact -not [lindex $band_flops $donor] $taken]
+  set last_of($band) $taken
+
+  # Hand on, lowest or highest first
+  set step [expr {$donor > $band ? 1 : -1}]
+  for {set from $band} {$from != $donor} {incr from $step} {
+    set flops [lindex $band_flops $from]
+    set to [expr {$from + $step}]
+    if {$step > 0} {
+      lset band_flops $from [lrange $flops 0 end-1]
+      lset band_flops $to [linsert [lindex $band_flops $to] 0 [lindex $flops end]]
+    } else {
+      lset band_flops $from [lrange $flops 1 end]
+      lset band_flops $to [concat [lindex $band_flops $to] [list [lindex $flops 0]]]
+    }
+  }
+  puts "Scan stitch: chain $chain ends on [$taken getName] from chain [lindex $core_chains $donor 0]"
+}
+
+for {set band 0} {$band < $bands} {incr band} {
+  set chain [lindex $core_chains $band 0]
+  set flops [lindex $band_flops $band]
+  if {$last_of($band) ne "NULL"} {
+    set order [concat [band_order $flops] [list $last_of($band)]]
+  } else {
+    set order [chain_order $block $chain $flops]
+  }
+  puts $report [format "%-6s %-9s %6d %9d  %s" $chain clk_core {*}[stitch $block $chain $order]]
 }
 close $report
