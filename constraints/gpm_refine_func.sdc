@@ -17,8 +17,12 @@ set_clock_uncertainty -from clk_core -to clk_cfg -hold 58
 set_clock_uncertainty -from clk_cfg -to clk_core -hold 58
 
 # MODE
-# Functional mode holds scan shift off. Shift paths are timed in the shift mode.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets ::scan_free so that its hold repair also sees the scan
+# enable and shift paths, which sign-off times in the shift mode.
+if {![info exists ::scan_free] || !$::scan_free} {
+    # Functional mode holds scan shift off. Shift paths are timed in the shift mode.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

@@ -1,4 +1,6 @@
 set ::clock_tree_built 1
+# Scan enable left free, so that repair covers the shift paths too
+set ::scan_free 1
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 

@@ -21,6 +21,8 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 
 # CONSTRAINTS
+# Scan enable left free, so that repair covers the shift paths too
+set ::scan_free 1
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_FILE)
 
