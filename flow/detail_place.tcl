@@ -3,6 +3,11 @@ source flow/load.tcl
 set stage_dir $::env(STAGE_DIR)
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 
+# PORT BUFFERS
+# Every switching port gets its own buffer, so that the top sees one small
+# load and the block's own wiring stays inside.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
