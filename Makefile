@@ -108,13 +108,27 @@ reset-x: synth
 
 own-checks: slvt-share clock-report abutment scan-shift reset-x
 
+# IR FEED POINTS
+# The sign-off configuration includes the feed points of the top's M8 straps
+# on the block's M7 pins. They follow the grid, so a changed grid must be
+# written again with feed-points-update and committed.
+FEED_POINTS := signoff/$(DESIGN_NAME).power.toml
+
+feed-points: final
+	python3 scripts/feed_points.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/feed_points.toml
+	@cmp -s $(FINAL_DIR)/feed_points.toml $(FEED_POINTS) \
+	  || { echo "$(FEED_POINTS) differs from the final grid: run make feed-points-update"; exit 1; }
+
+feed-points-update: final
+	python3 scripts/feed_points.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FEED_POINTS)
+
 # SIGN-OFF
 # The whole run, then the own measurements; a miss in either fails.
-signoff: final views
+signoff: final views feed-points
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks
 
-.PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks signoff
+.PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks feed-points feed-points-update signoff
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff

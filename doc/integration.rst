@@ -42,5 +42,5 @@ Power and metal
 
 - The block uses M1 to M7. Its supply pins are narrow vertical M7 straps (VDD and VSS), and M8 and M9 belong to the top, which brings power down from them.
 - Every third M7 track over the block carries no block metal, for buses that cross the column. The free tracks are those at 0.016 um + n x 0.192 um from the block's west edge (M7 pitch 0.064 um), so the block must be placed at an x that is a multiple of 0.192 um in the top's M7 track grid.
-- The block's static IR drop is computed with feed points where the top's M8 straps cross the block's M7 supply pins. We assume M8 straps of each rail every 20 um. The block keeps its drop within 2% of the supply on each rail. The top's own share of drop comes on top of that and must be budgeted at the top.
+- The block's static IR drop is computed with feed points where the top's M8 straps cross the block's M7 supply pins. We assume an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the block's south edge (scripts/feed_points.py writes the points into the sign-off configuration). The block keeps its drop within 2% of the supply on each rail. The top's own share of drop comes on top of that and must be budgeted at the top.
 - The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each.

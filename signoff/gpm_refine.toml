@@ -1,4 +1,4 @@
-include = "signoff/gpm_refine.limits.toml"
+include = ["signoff/gpm_refine.limits.toml", "signoff/gpm_refine.power.toml"]
 design = "design.json"
 
 # clk_cfg is divided from the source of clk_core at the top, rising edges aligned
@@ -17,6 +17,17 @@ sdc = ["constraints/gpm_refine_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gpm_refine_shift.sdc"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "address bits 1:0 are ignored, as the interface specifies"
 
 # MACROS
 [[macro]]
