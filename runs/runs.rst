@@ -38,3 +38,13 @@ Until the tree is built they are with ideal clocks.
      -
      - 16,482 with macros
      - :doc:`r02_placement`
+   * - r03
+     - b8d9d73
+     - GDS and whole sign-off (FAIL)
+     - +17.1
+     - 0
+     - -56.4 (shift), +8.3 (func, FF)
+     - 0
+     - 0
+     - 8,165 cells, 57,484 placed
+     - :doc:`r03_first_signoff`
