@@ -79,9 +79,9 @@ early: place
 check-floorplan: place
 	PLACE_DEF=$(PLACE_DIR)/$(DESIGN_NAME).def $(PNR) scripts/check_floorplan.tcl
 
-# The mutants run only once the testbench passes on the RTL.
+# Coverage runs from RTL freeze on, and the mutants once the bench passes.
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/bench
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
 ci: bench synth equiv early check-floorplan

@@ -6,6 +6,8 @@ export THREADS            = 8
 # FLOORPLAN
 export CORE_UTILIZATION   = 52         # cells and macros over the core, from the synthesized area
 export CORE_ASPECT_RATIO  = 1.6        # width over height
+export CORE_ROWS          = 512        # frozen outline: core 221.184 x 138.240 um
+export CORE_SITES         = 4096
 export CORE_MARGIN        = 2.16       # die to core; a multiple of the row height and the M4 pitch
 export PLACE_SITE         = asap7sc7p5t
 export MACRO_PIN_CHANNEL  = 20         # between the two prediction macros of one side

@@ -82,6 +82,13 @@ if {$core_height < $stack_height} {
 # Whole rows and sites, so that nothing is lost to snapping
 set rows [expr {int(ceil($core_height / $row_height / $row_group)) * $row_group}]
 set sites [expr {int(round($rows * $row_height * $aspect / $site_width))}]
+
+# The outline is frozen with the RTL, so a later netlist keeps it.
+if {[setting CORE_ROWS] ne ""} {
+  puts "Outline from utilization: $rows rows of $sites sites; frozen outline: [setting CORE_ROWS] rows of [setting CORE_SITES] sites"
+  set rows [setting CORE_ROWS]
+  set sites [setting CORE_SITES]
+}
 set margin [setting CORE_MARGIN]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
