@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8c30481, the RTL of the first whole sign-off run (r03), with NUM_EVAL = 4.
+The RTL is frozen as it has stood since commit 9db7f99, which is also the RTL of the first whole sign-off run (r03), with NUM_EVAL = 4.
 
 - The synthesized netlist has 49,149 cells (r03's synth_cells), 9,092 of them registers, and the routed layout 57,484 placed cells.
 - The outline is frozen at a die of 225.504 x 142.560 um (32,148 um2) and a core of 221.184 x 138.240 um (512 rows of 4,096 sites), which the first synthesis gave at 52% starting utilization and 1.6:1 (r01). flow/config.mk now sets it directly.
