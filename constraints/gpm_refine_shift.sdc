@@ -8,6 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock-path slew at ss. Wires are the same at every corner and cells only
+# faster at tt, so this keeps every clock pin under the 60 ps of tt.
+set_max_transition 60 -clock_path [all_clocks]
+
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -6,8 +6,10 @@ proc setting {name default} {
   return $default
 }
 set design [setting CLOCK_INPUT build/gpm_refine/final/gpm_refine.def]
-set spef [setting CLOCK_SPEF build/gpm_refine/final/gpm_refine_SS.spef]
+# The TT and FF files stand beside the SS one, with _tt and _ff for _ss.
+set spef [setting CLOCK_SPEF build/gpm_refine/final/gpm_refine_ss.spef]
 set sdc [setting CLOCK_SDC constraints/gpm_refine_func.sdc]
+set slew_sdcs [setting CLOCK_SLEW_SDCS {constraints/gpm_refine_func.sdc constraints/gpm_refine_shift.sdc}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set insertion_limit 350.0
 set skew_limit 80.0
@@ -15,21 +17,26 @@ set chain_early_limit 25.0
 
 # SPEF "estimate" times a tree from its placement alone, before routing.
 set estimate [expr {$spef eq "estimate"}]
-foreach file [concat $design $sdc [expr {$estimate ? {} : $spef}]] {
+foreach file [concat $design $sdc $slew_sdcs [expr {$estimate ? {} : [lmap corner {ss tt ff} { string map [list _ss.spef _$corner.spef] $spef }]}]] {
   if {![file exists $file]} {
     puts "clock_report: FAIL: $file does not exist"
     exit 1
   }
 }
 
-# READ DESIGN AT SS
-foreach flavor {R L SL} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavor}VT_SS_nldm_*.lib*] {
-    read_liberty $lib
+# READ DESIGN AT SS, TT AND FF
+set corners {ss tt ff}
+define_corners {*}$corners
+foreach corner $corners {
+  set name [string toupper $corner]
+  foreach flavor {R L SL} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavor}VT_${name}_nldm_*.lib*] {
+      read_liberty -corner $corner $lib
+    }
   }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 if {[string match *.odb $design]} {
   read_db $design
 } else {
@@ -45,7 +52,9 @@ if {$estimate} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 } else {
-  read_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner [string map [list _ss.spef _$corner.spef] $spef]
+  }
 }
 
 # Insertion is read from an ideal edge at the pin, as the hand-off views give it to the top, so the
@@ -56,6 +65,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Insertion and skew are properties of the built tree, so they are read without the OCV derates.
+# Arrival properties take the latest corner, which is SS at every pin.
 unset_timing_derate
 
 # CLK_CORE SINKS
@@ -170,6 +180,82 @@ if {[lindex $worst_late 0] ne ""} {
   }
   if {[lindex $worst_early 1] < -$chain_early_limit} {
     lappend failures [format "a south chain register is clocked %.1f ps before its north twin (%s)" [expr {-[lindex $worst_early 1]}] [lindex $worst_early 0]]
+  }
+}
+
+# CLOCK-PATH SLEW
+# Every pin of the trees: buffers and gates, in and out, and the clock pins of
+# registers and SRAMs. Each mode's SDC is read whole, drivers included, as
+# sign-off reads it; the modes differ in periods and scan_en alone.
+proc clock_tree_pins {} {
+  set pins {}
+  set nets [lmap port {clk_core clk_cfg} { get_nets -of_objects [get_ports $port] }]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend pins $pin
+      if {[get_property $pin is_register_clock]} {
+        continue
+      }
+      set cell [get_property $pin instance]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $output] == 1} {
+        lappend pins $output
+        lappend nets [get_nets -of_objects $output]
+      }
+    }
+  }
+  return $pins
+}
+
+proc max_slew {pin corner} {
+  sta::with_output_to_variable text { report_slews -corner $corner -digits 3 $pin }
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text - rise fall]} {
+    return 0.0
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# The limit that the SDC puts on a clock pin, from the checker's own line.
+proc clock_path_limit {pin corner} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -verbose -scenes $corner -net [get_full_name [get_nets -of_objects $pin]]
+  }
+  if {[regexp {max slew\s+([0-9.]+)} $text - limit]} {
+    return $limit
+  }
+  return ""
+}
+
+set tree_pins [clock_tree_pins]
+set ::no_driving_cell 0
+foreach mode_sdc $slew_sdcs {
+  regexp {_([a-z]+)\.sdc$} $mode_sdc - mode
+  read_sdc $mode_sdc
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    set limit [clock_path_limit [lindex $sinks 0] $corner]
+    if {$limit eq ""} {
+      lappend failures "$mode_sdc sets no clock-path slew limit"
+      break
+    }
+    set worst {"" 0.0}
+    set over 0
+    foreach pin $tree_pins {
+      set slew [max_slew $pin $corner]
+      if {$slew > $limit} {
+        incr over
+      }
+      if {$slew > [lindex $worst 1]} {
+        set worst [list [get_full_name $pin] $slew]
+      }
+    }
+    puts [format "  slew %-5s %s    %6.1f ps  at %s  (limit %.0f, %d of %d pins over)" \
+      $mode $corner [lindex $worst 1] [lindex $worst 0] $limit $over [llength $tree_pins]]
+    if {$over} {
+      lappend failures [format "clock slew %.1f ps at %s in %s at %s is over %.0f ps (%d pins over)" \
+        [lindex $worst 1] [lindex $worst 0] $mode $corner $limit $over]
+    }
   }
 }
 
