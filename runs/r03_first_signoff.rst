@@ -51,3 +51,7 @@ Causes and fixes:
 - runs/signoff.csv is written by a run with --record once the design passes.
 
 The IR figure of this run was taken with every M7 pin as a feed point, which is optimistic. The next runs use the feed points where the top's M8 straps cross the M7 pins.
+
+The routed layout of the run, with fill in every row:
+
+.. image:: routed_r03.png
