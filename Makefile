@@ -124,8 +124,9 @@ feed-points-update: final
 
 # SIGN-OFF
 # The whole run, then the own measurements; a miss in either fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 signoff: final views feed-points
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 .PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks feed-points feed-points-update signoff
