@@ -44,3 +44,23 @@ Power and metal
 - Every third M7 track over the block carries no block metal, for buses that cross the column. The free tracks are those at 0.016 um + n x 0.192 um from the block's west edge (M7 pitch 0.064 um), so the block must be placed at an x that is a multiple of 0.192 um in the top's M7 track grid.
 - The block's static IR drop is computed with feed points where the top's M8 straps cross the block's M7 supply pins. We assume an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the block's south edge (scripts/feed_points.py writes the points into the sign-off configuration). The block keeps its drop within 2% of the supply on each rail. The top's own share of drop comes on top of that and must be budgeted at the top.
 - The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each.
+
+Timing views
+------------
+
+We hand over one Liberty view per corner (gpm_refine_ss.lib, gpm_refine_tt.lib and gpm_refine_ff.lib), written from the functional constraints with the block's derates set, together with the abstract, the netlist and the SPEF.
+The clock-to-output arcs and the clock tree latencies in the views are nominal.
+The setup and hold arcs at the inputs already carry the block's own variation: a late data path from the pin against an early capture clock for setup, and the reverse for hold.
+
+The top therefore applies its 5% derates (0.95 early, 1.05 late, on cell and net delays) to the gpm_refine cells as to any other cell, and leaves their check arcs alone (no -cell_check derate on gpm_refine).
+The 10% of the typical-only SRAM views does not apply to gpm_refine: no path from a port reaches an SRAM macro.
+The clock uncertainty (27 ps for setup and 8 ps for hold) stays at the top.
+The views carry no common clock path, so the top gets no pessimism removal inside the block; two abutted instances share only the top's clock net, which loses nothing.
+
+Each input pin's capacitance stands for the whole wire behind it, and the check arcs include that wire's delay, so the top adds only its own wiring to the pins (none on the abutted chain nets).
+At SS the chain nets reach slews of 330 to 370 ps, a little beyond the last table index of about 320 ps, and the top extrapolates there.
+
+make abutment times two abutted instances on the views and flat with both netlists and SPEF, with these derates and uncertainties in both.
+The flat timing joins the two halves of each net between the instances into one net, because read_spef -path alone leaves the receiving half unjoined and drops its wire delay.
+The views agree with flat timing within 8.1 ps at SS, 6.8 ps at TT and 5.8 ps at FF on every chain path, slightly pessimistic for setup and optimistic for hold where the slews are beyond the tables.
+The tightest flat hold slack at FF is 110.6 ps, on chain_data[51].

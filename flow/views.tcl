@@ -14,6 +14,9 @@ set final_dir [setting FINAL_DIR]
 read_spef -corner $corner $final_dir/${design}_$corner.spef
 
 # TIMING VIEW
+# The SDC's derates stay set here. write_timing_model leaves them out of the
+# clock-to-output arcs, which the top derates, and folds them into the setup
+# and hold arcs, which the top does not.
 write_timing_model -corner $corner -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 
 # ABSTRACT, NETLIST AND CONSTRAINTS

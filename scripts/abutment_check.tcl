@@ -54,6 +54,7 @@ if {[info exists ::env(ABUTMENT_METHOD)]} {
     set spef [find_one $final_dir *${corner}*.spef "SPEF"]
     read_spef -path u_south $spef
     read_spef -path u_north $spef
+    read_spef $work_dir/${corner}_boundary.spef
   }
 
   create_clock -name clk_core -period $period_core [get_ports clk_core]
@@ -145,6 +146,179 @@ foreach instance {u_south u_north} {
 }
 puts $wrapper "endmodule"
 close $wrapper
+
+# BOUNDARY PARASITICS
+# read_spef -path leaves each net between the instances in two halves that no resistor joins, and the flat
+# session then sees the receiving half as a bare capacitance, without its wire delay. Both halves go into one
+# top-level net here, joined where the pins abut; it is read after the blocks' SPEF and replaces their halves.
+# Coupling is grounded, as read_spef does by default.
+proc node_name {token own_index port junction top_net offset prefix map} {
+  if {$token eq $port} {
+    return $junction
+  }
+  if {[regexp {^\*(\d+):(.+)$} $token -> index suffix]} {
+    if {$index eq $own_index} {
+      return "$top_net:[expr {$offset + $suffix}]"
+    }
+    return "$prefix/[dict get $map $index]:$suffix"
+  }
+  return "$prefix/$token"
+}
+
+proc write_boundary_spef {block_spef pair_spef links ports} {
+  # SHARED PORTS
+  set wanted {}
+  foreach port $ports {
+    lassign $port name range
+    foreach instance {u_south u_north} {
+      if {![dict exists $links $instance,$name]} {
+        continue
+      }
+      set net [dict get $links $instance,$name]
+      if {$range eq ""} {
+        dict lappend wanted $name [list $instance $net]
+      } else {
+        regexp {\[(\d+):(\d+)\]} $range -> high low
+        for {set bit $low} {$bit <= $high} {incr bit} {
+          dict lappend wanted "$name\[$bit\]" [list $instance "$net\[$bit\]"]
+        }
+      }
+    }
+  }
+
+  # PORT NETS OF THE BLOCK
+  set map {}
+  set header {}
+  set port_nets {}
+  set handle [open $block_spef]
+  set section head
+  while {[gets $handle line] >= 0} {
+    switch -glob -- $line {
+      {\*NAME_MAP*} { set section map; continue }
+      {\*PORTS*} { set section ports; continue }
+      {\*D_NET *} {
+        set section net
+        set net_lines [list $line]
+        set port ""
+        continue
+      }
+    }
+    switch $section {
+      head {
+        if {[regexp {^\*(T|C|R|L)_UNIT|^\*DIVIDER|^\*DELIMITER|^\*BUS_DELIMITER} $line]} {
+          lappend header $line
+        }
+      }
+      map {
+        if {[regexp {^\*(\d+)\s+(\S+)} $line -> index name]} {
+          dict set map $index $name
+        }
+      }
+      net {
+        lappend net_lines $line
+        if {[regexp {^\*P\s+(\S+)} $line -> name]} {
+          set port $name
+        } elseif {$line eq "*END"} {
+          if {$port ne "" && [dict exists $wanted $port]} {
+            dict set port_nets $port $net_lines
+          }
+          set section between
+        }
+      }
+    }
+  }
+  close $handle
+
+  # STITCHED NETS
+  set top_nets {}
+  dict for {port uses} $wanted {
+    foreach use $uses {
+      lassign $use instance net
+      dict lappend top_nets $net [list $instance $port]
+    }
+  }
+  set out [open $pair_spef w]
+  puts $out "*SPEF \"ieee 1481-1999\"\n*DESIGN \"gpm_refine_pair\"\n*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\""
+  puts $out [join $header \n]
+  puts $out "\n*PORTS\nclk_core I\nclk_cfg I\nscan_en I\n"
+  dict for {top_net halves} $top_nets {
+    set is_port [expr {$top_net in {clk_core clk_cfg scan_en}}]
+    set junction [expr {$is_port ? $top_net : "$top_net:1"}]
+    set conn {}
+    set caps {}
+    set resistors {}
+    set total 0.0
+    set offset 0
+    foreach half $halves {
+      lassign $half instance port
+      incr offset 10000
+      if {![dict exists $port_nets $port]} {
+        puts "abutment_check: FAIL: no net of port $port in $block_spef"
+        exit 1
+      }
+      set lines [dict get $port_nets $port]
+      regexp {^\*D_NET\s+\*(\d+)} [lindex $lines 0] -> own_index
+      set arguments [list $own_index $port $junction $top_net $offset $instance $map]
+      set part conn
+      set own [list $port]
+      foreach line [lrange $lines 1 end] {
+        switch -glob -- $line {
+          {\*CONN} { set part conn; continue }
+          {\*CAP} { set part cap; continue }
+          {\*RES} { set part res; continue }
+          {\*END} { break }
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 0} {
+          continue
+        }
+        switch $part {
+          conn {
+            if {[lindex $fields 0] eq "*I"} {
+              lappend own [lindex $fields 1]
+              lappend conn "*I [node_name [lindex $fields 1] {*}$arguments] [join [lrange $fields 2 end]]"
+            }
+          }
+          cap {
+            if {[llength $fields] == 3} {
+              lassign $fields index node value
+            } else {
+              lassign $fields index node other value
+              if {$node ni $own && ![string match "\\*$own_index:*" $node]} {
+                set node $other
+              }
+            }
+            lappend caps [list [node_name $node {*}$arguments] $value]
+            set total [expr {$total + $value}]
+          }
+          res {
+            lassign $fields index from to value
+            lappend resistors [list [node_name $from {*}$arguments] [node_name $to {*}$arguments] $value]
+          }
+        }
+      }
+    }
+    if {$is_port} {
+      set conn [linsert $conn 0 "*P $top_net I"]
+    }
+    puts $out "*D_NET $top_net $total\n*CONN\n[join $conn \n]\n*CAP"
+    set count 0
+    foreach cap $caps {
+      puts $out "[incr count] [join $cap]"
+    }
+    puts $out "*RES"
+    set count 0
+    foreach resistor $resistors {
+      puts $out "[incr count] [join $resistor]"
+    }
+    puts $out "*END\n"
+  }
+  close $out
+}
+
+foreach corner $corners {
+  write_boundary_spef [find_one $final_dir *${corner}*.spef "SPEF"] $work_dir/${corner}_boundary.spef $links $ports
+}
 
 # SESSIONS
 # ABUTMENT_TIMER is the timing command, which must leave at the end of the script it is given.
