@@ -102,6 +102,16 @@ set tree_root [insert_buffer -load_pins [get_pins $register_pins] -buffer_cell $
   -buffer_name clk_core_tree -net_name clk_core_tree]
 set tree_net [get_full_name [get_nets -of_objects [get_pins -of_objects $tree_root -filter "direction == output"]]]
 set trunk_cells [list $root $gate_root $tree_root]
+
+# clk_cfg gets a root beside its pin too. Its balance buffers go ahead of
+# that root, where the wire is short: at the end of the net they would drive
+# the whole run from the pin to the tree (63 ps at ss).
+set cfg_box [[lindex [[$block findBTerm clk_cfg] getBPins] 0] getBBox]
+set cfg_y [expr {([$cfg_box yMin] + [$cfg_box yMax]) / 2.0 / $dbu}]
+set cfg_root [insert_buffer -net clk_cfg -buffer_cell $root_cell -location [list $root_x $cfg_y] \
+  -buffer_name clk_cfg_root -net_name clk_cfg_trunk]
+set cfg_net [get_full_name [get_nets -of_objects [get_pins -of_objects $cfg_root -filter "direction == output"]]]
+lappend trunk_cells $cfg_root
 foreach cell $trunk_cells { set_dont_touch $cell }
 
 # The width tables of M5 and M6 allow no double width (the next widths, 0.12
@@ -114,9 +124,11 @@ puts "trunk [get_full_name $trunk_net] from ($root_x, $root_y) to ([join $sink_c
 
 # TREE
 set buffers [lmap size {4 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_ $vt }]
-set cfg_net [get_full_name [get_nets -of_objects [get_ports clk_cfg]]]
+# The builder would take the SDC's clock-path slew limit as its aim, and
+# leaves built to that limit miss it once routed. A sink limit keeps the aim
+# at 4/5 of it; -max_slew instead builds deeper trees with fuller leaves.
 clock_tree_synthesis -clk_nets [concat $tree_net $gated_nets $cfg_net] \
-  -buf_list $buffers -root_buf $root_cell -max_skew [setting CTS_MAX_SKEW]
+  -buf_list $buffers -root_buf $root_cell -max_skew [setting CTS_MAX_SKEW] -max_sink_slew [setting CTS_SINK_SLEW]
 set_propagated_clock [all_clocks]
 foreach cell $trunk_cells { unset_dont_touch $cell }
 
@@ -197,7 +209,7 @@ proc mean_late {pins} {
 }
 
 set branches [dict create]
-foreach net [concat $tree_net $gated_nets $cfg_net] {
+foreach net [concat $tree_net $gated_nets clk_cfg] {
   dict set branches $net [branch_sinks $net]
 }
 set target 0.0
@@ -208,76 +220,126 @@ set delay_cell BUFx4_ASAP7_75t_$vt
 dict for {net sinks} $branches {
   set added 0
   while {$target - [mean_late $sinks] > [setting CTS_BRANCH_TOLERANCE] && $added < 16} {
-    lappend trunk_cells [insert_buffer -net $net -buffer_cell $delay_cell -buffer_name clock_balance -net_name clock_balance]
+    set short [expr {$target - [mean_late $sinks]}]
+    set buffer [insert_buffer -net $net -buffer_cell $delay_cell -buffer_name clock_balance -net_name clock_balance]
     estimate_parasitics -placement
+    # Overshoot past the shortfall would set the insertion of the block.
+    if {[mean_late $sinks] - $target > $short} {
+      remove_buffers [list $buffer]
+      estimate_parasitics -placement
+      break
+    }
+    lappend trunk_cells $buffer
     incr added
   }
   puts [format "branch %-40s %5d sinks, mean late arrival %6.1f ps, %d delay buffers" $net [llength $sinks] [mean_late $sinks] $added]
 }
 
 # CHAIN REGISTERS
-# The south chain registers must clock no later than the north ones and at
+# The south chain registers must clock no later than their north twins and at
 # most 25 ps earlier, or the abutted path between two instances loses its hold
-# or setup margin. The groups are found from the chain ports (port_registers). Their leaf
-# drivers are resized a step at a time until the south group leads by an amount
-# inside CTS_CHAIN_LEAD; a delay buffer is the last resort, because one buffer
-# moves a group by more than the whole window.
-proc leaf_drivers {pins} {
-  set drivers {}
-  foreach pin $pins {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    lappend drivers [get_full_name [get_property $driver instance]]
-  }
-  return [lsort -unique $drivers]
-}
-
-# Moves each driver one size along the buffer list; returns how many moved.
-proc resize_drivers {drivers step} {
-  global buffers
-  set moved 0
-  foreach name $drivers {
-    set cell [get_cells $name]
-    set index [lsearch $buffers [get_property $cell ref_name]]
-    set next [expr {$index + $step}]
-    if {$index < 0 || $next < 0 || $next >= [llength $buffers]} continue
-    replace_cell $cell [lindex [get_lib_cells */[lindex $buffers $next]] 0]
-    incr moved
-  }
-  return $moved
-}
-
-proc delay_group {pins name} {
-  global delay_cell trunk_cells
+# or setup margin. A delay buffer moves a group by more than that window, so
+# the chain registers of each leaf get a lightly loaded leaf of their own, off
+# the same parent net, and each such leaf is sized for the pairs it clocks.
+proc own_leaves {pins name cell} {
+  global block trunk_cells
+  set leaves {}
   foreach net [lsort -unique [lmap pin $pins { get_full_name [get_nets -of_objects $pin] }]] {
     set loads [lmap pin $pins {
       if {[get_full_name [get_nets -of_objects $pin]] ne $net} continue
-      get_full_name $pin
+      set pin
     }]
-    lappend trunk_cells [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $loads] \
-      -buffer_name ${name}_skew -net_name ${name}_skew]
+    set leaf [get_property [get_pins -of_objects [get_nets $net] -filter "direction == output"] instance]
+    if {[llength $loads] == [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]]} {
+      lappend leaves $leaf
+      continue
+    }
+    set parent [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
+    set points [lmap pin $loads { location [$block findITerm [get_full_name $pin]] }]
+    foreach pin $loads {
+      disconnect_pin [get_nets $net] $pin
+      connect_pin $parent $pin
+    }
+    lappend leaves [insert_buffer -load_pins $loads -buffer_cell $cell -location [microns [mean_point $points]] \
+      -buffer_name $name -net_name $name]
   }
+  lappend trunk_cells {*}$leaves
+  return $leaves
 }
 
-set south [port_registers {chain_s_*}]
-set north [port_registers {chain_n_*}]
-lassign [setting CTS_CHAIN_LEAD] lead_least lead_most
-for {set round 0} {$round < 10} {incr round} {
-  lassign [arrival_stats $south ss] - south_mean -
-  lassign [arrival_stats $north ss] - north_mean -
-  set lead [expr {$north_mean - $south_mean}]
-  puts [format "chain round %d: south leads north by %.1f ps" $round $lead]
-  if {$lead < $lead_least} {
-    if {![resize_drivers [leaf_drivers $south] 1] && ![resize_drivers [leaf_drivers $north] -1]} {
-      delay_group $north chain_north
+proc worst_load_slew {cell corner} {
+  set worst 0.0
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    sta::with_output_to_variable text { report_slews -corner $corner $pin }
+    if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text - rise fall]} {
+      set worst [expr {max($worst, $rise, $fall)}]
     }
-  } elseif {$lead > $lead_most} {
-    if {![resize_drivers [leaf_drivers $south] -1] && ![resize_drivers [leaf_drivers $north] 1]} {
-      delay_group $south chain_south
-    }
-  } else {
-    break
   }
-  estimate_parasitics -placement
+  return $worst
+}
+
+# Worst distance of a leaf's pairs from the middle of the window at ss, with
+# time outside the window counted four times.
+proc pair_cost {pairs} {
+  lassign [setting CTS_CHAIN_LEAD] least most
+  set cost 0.0
+  foreach pair $pairs {
+    lassign $pair south north
+    set lead [expr {[arrival $north ss] - [arrival $south ss]}]
+    set outside [expr {max(0.0, $least - $lead, $lead - $most)}]
+    set cost [expr {max($cost, abs($lead - ($least + $most) / 2.0) + 3.0 * $outside)}]
+  }
+  return $cost
+}
+
+set chain_pairs {}
+foreach port [get_ports {chain_s_*}] {
+  set south_port [get_full_name $port]
+  lappend chain_pairs [list [port_registers [list $south_port]] [port_registers [list [string map {chain_s_ chain_n_} $south_port]]]]
+}
+set chain_leaves [concat \
+  [own_leaves [lmap pair $chain_pairs { lindex $pair 0 }] chain_south BUFx12f_ASAP7_75t_$vt] \
+  [own_leaves [lmap pair $chain_pairs { lindex $pair 1 }] chain_north BUFx8_ASAP7_75t_$vt]]
+estimate_parasitics -placement
+
+# Slowest first at the loads of these leaves, whatever the names say.
+set chain_cells [lmap size {4 8 16f 6f 12f} { string cat BUFx$size _ASAP7_75t_ $vt }]
+set slew_aim [expr {0.8 * [setting CTS_SINK_SLEW]}]
+foreach leaf $chain_leaves {
+  set output_net [get_full_name [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]]
+  set leaf_pairs($leaf) [lmap pair $chain_pairs {
+    if {[get_full_name [get_nets -of_objects [lindex $pair 0]]] ne $output_net &&
+        [get_full_name [get_nets -of_objects [lindex $pair 1]]] ne $output_net} continue
+    set pair
+  }]
+}
+# Wires stay as placed, so a new size needs no new estimate.
+for {set sweep 0} {$sweep < 3} {incr sweep} {
+  set changed 0
+  foreach leaf $chain_leaves {
+    set kept [get_property $leaf ref_name]
+    set best $kept
+    set best_cost [pair_cost $leaf_pairs($leaf)]
+    foreach cell $chain_cells {
+      if {$cell eq $kept} continue
+      replace_cell $leaf [lindex [get_lib_cells */$cell] 0]
+      if {[worst_load_slew $leaf ss] > $slew_aim} continue
+      set cost [pair_cost $leaf_pairs($leaf)]
+      if {$cost < $best_cost - 0.2} {
+        set best $cell
+        set best_cost $cost
+      }
+    }
+    replace_cell $leaf [lindex [get_lib_cells */$best] 0]
+    if {$best ne $kept} { incr changed }
+  }
+  set leads [lsort -real [lmap pair $chain_pairs {
+    expr {[arrival [lindex $pair 1] ss] - [arrival [lindex $pair 0] ss]}
+  }]]
+  puts [format "chain sweep %d: %d leaves resized, south leads north by %.1f to %.1f ps" \
+    $sweep $changed [lindex $leads 0] [lindex $leads end]]
+  if {!$changed} break
 }
 
 # CONSTRAINTS AFTER THE TREE
