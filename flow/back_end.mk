@@ -12,12 +12,14 @@ export CTS_VT               = L          # SL needs the SLVT views in FLOW_VTS
 export CTS_MAX_SKEW         = 60         # ps, the builder's own bound
 export CTS_SINK_SLEW        = 47         # ps; the builder aims at 4/5 of it on placement estimates, and routing adds up to 15 at ss
 export CTS_BRANCH_TOLERANCE = 8          # ps between the mean arrivals of branches
-export CTS_CHAIN_LEAD       = 10 20      # ps of lead of the south chain registers at ss; it shrinks by half at ff
+export CTS_CHAIN_LEAD       = 8 16       # ps of lead of the south chain registers at ss on placement estimates
+export CTS_CHAIN_LEAVES     = 3          # leaves on each side's chain branch
 export CLOCK_TRUNK_LAYERS   = M5-M6
 export SETUP_MARGIN         = 0
 export HOLD_MARGIN          = 15         # ps; extraction reads FF hold about 9 ps under the route estimate, and a flat top 4 to 6 ps under the block
 CTS_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_SINK_SLEW) \
-               $(CTS_BRANCH_TOLERANCE) $(CTS_CHAIN_LEAD) $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+               $(CTS_BRANCH_TOLERANCE) $(CTS_CHAIN_LEAD) $(CTS_CHAIN_LEAVES) \
+               $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 # ROUTING SETTINGS
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.15

@@ -238,33 +238,59 @@ dict for {net sinks} $branches {
 # CHAIN REGISTERS
 # The south chain registers must clock no later than their north twins and at
 # most 25 ps earlier, or the abutted path between two instances loses its hold
-# or setup margin. A delay buffer moves a group by more than that window, so
-# the chain registers of each leaf get a lightly loaded leaf of their own, off
-# the same parent net, and each such leaf is sized for the pairs it clocks.
-proc own_leaves {pins name cell} {
-  global block trunk_cells
-  set leaves {}
-  foreach net [lsort -unique [lmap pin $pins { get_full_name [get_nets -of_objects $pin] }]] {
-    set loads [lmap pin $pins {
-      if {[get_full_name [get_nets -of_objects $pin]] ne $net} continue
-      set pin
-    }]
-    set leaf [get_property [get_pins -of_objects [get_nets $net] -filter "direction == output"] instance]
-    if {[llength $loads] == [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]]} {
-      lappend leaves $leaf
-      continue
+# or setup margin. Leaves of the main tree differ by more than that window, so
+# each side gets a branch of its own from the tree root: a tap at the root, a
+# head at the edge and a few leaves, matched between the sides group by group.
+proc chain_registers_off {pins} {
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    disconnect_pin $net $pin
+    # Drop leaves left without loads, and their parents in turn.
+    while {[llength [get_pins -of_objects $net -filter "direction == input"]] == 0} {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} break
+      set cell [get_property $driver instance]
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+      remove_buffers [list $cell]
     }
-    set parent [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
-    set points [lmap pin $loads { location [$block findITerm [get_full_name $pin]] }]
-    foreach pin $loads {
-      disconnect_pin [get_nets $net] $pin
-      connect_pin $parent $pin
-    }
-    lappend leaves [insert_buffer -load_pins $loads -buffer_cell $cell -location [microns [mean_point $points]] \
-      -buffer_name $name -net_name $name]
   }
-  lappend trunk_cells {*}$leaves
-  return $leaves
+}
+
+proc chain_branch {groups name source_net tap_point} {
+  global block vt
+  set leaves {}
+  set points {}
+  foreach group $groups {
+    set group_points [lmap pin $group { location [$block findITerm [get_full_name $pin]] }]
+    lappend points {*}$group_points
+    foreach pin $group { connect_pin [get_nets $source_net] $pin }
+    lappend leaves [insert_buffer -load_pins $group -buffer_cell BUFx12f_ASAP7_75t_$vt \
+      -location [microns [mean_point $group_points]] -buffer_name ${name}_leaf -net_name ${name}_leaf]
+  }
+  set leaf_inputs [lmap leaf $leaves { get_pins -of_objects $leaf -filter "direction == input" }]
+  set head [insert_buffer -load_pins $leaf_inputs -buffer_cell BUFx16f_ASAP7_75t_$vt \
+    -location [microns [mean_point $points]] -buffer_name ${name}_head -net_name ${name}_head]
+  set tap [insert_buffer -load_pins [get_pins -of_objects $head -filter "direction == input"] \
+    -buffer_cell BUFx16f_ASAP7_75t_$vt -location $tap_point -buffer_name ${name}_tap -net_name ${name}_tap]
+  return [concat $leaves [list $head $tap]]
+}
+
+proc arrival_mean {pins corner} {
+  return [lindex [arrival_stats $pins $corner] 1]
+}
+
+# Delay buffers ahead of the tap until the branch's mean arrival at ss reaches
+# the aim; returns the new first cell of the branch.
+proc delay_branch {first pins aim tap_point} {
+  global vt
+  set added {}
+  while {[arrival_mean $pins ss] < $aim && [llength $added] < 8} {
+    set first [insert_buffer -load_pins [get_pins -of_objects $first -filter "direction == input"] \
+      -buffer_cell BUFx4_ASAP7_75t_$vt -location $tap_point -buffer_name chain_delay -net_name chain_delay]
+    lappend added $first
+    estimate_parasitics -placement
+  }
+  return $added
 }
 
 proc worst_load_slew {cell corner} {
@@ -279,7 +305,7 @@ proc worst_load_slew {cell corner} {
   return $worst
 }
 
-# Worst distance of a leaf's pairs from the middle of the window at ss, with
+# Worst distance of a set of pairs from the middle of the window at ss, with
 # time outside the window counted four times.
 proc pair_cost {pairs} {
   lassign [setting CTS_CHAIN_LEAD] least most
@@ -293,54 +319,83 @@ proc pair_cost {pairs} {
   return $cost
 }
 
+# Pairs in pin order along the edge; twins share their x.
 set chain_pairs {}
 foreach port [get_ports {chain_s_*}] {
   set south_port [get_full_name $port]
-  lappend chain_pairs [list [port_registers [list $south_port]] [port_registers [list [string map {chain_s_ chain_n_} $south_port]]]]
+  set south [port_registers [list $south_port]]
+  set x [lindex [location [$block findITerm [get_full_name $south]]] 0]
+  lappend chain_pairs [list $south [port_registers [list [string map {chain_s_ chain_n_} $south_port]]] $x]
 }
-set chain_leaves [concat \
-  [own_leaves [lmap pair $chain_pairs { lindex $pair 0 }] chain_south BUFx12f_ASAP7_75t_$vt] \
-  [own_leaves [lmap pair $chain_pairs { lindex $pair 1 }] chain_north BUFx8_ASAP7_75t_$vt]]
+set chain_pairs [lmap pair [lsort -real -index 2 $chain_pairs] { lrange $pair 0 1 }]
+set south_pins [lmap pair $chain_pairs { lindex $pair 0 }]
+set north_pins [lmap pair $chain_pairs { lindex $pair 1 }]
+set core_mean [arrival_mean $core_registers ss]
+chain_registers_off [concat $south_pins $north_pins]
+
+set group_size [expr {int(ceil([llength $chain_pairs] / double([setting CTS_CHAIN_LEAVES])))}]
+set south_groups {}
+set north_groups {}
+for {set first 0} {$first < [llength $chain_pairs]} {incr first $group_size} {
+  lappend south_groups [lrange $south_pins $first [expr {$first + $group_size - 1}]]
+  lappend north_groups [lrange $north_pins $first [expr {$first + $group_size - 1}]]
+}
+set south_cells [chain_branch $south_groups chain_south $tree_net $sink_centre]
+set north_cells [chain_branch $north_groups chain_north $tree_net $sink_centre]
 estimate_parasitics -placement
 
-# Slowest first at the loads of these leaves, whatever the names say.
-set chain_cells [lmap size {4 8 16f 6f 12f} { string cat BUFx$size _ASAP7_75t_ $vt }]
-set slew_aim [expr {0.8 * [setting CTS_SINK_SLEW]}]
-foreach leaf $chain_leaves {
-  set output_net [get_full_name [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]]
-  set leaf_pairs($leaf) [lmap pair $chain_pairs {
+# Delay aims: the south registers half the middle lead ahead of the core mean,
+# the north ones at least the window's floor behind the south.
+lassign [setting CTS_CHAIN_LEAD] least most
+lappend south_cells {*}[delay_branch [lindex $south_cells end] $south_pins \
+  [expr {$core_mean - ($least + $most) / 4.0}] $sink_centre]
+lappend north_cells {*}[delay_branch [lindex $north_cells end] $north_pins \
+  [expr {[arrival_mean $south_pins ss] + $least}] $sink_centre]
+set chain_cells [concat $south_cells $north_cells]
+lappend trunk_cells {*}$chain_cells
+
+# Each leaf is sized for the pairs it clocks, the heads, taps and delays for all.
+foreach cell $chain_cells {
+  set output_net [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+  set cell_pairs($cell) [lmap pair $chain_pairs {
     if {[get_full_name [get_nets -of_objects [lindex $pair 0]]] ne $output_net &&
         [get_full_name [get_nets -of_objects [lindex $pair 1]]] ne $output_net} continue
     set pair
   }]
+  if {![llength $cell_pairs($cell)]} { set cell_pairs($cell) $chain_pairs }
 }
+# Slowest first at the loads of these leaves, whatever the names say.
+set chain_sizes [lmap size {4 8 16f 6f 12f} { string cat BUFx$size _ASAP7_75t_ $vt }]
+set slew_aim [expr {0.8 * [setting CTS_SINK_SLEW]}]
 # Wires stay as placed, so a new size needs no new estimate.
 for {set sweep 0} {$sweep < 3} {incr sweep} {
   set changed 0
-  foreach leaf $chain_leaves {
-    set kept [get_property $leaf ref_name]
+  foreach cell $chain_cells {
+    set kept [get_property $cell ref_name]
     set best $kept
-    set best_cost [pair_cost $leaf_pairs($leaf)]
-    foreach cell $chain_cells {
-      if {$cell eq $kept} continue
-      replace_cell $leaf [lindex [get_lib_cells */$cell] 0]
-      if {[worst_load_slew $leaf ss] > $slew_aim} continue
-      set cost [pair_cost $leaf_pairs($leaf)]
+    set best_cost [pair_cost $cell_pairs($cell)]
+    foreach size $chain_sizes {
+      if {$size eq $kept} continue
+      replace_cell $cell [lindex [get_lib_cells */$size] 0]
+      if {[worst_load_slew $cell ss] > $slew_aim} continue
+      set cost [pair_cost $cell_pairs($cell)]
       if {$cost < $best_cost - 0.2} {
-        set best $cell
+        set best $size
         set best_cost $cost
       }
     }
-    replace_cell $leaf [lindex [get_lib_cells */$best] 0]
+    replace_cell $cell [lindex [get_lib_cells */$best] 0]
     if {$best ne $kept} { incr changed }
   }
   set leads [lsort -real [lmap pair $chain_pairs {
     expr {[arrival [lindex $pair 1] ss] - [arrival [lindex $pair 0] ss]}
   }]]
-  puts [format "chain sweep %d: %d leaves resized, south leads north by %.1f to %.1f ps" \
+  puts [format "chain sweep %d: %d cells resized, south leads north by %.1f to %.1f ps" \
     $sweep $changed [lindex $leads 0] [lindex $leads end]]
   if {!$changed} break
 }
+puts [format "chain branches: south mean %.1f, north mean %.1f, core mean %.1f ps at ss" \
+  [arrival_mean $south_pins ss] [arrival_mean $north_pins ss] $core_mean]
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets follow the mean arrival at the registers once the tree exists.
