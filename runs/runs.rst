@@ -48,3 +48,13 @@ Until the tree is built they are with ideal clocks.
      - 0
      - 8,165 cells, 57,484 placed
      - :doc:`r03_first_signoff`
+   * - r04
+     - 448e873
+     - GDS and whole sign-off (FAIL on record only)
+     - +21.4
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 8,168 cells, 57,554 placed
+     - :doc:`r04_second_signoff`
