@@ -49,5 +49,5 @@ The report's check lines are in r04_signoff.txt.
      - 49.3 mW
      - 49.3 mW
 
-The hold slack at FF is 5.0 ps, on a chain input to its south register, which is inside the 4 to 6 ps that a flat top can lose against the block alone.
+The hold slack at FF is 5.0 ps, from the AXI input s_axi_awaddr[6] to its address register, which is inside the 4 to 6 ps that a flat top can lose against the block alone.
 The tree of this run still had one chain pair with its south register 6.6 ps after its north twin, which the own clock report fails and sign-off does not judge. Commit 3d23cce gives the chain registers matched branches of their own.
