@@ -58,3 +58,13 @@ Until the tree is built they are with ideal clocks.
      - 0
      - 8,168 cells, 57,554 placed
      - :doc:`r04_second_signoff`
+   * - r05
+     - 3d23cce
+     - GDS and whole sign-off (PASS); own clock report misses slew by 1.5 ps
+     - +10.9
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 8,233 cells, 58,188 placed
+     - :doc:`r05_signoff_pass`
