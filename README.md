@@ -6,45 +6,56 @@ The accelerator places eight of these in each column, abutted north to south.
 
 ![placed layout](runs/placed_r02.png)
 
-The picture is the placed design of run r02 (commit 89c8981): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, and the logic in the centre.
+The picture shows the placement of run r02 on the frozen floorplan: the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, and the logic in the centre.
 
 ## Status
 
-The design is not signed off.
-The RTL, the testbench, the constraints and the flow through detailed placement are in place, and the figures below come from commit 89c8981 (runs r01 and r02 in runs/).
-The clock tree, routing, GDS, the whole sign-off run and the hand-off views are still open, as are the own measurements that need a routed layout.
+The sign-off command gave SIGNOFF PASS on the layout of commit 3d23cce (run r05 in runs/, figures in runs/signoff.csv).
+The design is not yet signed off as a whole, because one of the project's own measurements misses on that layout: two clock-tree pins reach 61.5 ps of slew at SS against the SDC's clock-path limit of 60 ps.
+That item stands in signoff/pending.
+The RTL is frozen (runs/rtl_freeze.rst).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| cycles between 16x16 records | 2,400 | 2,291 | bench, test=workload |
-| synthesized cells | 100,000 (planned 50,000) | 49,155 | r01 |
-| placed cells (taps and macros aside) | about 50,000 | 52,173 | r02 |
-| starting utilization | 52% | 51.5% | r01 |
-| setup slack at SS, placed, ideal clocks | -44 ps for this stage, 0 at sign-off | +22.9 ps | r02 |
-| SLVT share of cells | 25% | 0% | r02 |
-| hold slack at SS and FF | 0 | not measured | |
-| clk_core insertion and skew at SS | 350 ps, 80 ps | not measured on a routed layout | |
-| chain arrival, south against north | 0 to -25 ps | not measured on a routed layout | |
-| static IR drop per rail | 2% | not measured | |
-| abutment, views against flat timing | 10 ps | not measured | |
+| Target | Limit | Measured (run r05 unless noted) |
+|---|---|---|
+| cycles between 16x16 records | 2,400 | 2,291 (bench, test=workload) |
+| setup slack, func, SS / TT / FF | 0 | +10.9 / +172.7 / +258.6 ps |
+| hold slack, func and shift, SS / TT / FF | 0 | +34.8 / +21.5 / +11.1 ps |
+| synthesized cells | 100,000 (planned 50,000) | 49,149 |
+| placed cells | about 50,000 | 58,188 (with tree, hold and port buffers) |
+| starting utilization, 1.6:1 outline | 52% | 51.5% (r01), die 225.504 x 142.560 um |
+| SLVT share of cells | 25% | 0% |
+| clk_core insertion at SS | 350 ps | 344.4 ps |
+| clk_core skew at SS, SRAM clock pins included | 80 ps | 38.7 ps |
+| south chain registers against north | 0 to -25 ps | -9.5 to -11.9 ps |
+| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 61.5 ps on 2 of 9,846 pins (open) |
+| clock-pin slew at TT (sign-off) | 60 ps | 32.4 ps |
+| static IR drop per rail, fed at the top's M8 straps | 2% | 1.62% |
+| abutment, views against flat timing | 10 ps | 3.7 ps at SS, 2.8 at TT and FF |
+| router and DRC violations | 0 | 0 and 0 |
+| power at TT on the workload | | 49.6 mW |
 
-Sign-off with `signoff run signoff/gpm_refine.toml --only lock,design,bench,coverage,mutants` passes (coverage over 90% of lines and branches, mutants 26 of 30 and 18 of 20 caught).
-Open items are listed in signoff/pending.
+Figures that rest on the SRAMs' typical-only timing and power views (paths through the macros, power and IR drop) are estimates.
+
+Open:
+
+- the clock-tree slew miss above (signoff/pending);
+- three mutants that survive because they change no output in any reachable state (doc/verification.rst), although the mutant bars pass;
+- the SRAM macros have no layout in the kit, so DRC and LVS treat them as black boxes by their LEF.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | the plan (specification, floorplan, clocking), the interface, the integration notes and the design review |
+| doc/ | the plan (specification, floorplan, clocking), the interface, the integration notes, the design review and the verification note |
 | model/ | the bit-exact reference model and the generator of the test cases in tests/cases/ |
 | rtl/, models/ | the RTL, one module per file, and behavioural models of the two SRAM macros |
 | tb/ | the self-checking top-level testbench |
 | tests/ | test cases and the benches of the own scan and reset checks |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | the layout scripts, one per stage, and their settings in flow/config.mk |
+| flow/ | the layout scripts, one per stage, and their settings in flow/config.mk and flow/back_end.mk |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | scripts/ | the project's own measurements |
-| signoff/ | the sign-off configuration and the locked limits |
+| signoff/ | the sign-off configuration, the locked limits, the IR feed points and the open items |
 | runs/ | the table of runs and their records |
 
 ## Building and testing
@@ -55,5 +66,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench and mutants through `signoff`, synthesis, the layout flow through placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design and the floorplan check.
-`make detail_place` continues to the repaired, legalized placement.
+It runs the testbench, coverage and mutants through `signoff`, synthesis, the layout flow through placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design and the floorplan check.
+
+`make signoff` builds the layout to GDS and the hand-off views (build/gpm_refine/final and build/gpm_refine/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), runs the whole sign-off and then the own measurements (`make own-checks`).
