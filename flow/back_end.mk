@@ -24,10 +24,12 @@ CTS_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CTS_VT
 # ROUTING SETTINGS
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.15
 export ROUTE_SETUP_LIMIT       = 30      # ps of setup miss on global routes that stops the flow
+export CLOCK_SLEW_MARGIN       = 9       # ps under the SDC's clock-path slew limit on global routes
 export FILL_CELLS = $(foreach vt,$(FLOW_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
                       $(cell)_ASAP7_75t_$(vt)))
 GLOBAL_ROUTE_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CLOCK_TRUNK_LAYERS) \
-                        $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_SETUP_LIMIT)
+                        $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_SETUP_LIMIT) \
+                        $(CTS_VT) $(CLOCK_SLEW_MARGIN)
 ROUTE_SETTINGS = $(PNR) $(PYTHON_EXE) $(CLOCK_TRUNK_LAYERS) $(FILL_CELLS)
 
 # FINAL SETTINGS

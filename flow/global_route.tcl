@@ -70,6 +70,75 @@ puts [format "clk_cfg: %d balance buffers taken out, left %.1f ps later than clk
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+
+# CLOCK SLEW ON GLOBAL ROUTES
+# The builder's leaves meet the sink aim on placement estimates, but a long
+# routed run to a few far loads can still break the SDC's clock-path limit
+# once extracted. Any tree net whose worst load slew at ss comes within
+# CLOCK_SLEW_MARGIN of that limit gets the smallest stronger driver that
+# clears it. Upsizing, unlike a split, adds no stage to the insertion.
+proc worst_load_slew {net corner} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    sta::with_output_to_variable text { report_slews -corner $corner $pin }
+    if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text - rise fall]} {
+      set worst [expr {max($worst, $rise, $fall)}]
+    }
+  }
+  return $worst
+}
+
+proc clock_tree_nets {} {
+  set tree {}
+  set nets [lmap port {clk_core clk_cfg} { get_nets -of_objects [get_ports $port] }]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend tree $net
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} continue
+      set output [get_pins -of_objects [get_property $pin instance] -filter "direction == output"]
+      if {[llength $output] == 1} { lappend nets [get_nets -of_objects $output] }
+    }
+  }
+  return $tree
+}
+
+estimate_parasitics -global_routing
+sta::with_output_to_variable text {
+  report_check_types -max_slew -verbose -scenes ss -net [get_full_name [get_nets -of_objects [get_ports clk_core]]]
+}
+regexp {max slew\s+([0-9.]+)} $text - slew_limit
+set slew_aim [expr {$slew_limit - [setting CLOCK_SLEW_MARGIN]}]
+set vt [setting CTS_VT]
+set drives [lmap size {4 6f 8 12f 16f 24} { string cat BUFx$size _ASAP7_75t_ $vt }]
+foreach net [clock_tree_nets] {
+  set slew [worst_load_slew $net ss]
+  if {$slew <= $slew_aim} continue
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} continue
+  set cell [get_property $driver instance]
+  set kept [get_property $cell ref_name]
+  set first [lsearch $drives $kept]
+  if {$first < 0} {
+    puts [format "clock slew: %s %.1f ps at ss, driver %s not resizable" [get_full_name $net] $slew $kept]
+    continue
+  }
+  set best $kept
+  set best_slew $slew
+  foreach size [lrange $drives [expr {$first + 1}] end] {
+    replace_cell $cell [lindex [get_lib_cells */$size] 0]
+    set trial [worst_load_slew $net ss]
+    if {$trial < $best_slew} {
+      set best $size
+      set best_slew $trial
+    }
+    if {$trial <= $slew_aim} break
+  }
+  replace_cell $cell [lindex [get_lib_cells */$best] 0]
+  puts [format "clock slew: %s %.1f ps at ss (aim %.1f), %s %s to %s, %.1f ps" \
+    [get_full_name $net] $slew $slew_aim [get_full_name $cell] $kept $best $best_slew]
+}
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
