@@ -68,3 +68,13 @@ Until the tree is built they are with ideal clocks.
      - 0
      - 8,233 cells, 58,188 placed
      - :doc:`r05_signoff_pass`
+   * - r06
+     - ae917a5
+     - GDS and whole sign-off (PASS), every own measurement passes
+     - +10.6
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 8,234 cells, 58,188 placed
+     - :doc:`r06_signed_off`
