@@ -10,27 +10,27 @@ The picture shows the placement of run r02 on the frozen floorplan: the four pre
 
 ## Status
 
-The sign-off command gave SIGNOFF PASS on the layout of commit 3d23cce (run r05 in runs/, figures in runs/signoff.csv).
-The design is not yet signed off as a whole, because one of the project's own measurements misses on that layout: two clock-tree pins reach 61.5 ps of slew at SS against the SDC's clock-path limit of 60 ps.
-That item stands in signoff/pending.
+The sign-off command gave SIGNOFF PASS on the layout of commit ae917a5 (run r06 in runs/, figures in runs/signoff.csv), and every one of the project's own measurements passed on the same layout.
+signoff/pending is empty.
 The RTL is frozen (runs/rtl_freeze.rst).
+Run r06 reused the synthesis and placement stages of the same content from earlier in the working checkout; the last run from a clean checkout was r04.
 
-| Target | Limit | Measured (run r05 unless noted) |
+| Target | Limit | Measured (run r06) |
 |---|---|---|
 | cycles between 16x16 records | 2,400 | 2,291 (bench, test=workload) |
-| setup slack, func, SS / TT / FF | 0 | +10.9 / +172.7 / +258.6 ps |
-| hold slack, func and shift, SS / TT / FF | 0 | +34.8 / +21.5 / +11.1 ps |
+| setup slack, func, SS / TT / FF | 0 | +10.6 / +172.2 / +257.4 ps |
+| hold slack, func and shift, SS / TT / FF | 0 | +34.9 / +21.4 / +11.5 ps |
 | synthesized cells | 100,000 (planned 50,000) | 49,149 |
 | placed cells | about 50,000 | 58,188 (with tree, hold and port buffers) |
 | starting utilization, 1.6:1 outline | 52% | 51.5% (r01), die 225.504 x 142.560 um |
 | SLVT share of cells | 25% | 0% |
-| clk_core insertion at SS | 350 ps | 344.4 ps |
-| clk_core skew at SS, SRAM clock pins included | 80 ps | 38.7 ps |
-| south chain registers against north | 0 to -25 ps | -9.5 to -11.9 ps |
-| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 61.5 ps on 2 of 9,846 pins (open) |
+| clk_core insertion at SS | 350 ps | 344.5 ps |
+| clk_core skew at SS, SRAM clock pins included | 80 ps | 38.8 ps |
+| south chain registers against north | 0 to -25 ps | -9.7 to -12.0 ps |
+| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 48.7 ps |
 | clock-pin slew at TT (sign-off) | 60 ps | 32.4 ps |
-| static IR drop per rail, fed at the top's M8 straps | 2% | 1.62% |
-| abutment, views against flat timing | 10 ps | 3.7 ps at SS, 2.8 at TT and FF |
+| static IR drop per rail, fed at the top's M8 straps | 2% | 1.72% |
+| abutment, views against flat timing | 10 ps | 4.0 ps at SS, 3.1 at TT and FF |
 | router and DRC violations | 0 | 0 and 0 |
 | power at TT on the workload | | 49.6 mW |
 
@@ -38,9 +38,9 @@ Figures that rest on the SRAMs' typical-only timing and power views (paths throu
 
 Open:
 
-- the clock-tree slew miss above (signoff/pending);
 - three mutants that survive because they change no output in any reachable state (doc/verification.rst), although the mutant bars pass;
-- the SRAM macros have no layout in the kit, so DRC and LVS treat them as black boxes by their LEF.
+- the SRAM macros have no layout in the kit, so DRC and LVS treat them as black boxes by their LEF;
+- the hold slack at FF is 11.5 ps, and a flat top can lose 4 to 6 ps of it.
 
 ## Layout of the repository
 
