@@ -19,12 +19,12 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - clk_cfg arrives about 40 ps after clk_core at the pins (divider flop at FF). A short core-to-cfg path with +19 ps of hold slack at aligned clocks drops to about -21 ps, and no hand-off view shows such internal paths to the top.
      - high
      - The top must deliver clk_cfg within 50 ps of clk_core at the pins, at every corner and in both modes (:doc:`integration`). Paths between the clocks carry 50 ps more setup and hold uncertainty in both SDCs.
-     - The inter-clock uncertainty in constraints/gpm_refine_func.sdc and constraints/gpm_refine_shift.sdc; setup and hold of those paths at SS and FF in the sign-off timing check, which has not run on a routed layout yet.
+     - The inter-clock uncertainty in constraints/gpm_refine_func.sdc and constraints/gpm_refine_shift.sdc; setup and hold of those paths at SS, TT and FF in the sign-off timing check (run r06, all met).
    * - DR-2
      - With u_pred_a0 (84 um) and u_source (46.8 um) stacked on the west edge, 12.2 um of edge is left, about 82 pin slots on M6 against 151 west pins (107 on the east).
      - high
      - West and east pins are spread along the whole edge on M6, above the macros, whose obstructions stop at M4, with M4 as a second layer in the corridors.
-     - scripts/check_floorplan.tcl (pin sides and layers) in CI; a global route with no pin overflow, not run yet.
+     - scripts/check_floorplan.tcl (pin sides and layers) in CI; global route with no overflow and 0 router violations (runs r03 to r06).
    * - DR-3
      - A passing record reaches the FIFO head in the cycle in which the local record becomes ready after a FIFO grant, and alternation makes it take 4 cycles pin to pin. With 4 credits on a 6-cycle loop a fifth record in a row waits 2 cycles.
      - medium
@@ -44,7 +44,7 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - The clock gate enables reset to 0, so during a reset outside a pass the lanes and the blend unit see no clock edge, and their valid bits and counters stay unknown into the next pass.
      - medium
      - An asserted reset opens every clock gate, and each reset's minimum length counts the gate's latency.
-     - The four-state reset simulation with the reset asserted between passes and in the middle of one, not written yet.
+     - scripts/reset_xcheck.sh (make reset-x), with the core reset asserted in each of the 402 cycles from a CU's last beat to its record, on the RTL, the synthesized and the final netlist.
    * - DR-7
      - CU2's descriptor is accepted at about cycle 866 while CU1 computes its costs at about cycles 1,740 to 2,240, so with one snapshot at CU start CU1 uses CU2's lambda and tables.
      - medium
@@ -59,12 +59,12 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - From the west pin to the east read registers is a 132 um trunk and about 155 um of tree, which gives 350 to 450 ps of insertion with LVT buffers at SS, against the 350 ps cap.
      - medium, estimate
      - A wide trunk with the clock gates high in their branches, and SLVT clock buffers if LVT misses. A tree trial on the placed trial netlist decides before the outline is frozen.
-     - The insertion and skew measurement at SS with the SRAM clock pins, not written yet.
+     - scripts/clock_report.tcl (make clock-report): 344.5 ps of insertion and 38.8 ps of skew at SS with LVT clock buffers (run r06).
    * - DR-10
      - With the south chain registers clocked 20 ps after the north ones, the abutted path at FF has 31 ps of clock-to-output against 8 ps of uncertainty and about 17 ps of OCV, a hold slack of about -9 ps.
      - medium
      - The south chain registers are clocked no later than the north ones and at most 25 ps earlier.
-     - The chain arrival measurement with its sign and the abutment check at FF, not written yet.
+     - scripts/clock_report.tcl (south minus north, -9.7 to -12.0 ps) and scripts/abutment_check.tcl (112.7 ps of flat hold slack at FF), run r06.
    * - DR-11
      - The top pipelines rst_core_n along a 1.2 mm column with no bound on the release difference. An upper instance released 12 cycles before the lower one grants its eight credits while the lower one's counter is still held at zero, so they are lost for good and the column hangs. A collector that is not reset with the column does the same.
      - high
