@@ -50,5 +50,6 @@ The global-route stage now steps up the driver of every clock-tree net whose sle
    reset_xcheck: PASS (rtl)
    reset_xcheck: PASS (netlist)
 
-Not checked here: the run reused the synthesis and placement stages of the same content from earlier in the working checkout. r04 was the last run from a clean checkout.
+The run reused the synthesis and placement stages of the same content from earlier in the working checkout.
+Run r07 then repeated ``make signoff`` from a clean checkout of the same commit, with an empty build folder: SIGNOFF PASS with 29 checks passed (record included, against the figures of r05) and every own measurement passing (r07_signoff.txt).
 Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.

@@ -78,3 +78,13 @@ Until the tree is built they are with ideal clocks.
      - 0
      - 8,234 cells, 58,188 placed
      - :doc:`r06_signed_off`
+   * - r07
+     - ae917a5
+     - clean checkout to GDS and whole sign-off (PASS, record included), every own measurement passes
+     - as r06
+     - 0
+     - as r06
+     - 0
+     - 0
+     - as r06
+     - r07_signoff.txt

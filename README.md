@@ -13,7 +13,7 @@ The picture shows the placement of run r02 on the frozen floorplan: the four pre
 The sign-off command gave SIGNOFF PASS on the layout of commit ae917a5 (run r06 in runs/, figures in runs/signoff.csv), and every one of the project's own measurements passed on the same layout.
 signoff/pending is empty.
 The RTL is frozen (runs/rtl_freeze.rst).
-Run r06 reused the synthesis and placement stages of the same content from earlier in the working checkout; the last run from a clean checkout was r04.
+Run r07 repeated it from a clean checkout of the same commit with an empty build folder, with the same verdict and every own measurement passing.
 
 | Target | Limit | Measured (run r06) |
 |---|---|---|
