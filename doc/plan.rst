@@ -444,11 +444,11 @@ The vertical layers carry the chain and the lanes' short links, because the top 
 Sizes and margins
 -----------------
 
-- Outline. The first synthesis gave 15,560 um2 of cells and macros (run r01). At 52% that asks for a core of about 29,900 um2, 136.8 um tall at 1.6:1. Rounded up to whole row groups, the core is 221.184 x 138.240 um (512 rows of 4,096 sites) in a die of 225.504 x 142.560 um, and the outline is frozen there.
+- Outline. The first synthesis gave 15,560 um2 of cells and macros (run r01). At 52% that asks for a core of about 29,900 um2. The ratio is the die's, because the top places the die, and the die's width must be a whole number of 1.728 um, the smallest step that is both a whole number of sites (0.054 um) and of M7 track groups (0.192 um). The outline was frozen at 512 rows (138.240 um of core, with 2.16 um margins a die 142.560 um tall), so the die is 142.560 x 1.6 = 228.096 um wide (132 steps), which leaves a core of 223.776 um (4,144 sites). The die is 32,517 um2, and the first synthesis fills 50.3% of the core. From utilization alone the flow would pick 504 rows, but the frozen 512 rows stay.
 - Corridors. The west and east stacks are 84 + 46.8 = 130.8 um, which leaves a corridor of 7.4 um between each prediction pair and the corner macro above it.
 - West and east pins. An edge of 142.56 um holds about 2,200 M6 tracks, so 151 west pins and 107 east pins fit at a spacing of several tracks even with the supply straps taken out.
 - Chain pins. The 66 chain pins of each of the north and south edges are on M5 at three tracks (0.144 um) apart, a strip of about 9.5 um around the vertical centre line.
-- Reserved M7 tracks. Every third M7 track (pitch 0.064 um) from the die's west edge belongs to the top, so the block's M7 supply straps (0.032 um wide, every 5.76 um) sit on the other two tracks of a group.
+- Reserved M7 tracks. Every third M7 track (pitch 0.064 um) from the die's west edge belongs to the top, so the block's M7 supply straps (0.032 um wide, every 5.76 um) sit on the other two tracks of a group. The die's width is a whole number of groups, so an instance placed on the top's grid keeps them whichever side its neighbor abuts.
 - Clock. The trunk runs about 110 um from the west pin to the centre of the sinks. With LVT buffers the insertion after routing is about 330 to 345 ps at SS against 350, so SLVT clock buffers have not been needed.
 - Port budgets. Chain ports have 311 ps outside the block, so each side keeps about 888.9 - 311 - 27 = 550 ps for its own launch or capture, including the spread of the clock tree at the chain registers.
 

@@ -5,9 +5,9 @@ export THREADS            = 8
 
 # FLOORPLAN
 export CORE_UTILIZATION   = 52         # cells and macros over the core, from the synthesized area
-export CORE_ASPECT_RATIO  = 1.6        # width over height
-export CORE_ROWS          = 512        # frozen outline: core 221.184 x 138.240 um
-export CORE_SITES         = 4096
+export DIE_ASPECT_RATIO   = 1.6        # die width over height
+export CORE_ROWS          = 512        # frozen outline: die 228.096 x 142.560 um, core 223.776 x 138.240 um
+export CORE_SITES         = 4144
 export CORE_MARGIN        = 2.16       # die to core; a multiple of the row height and the M4 pitch
 export PLACE_SITE         = asap7sc7p5t
 export MACRO_PIN_CHANNEL  = 20         # between the two prediction macros of one side

@@ -63,8 +63,19 @@ while {($row_group * [$site getHeight]) % $m4_pitch != 0} {
   incr row_group
 }
 
-set aspect [setting CORE_ASPECT_RATIO]
-set core_height [expr {sqrt($design_area * 100.0 / [setting CORE_UTILIZATION] / $aspect)}]
+# The aspect ratio is the die's, since the top places the die. Its width is
+# a whole number of M7 track groups and of sites, so that an instance placed
+# on the top's grid keeps the reserved tracks and the rows keep their sites.
+set aspect [setting DIE_ASPECT_RATIO]
+set margin [setting CORE_MARGIN]
+set m7_group [expr {double([[$tech findLayer M7] getPitch]) * [setting M7_RESERVED_EVERY] / $dbu}]
+set width_step [expr {$site_width}]
+while {abs($width_step / $m7_group - round($width_step / $m7_group)) > 1e-6} {
+  set width_step [expr {$width_step + $site_width}]
+}
+set core_area [expr {$design_area * 100.0 / [setting CORE_UTILIZATION]}]
+set core_height [expr {(-2.0 * $margin * ($aspect - 1.0) + sqrt(4.0 * $margin * $margin * ($aspect - 1.0) ** 2
+                        + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
 
 # The prediction pair and the corner macro above it share one edge of the core,
 # with a corridor between them for the clock entry, intake and register file.
@@ -79,9 +90,11 @@ if {$core_height < $stack_height} {
   set core_height $stack_height
 }
 
-# Whole rows and sites, so that nothing is lost to snapping
+# Whole rows, then the die width nearest to the ratio on the width step
 set rows [expr {int(ceil($core_height / $row_height / $row_group)) * $row_group}]
-set sites [expr {int(round($rows * $row_height * $aspect / $site_width))}]
+set die_height [expr {$rows * $row_height + 2 * $margin}]
+set die_width [expr {round($die_height * $aspect / $width_step) * $width_step}]
+set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
 
 # The outline is frozen with the RTL, so a later netlist keeps it.
 if {[setting CORE_ROWS] ne ""} {
@@ -89,7 +102,6 @@ if {[setting CORE_ROWS] ne ""} {
   set rows [setting CORE_ROWS]
   set sites [setting CORE_SITES]
 }
-set margin [setting CORE_MARGIN]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 initialize_floorplan -site $site_name \

@@ -41,6 +41,25 @@ proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
 
+# OUTLINE
+# The top places the die, so the ratio is the die's, and its width steps by
+# whole M7 track groups so that an instance on the top's grid keeps them.
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($die_ratio / $config(DIE_ASPECT_RATIO) - 1.0) > 0.001} {
+  miss "die [um [$die dx]] x [um [$die dy]] um is [format %.4f $die_ratio]:1, not $config(DIE_ASPECT_RATIO):1"
+}
+set m7_group [expr {[[$tech findLayer M7] getPitch] * $config(M7_RESERVED_EVERY)}]
+if {[$die dx] % $m7_group != 0} {
+  miss "die width [um [$die dx]] um is not a whole number of [um $m7_group] um M7 track groups"
+}
+set site [[lindex [$block getRows] 0] getSite]
+set row_count [expr {[$core dy] / [$site getHeight]}]
+set site_count [expr {[$core dx] / [$site getWidth]}]
+if {$row_count != $config(CORE_ROWS) || $site_count != $config(CORE_SITES)} {
+  miss "core of $row_count rows of $site_count sites, the frozen outline has $config(CORE_ROWS) rows of $config(CORE_SITES)"
+}
+puts "outline: die [um [$die dx]] x [um [$die dy]] um ([format %.4f $die_ratio]:1), [format %.0f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]] um2"
+
 # ROUTING LAYERS
 if {$config(MIN_ROUTING_LAYER) ne "M2" || $config(MAX_ROUTING_LAYER) ne "M7"} {
   miss "routing layers are $config(MIN_ROUTING_LAYER) to $config(MAX_ROUTING_LAYER), not M2 to M7"
