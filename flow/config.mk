@@ -18,6 +18,8 @@ export TAP_DISTANCE       = 40         # tap step along a row; alternate rows ar
 export TAP_REACH          = 30         # furthest a cell may sit from a tap along either of its wells
 export READ_STRIP_FILL    = 0.5        # share of a read register strip taken by the flops
 export READ_STRIP_MIN     = 5.4        # four SDFHx1 side by side
+export CHAIN_STRIP_MARGIN = 4          # um beyond the chain pins on each side
+export CHAIN_STRIP_FILL   = 0.35       # share of a chain strip taken by its registers
 
 # PINS
 export PIN_LAYER_SIDE     = M6         # west and east edges, over the macros
@@ -25,6 +27,9 @@ export PIN_LAYER_CORRIDOR = M4         # second layer, only where no macro lies 
 export PIN_LAYER_CHAIN    = M5         # south and north edges
 export PIN_CHAIN_STEP     = 3          # M5 tracks between chain pins
 export PIN_LENGTH         = 0.5
+export PORT_INPUT_BUFFER  = BUFx2_ASAP7_75t_R
+export PORT_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R   # drives an abutted neighbor's chain input
+export PORT_BUFFERS_FREE  = scan_en             # heads the scan-enable tree, which repair sizes
 
 # POWER GRID
 export PDN_M5_WIDTH       = 0.12

@@ -4,9 +4,32 @@ set stage_dir $::env(STAGE_DIR)
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 
 # PORT BUFFERS
-# Every switching port gets its own buffer, so that the top sees one small
-# load and the block's own wiring stays inside.
-buffer_ports -inputs -outputs
+# Every switching port gets its own buffer beside the pin, so that the top sees
+# one small load and the block's own wiring stays inside. The buffers and their
+# pin nets are kept from repair: resized to hold cells, the output drivers gave
+# an abutted neighbor's input slews near the end of the Liberty tables, and a
+# rebuffered input pin carried the wire to its register. Hold delay goes inside.
+buffer_ports -inputs -buffer_cell [setting PORT_INPUT_BUFFER]
+buffer_ports -outputs -buffer_cell [setting PORT_OUTPUT_BUFFER]
+
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  if {[$bterm getName] in [setting PORT_BUFFERS_FREE]} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] getName] in [list [setting PORT_INPUT_BUFFER] [setting PORT_OUTPUT_BUFFER]]} {
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "Port buffers kept from repair: $port_buffers"
 
 # REPAIR
 estimate_parasitics -placement

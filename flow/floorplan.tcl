@@ -404,6 +404,99 @@ foreach {role master_name} $macro_masters {
   puts "$role: [llength $readers] read flops in a [format %.2f [expr {double($width) / $dbu}]] um strip"
 }
 
+# CHAIN REGISTERS
+# Each side's chain registers sit in a strip at the pins, so that the wire
+# between two abutted instances ends at a port buffer beside its register.
+# Placed freely, the south ones went next to the FIFO, 90 um from their pins.
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  # An input may reach its register through a gate or two (a valid is masked
+  # until the first credit).
+  if {[$bterm getIoType] eq "INPUT"} {
+    set nets [list $net]
+    for {set step 0} {$step < 3} {incr step} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              return $inst
+            }
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    return ""
+  }
+  # An output may leave its register through an inverter, since SDFH has only QN.
+  for {set step 0} {$step < 3} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [regexp {^SDFH} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [lindex $inputs 0]
+  }
+  return ""
+}
+
+foreach {side pattern} {south chain_s_* north chain_n_*} {
+  set flops {}
+  set flop_area 0
+  set x_low [$die xMax]
+  set x_high [$die xMin]
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set flop [port_register $bterm]
+    if {$flop eq ""} {
+      error "[$bterm getName]: no register at the pin"
+    }
+    if {$flop ni $flops} {
+      lappend flops $flop
+      incr flop_area [expr {[[$flop getMaster] getWidth] * [[$flop getMaster] getHeight]}]
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x_low [expr {min($x_low, [$pin_box xMin])}]
+    set x_high [expr {max($x_high, [$pin_box xMax])}]
+  }
+  set margin_dbu [expr {round([setting CHAIN_STRIP_MARGIN] * $dbu)}]
+  set x_low [expr {$x_low - $margin_dbu}]
+  set x_high [expr {$x_high + $margin_dbu}]
+  set depth [expr {double($flop_area) / ([setting CHAIN_STRIP_FILL] * ($x_high - $x_low))}]
+  set depth [expr {int(ceil($depth / [$site getHeight])) * [$site getHeight]}]
+  if {$side eq "south"} {
+    set strip [list $x_low [$core yMin] $x_high [expr {[$core yMin] + $depth}]]
+  } else {
+    set strip [list $x_low [expr {[$core yMax] - $depth}] $x_high [$core yMax]]
+  }
+  set region [odb::dbRegion_create $block chain_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$strip
+  foreach flop $flops {
+    $region addInst $flop
+  }
+  puts [format "chain %s: %d registers in a strip %.2f x %.2f um" $side [llength $flops] \
+    [expr {double($x_high - $x_low) / $dbu}] [expr {double($depth) / $dbu}]]
+}
+
 # CHECKPOINT
 write_db $stage_dir/[setting DESIGN_NAME].odb
 write_def $stage_dir/[setting DESIGN_NAME].def
