@@ -15,11 +15,12 @@ export CTS_BRANCH_TOLERANCE = 8          # ps between the mean arrivals of branc
 export CTS_CHAIN_LEAD       = 8 16       # ps of lead of the south chain registers at ss on placement estimates
 export CTS_CHAIN_LEAVES     = 3          # leaves on each side's chain branch
 export CLOCK_TRUNK_LAYERS   = M5-M6
+export CLOCK_TRUNK_SEGMENT  = 45         # um at most between trunk repeaters
 export SETUP_MARGIN         = 0
 export HOLD_MARGIN          = 15         # ps; extraction reads FF hold about 9 ps under the route estimate, and a flat top 4 to 6 ps under the block
 CTS_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_SINK_SLEW) \
                $(CTS_BRANCH_TOLERANCE) $(CTS_CHAIN_LEAD) $(CTS_CHAIN_LEAVES) \
-               $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+               $(CLOCK_TRUNK_LAYERS) $(CLOCK_TRUNK_SEGMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 # ROUTING SETTINGS
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.15

@@ -103,6 +103,34 @@ set tree_root [insert_buffer -load_pins [get_pins $register_pins] -buffer_cell $
 set tree_net [get_full_name [get_nets -of_objects [get_pins -of_objects $tree_root -filter "direction == output"]]]
 set trunk_cells [list $root $gate_root $tree_root]
 
+# TRUNK REPEATERS
+# Driven by the root alone, the run of about 120 um to the sink centre reached
+# 130 ps of slew at ss, and repair then chained small buffers into it for about
+# 110 ps of insertion. Repeaters at even steps along the route's path (east
+# along the corridor, then north or south to the centre) keep each segment
+# short. The one nearest the centre goes in first, each on the root's net.
+lassign $sink_centre centre_x centre_y
+set trunk_east [expr {$centre_x - $root_x}]
+set trunk_length [expr {abs($trunk_east) + abs($centre_y - $root_y)}]
+set repeater_count [expr {int(ceil($trunk_length / [setting CLOCK_TRUNK_SEGMENT])) - 1}]
+for {set k $repeater_count} {$k >= 1} {incr k -1} {
+  set along [expr {$trunk_length * $k / ($repeater_count + 1)}]
+  if {$along <= abs($trunk_east)} {
+    set point [list [expr {$root_x + ($trunk_east < 0 ? -$along : $along)}] $root_y]
+  } else {
+    set rest [expr {$along - abs($trunk_east)}]
+    set point [list $centre_x [expr {$root_y + ($centre_y < $root_y ? -$rest : $rest)}]]
+  }
+  set root_net [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
+  lappend trunk_cells [insert_buffer -net [get_full_name $root_net] -buffer_cell $trunk_cell -location $point \
+    -buffer_name clk_core_repeater -net_name clk_core_trunk]
+}
+set trunk_nets {}
+foreach cell [concat [list $root] [lrange $trunk_cells 3 end]] {
+  lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+}
+puts [format "trunk: %.1f um from the root to the sink centre, %d repeaters" $trunk_length $repeater_count]
+
 # clk_cfg gets a root beside its pin too. Its balance buffers go ahead of
 # that root, where the wire is short: at the end of the net they would drive
 # the whole run from the pin to the tree (63 ps at ss).
@@ -118,9 +146,11 @@ foreach cell $trunk_cells { set_dont_touch $cell }
 # and 0.16 um, need wide cut classes that the router does not make), so the
 # trunk keeps the normal width and gets double spacing.
 create_ndr -name clock_trunk -spacing {M5:M6 *2}
-assign_ndr -ndr clock_trunk -net [get_full_name $trunk_net]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
 set_routing_layers -clock [setting CLOCK_TRUNK_LAYERS]
-puts "trunk [get_full_name $trunk_net] from ($root_x, $root_y) to ([join $sink_centre {, }])"
+puts "trunk $trunk_nets from ($root_x, $root_y) to ([join $sink_centre {, }])"
 
 # TREE
 set buffers [lmap size {4 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_ $vt }]
@@ -178,6 +208,18 @@ foreach entry $sram_pins {
 }
 estimate_parasitics -placement
 
+proc worst_load_slew {cell corner} {
+  set worst 0.0
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    sta::with_output_to_variable text { report_slews -corner $corner $pin }
+    if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text - rise fall]} {
+      set worst [expr {max($worst, $rise, $fall)}]
+    }
+  }
+  return $worst
+}
+
 # BRANCH BALANCE
 # The register tree, each gated branch and clk_cfg are built apart, so each is
 # delayed at its root until its mean arrival is within the tolerance of the
@@ -216,19 +258,33 @@ set target 0.0
 foreach net [concat $tree_net $gated_nets] {
   set target [expr {max($target, [mean_late [dict get $branches $net]])}]
 }
-set delay_cell BUFx4_ASAP7_75t_$vt
+# Each delay buffer takes the size that brings the branch nearest to the
+# target without passing it by more than the tolerance, since an overshoot
+# sets the block's insertion.
+set delay_cells [lmap size {2 3 4 6f 8 12f} { string cat BUFx$size _ASAP7_75t_ $vt }]
+set slew_aim [expr {0.8 * [setting CTS_SINK_SLEW]}]
 dict for {net sinks} $branches {
   set added 0
   while {$target - [mean_late $sinks] > [setting CTS_BRANCH_TOLERANCE] && $added < 16} {
-    set short [expr {$target - [mean_late $sinks]}]
-    set buffer [insert_buffer -net $net -buffer_cell $delay_cell -buffer_name clock_balance -net_name clock_balance]
+    set buffer [insert_buffer -net $net -buffer_cell [lindex $delay_cells 0] -buffer_name clock_balance -net_name clock_balance]
     estimate_parasitics -placement
-    # Overshoot past the shortfall would set the insertion of the block.
-    if {[mean_late $sinks] - $target > $short} {
+    set best ""
+    set best_gap 1e9
+    foreach size $delay_cells {
+      replace_cell $buffer [lindex [get_lib_cells */$size] 0]
+      set gap [expr {[mean_late $sinks] - $target}]
+      if {$gap > [setting CTS_BRANCH_TOLERANCE] || [worst_load_slew $buffer ss] > $slew_aim} continue
+      if {abs($gap) < abs($best_gap)} {
+        set best $size
+        set best_gap $gap
+      }
+    }
+    if {$best eq ""} {
       remove_buffers [list $buffer]
       estimate_parasitics -placement
       break
     }
+    replace_cell $buffer [lindex [get_lib_cells */$best] 0]
     lappend trunk_cells $buffer
     incr added
   }
@@ -268,11 +324,28 @@ proc chain_branch {groups name source_net tap_point} {
       -location [microns [mean_point $group_points]] -buffer_name ${name}_leaf -net_name ${name}_leaf]
   }
   set leaf_inputs [lmap leaf $leaves { get_pins -of_objects $leaf -filter "direction == input" }]
+  set head_point [microns [mean_point $points]]
   set head [insert_buffer -load_pins $leaf_inputs -buffer_cell BUFx16f_ASAP7_75t_$vt \
-    -location [microns [mean_point $points]] -buffer_name ${name}_head -net_name ${name}_head]
-  set tap [insert_buffer -load_pins [get_pins -of_objects $head -filter "direction == input"] \
+    -location $head_point -buffer_name ${name}_head -net_name ${name}_head]
+
+  # The run from the tap at the trunk's end to the edge gets repeaters at the
+  # trunk's step, or the branch comes out later than the core's registers.
+  lassign $tap_point tap_x tap_y
+  lassign $head_point head_x head_y
+  set distance [expr {abs($head_x - $tap_x) + abs($head_y - $tap_y)}]
+  set count [expr {max(0, int(ceil($distance / [setting CLOCK_TRUNK_SEGMENT])) - 1)}]
+  set repeaters {}
+  set first $head
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set share [expr {double($k) / ($count + 1)}]
+    set point [list [expr {$tap_x + ($head_x - $tap_x) * $share}] [expr {$tap_y + ($head_y - $tap_y) * $share}]]
+    set first [insert_buffer -load_pins [get_pins -of_objects $first -filter "direction == input"] \
+      -buffer_cell BUFx16f_ASAP7_75t_$vt -location $point -buffer_name ${name}_repeater -net_name ${name}_repeater]
+    lappend repeaters $first
+  }
+  set tap [insert_buffer -load_pins [get_pins -of_objects $first -filter "direction == input"] \
     -buffer_cell BUFx16f_ASAP7_75t_$vt -location $tap_point -buffer_name ${name}_tap -net_name ${name}_tap]
-  return [concat $leaves [list $head $tap]]
+  return [concat $leaves [list $head] $repeaters [list $tap]]
 }
 
 proc arrival_mean {pins corner} {
@@ -293,17 +366,6 @@ proc delay_branch {first pins aim tap_point} {
   return $added
 }
 
-proc worst_load_slew {cell corner} {
-  set worst 0.0
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    sta::with_output_to_variable text { report_slews -corner $corner $pin }
-    if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text - rise fall]} {
-      set worst [expr {max($worst, $rise, $fall)}]
-    }
-  }
-  return $worst
-}
 
 # Worst distance of a set of pairs from the middle of the window at ss, with
 # time outside the window counted four times.
@@ -340,8 +402,12 @@ for {set first 0} {$first < [llength $chain_pairs]} {incr first $group_size} {
   lappend south_groups [lrange $south_pins $first [expr {$first + $group_size - 1}]]
   lappend north_groups [lrange $north_pins $first [expr {$first + $group_size - 1}]]
 }
-set south_cells [chain_branch $south_groups chain_south $tree_net $sink_centre]
-set north_cells [chain_branch $north_groups chain_north $tree_net $sink_centre]
+# The branches start from the trunk's end, ahead of the tree's root buffer:
+# from the tree's root they came out 20 ps later than the core's mean, which
+# set the block's insertion. Delay buffers make up any lead.
+set trunk_end [get_full_name [get_nets -of_objects [get_pins -of_objects $tree_root -filter "direction == input"]]]
+set south_cells [chain_branch $south_groups chain_south $trunk_end $sink_centre]
+set north_cells [chain_branch $north_groups chain_north $trunk_end $sink_centre]
 estimate_parasitics -placement
 
 # Delay aims: the south registers half the middle lead ahead of the core mean,
@@ -406,6 +472,7 @@ estimate_parasitics -placement
 # REPAIR
 # Timing repair must leave the hand-built parts of the tree as they are.
 foreach cell $trunk_cells { set_dont_touch $cell }
+foreach net $trunk_nets { [$block findNet $net] setDoNotTouch 1 }
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]

@@ -119,7 +119,7 @@ foreach net [clock_tree_nets] {
   set cell [get_property $driver instance]
   set kept [get_property $cell ref_name]
   set first [lsearch $drives $kept]
-  if {$first < 0} {
+  if {$first < 0 || [[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
     puts [format "clock slew: %s %.1f ps at ss, driver %s not resizable" [get_full_name $net] $slew $kept]
     continue
   }
