@@ -8,6 +8,7 @@ proc setting {name default} {
 set views_dir [setting ABUTMENT_VIEWS build/gpm_refine/views]
 set final_dir [setting ABUTMENT_FINAL build/gpm_refine/final]
 set work_dir [setting ABUTMENT_WORK build/own_checks/abutment]
+set report_file $work_dir/abutment_report.txt
 set corners {SS TT FF}
 set agreement_limit 10.0
 set period_core 888.9
@@ -73,6 +74,7 @@ if {[info exists ::env(ABUTMENT_METHOD)]} {
   }
 
   set result [open $work_dir/${corner}_${method}.tsv w]
+  set slews [open $work_dir/${corner}_${method}_slews.tsv w]
   foreach pin $chain_pins {
     set setup [find_timing_paths -through [get_pins $pin] -path_delay max]
     set hold [find_timing_paths -through [get_pins $pin] -path_delay min]
@@ -82,13 +84,37 @@ if {[info exists ::env(ABUTMENT_METHOD)]} {
     }
     puts $result [format "%s\t%.2f\t%.2f\t%s\t%s" $pin [get_property $setup slack] [get_property $hold slack] \
       [get_full_name [get_property $hold startpoint]] [get_full_name [get_property $hold endpoint]]]
+
+    # Slews at both ends of the chain net, and flat at the register that the path ends on. The driver is the
+    # twin port of the other instance. Flat, the port is a hierarchical pin, so its net's cell pins are taken.
+    set driver [string map {u_north/chain_s_ u_south/chain_n_ u_south/chain_n_ u_north/chain_s_} $pin]
+    if {$method eq "views"} {
+      set ends [list out [get_pins $driver] in [get_pins $pin]]
+    } else {
+      set ends [list out [get_pins -of_objects [get_nets $driver] -filter "direction == output"] \
+        in [get_pins -of_objects [get_nets $pin] -filter "direction == input"] D [get_property $hold endpoint]]
+    }
+    foreach {role leaves} $ends {
+      if {[llength $leaves] == 0} {
+        puts "abutment_check: FAIL: no $role pin on the chain net of $pin ($method, $corner)"
+        exit 1
+      }
+      foreach leaf $leaves {
+        set port [get_property $leaf liberty_port]
+        set cell [get_property $port lib_cell]
+        puts $slews [format "%s\t%s\t%s\t%.2f\t%s\t%s\t%s" $pin $role [get_full_name $leaf] \
+          [get_property $leaf slew_max] [get_property $cell name] [get_property $port name] [get_property $cell filename]]
+      }
+    }
   }
+  close $slews
   close $result
   exit 0
 }
 
 # WRAPPER
 file mkdir $work_dir
+file delete -force $report_file
 set netlist [find_one $final_dir gpm_refine.v "netlist"]
 set handle [open $netlist]
 set ports {}
@@ -332,15 +358,113 @@ foreach corner $corners {
     set ::env(ABUTMENT_CORNER) $corner
     set ::env(ABUTMENT_METHOD) $method
     set log $work_dir/${corner}_${method}.log
-    file delete -force $work_dir/${corner}_${method}.tsv
+    file delete -force $work_dir/${corner}_${method}.tsv $work_dir/${corner}_${method}_slews.tsv
     set stopped [catch {exec {*}$::env(ABUTMENT_TIMER) [info script] < /dev/null >& $log}]
-    if {$stopped || ![file exists $work_dir/${corner}_${method}.tsv]} {
+    if {$stopped || ![file exists $work_dir/${corner}_${method}.tsv]
+        || ![file exists $work_dir/${corner}_${method}_slews.tsv]} {
       puts "abutment_check: FAIL: the $method session at $corner stopped, see $log"
       exit 1
     }
   }
 }
 unset ::env(ABUTMENT_METHOD)
+
+# SLEW LIMITS
+# A slew past the last index of a pin's tables is extrapolated. For every pin of one cell this gives the least
+# last index of its own check tables (constrained pin) and of the arcs that start at it (input or related pin),
+# and its max_transition. A pin that no table judges gets no range.
+set table_groups {cell_rise cell_fall rise_transition fall_transition rise_constraint fall_constraint}
+
+proc read_pin_limits {lib_file cell_name} {
+  global table_groups
+  set limits {}
+  if {[catch {open $lib_file} handle]} {
+    return $limits
+  }
+  if {[string match *.gz $lib_file]} {
+    zlib push gunzip $handle
+  }
+  set templates {}
+  set stack {}
+  set cell ""
+  set pin ""
+  set related {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(\w+)\s*\((.*)\)\s*\{\s*$} $line -> group name]} {
+      set name [string trim $name " \""]
+      lappend stack $group
+      switch -- $group {
+        lu_table_template { set template $name }
+        cell { set cell $name }
+        pin { set pin $name }
+        timing { set related {} }
+      }
+      if {$group in $table_groups} {
+        set table [expr {[dict exists $templates $name] ? [dict get $templates $name] : {}}]
+      }
+      continue
+    }
+    if {[regexp {^\s*\}} $line]} {
+      set group [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {$group eq "cell" && $cell eq $cell_name} {
+        break
+      }
+      if {$group ni $table_groups || $cell ne $cell_name} {
+        continue
+      }
+      foreach number {1 2 3} {
+        if {![dict exists $table variable_$number] || ![dict exists $table index_$number]} {
+          continue
+        }
+        switch [dict get $table variable_$number] {
+          constrained_pin_transition { set judged [list $pin] }
+          input_net_transition - related_pin_transition { set judged $related }
+          default { set judged {} }
+        }
+        set last [dict get $table index_$number]
+        foreach judged_pin $judged {
+          if {![dict exists $limits $judged_pin range] || $last < [dict get $limits $judged_pin range]} {
+            dict set limits $judged_pin range $last
+          }
+        }
+      }
+      continue
+    }
+    set group [lindex $stack end]
+    if {$group eq "lu_table_template" && [regexp {variable_(\d)\s*:\s*(\w+)} $line -> number variable]} {
+      dict set templates $template variable_$number $variable
+    } elseif {[regexp {index_(\d)\s*\(\s*"([^"]*)"} $line -> number values]} {
+      set last [string trim [lindex [split $values ,] end]]
+      if {$group eq "lu_table_template"} {
+        dict set templates $template index_$number $last
+      } elseif {$group in $table_groups} {
+        dict set table index_$number $last
+      }
+    } elseif {$cell ne $cell_name} {
+      continue
+    } elseif {$group eq "timing" && [regexp {related_pin\s*:\s*"([^"]*)"} $line -> names]} {
+      set related $names
+    } elseif {$group eq "pin" && [regexp {max_transition\s*:\s*([-+.\deE]+)} $line -> value]} {
+      dict set limits $pin max_transition $value
+    }
+  }
+  close $handle
+  return $limits
+}
+
+# Each library is read once for each cell asked of it.
+set pin_limits {}
+proc pin_limit {lib_file cell port kind} {
+  global pin_limits
+  if {![dict exists $pin_limits $lib_file $cell]} {
+    dict set pin_limits $lib_file $cell [read_pin_limits $lib_file $cell]
+  }
+  if {![dict exists $pin_limits $lib_file $cell $port $kind]} {
+    return ""
+  }
+  return [dict get $pin_limits $lib_file $cell $port $kind]
+}
 
 # COMPARE
 proc read_slacks {file} {
@@ -354,18 +478,65 @@ proc read_slacks {file} {
   return $slacks
 }
 
+proc read_slews {file} {
+  set slews {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] pin role leaf slew cell port lib_file
+    dict lappend slews [list $pin $role] [list $leaf $slew $cell $port $lib_file]
+  }
+  close $handle
+  return $slews
+}
+
+proc worst_slew {slews pin role} {
+  set worst {-1.0 ""}
+  if {[dict exists $slews [list $pin $role]]} {
+    foreach entry [dict get $slews [list $pin $role]] {
+      if {[lindex $entry 1] > [lindex $worst 0]} {
+        set worst [list [lindex $entry 1] [lindex $entry 0]]
+      }
+    }
+  }
+  return $worst
+}
+
+proc chain_net {pin} {
+  regsub {^u_\w+/chain_[sn]_} $pin chain_ net
+  return $net
+}
+
+set view_ss [find_one $views_dir *SS*.lib "view"]
+set report [list "Abutment timing of two abutted gpm_refine, views against flat" \
+  "views  [file normalize $views_dir]" "final  [file normalize $final_dir]" "" \
+  "Slacks and slews are in ps. diff is the view's slack less the flat one, which must agree within $agreement_limit ps." \
+  "A slew is the worse of rise and fall at the driving output pin (out), at the receiving input pin (in) and, flat," \
+  "at the receiving register's D pin. A chain net's limit is the least of the last slew index of its receiving pins'" \
+  "tables (the view's and the cells') and the max_transition of the input pin in the SS view ([file tail $view_ss])." \
+  "The D pin's limit is the last slew index of its cell's tables."]
+
 puts "abutment_check: chain paths between two abutted gpm_refine, views against flat"
 puts [format "  %-6s %10s %10s %10s %10s %10s" corner "setup view" "setup flat" "hold view" "hold flat" "worst diff"]
+set slew_summary {}
 foreach corner $corners {
   set views [read_slacks $work_dir/${corner}_views.tsv]
   set flat [read_slacks $work_dir/${corner}_flat.tsv]
+  set view_slews [read_slews $work_dir/${corner}_views_slews.tsv]
+  set flat_slews [read_slews $work_dir/${corner}_flat_slews.tsv]
   set worst {1e9 1e9 1e9 1e9}
   set worst_difference {0.0 ""}
+  set worst_slews {out {-1.0 ""} in {-1.0 ""} view {-1.0 ""} D {-1.0 ""} limit {1e9 ""}}
+  lappend report "" "CORNER $corner" \
+    [format "%-25s %-20s  %-20s  %-13s  %-20s  %-13s" "" "setup slack" "hold slack" "slew out" "slew in" "slew D"] \
+    [format "%-25s %6s %6s %6s  %6s %6s %6s  %6s %6s  %6s %6s %6s  %6s %6s  %-4s  %s" path \
+      view flat diff view flat diff view flat view flat limit flat limit "" "register (flat)"]
   foreach pin $chain_pins {
     if {![dict exists $views $pin] || ![dict exists $flat $pin]} {
       lappend failures "$pin is missing from the $corner results"
       continue
     }
+    set failed [llength $failures]
+    set net [chain_net $pin]
     lassign [dict get $views $pin] view_setup view_hold
     lassign [dict get $flat $pin] flat_setup flat_hold
     set worst [list [expr {min([lindex $worst 0], $view_setup)}] [expr {min([lindex $worst 1], $flat_setup)}] \
@@ -383,8 +554,77 @@ foreach corner $corners {
         lappend failures [format "%s %s at %s: flat slack %.1f ps" $check $pin $corner $flat_slack]
       }
     }
+
+    # Limits of the chain net and of the register behind it
+    # A limit that cannot be read is a failure of its own, and is kept as -1, which judges no slew.
+    set port [lindex [split $pin /] end]
+    set limits [list [pin_limit $view_ss gpm_refine $port max_transition]]
+    if {[lindex $limits 0] eq ""} {
+      lappend failures "no max_transition of $port in $view_ss"
+    }
+    if {![dict exists $view_slews [list $pin in]] || ![dict exists $flat_slews [list $pin D]]} {
+      lappend failures "no slews of $net at $corner"
+      continue
+    }
+    foreach entry [concat [dict get $view_slews [list $pin in]] [dict get $flat_slews [list $pin in]]] {
+      lassign $entry leaf slew cell lib_port lib_file
+      lappend limits [pin_limit $lib_file $cell $lib_port range]
+      if {[lindex $limits end] eq ""} {
+        lappend failures "no slew index of $cell/$lib_port in $lib_file"
+      }
+    }
+    set limit [expr {"" in $limits ? -1 : [tcl::mathfunc::min {*}$limits]}]
+    lassign [lindex [dict get $flat_slews [list $pin D]] 0] register_pin register_slew cell lib_port lib_file
+    set register_limit [pin_limit $lib_file $cell $lib_port range]
+    if {$register_limit eq ""} {
+      lappend failures "no slew index of $cell/$lib_port in $lib_file"
+      set register_limit -1
+    }
+
+    # Slews against the limits
+    set slews [list [worst_slew $view_slews $pin out] [worst_slew $flat_slews $pin out] \
+      [worst_slew $view_slews $pin in] [worst_slew $flat_slews $pin in]]
+    foreach slew $slews method {views flat views flat} {
+      lassign $slew value leaf
+      if {$limit >= 0 && $value > $limit} {
+        lappend failures [format "slew %.1f ps at %s (%s) on %s at %s is over the limit %.1f ps of its receiving pins" \
+          $value $leaf $method $net $corner $limit]
+      }
+    }
+    if {$register_limit >= 0 && $register_slew > $register_limit} {
+      lappend failures [format "slew %.1f ps at %s at %s is over the limit %.1f ps of its cell" \
+        $register_slew $register_pin $corner $register_limit]
+    }
+    foreach {role slew} [list out [lindex $slews 1] in [lindex $slews 3] view [lindex $slews 2] \
+        D [list $register_slew $register_pin]] {
+      if {[lindex $slew 0] > [lindex [dict get $worst_slews $role] 0]} {
+        dict set worst_slews $role [list [lindex $slew 0] $net]
+      }
+    }
+    if {$limit >= 0 && $limit < [lindex [dict get $worst_slews limit] 0]} {
+      dict set worst_slews limit [list $limit $net]
+    }
+
+    set verdict [expr {[llength $failures] > $failed ? "FAIL" : "ok"}]
+    lappend report [format "%-25s %6.1f %6.1f %6.1f  %6.1f %6.1f %6.1f  %6.1f %6.1f  %6.1f %6.1f %6.1f  %6.1f %6.1f  %-4s  %s" \
+      $pin $view_setup $flat_setup [expr {$view_setup - $flat_setup}] $view_hold $flat_hold \
+      [expr {$view_hold - $flat_hold}] [lindex $slews 0 0] [lindex $slews 1 0] [lindex $slews 2 0] \
+      [lindex $slews 3 0] $limit $register_slew $register_limit $verdict $register_pin]
   }
   puts [format "  %-6s %10.1f %10.1f %10.1f %10.1f %10.1f  %s" $corner {*}$worst {*}$worst_difference]
+  dict set slew_summary $corner $worst_slews
+}
+
+# SLEWS
+puts "  slew on the chain nets (ps), the worst of [llength $chain_pins] and its net:"
+puts [format "  %-6s %-20s %-20s %-20s %-20s %s" corner "driver, flat" "receiver, flat" "receiver, views" \
+  "register D, flat" "least limit"]
+dict for {corner worst_slews} $slew_summary {
+  set fields {}
+  foreach role {out in view D limit} {
+    lappend fields [format "%5.1f %-14s" {*}[dict get $worst_slews $role]]
+  }
+  puts [format "  %-6s %s" $corner [join $fields " "]]
 }
 
 # FLAT HOLD AT FF
@@ -398,12 +638,21 @@ foreach entry [lrange $ranked 0 4] {
 }
 
 # VERDICT
+foreach failure $failures {
+  lappend report "FAIL: $failure"
+}
+lappend report "" [expr {[llength $failures] > 0 ? "FAIL" : "PASS"}]
+set handle [open $report_file w]
+puts $handle [join $report \n]
+close $handle
+
 foreach failure [lrange $failures 0 19] {
   puts "abutment_check: FAIL: $failure"
 }
 if {[llength $failures] > 20} {
   puts "abutment_check: FAIL: and [expr {[llength $failures] - 20}] more"
 }
+puts "  report: $report_file"
 if {[llength $failures] > 0} {
   exit 1
 }
