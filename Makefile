@@ -86,6 +86,21 @@ bench:
 
 ci: bench synth equiv early check-floorplan
 
+# ROUTED LAYOUT
+# HANDOFF_FROM can name a kept build folder with final/ and views/ of a routed
+# layout. The abutment check, the hand-off package and the pin table then take
+# their inputs from there, and the layout stages are not run.
+HANDOFF_FROM ?=
+ifeq ($(HANDOFF_FROM),)
+ROUTED_FINAL = $(FINAL_DIR)
+ROUTED_VIEWS = $(VIEWS_DIR)
+ROUTED_STAGES = final views
+else
+ROUTED_FINAL = $(HANDOFF_FROM)/final
+ROUTED_VIEWS = $(HANDOFF_FROM)/views
+ROUTED_STAGES =
+endif
+
 # OWN MEASUREMENTS
 # What the sign-off command does not measure, on the routed layout.
 SS_SPEF := $(FINAL_DIR)/$(DESIGN_NAME)_ss.spef
@@ -96,8 +111,9 @@ slvt-share: final
 clock-report: final
 	CLOCK_INPUT=$(FINAL_DIR)/$(DESIGN_NAME).def CLOCK_SPEF=$(SS_SPEF) $(PNR) scripts/clock_report.tcl
 
-abutment: final views
-	ABUTMENT_TIMER="$(PNR)" tclsh scripts/abutment_check.tcl
+abutment: $(ROUTED_STAGES)
+	ABUTMENT_FINAL=$(ROUTED_FINAL) ABUTMENT_VIEWS=$(ROUTED_VIEWS) ABUTMENT_TIMER="$(PNR)" \
+	  tclsh scripts/abutment_check.tcl
 
 scan-shift: final
 	SIM_GATES="$(SIM_GATES)" scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN_NAME).v
@@ -131,7 +147,45 @@ signoff: final views feed-points
 
 .PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks feed-points feed-points-update signoff
 
+# HAND-OFF PACKAGE
+# The SDC of each mode is written again from the final database, because the
+# constraints source a helper of the sign-off install that the top lacks.
+HANDOFF_DIR   := build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_SDC_DIR = $(LAYOUT_DIR)/handoff_sdc
+HANDOFF_SDC_INPUTS = $(ROUTED_FINAL)/$(DESIGN_NAME).odb \
+                     $(foreach corner,$(SIGNOFF_CORNERS),$(ROUTED_FINAL)/$(DESIGN_NAME)_$(corner).spef) \
+                     $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_NAME)_$(mode).sdc) flow/handoff_sdc.tcl
+ABUTMENT_REPORT := build/own_checks/abutment/abutment_report.txt
+
+handoff-sdc: $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_func.sdc
+
+$(HANDOFF_SDC_DIR)/inputs.sha: $(filter final,$(ROUTED_STAGES)) FORCE
+	$(call stamp,$(HANDOFF_SDC_INPUTS),$(PNR) $(SIGNOFF_CORNERS) $(SS_LIB_FILES) $(TT_LIB_FILES) $(FF_LIB_FILES))
+
+$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_func.sdc: $(HANDOFF_SDC_DIR)/inputs.sha
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "constraints $$mode"; \
+	  MODE_SDC=constraints/$(DESIGN_NAME)_$$mode.sdc SDC_OUT=$(@D)/$(DESIGN_NAME)_$$mode.sdc \
+	    CORNERS="$(SIGNOFF_CORNERS)" FINAL_DIR=$(ROUTED_FINAL) $(PNR) flow/handoff_sdc.tcl \
+	    > $(@D)/sdc_$$mode.log 2>&1 || { tail -n 40 $(@D)/sdc_$$mode.log; exit 1; }; \
+	done
+
+# Every file goes in with the target that wrote it, for the manifest.
+HANDOFF_PARTS = final=$(ROUTED_FINAL)/$(DESIGN_NAME).gds \
+                views=$(ROUTED_VIEWS)/$(DESIGN_NAME).lef \
+                views=$(ROUTED_VIEWS)/$(DESIGN_NAME).v \
+                $(foreach corner,$(VIEW_CORNERS),views=$(ROUTED_VIEWS)/$(DESIGN_NAME)_$(corner).lib) \
+                $(foreach corner,$(SIGNOFF_CORNERS),final=$(ROUTED_FINAL)/$(DESIGN_NAME)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),handoff-sdc=$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
+                abutment=$(ABUTMENT_REPORT)
+
+handoff: $(ROUTED_STAGES) abutment handoff-sdc
+	python3 flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)
+
+.PHONY: handoff handoff-sdc
+
 clean:
-	rm -rf $(BUILD_DIR) build/signoff
+	rm -rf $(BUILD_DIR) build/signoff $(HANDOFF_DIR)
 
 .PHONY: equiv equiv-synth early check-floorplan bench ci clean
