@@ -185,6 +185,16 @@ handoff: $(ROUTED_STAGES) abutment handoff-sdc
 
 .PHONY: handoff handoff-sdc
 
+# PIN TABLE
+# doc/pins.rst is written from the abstract and committed. PIN_TABLE_RUN names
+# the run whose abstract it was.
+PIN_TABLE_RUN ?= RUN?
+
+pin-table: $(filter views,$(ROUTED_STAGES))
+	python3 scripts/pin_table.py --lef $(ROUTED_VIEWS)/$(DESIGN_NAME).lef --run "$(PIN_TABLE_RUN)" --out doc/pins.rst
+
+.PHONY: pin-table
+
 clean:
 	rm -rf $(BUILD_DIR) build/signoff $(HANDOFF_DIR)
 
