@@ -195,6 +195,24 @@ pin-table: $(filter views,$(ROUTED_STAGES))
 
 .PHONY: pin-table
 
+# PICTURES
+# The routed layout with its cells coloured by unit, and a small one for the
+# README, both in the final stage folder.
+define unit_picture
+	@mkdir -p $(FINAL_DIR)
+	@$(PYTHON_EXE) flow/unit_picture.py --def $(ROUTED_FINAL)/$(DESIGN_NAME).def --width $(1) --out $(FINAL_DIR)/$(2) \
+	  > $(FINAL_DIR)/$(basename $(2)).log 2>&1 || { tail -n 20 $(FINAL_DIR)/$(basename $(2)).log; exit 1; }
+	@tail -n 1 $(FINAL_DIR)/$(basename $(2)).log
+endef
+
+unit-picture: $(filter final,$(ROUTED_STAGES))
+	$(call unit_picture,2400,units.png)
+
+readme-picture: $(filter final,$(ROUTED_STAGES))
+	$(call unit_picture,600,units_small.png)
+
+.PHONY: unit-picture readme-picture
+
 clean:
 	rm -rf $(BUILD_DIR) build/signoff $(HANDOFF_DIR)
 
