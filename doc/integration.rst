@@ -3,15 +3,85 @@ gpm_refine integration notes
 
 gpm_refine is placed eight times per encoder core, in north-south columns beside the motion-compensation engines, with the north edge of one instance abutting the south edge of the next.
 This note lists what the top must provide and what it may assume.
-Port behaviour is in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
+Port behaviour is in :doc:`interface`, the floorplan and clocking in :doc:`plan`, and every pin's layer and rectangle in :doc:`pins`.
+
+Every measured figure below names the run that made it, as recorded in runs/.
+RUN? marks a figure whose run is not recorded yet.
+The final run changes the outline to 228.096 x 142.560 um (1.6:1), and its own figures will replace those of the present 225.504 x 142.560 um outline.
+
+Placing an instance
+-------------------
+
+- Every instance is placed in R0. A flip about the x axis (MX) swaps the north and south edges, and one about the y axis (MY) swaps the west and east edges and moves the reserved M7 tracks off the top's grid.
+- The block must be placed at an x that is a multiple of 0.192 um in the top's M7 track grid (see Power and metal). The final outline is 1,188 x 0.192 um wide, so instances side by side at the block's width stay on that grid.
+- The instances of a column share one x and follow each other at the die height (142.560 um), so that each north edge abuts the next south edge with no gap.
+- The die is 225.504 x 142.560 um on the present outline (sized from run r01). The final run's outline is 228.096 x 142.560 um, with a die area of RUN? um2.
+- The 66 chain pins of each of the north and south edges are on M5 at three tracks (0.144 um) apart in a strip of about 9.5 um around the vertical centre line (107.856 to 117.552 um from the west edge, run RUN?). Each north pin is at the x of its south twin, so the top draws no wire on the chain.
+- The instance at the south end of a column has chain_s_valid tied low, and its chain_s_credit is left open. Its chain_s_data[63:0] are ignored while chain_s_valid is low, but must be tied as well (low is the usual choice), so that no input floats.
+- The north end of a column connects to the collector, which behaves as a north neighbor (see Result chain).
+
+Power and metal
+---------------
+
+- The block uses M1 to M7. Its supply pins are narrow vertical M7 straps (VDD and VSS), and M8 and M9 belong to the top, which brings power down from them.
+- The straps are 0.032 um wide, one of each rail every 5.76 um, with VSS and VDD 0.192 um apart (the first pair at 2.176 and 2.368 um from the west edge), and run the core height from 2.151 to 140.409 um (39 of each rail, run RUN?).
+- Every third M7 track over the block carries no block metal, for buses that cross the column. The free tracks are those at 0.016 um + n x 0.192 um from the block's west edge (M7 pitch 0.064 um).
+- The block's static IR drop is computed with feed points where the top's M8 straps cross the block's M7 supply pins. We assume an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the block's south edge (scripts/feed_points.py writes the points into the sign-off configuration), which gives 273 feed points a rail (run r05).
+- The block keeps its drop within 2% of the supply on each rail and uses 1.72% of it (run r06). The top's own share of drop comes on top of that and must be budgeted at the top.
+- The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each. The block draws 49.6 mW at TT on the workload (run r06).
+
+Note that the die height of 142.560 um is not a multiple of the 20 um strap pitch.
+A top grid at a fixed pitch therefore crosses each instance of a column at another offset, and the drop has been computed for the offset above only.
 
 Clocks
 ------
 
 - clk_core runs at 1.125 GHz (888.9 ps) in functional mode and at 200 MHz in scan shift.
 - clk_cfg is clk_core's source divided by two at the top (562.5 MHz), and 200 MHz in scan shift. There are no asynchronous clocks.
-- The top must deliver the rising edge of clk_cfg within 50 ps of that of clk_core at the block's pins, at every corner and in both modes. The block's paths between the two clocks are timed single-cycle with 50 ps of extra setup and hold uncertainty for this window, and carry no synchronizer. A divider flop at the top gives about 40 ps of clock-to-output at FF, so the top must balance its own clk_core branch against it.
-- Both clocks enter on the west edge. The block's internal insertion delay of clk_core is at most 350 ps at SS, and the same at every instance, so that every column position times alike.
+- The top must deliver the rising edge of clk_cfg within 50 ps of that of clk_core at the block's pins, at every corner and in both modes. The block's paths between the two clocks are timed single-cycle with 50 ps of extra setup and hold uncertainty for this window, and carry no synchronizer. A divider flop at the top gives about 40 ps of clock-to-output at FF (an estimate of the design review), so the top must balance its own clk_core branch against it.
+- Both clocks enter on the west edge. The block's internal insertion delay of clk_core is at most 350 ps at SS, and the same at every instance, so that every column position times alike. The own clock report measures 344.5 ps at SS with 38.8 ps of skew (run r06).
+
+For the top's balancing, the clock arrival at the block's registers from an ideal edge at the pin is as below (final stage report of run RUN?, midway between early and late, so without derates).
+clk_cfg reaches its registers before clk_core (by about 71 ps at SS, 46 ps at TT and 32 ps at FF), and the block's paths between the clocks are timed with that difference.
+
+.. list-table:: Clock arrival at the registers (ps, run RUN?)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+   * - clk_core
+     - SS
+     - 306.4
+     - 320.9
+     - 347.0
+   * - clk_core
+     - TT
+     - 223.3
+     - 235.0
+     - 255.3
+   * - clk_core
+     - FF
+     - 176.2
+     - 186.8
+     - 202.6
+   * - clk_cfg
+     - SS
+     - 248.2
+     - 249.7
+     - 251.0
+   * - clk_cfg
+     - TT
+     - 188.0
+     - 189.5
+     - 190.7
+   * - clk_cfg
+     - FF
+     - 153.2
+     - 154.7
+     - 156.0
 
 Resets
 ------
@@ -21,14 +91,13 @@ Resets
 - Every instance of a column, the job-stream senders of those instances and the collector at the column's north end must share one rst_core_n. The top may pipeline it along the column, but the releases at two neighbors (and at the top instance and the collector) must lie within 16 clk_core cycles of each other. Each receiver waits 32 cycles after its own release before granting its first credit, so that no credit is granted to a sender that is still in reset.
 - The first job beat after a core reset must be a descriptor.
 
-Result chain abutment
----------------------
+Result chain
+------------
 
-- chain_s_valid, chain_s_data[63:0] and chain_s_credit are on the south edge, and chain_n_valid, chain_n_data[63:0] and chain_n_credit on the north edge, all on M5. Each north pin is at the x of its south twin, so abutted instances connect straight across the shared edge.
+- chain_s_valid, chain_s_data[63:0] and chain_s_credit are on the south edge, and chain_n_valid, chain_n_data[63:0] and chain_n_credit on the north edge, all on M5, so abutted instances connect straight across the shared edge.
 - Every chain signal is registered at both edges. The input and output budgets to the abutted neighbor are 311 ps each, counted from the mean clock arrival at the block's registers.
-- The south chain registers are clocked no later than the north ones and at most 25 ps earlier.
+- The south chain registers are clocked no later than the north ones and at most 25 ps earlier. They lead by 9.7 to 12.0 ps (run r06).
 - The collector at the north end must behave as a north neighbor: it starts with its credit grant 32 cycles after its release, grants at most eight credits, and returns one for each record that it takes.
-- The instance at the south end of a column has chain_s_valid tied low, and its chain_s_credit is left open.
 
 Job stream, registers and scan
 ------------------------------
@@ -36,14 +105,6 @@ Job stream, registers and scan
 - The job stream (job_valid, job_ready, job_data[127:0], job_last) is on the west edge, with 356 ps input and output budgets on clk_core.
 - The scan ports (scan_en, scan_in[7:0], scan_out[7:0]) are on the west edge with the same budget. Chain 0 is on clk_cfg and chains 1 to 7 on clk_core. scan_en must be held low in functional mode.
 - The AXI4-Lite slave and rst_cfg_n are on the east edge. Because the fabric is far away, the top may use 978 ps of the 1,777.8 ps clk_cfg period outside the block.
-
-Power and metal
----------------
-
-- The block uses M1 to M7. Its supply pins are narrow vertical M7 straps (VDD and VSS), and M8 and M9 belong to the top, which brings power down from them.
-- Every third M7 track over the block carries no block metal, for buses that cross the column. The free tracks are those at 0.016 um + n x 0.192 um from the block's west edge (M7 pitch 0.064 um), so the block must be placed at an x that is a multiple of 0.192 um in the top's M7 track grid.
-- The block's static IR drop is computed with feed points where the top's M8 straps cross the block's M7 supply pins. We assume an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the block's south edge (scripts/feed_points.py writes the points into the sign-off configuration). The block keeps its drop within 2% of the supply on each rail. The top's own share of drop comes on top of that and must be budgeted at the top.
-- The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each.
 
 Timing views
 ------------
@@ -58,9 +119,99 @@ The clock uncertainty (27 ps for setup and 8 ps for hold) stays at the top.
 The views carry no common clock path, so the top gets no pessimism removal inside the block; two abutted instances share only the top's clock net, which loses nothing.
 
 Each input pin's capacitance stands for the whole wire behind it, and the check arcs include that wire's delay, so the top adds only its own wiring to the pins (none on the abutted chain nets).
-At SS the chain nets reach slews of 330 to 370 ps, a little beyond the last table index of about 320 ps, and the top extrapolates there.
+
+The views leave out:
+
+- the shift mode, which the top times on the netlist, the SPEF and the shift SDC of the package;
+- the paths inside the block, the paths between clk_core and clk_cfg among them;
+- the drivers of the functional SDC, because the top times its own drivers into the block's pins;
+- coupling between nets, which the views took to ground, as read_spef does by default.
 
 make abutment times two abutted instances on the views and flat with both netlists and SPEF, with these derates and uncertainties in both.
 The flat timing joins the two halves of each net between the instances into one net, because read_spef -path alone leaves the receiving half unjoined and drops its wire delay.
-The views agree with flat timing within 8.1 ps at SS, 6.8 ps at TT and 5.8 ps at FF on every chain path, slightly pessimistic for setup and optimistic for hold where the slews are beyond the tables.
-The tightest flat hold slack at FF is 110.6 ps, on chain_data[51].
+It fails where views and flat differ by more than 10 ps, and where a chain-net slew is over the limit of its receiving pins (the last slew index of the view's and the cells' tables, and the input's max_transition in the SS view).
+The full table goes to build/own_checks/abutment/abutment_report.txt.
+
+.. list-table:: Abutted chain paths
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - views against flat, worst difference, SS / TT / FF
+     - 8.1 / 6.8 / 5.8 ps, slightly pessimistic for setup and optimistic for hold where the slews are beyond the tables
+     - RUN?
+   * - views against flat, worst difference, SS / TT / FF
+     - 4.0 / 3.1 / 3.1 ps
+     - r06
+   * - tightest flat hold slack at FF
+     - 110.6 ps on chain_data[51]
+     - RUN?
+   * - tightest flat hold slack at FF
+     - 112.7 ps
+     - r06
+   * - chain-net slew at SS
+     - 330 to 370 ps, a little beyond the last table index of about 320 ps, where the top extrapolates
+     - RUN?
+   * - worst chain-net slew, SS / TT / FF (flat, at the receiving pin)
+     - 298.6 / 188.2 / 130.9 ps on chain_data[37]
+     - RUN?
+   * - least slew limit of a chain net (max_transition of chain_s_data[37] at SS)
+     - 296.0 ps
+     - RUN?
+
+Hand-off package
+----------------
+
+``make handoff`` builds the package from a clean checkout into build/handoff/, running the layout to the final stage, the views and the abutment check first.
+It stops if the abutment check fails.
+The SDC of each mode is written afresh with write_sdc from the final database, its SPEF and the mode's constraints, because the constraints in the repository source a helper of the sign-off install.
+Its port budgets count from the register whose clock arrival is nearest the mean at all three corners (a -reference_pin inside the block), where sign-off chooses one for each corner.
+``make handoff HANDOFF_FROM=DIR`` packs the final/ and views/ of a kept build folder instead, without running the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Make target
+   * - gpm_refine.gds
+     - merged layout, standard cells from the kit's GDS, the six SRAM macros as empty cells
+     - final
+   * - gpm_refine.lef
+     - abstract with the pins, the M7 supply straps and the block's metal as drawn
+     - views
+   * - gpm_refine.v
+     - gate-level netlist without fill, decap and tap cells
+     - views
+   * - gpm_refine_ss.lib, gpm_refine_tt.lib, gpm_refine_ff.lib
+     - timing views, one for each corner
+     - views
+   * - gpm_refine_ss.spef, gpm_refine_tt.spef, gpm_refine_ff.spef
+     - parasitics of the final layout (one set of extraction rules, so the three hold the same values)
+     - final
+   * - gpm_refine_func.sdc, gpm_refine_shift.sdc
+     - the constraints of the two modes as signed off, standing alone
+     - handoff-sdc
+   * - abutment_report.txt
+     - every chain path at SS, TT and FF: slacks on views and flat, their difference, slews and limits, and the verdict
+     - abutment
+   * - MANIFEST.tsv
+     - each file with its sha256, the commit (-dirty for a changed tree) and its make target
+     - handoff
+
+What rests on estimates
+-----------------------
+
+- The SRAM macros have typical-only timing and power views. Paths through the macros, the power and the IR drop rest on them, and the macros take 10% derates instead of 5%.
+- The kit has no layout of the SRAM macros, so DRC and LVS treat them as black boxes by their LEF, and the GDS holds them as empty cells.
+- The IR drop rests on the assumed macro power and on the M8 strap pitch and offset above.
+
+Known weaknesses
+----------------
+
+- The hold slack at FF is 11.5 ps (run r06), and a flat top can lose 4 to 6 ps of it (RUN?).
+- Three mutants survive because they change no output in any reachable state (:doc:`verification`).
+- On the layout of run RUN? chain_data[37] reaches 298.6 ps of slew at SS at the receiving buffer, over the 296.0 ps max_transition that the SS view gives chain_s_data[37], so make abutment fails there. The south chain registers of that layout sit 95 to 106 um from the south pins, and the receiving buffer of chain_s_data[37] 73 um, behind 12 fF of wire.
+- clk_cfg is not balanced to clk_core's insertion as the plan intends (see Clocks). The paths between the two clocks met their checks with the difference in them (run r06).
+- The pin table and the figures marked RUN? are to be written again from the final run with its new outline.

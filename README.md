@@ -40,13 +40,14 @@ Open:
 
 - three mutants that survive because they change no output in any reachable state (doc/verification.rst), although the mutant bars pass;
 - the SRAM macros have no layout in the kit, so DRC and LVS treat them as black boxes by their LEF;
-- the hold slack at FF is 11.5 ps, and a flat top can lose 4 to 6 ps of it.
+- the hold slack at FF is 11.5 ps, and a flat top can lose 4 to 6 ps of it;
+- the abutment check now also judges the chain-net slews, and on the layout that it was developed on (run RUN?) chain_data[37] is 2.6 ps over the 296.0 ps max_transition that the SS view gives its input (integration notes, Known weaknesses).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | the plan (specification, floorplan, clocking), the interface, the integration notes, the design review and the verification note |
+| doc/ | the plan (specification, floorplan, clocking), the interface, the integration notes, the generated pin table, the design review and the verification note |
 | model/ | the bit-exact reference model and the generator of the test cases in tests/cases/ |
 | rtl/, models/ | the RTL, one module per file, and behavioural models of the two SRAM macros |
 | tb/ | the self-checking top-level testbench |
@@ -69,3 +70,6 @@ The test command, which CI runs through `.ci/run`, is
 It runs the testbench, coverage and mutants through `signoff`, synthesis, the layout flow through placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed design and the floorplan check.
 
 `make signoff` builds the layout to GDS and the hand-off views (build/gpm_refine/final and build/gpm_refine/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), runs the whole sign-off and then the own measurements (`make own-checks`).
+
+`make handoff` collects what the top needs in build/handoff/ with a manifest of checksums, as the integration notes describe.
+`make pin-table` writes the pin table in doc/ from the abstract, and `make unit-picture` and `make readme-picture` draw the routed layout coloured by unit into the final stage folder.
