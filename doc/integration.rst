@@ -212,6 +212,6 @@ Known weaknesses
 
 - The hold slack at FF is 11.5 ps (run r06), and a flat top can lose 4 to 6 ps of it (RUN?).
 - Three mutants survive because they change no output in any reachable state (:doc:`verification`).
-- On the layout of run RUN? chain_data[37] reaches 298.6 ps of slew at SS at the receiving buffer, over the 296.0 ps max_transition that the SS view gives chain_s_data[37], so make abutment fails there. The south chain registers of that layout sit 95 to 106 um from the south pins, and the receiving buffer of chain_s_data[37] 73 um, behind 12 fF of wire.
+- On the layout of run RUN? chain_data[37] reaches 298.6 ps of slew at SS at the receiving buffer, over the 296.0 ps max_transition that the SS view gives chain_s_data[37], so make abutment fails there. The south chain registers of that layout sit 39 to 108 um from the south pins (86 um for the median one), and the receiving buffer of chain_s_data[37] 73 um, behind 12 fF of wire.
 - clk_cfg is not balanced to clk_core's insertion as the plan intends (see Clocks). The paths between the two clocks met their checks with the difference in them (run r06).
 - The pin table and the figures marked RUN? are to be written again from the final run with its new outline.
