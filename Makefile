@@ -149,7 +149,7 @@ signoff: final views feed-points
 
 # HAND-OFF PACKAGE
 # The SDC of each mode is written again from the final database, because the
-# constraints source a helper of the sign-off install that the top lacks.
+# constraints source a Tcl file of the sign-off install that the top lacks.
 HANDOFF_DIR   := build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_SDC_DIR = $(LAYOUT_DIR)/handoff_sdc

@@ -165,7 +165,7 @@ Hand-off package
 
 ``make handoff`` builds the package from a clean checkout into build/handoff/, running the layout to the final stage, the views and the abutment check first.
 It stops if the abutment check fails.
-The SDC of each mode is written afresh with write_sdc from the final database, its SPEF and the mode's constraints, because the constraints in the repository source a helper of the sign-off install.
+The SDC of each mode is written afresh with write_sdc from the final database, its SPEF and the mode's constraints, because the constraints in the repository source a Tcl file of the sign-off install, which the top lacks.
 Its port budgets count from the register whose clock arrival is nearest the mean at all three corners (a -reference_pin inside the block), where sign-off chooses one for each corner.
 ``make handoff HANDOFF_FROM=DIR`` packs the final/ and views/ of a kept build folder instead, without running the layout.
 
