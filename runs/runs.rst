@@ -88,3 +88,13 @@ Until the tree is built they are with ideal clocks.
      - 0
      - as r06
      - r07_signoff.txt
+   * - r08
+     - eab8c9d
+     - GDS and whole sign-off (PASS, record included) on the freeze RTL, with the 1.6:1 outline, chain strips and trunk repeaters
+     - +21.7
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 8,112 cells, 56,693 placed
+     - :doc:`r08_outline_chain_clock`
