@@ -33,6 +33,11 @@ GLOBAL_ROUTE_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES)
                         $(CTS_VT) $(CLOCK_SLEW_MARGIN)
 ROUTE_SETTINGS = $(PNR) $(PYTHON_EXE) $(CLOCK_TRUNK_LAYERS) $(FILL_CELLS)
 
+# HOLD ECO SETTINGS
+export ECO_HOLD_MARGIN = 20          # ps of hold kept on extracted routes, for the 4 to 6 ps that a flat top loses
+ECO_SETTINGS = $(PNR) $(PYTHON_EXE) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CLOCK_TRUNK_LAYERS) \
+               $(FILL_CELLS) $(ECO_HOLD_MARGIN) $(RCX_RULES)
+
 # FINAL SETTINGS
 export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
 export PHYSICAL_CELLS    = $(FILL_CELLS) $(TAP_CELL)
@@ -51,7 +56,7 @@ VIEWS_SETTINGS = $(PNR) $(PYTHON_EXE) $(VIEW_CORNERS) $(SS_LIB_FILES) $(TT_LIB_F
 
 TECH_LEF = $(firstword $(LEF_FILES))
 
-.PHONY: cts global_route route final views
+.PHONY: cts global_route route eco final views
 
 # CLOCK TREE
 CTS_DIR    = $(LAYOUT_DIR)/cts
@@ -94,9 +99,27 @@ $(ROUTE_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/inputs.sha
 	$(PYTHON_EXE) flow/check_m7_tracks.py --def $(@D)/$(DESIGN_NAME).def --tech-lef $(TECH_LEF) \
 	  > $(@D)/m7_tracks.rpt || { cat $(@D)/m7_tracks.rpt; exit 1; }
 
+# HOLD ECO ON THE ROUTED DATABASE
+ECO_DIR    = $(LAYOUT_DIR)/eco
+ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_NAME).odb $(ROUTE_DIR)/$(DESIGN_NAME).guide $(FUNC_SDC) flow/config.mk \
+             flow/corners.tcl flow/hold_eco.tcl flow/check_m7_tracks.py
+
+eco: $(ECO_DIR)/$(DESIGN_NAME).odb
+
+$(ECO_DIR)/inputs.sha: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(ECO_DIR)/$(DESIGN_NAME).odb: $(ECO_DIR)/inputs.sha
+	$(call layout_stage,hold_eco,CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$(ROUTE_DIR)/$(DESIGN_NAME).odb \
+	  ROUTE_GUIDES=$(ROUTE_DIR)/$(DESIGN_NAME).guide)
+	$(PYTHON_EXE) flow/check_m7_tracks.py --def $(@D)/$(DESIGN_NAME).def --tech-lef $(TECH_LEF) \
+	  > $(@D)/m7_tracks.rpt || { cat $(@D)/m7_tracks.rpt; exit 1; }
+
+$(ROUTE_DIR)/$(DESIGN_NAME).guide: $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb ;
+
 # EXTRACTION, FINAL TIMING AND GDS
 FINAL_DIR    = $(LAYOUT_DIR)/final
-FINAL_INPUTS = $(ROUTE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
+FINAL_INPUTS = $(ECO_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
                flow/corners.tcl flow/clock_figures.tcl flow/final.tcl flow/stream.py
 
 final: $(FINAL_DIR)/$(DESIGN_NAME).gds
@@ -105,7 +128,7 @@ $(FINAL_DIR)/inputs.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 $(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha
-	$(call layout_stage,final,CORNERS="$(SIGNOFF_CORNERS)" INPUT_DB=$(ROUTE_DIR)/$(DESIGN_NAME).odb)
+	$(call layout_stage,final,CORNERS="$(SIGNOFF_CORNERS)" INPUT_DB=$(ECO_DIR)/$(DESIGN_NAME).odb)
 
 $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb
 	STAGE_DIR=$(@D) $(KLAYOUT) -zz -r flow/stream.py > $(@D)/stream.log 2>&1 || { tail -n 20 $(@D)/stream.log; exit 1; }
