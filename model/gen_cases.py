@@ -7,8 +7,8 @@ are fixed, so every run gives the same bytes. Each case NAME has four files.
 NAME.beats holds one job-stream beat per line as 33 hex digits, with job_data
 in bits 127:0 and job_last in bit 128, and ends with a word that has only bit
 129 set. NAME.regs holds nine 8-digit words per CU in CU order (LAMBDA,
-SPLIT_BITS0 to 3, OFFSET_BITS0 to 3), which must be in the registers when the
-CU's second descriptor beat is accepted. CUs that end in an error have a set as
+SPLIT_BITS0 to 3, OFFSET_BITS0 to 3), which must be in the active register set
+when the CU's second descriptor beat is accepted. CUs that end in an error have a set as
 well. NAME.records holds the expected local record of every CU as 16 hex
 digits, and NAME.info has one line per CU for the reader. Every file starts
 with a // comment line, which $readmemh skips.
@@ -572,13 +572,93 @@ def snapshot_case():
             break
     else:
         raise RuntimeError("snapshot: no LAMBDA pair with distinct decisions")
-    case.add_job(job, before, "LAMBDA of cu 1 written at the edge that accepts beat 1")
-    case.add_job(job, after, "same beats as cu 0, LAMBDA written one clk_cfg edge before beat 1")
+    case.add_job(job, before, "LAMBDA of cu 1 staged at or before beat 1, with no commit")
+    case.add_job(job, after, "same beats as cu 0, committed one clk_cfg edge before beat 1")
+    return case
+
+
+# COMMIT CASE
+
+def mix_outcomes(candidates, old, new):
+    """Decision key (position, ka, kb, cost) of every word-by-word mix of two sets, by mask."""
+    def values(registers):
+        words = registers.words()
+        return [[words[0] & 0xFFFF]] + [[(w >> (8 * b)) & 0xFF for b in range(4)] for w in words[1:]]
+
+    sets = (values(old), values(new))
+    outcomes = []
+    for taken in range(1 << gpm.NUM_REGISTER_WORDS):
+        groups = [sets[(taken >> i) & 1][i] for i in range(gpm.NUM_REGISTER_WORDS)]
+        lambda_value = groups[0][0]
+        split = groups[1] + groups[2] + groups[3] + groups[4]
+        offset = groups[5] + groups[6] + groups[7] + groups[8]
+        outcomes.append(min((c.distortion + ((lambda_value * (split[c.position] + offset[c.ka]
+                                                                + offset[c.kb]) + 128) >> 8),
+                             c.position, c.ka, c.kb) for c in candidates))
+    return outcomes
+
+
+def mixes_caught(outcomes):
+    """Mixes whose decision differs from those of both whole sets."""
+    ends = (outcomes[0], outcomes[-1])
+    return sum(1 for outcome in outcomes[1:-1] if outcome not in ends)
+
+
+def commit_case():
+    """One 8x8 CU under an old and a new register set, where every mix of the two gives a third record."""
+    rng = random.Random(0x5EED0009)
+    case = Case("commit")
+    masks = (1 << gpm.NUM_REGISTER_WORDS) - 2
+
+    # Every word must reach some candidate, so the selected positions and offsets span all of them
+    for _ in range(200):
+        job = realistic_job(rng, 0x0800, 3, 3)
+        candidates = gpm.evaluate(job, gpm.Registers()).candidates
+        positions = sorted({c.position for c in candidates})
+        offsets = sorted({c.ka for c in candidates} | {c.kb for c in candidates})
+        if len({p // 4 for p in positions}) == 4 and len({k // 4 for k in offsets}) == 4:
+            break
+    else:
+        raise RuntimeError("commit: no CU whose candidates read every register word")
+
+    # Local search over the bytes that the candidates read, keeping any change that loses no caught mix
+    sets = [random_registers(rng, (64, 4095)), random_registers(rng, (64, 4095))]
+    caught = mixes_caught(mix_outcomes(candidates, *sets))
+    for _ in range(4000):
+        if caught == masks:
+            break
+        trial = [gpm.Registers.from_words(r.words()) for r in sets]
+        registers = trial[rng.randrange(2)]
+        field = rng.randrange(1 + len(positions) + len(offsets))
+        if field == 0:
+            registers.lambda_value = rng.randint(64, 4095)
+        elif field <= len(positions):
+            registers.split_bits[positions[field - 1]] = rng.randint(0, 255)
+        else:
+            registers.offset_bits[offsets[field - 1 - len(positions)]] = rng.randint(0, 255)
+        trial_caught = mixes_caught(mix_outcomes(candidates, *trial))
+        if trial_caught >= caught:
+            sets, caught = trial, trial_caught
+    old, new = sets
+
+    # The proof, on the model's own functions
+    reset = gpm.Registers()
+    ends = {gpm.run_cu(job, old), gpm.run_cu(job, new)}
+    if len(ends | {gpm.run_cu(job, reset)}) != 3:
+        raise RuntimeError("commit: the old, new and reset sets do not give three records")
+    for taken in range(1, masks + 1):
+        mixed = gpm.Registers.mixed(old, new, taken)
+        if gpm.job_record(job, gpm.decide(gpm.recost(candidates, mixed))) in ends:
+            raise RuntimeError(f"commit: mix 0x{taken:03x} gives the record of a whole set")
+
+    case.add_job(job, old, "old set")
+    case.add_job(job, new, f"same beats, new set; each of the {masks} word-by-word mixes gives a third record")
+    case.add_job(job, reset, "same beats, reset values")
     return case
 
 
 CASES = (workload_case, sizes_case, ties_case, framing_case, regs_case, random_case,
-         selection_case, snapshot_case)
+         selection_case, snapshot_case, commit_case)
 
 
 def main():

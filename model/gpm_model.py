@@ -30,6 +30,7 @@ HADAMARD = (
 NUM_POSITIONS = 16
 NUM_OFFSETS = 13
 NUM_SELECTED = 8
+NUM_REGISTER_WORDS = 9
 LEGAL_LOG2_SIZES = (3, 4)
 
 CAUSE_ILLEGAL_SIZE = 1
@@ -193,6 +194,13 @@ class Registers:
         offset = [(words[5 + b // 4] >> (8 * (b % 4))) & 0xFF for b in range(NUM_OFFSETS)]
         return cls(words[0] & 0xFFFF, split, offset)
 
+    @classmethod
+    def mixed(cls, old, new, taken):
+        """Set with word i from new where bit i of taken is set, the other words from old."""
+        words = [n if (taken >> i) & 1 else o
+                 for i, (o, n) in enumerate(zip(old.words(), new.words()))]
+        return cls.from_words(words)
+
     def words(self):
         def pack(values, i):
             return sum(v << (8 * b) for b, v in enumerate(values[4 * i:4 * i + 4]))
@@ -225,6 +233,16 @@ class Candidate:
 
 def decide(candidates):
     return min(candidates, key=Candidate.order_key)
+
+
+def recost(candidates, registers):
+    """The same candidates under other register values; their distortions stay."""
+    result = []
+    for c in candidates:
+        r = rate(registers, c.position, c.ka, c.kb)
+        result.append(Candidate(c.position, c.ka, c.kb, c.distortion, r,
+                                cost(c.distortion, r, registers.lambda_value)))
+    return result
 
 
 # RECORDS
@@ -393,11 +411,14 @@ def evaluate(job, registers):
                       selected, candidates, decide(candidates))
 
 
-def run_cu(job, registers):
-    decision = evaluate(job, registers).decision
+def job_record(job, decision):
     return result_record(job.tag, job.merge_a, job.merge_b, decision.position,
                          job.partitions[decision.position], decision.ka,
                          decision.kb, decision.cost)
+
+
+def run_cu(job, registers):
+    return job_record(job, evaluate(job, registers).decision)
 
 
 # FRAMING

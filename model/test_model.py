@@ -125,6 +125,24 @@ class CostAndRecord(unittest.TestCase):
         self.assertEqual(registers.offset_bits[12], 0x7F)
         self.assertEqual(registers.words()[8], 0x7F)
 
+    def test_mixed_words(self):
+        old = gpm.Registers(0x0111, [1] * 16, [2] * 13)
+        new = gpm.Registers(0x0222, [3] * 16, [4] * 13)
+        # Words 0 (LAMBDA), 2 (SPLIT_BITS1) and 8 (OFFSET_BITS3) from the new set
+        mixed = gpm.Registers.mixed(old, new, 0x105)
+        self.assertEqual(mixed.lambda_value, 0x0222)
+        self.assertEqual(mixed.split_bits, [1] * 4 + [3] * 4 + [1] * 8)
+        self.assertEqual(mixed.offset_bits, [2] * 12 + [4])
+
+    def test_recost(self):
+        # With perfect predictions every distortion is 0, so the cost is the rate term alone.
+        job = flat_job(3, 3)
+        candidates = gpm.evaluate(job, gpm.Registers()).candidates
+        registers = gpm.Registers(512, list(range(16)), [1] * 13)
+        self.assertEqual(gpm.decide(gpm.recost(candidates, registers)),
+                         gpm.evaluate(job, registers).decision)
+        self.assertEqual(gpm.decide(gpm.recost(candidates, registers)).cost, 4)
+
     def test_record_layout(self):
         # Bits 47:20 read 0 101 011 1011 101010 1100 0111 111 from the top.
         record = gpm.result_record(0xBEEF, 5, 3, 11, 42, 12, 7, 0x7FFFFF)
