@@ -32,6 +32,7 @@ module gpm_regs (
     localparam [9:0] WORD_ID = 10'h000;
     localparam [9:0] WORD_STATUS = 10'h001;
     localparam [9:0] WORD_LAMBDA = 10'h002;
+    localparam [9:0] WORD_COMMIT = 10'h003;
     localparam [9:0] WORD_SPLIT = 10'h004;
     localparam [9:0] WORD_OFFSET = 10'h008;
 
@@ -105,11 +106,15 @@ module gpm_regs (
     // REGISTER FILE
 
     reg         frame_error_flag;
-    reg [15:0]  lambda_value;
+    reg [15:0]  lambda_value;           // staging set, written and read over AXI
     reg [127:0] split_value;
     reg [103:0] offset_value;
+    reg [15:0]  active_lambda;          // active set, seen by the core
+    reg [127:0] active_split;
+    reg [103:0] active_offset;
 
     wire status_clear = write_fire & (write_word == WORD_STATUS) & write_strobe[0] & write_data[0];
+    wire commit = write_fire & (write_word == WORD_COMMIT) & write_strobe[0] & write_data[0];
     wire lambda_write = write_fire & (write_word == WORD_LAMBDA);
     wire split_write = write_fire & (write_word[9:2] == WORD_SPLIT[9:2]);
     wire offset_write = write_fire & (write_word[9:2] == WORD_OFFSET[9:2]);
@@ -154,6 +159,21 @@ module gpm_regs (
         end
     endgenerate
 
+    // ACTIVE SET
+
+    // A commit copies the whole staging set at one edge, so that no CU snapshots half an update
+    always @(posedge clk) begin
+        if (rst) begin
+            active_lambda <= 16'd0;
+            active_split <= 128'd0;
+            active_offset <= 104'd0;
+        end else if (commit) begin
+            active_lambda <= lambda_value;
+            active_split <= split_value;
+            active_offset <= offset_value;
+        end
+    end
+
     // READ DATA
 
     reg [31:0] read_mux;
@@ -191,8 +211,8 @@ module gpm_regs (
     assign s_axi_rdata = read_data;
     assign s_axi_rresp = 2'b00;
 
-    assign lambda = lambda_value;
-    assign split_bits = split_value;
-    assign offset_bits = offset_value;
+    assign lambda = active_lambda;
+    assign split_bits = active_split;
+    assign offset_bits = active_offset;
 
 endmodule

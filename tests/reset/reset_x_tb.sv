@@ -270,6 +270,7 @@ module reset_x_tb;
     axi_write(12'h008, 32'h0000_0140);
     axi_write(12'h010, 32'h0403_0201);
     axi_write(12'h020, 32'h0302_0101);
+    axi_write(12'h00c, 32'h0000_0001);
     axi_read(12'h000, identifier);
     if (identifier !== 32'h4750_4d01)
       $error("reset_x_tb: ID reads %h", identifier);
