@@ -42,6 +42,7 @@
       "+test=framing",
       "+test=regs",
       "+test=chain",
+      "+test=chain_block",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both"
