@@ -141,6 +141,10 @@ It takes the predictions of a CU only after the CU before it has finished its re
 A CU with an illegal size waits only for a descriptor slot, which keeps its error record in CU order, and is then consumed at full rate through its job_last.
 In a sustained stream of 16x16 CUs, with job_valid always high and credits always available, a record leaves at most 2,400 cycles after the previous one, and the first record at most 2,400 cycles after the first beat.
 
+There are two descriptor slots, and a CU holds its slot until its record has left on chain_n.
+When both are held, the next descriptor waits, and job_ready rises for it in the cycle after the record of the earlier of the two CUs is on chain_n.
+A record that waits for a credit therefore holds back the descriptor of the second CU after it, but not the predictions of the CU right after it, which wait only for the refinement.
+
 After rst_core_n, the first beat that the block accepts is taken as a descriptor.
 job_ready is low from the fifth clk_core edge after rst_core_n falls until at least four cycles after it rises. A beat offered in the four cycles after rst_core_n falls may still be accepted, and is dropped with the CU in flight.
 
@@ -165,6 +169,7 @@ Records from the south have strict priority over the local record.
 The local record leaves only in a cycle in which the FIFO is empty, the south input register holds nothing and a credit is held.
 A record on chain_s in cycle c is on chain_n in cycle c + 3 whenever a credit is held at that time, so a passing record is never delayed by a local one.
 Passing records keep their order, and local records keep theirs.
+While no credit is held, the local record waits in the block, and passing records wait in the FIFO and then at the south neighbor, which gets no credit back until a record has left the FIFO.
 The chain_n outputs and the chain_s inputs are registered at the pins.
 
 Registers
@@ -182,31 +187,43 @@ A write updates only the bytes whose wstrb bit is set.
      - Access
      - Reset
      - Contents
+     - A read returns
    * - 0x000
      - ID
      - RO
      - 0x47504D01
      - block identifier
+     - 0x47504D01
    * - 0x004
      - STATUS
      - W1C
      - 0
-     - bit 0 FRAME_ERR, set when an error record is produced, cleared by writing 1; other bits read 0
+     - bit 0 FRAME_ERR, set when an error record is produced, cleared by writing 1
+     - FRAME_ERR in bit 0, 0 in the other bits
    * - 0x008
      - LAMBDA
      - RW
      - 0
-     - bits 15:0, the Lagrange multiplier in units of 1/256; bits 31:16 read 0
+     - bits 15:0 of the staging set, the Lagrange multiplier in units of 1/256
+     - the staged value, 0 in bits 31:16
+   * - 0x00C
+     - COMMIT
+     - WO
+     - 0
+     - a write of 1 to bit 0, with wstrb[0] set, copies the staging set into the active set; other bits are ignored
+     - 0
    * - 0x010 to 0x01C
      - SPLIT_BITS0 to 3
      - RW
      - 0
-     - byte b of SPLIT_BITSi is the rate of shortlist position 4i + b
+     - staging set; byte b of SPLIT_BITSi is the rate of shortlist position 4i + b
+     - the staged value
    * - 0x020 to 0x02C
      - OFFSET_BITS0 to 3
      - RW
      - 0
-     - byte b of OFFSET_BITSi is the rate of offset 4i + b; only byte 0 of OFFSET_BITS3 (offset 12) exists, and its other bytes read 0
+     - staging set; byte b of OFFSET_BITSi is the rate of offset 4i + b, and only byte 0 of OFFSET_BITS3 (offset 12) exists
+     - the staged value, 0 in bytes 1 to 3 of OFFSET_BITS3
 
 FRAME_ERR is set after the beat that shows the fault has been accepted and before the error record leaves on chain_n. It keeps its value through rst_core_n and is cleared by rst_cfg_n.
 
@@ -220,12 +237,36 @@ AXI4-Lite behaviour
 - A FRAME_ERR set and a write of 1 to it at the same edge leave it set.
 - awready, wready, arready, bvalid and rvalid are low from the fifth clk_cfg edge after rst_cfg_n falls. The ready outputs stay low for at least two clk_cfg cycles after it rises.
 
-Register snapshots
-~~~~~~~~~~~~~~~~~~
+Staging, commit and snapshot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-LAMBDA, SPLIT_BITS and OFFSET_BITS are copied into a CU's descriptor slot at the clk_core edge that accepts the CU's second descriptor beat.
-A register write changes only the CUs whose second descriptor beat is accepted after the edge at which the write takes effect.
-A CU already accepted, including one being refined, keeps its copy through register writes and through rst_cfg_n.
+LAMBDA, SPLIT_BITS and OFFSET_BITS are held twice, as a staging set and an active set, both on clk_cfg.
+AXI writes and reads reach only the staging set, so the host can rewrite it over as many writes as it needs while CUs go on.
+A write to COMMIT copies the whole staging set into the active set at the clk_cfg edge at which the write takes effect, as described under AXI4-Lite behaviour.
+A write to COMMIT with wstrb[0] clear or with bit 0 at 0 changes nothing.
+
+The active set is copied into a CU's descriptor slot at the clk_core edge that accepts the CU's second descriptor beat, and the CU's costs use that copy.
+Every CU therefore uses a whole set, either the one active before a commit or the one after it, and never a mix of the two.
+A CU already accepted, including one being refined, keeps its copy through staging writes, commits and rst_cfg_n.
+
+A commit takes effect on a clk_cfg edge, which is also a clk_core edge. For the CU whose second descriptor beat is accepted at clk_core edge e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit takes effect at
+     - The CU copies
+   * - e - 1 or earlier
+     - the new set
+   * - e
+     - the old set
+   * - e + 1 or later
+     - the old set
+
+Each reset acts on the two sets as follows:
+
+- rst_cfg_n sets the staging and the active set to 0 at one clk_cfg edge, the same edge that takes the AXI ready and valid outputs low. A CU whose second descriptor beat is accepted after that edge copies zeros until the next commit.
+- rst_core_n changes neither set.
 
 Where requests meet
 -------------------
@@ -245,9 +286,11 @@ Where requests meet
      - the write takes the port and the read waits one cycle; no result changes
    * - passing record at the FIFO head and a local record waiting
      - the passing record goes first
-   * - register write during a running CU
-     - the running CU keeps its snapshot; the write applies from the next descriptor accepted after it
-   * - register write at the edge that accepts a second descriptor beat
-     - that CU gets the value before the write
+   * - staging writes while CUs are accepted, with no commit
+     - no CU changes; reads return the staged values
+   * - commit during a running CU
+     - the running CU keeps its copy; the new set applies from the next CU whose second descriptor beat is accepted after the commit's edge
+   * - commit at the edge that accepts a second descriptor beat
+     - that CU copies the set from before the commit
    * - error record of a later CU ready while an earlier CU is being refined
      - the records leave in CU order, so the error record waits

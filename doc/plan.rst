@@ -91,7 +91,7 @@ Units
      - 2,000
    * - registers
      - gpm_regs
-     - AXI4-Lite slave and register file on clk_cfg
+     - AXI4-Lite slave on clk_cfg, and the register file with a staging and an active set
      - 2,500
    * - result chain
      - gpm_chain
@@ -273,7 +273,8 @@ Cost and decision
    R    = SPLIT_BITS[s] + OFFSET_BITS[ka] + OFFSET_BITS[kb]          (10 bits)
    cost = D + ((LAMBDA x R + 128) >> 8)                             (23 bits)
 
-LAMBDA, SPLIT_BITS and OFFSET_BITS are the register values copied into the CU's descriptor slot when its descriptor was accepted.
+LAMBDA, SPLIT_BITS and OFFSET_BITS are the values of the active register set, copied into the CU's descriptor slot when its second descriptor beat was accepted.
+The host writes a staging set and makes it active with one write to COMMIT, so a CU never uses a half-written set (:doc:`interface`).
 The result is the pairing with the lowest cost.
 Ties go to the lowest position s, then the lowest ka, then the lowest kb, where ka and kb compare as offset indices.
 Results are bit-exact with the reference model in model/.
@@ -408,10 +409,10 @@ An asserted reset opens every clock gate, so that gated flops see clock edges du
      - What it does alone
    * - rst_core_n
      - 16 clk_core cycles
-     - drops the CU in flight and any CU already accepted, with no record; empties the chain FIFO and drops the records in it; clears the credit counter; holds job_ready, chain_n_valid and chain_s_credit low from the fifth edge after the pin falls. The register file and STATUS keep their values.
+     - drops the CU in flight and any CU already accepted, with no record; empties the chain FIFO and drops the records in it; clears the credit counter; holds job_ready, chain_n_valid and chain_s_credit low from the fifth edge after the pin falls. The register file, both sets included, and STATUS keep their values.
    * - rst_cfg_n
      - 8 clk_cfg cycles
-     - returns the registers to their defaults and the AXI channels to idle, dropping a write or read in progress without a response; holds the AXI ready and valid outputs low from the fifth clk_cfg edge after the pin falls. The core goes on, and keeps the register snapshots of the CUs that it holds.
+     - returns the registers to their defaults, the staging and the active set alike, and the AXI channels to idle, dropping a write or read in progress without a response; holds the AXI ready and valid outputs low from the fifth clk_cfg edge after the pin falls. The core goes on, and keeps the register copies of the CUs that it holds.
 
 The minimum lengths cover the pin register, the pipeline, the clock gates' latch and the double buffer's handshakes with margin.
 When both are asserted, each domain does what it does alone.
