@@ -3,7 +3,7 @@ gpm_refine design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone.
 Each finding below came with a failing case, and the plan carries its fix.
-A second reading of the plan added the later rows.
+A second reading of the plan added the later rows, and DR-12 and DR-13 were added after RTL freeze.
 The last column names the bench run (``test=NAME`` in design.json), sign-off check or run record that covers the case, and says so where it does not exist yet.
 
 .. list-table::
@@ -70,3 +70,13 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - high
      - The collector shares the column's rst_core_n, neighbors must be released within 16 cycles of each other (:doc:`integration`), and each receiver waits 32 cycles after its own release before granting its first credit.
      - test=reset_core (neighbor releases up to 16 cycles apart in either order, all eight credits arriving).
+   * - DR-12
+     - The north neighbor withholds its credits for longer than a CU, so the sequencer holds the first CU's record in its record state while two legal CUs and an illegal one follow it and passing records keep coming. The longest block in the bench was 1,500 cycles, so a slot freed before its record left, a record sent twice or lost, or job_ready taking the wrong CU would have gone unseen.
+     - medium
+     - None needed in the design. The waiting record keeps its descriptor slot, the CU behind it is taken whole, and the next descriptor waits until the record has left. :doc:`interface` states when job_ready rises for that descriptor.
+     - test=chain_block (credits withheld for 3,200 cycles, job_ready checked at each descriptor that waits for a slot and the illegal CU taken at full rate, every record matched once and in order).
+   * - DR-13
+     - LAMBDA, SPLIT_BITS and OFFSET_BITS take nine AXI writes, and the host cannot hold the job stream. A CU whose second descriptor beat is accepted between two of them copies a mix of old and new values, a set that the host never wrote.
+     - high
+     - The writes go to a staging set, and a write to COMMIT (0x00C) copies the whole of it into the active set at one clk_cfg edge. CUs copy the active set as before. This is an RTL change after freeze, listed in the RTL freeze record.
+     - test=regs (the whole set rewritten in random word order and committed twelve times while one CU is sent back to back, each record matched to the set that the commit time gives, and every word-by-word mix of the two sets giving a third record; commits one clk_core edge before, at and after the edge of a second descriptor beat; writes to COMMIT that must not commit); test=reset_cfg (a CU on the reset values of the active set).

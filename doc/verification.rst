@@ -3,6 +3,7 @@ gpm_refine verification
 
 The block is verified against the bit-exact reference model in model/, which was written from :doc:`plan` before the RTL.
 model/gen_cases.py writes the cases in tests/cases/ with fixed seeds, and ``python3 model/gen_cases.py --check`` confirms that the committed files are what it writes.
+For the commit case it also proves with the model that each of the 510 word-by-word mixes of the case's old and new register sets gives a record that neither whole set gives, so a CU that copied a half-updated set cannot match either record.
 model/test_model.py holds a few hand-computed checks of the model itself.
 
 Testbench
@@ -30,24 +31,26 @@ A run ends with ``BENCH PASS`` only when every check held, and a watchdog ends a
    * - framing
      - illegal sizes, early and late job_last, each followed by legal CUs; FRAME_ERR set and cleared
    * - regs
-     - register sets rewritten between back-to-back CUs, a LAMBDA write on the edge that accepts a second descriptor beat and one edge earlier, and the AXI cases of :doc:`interface`
+     - register sets staged and committed between back-to-back CUs, staged writes without a commit at a second descriptor beat, commits one clk_core edge before, at and after that beat, writes to COMMIT that must not commit, twelve whole-set rewrites in random word order while one CU is sent back to back (each record matched to the set that the commit time gives), and the AXI cases of :doc:`interface`
    * - chain
      - a passing and a local record meeting in one cycle, a burst of 24 passing records, each at exactly 3 cycles pin to pin, and back-pressure
+   * - chain_block
+     - north credits withheld for 3,200 cycles while a record waits and a 16x16 CU, an illegal CU, an 8x16 CU and passing records follow it, with job_ready checked at each descriptor that waits for a slot and every record matched once and in order
    * - reset_core
      - the core reset alone in mid-traffic at its minimum length, an access in the first cycle after it, reset release with the south neighbor ready, and neighbor releases up to 16 cycles apart
    * - reset_cfg
-     - the register reset alone in mid-traffic at its minimum length, with the core's CU keeping its snapshot
+     - the register reset alone in mid-traffic at its minimum length, with the core's CU keeping its snapshot, and a CU on the reset values of the active set with no commit
    * - reset_both
-     - both resets together, and the resets in each phase of a register write followed by a CU
+     - both resets together, and the resets in each phase of a register write and its commit followed by a CU
 
-All eleven runs take about 1.4 s of simulation in Verilator and also run in the simulator.
-Sign-off reaches 99.7% of the RTL's lines and 99.2% of its branches over these runs.
+In ``make bench`` at commit 79259b9 the twelve runs took 2.3 s of simulation in Verilator together, and sign-off reached 99.7% of the RTL's lines (883 of 886) and 99.2% of its branches (512 of 516) over them.
+Each run also passes in the simulator.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic.
-The bench catches 29 of the 30 and 18 of the 20.
+The bench catches 29 of the 30 and 18 of the 20 (``make bench`` at commit 79259b9).
 Two earlier survivors (a bit of the lane's second-best SAD on side B, and a bit of the sequencer's first selected position) led to the selection run.
 Three survivors are left, and each of them changes no output in any reachable state, so no test can catch them.
 
