@@ -14,6 +14,7 @@ The sign-off command gave SIGNOFF PASS on the layout of commit ae917a5 (run r06 
 signoff/pending is empty.
 The RTL is frozen (runs/rtl_freeze.rst).
 Run r07 repeated it from a clean checkout of the same commit with an empty build folder, with the same verdict and every own measurement passing.
+The RTL has changed once since, at commit 6bc64d9, which adds a staging register set and a COMMIT register for design review case DR-13. It synthesizes to 49,403 cells (`make synth` at that commit), and its layout has not been built yet.
 
 | Target | Limit | Measured (run r06) |
 |---|---|---|
@@ -38,6 +39,7 @@ Figures that rest on the SRAMs' typical-only timing and power views (paths throu
 
 Open:
 
+- the layout and sign-off of the RTL of commit 6bc64d9;
 - three mutants that survive because they change no output in any reachable state (doc/verification.rst), although the mutant bars pass;
 - the SRAM macros have no layout in the kit, so DRC and LVS treat them as black boxes by their LEF;
 - the hold slack at FF is 11.5 ps, and a flat top can lose 4 to 6 ps of it.
