@@ -436,7 +436,7 @@ The trial synthesis sets the final figure, which is derived in runs/ and frozen 
 - West edge: u_pred_a0 (MY, pins east) flush with the core's south-west corner, a 20 um pin channel, then u_pred_a1 (R0, pins west) facing it. The read registers and hold buffers of the pair sit in the channel. u_source (MY) is at the north-west corner. The corridor between them holds the clock entry and the start of the intake.
 - East edge: u_pred_b0 and u_pred_b1 mirror the side A pair. u_weight (R0) is at the north-east corner, with the register file in the corridor below it.
 - Centre, south band: the evaluator front end on the centre line, lanes 0 and 1 west of it and lanes 2 and 3 east. Centre, north band: blend-and-SATD, with ranking, decision and sequencer beside the chain strip. The mask generator sits next to u_weight.
-- The chain strip runs from south to north on the vertical centre line, its input registers at the south pins and its output registers at the north pins.
+- The chain runs from south to north on the vertical centre line. Its input registers sit in a strip at the south pins and its output registers in a strip at the north pins (each about 17.7 x 4 um, a third filled), with the FIFO and the arbiter between them. Every chain port has its own buffer beside the pin, a BUFx2 at an input and a BUFx4 at an output, which repair leaves as it is.
 - The fakeram obstructions cover M1 to M4 only, so the wide buses cross the macros on M5 and M6. West and east pins are spread along the whole edge on M6, above the macros, with M4 as a second layer in the corridors. North and south pins are on M5, each chain output at the x of its input twin.
 
 The widest buses run east-west on M4 and M6: side A from the west, side B from the east, source and weights from the north corners.
@@ -450,13 +450,14 @@ Sizes and margins
 - West and east pins. An edge of 142.56 um holds about 2,200 M6 tracks, so 151 west pins and 107 east pins fit at a spacing of several tracks even with the supply straps taken out.
 - Chain pins. The 66 chain pins of each of the north and south edges are on M5 at three tracks (0.144 um) apart, a strip of about 9.5 um around the vertical centre line.
 - Reserved M7 tracks. Every third M7 track (pitch 0.064 um) from the die's west edge belongs to the top, so the block's M7 supply straps (0.032 um wide, every 5.76 um) sit on the other two tracks of a group. The die's width is a whole number of groups, so an instance placed on the top's grid keeps them whichever side its neighbor abuts.
-- Clock. The trunk runs about 110 um from the west pin to the centre of the sinks. With LVT buffers the insertion after routing is about 330 to 345 ps at SS against 350, so SLVT clock buffers have not been needed.
+- Clock. The trunk runs about 122 um from the root at the west pin to the centre of the sinks. Driven by the root alone it would reach 130 ps of slew at SS, so it has a BUFx24 repeater at least every 45 um (two). With LVT buffers the insertion after routing is about 290 ps at SS without derates, against 350, so SLVT clock buffers are not needed.
 - Port budgets. Chain ports have 311 ps outside the block, so each side keeps about 888.9 - 311 - 27 = 550 ps for its own launch or capture, including the spread of the clock tree at the chain registers.
+- Hold. Repair on global routes keeps 15 ps at SS and FF, which extraction reads about 10 ps lower at FF on long input and scan wires. A last repair on the extracted routes (the eco stage) keeps 20 ps, because a flat top reads hold inside the block 4 to 6 ps lower than the block alone.
 
 Power and clock
 ---------------
 
 - The supply grid has M1 rails, M5 and M6 straps over the whole core and the macros, and narrow M7 straps that are the block's supply pins. M8 and M9 belong to the top, and the block has no metal above M7. Every third M7 track, counted from the block's west edge, carries no block metal.
 - Static IR drop must stay within 2% per rail, with 1.4 mW per 256x128 SRAM and 1.1 mW per 64x256. Feed points are where the top's M8 straps cross the block's M7 pins, at the pitch that :doc:`integration` states.
-- clk_core enters in the west corridor. A root buffer drives a wide trunk (double width and spacing on M6) to the centre of the sinks, then a balanced tree reaches the registers, with the clock gates high in their branches. The six SRAM clock pins hang on the register tree, not on a separate macro tree. Insertion is at most 350 ps and skew at most 80 ps at SS.
+- clk_core enters in the west corridor. A root buffer drives a trunk with repeaters (double spacing on M5 and M6) to the centre of the sinks, then a balanced tree reaches the registers, with the clock gates fed from the trunk's end. The six SRAM clock pins hang on the register tree, not on a separate macro tree. The two chain strips get branches of their own from the trunk's end. Insertion is at most 350 ps and skew at most 80 ps at SS.
 - The south chain registers are clocked no later than the north ones and at most 25 ps earlier, because a later south register eats the hold margin of the abutted path. clk_cfg is balanced to clk_core's insertion.
