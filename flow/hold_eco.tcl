@@ -9,63 +9,103 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
   -clock [setting CLOCK_TRUNK_LAYERS]
 read_guides [setting ROUTE_GUIDES]
 
-# EXTRACTED PARASITICS
+proc annotate_extracted {} {
+  global design out_dir
+  extract_parasitics -ext_model_file [setting RCX_RULES]
+  foreach corner [setting CORNERS] {
+    write_spef $out_dir/${design}_$corner.spef
+  }
+  foreach corner [setting CORNERS] {
+    read_spef -corner $corner $out_dir/${design}_$corner.spef
+  }
+}
+
+# Every cell that is placed now is locked, so that only new cells move.
+proc lock_cells {} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set ::masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# Nets of new and resized cells lose their wires and are routed again.
+proc route_changes {locked} {
+  global block out_dir
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/drc.rpt \
+    -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+    -top_routing_layer [setting MAX_ROUTING_LAYER] \
+    -verbose 1
+  set ::masters {}
+  return [dict size $touched]
+}
+
+proc drv_count {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  return [regexp -all {VIOLATED} $text]
+}
+
+# HOLD ON EXTRACTED ROUTES
 # Hold repair on global routes reads the fast corner's hold about 10 ps
 # better than extraction does, on wire-heavy input and scan paths. This round
 # repairs hold once more on the extracted routes.
-extract_parasitics -ext_model_file [setting RCX_RULES]
-foreach corner [setting CORNERS] {
-  write_spef $out_dir/${design}_$corner.spef
-}
-foreach corner [setting CORNERS] {
-  read_spef -corner $corner $out_dir/${design}_$corner.spef
-}
+annotate_extracted
 set report [open $out_dir/hold_eco.rpt w]
 puts $report [format "before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-
-# REPAIR
-# Only new and resized cells may move, so that every other wire stays.
 remove_fillers
-set kept {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
+set locked [lock_cells]
 global_route -start_incremental
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-puts $report [format "after repair, on the old routes' parasitics: hold %.1f ps" [sta::worst_slack -min]]
+puts $report [format "after hold repair, on the old routes' parasitics: hold %.1f ps" [sta::worst_slack -min]]
+puts $report "[route_changes $locked] nets routed again"
 
-# Nets of new and resized cells lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    dict set touched [$net getName] $net
+# SLEW AND LOAD ON THE NEW ROUTES
+# A hold buffer sees no wire on its new net while it is chosen, so one placed
+# far from its load can break the slew and capacitance limits (an HB1xp67
+# before an SRAM pin reached 544 ps). Those are repaired on the new routes.
+annotate_extracted
+set violations [drv_count]
+puts $report "slew, capacitance and fanout misses on the new routes: $violations"
+if {$violations > 0} {
+  set locked [lock_cells]
+  global_route -start_incremental
+  repair_design
+  puts $report "[route_changes $locked] nets routed again after repair_design"
+  annotate_extracted
+  set violations [drv_count]
+  puts $report "slew, capacitance and fanout misses after repair_design: $violations"
+  if {$violations > 0} {
+    close $report
+    error "$violations slew, capacitance or fanout misses are left after the hold ECO"
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts $report "[dict size $touched] nets routed again"
-global_route -end_incremental
-
-detailed_route -output_drc $out_dir/drc.rpt \
-  -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
-  -top_routing_layer [setting MAX_ROUTING_LAYER] \
-  -verbose 1
+puts $report [format "after: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # FILL
 filler_placement [setting FILL_CELLS]
