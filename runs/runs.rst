@@ -98,3 +98,13 @@ Until the tree is built they are with ideal clocks.
      - 0
      - 8,112 cells, 56,693 placed
      - :doc:`r08_outline_chain_clock`
+   * - r09
+     - 2964230
+     - GDS and whole sign-off (PASS, figures recorded) with the register-commit RTL and the hold ECO, every own measurement passes
+     - +25.5
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 0
+     - 8,515 cells, 61,170 placed
+     - :doc:`r09_closure`
