@@ -6,8 +6,7 @@ This note lists what the top must provide and what it may assume.
 Port behaviour is in :doc:`interface`, the floorplan and clocking in :doc:`plan`, and every pin's layer and rectangle in :doc:`pins`.
 
 Every measured figure below names the run that made it, as recorded in runs/.
-RUN? marks a figure whose run is not recorded yet.
-The final run changes the outline to 228.096 x 142.560 um (1.6:1), and its own figures will replace those of the present 225.504 x 142.560 um outline.
+Run r09 closed the design of release 1.0, and the release run r10 repeated it from a clean checkout with the same figures.
 
 Placing an instance
 -------------------
@@ -15,8 +14,8 @@ Placing an instance
 - Every instance is placed in R0. A flip about the x axis (MX) swaps the north and south edges, and one about the y axis (MY) swaps the west and east edges and moves the reserved M7 tracks off the top's grid.
 - The block must be placed at an x that is a multiple of 0.192 um in the top's M7 track grid (see Power and metal). The final outline is 1,188 x 0.192 um wide, so instances side by side at the block's width stay on that grid.
 - The instances of a column share one x and follow each other at the die height (142.560 um), so that each north edge abuts the next south edge with no gap.
-- The die is 225.504 x 142.560 um on the present outline (sized from run r01). The final run's outline is 228.096 x 142.560 um, with a die area of RUN? um2.
-- The 66 chain pins of each of the north and south edges are on M5 at three tracks (0.144 um) apart in a strip of about 9.5 um around the vertical centre line (107.856 to 117.552 um from the west edge, run RUN?). Each north pin is at the x of its south twin, so the top draws no wire on the chain.
+- The die is 228.096 x 142.560 um (32,517 um2, 1.6:1), frozen with the RTL and derived in :doc:`plan`.
+- The 66 chain pins of each of the north and south edges are on M5 at three tracks (0.144 um) apart in a strip of about 9.7 um around the vertical centre line (109.152 to 118.872 um from the west edge, run r09). Each north pin is at the x of its south twin, so the top draws no wire on the chain.
 - The instance at the south end of a column has chain_s_valid tied low, and its chain_s_credit is left open. Its chain_s_data[63:0] are ignored while chain_s_valid is low, but must be tied as well (low is the usual choice), so that no input floats.
 - The north end of a column connects to the collector, which behaves as a north neighbor (see Result chain).
 
@@ -24,14 +23,14 @@ Power and metal
 ---------------
 
 - The block uses M1 to M7. Its supply pins are narrow vertical M7 straps (VDD and VSS), and M8 and M9 belong to the top, which brings power down from them.
-- The straps are 0.032 um wide, one of each rail every 5.76 um, with VSS and VDD 0.192 um apart (the first pair at 2.176 and 2.368 um from the west edge), and run the core height from 2.151 to 140.409 um (39 of each rail, run RUN?).
+- The straps are 0.032 um wide, one of each rail every 5.76 um, with VSS and VDD 0.192 um apart (the first pair at 2.176 and 2.368 um from the west edge), and run the core height from 2.151 to 140.409 um (39 of each rail, run r09).
 - Every third M7 track over the block carries no block metal, for buses that cross the column. The free tracks are those at 0.016 um + n x 0.192 um from the block's west edge (M7 pitch 0.064 um).
-- The block's static IR drop is computed with feed points where the top's M8 straps cross the block's M7 supply pins. We assume an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the block's south edge (scripts/feed_points.py writes the points into the sign-off configuration), which gives 273 feed points a rail (run r05).
-- The block keeps its drop within 2% of the supply on each rail and uses 1.72% of it (run r06). The top's own share of drop comes on top of that and must be budgeted at the top.
-- The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each. The block draws 49.6 mW at TT on the workload (run r06).
+- The block's static IR drop is computed with feed points where the top's M8 straps cross the block's M7 supply pins. We assume an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the block's south edge (scripts/feed_points.py writes the points into the sign-off configuration), which gives 273 feed points a rail (run r09).
+- The block keeps its drop within 2% of the supply on each rail and uses 1.34% on VDD and 1.60% on VSS (run r09). The top's own drop adds to that, so the top must budget its share of the supply against what the block uses.
+- The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each. The block draws 50.3 mW at TT on the workload (run r09).
 
 Note that the die height of 142.560 um is not a multiple of the 20 um strap pitch.
-A top grid at a fixed pitch therefore crosses each instance of a column at another offset, and the drop has been computed for the offset above only.
+A top grid at a fixed pitch therefore crosses the instances of a column at offsets 2.56 um apart, and the drop has been computed for the offset above only. A strap pitch that divides 142.560 um (17.82 um, for example) would give every instance the same offset.
 
 Clocks
 ------
@@ -39,12 +38,12 @@ Clocks
 - clk_core runs at 1.125 GHz (888.9 ps) in functional mode and at 200 MHz in scan shift.
 - clk_cfg is clk_core's source divided by two at the top (562.5 MHz), and 200 MHz in scan shift. There are no asynchronous clocks.
 - The top must deliver the rising edge of clk_cfg within 50 ps of that of clk_core at the block's pins, at every corner and in both modes. The block's paths between the two clocks are timed single-cycle with 50 ps of extra setup and hold uncertainty for this window, and carry no synchronizer. A divider flop at the top gives about 40 ps of clock-to-output at FF (an estimate of the design review), so the top must balance its own clk_core branch against it.
-- Both clocks enter on the west edge. The block's internal insertion delay of clk_core is at most 350 ps at SS, and the same at every instance, so that every column position times alike. The own clock report measures 344.5 ps at SS with 38.8 ps of skew (run r06).
+- Both clocks enter on the west edge. The block's internal insertion delay of clk_core is at most 350 ps at SS, and the same at every instance, so that every column position times alike. The own clock report measures 298.0 ps at SS without derates, with 48.1 ps of skew (run r09).
 
-For the top's balancing, the clock arrival at the block's registers from an ideal edge at the pin is as below (final stage report of run RUN?, midway between early and late, so without derates).
-clk_cfg reaches its registers before clk_core (by about 71 ps at SS, 46 ps at TT and 32 ps at FF), and the block's paths between the clocks are timed with that difference.
+For the top's balancing, the clock arrival at the block's registers from an ideal edge at the pin is as below (final stage report of run r09, midway between early and late, so without derates).
+clk_cfg is balanced to clk_core's mean arrival, within 6 ps at every corner.
 
-.. list-table:: Clock arrival at the registers (ps, run RUN?)
+.. list-table:: Clock arrival at the registers (ps, run r09)
    :header-rows: 1
 
    * - Clock
@@ -54,34 +53,34 @@ clk_cfg reaches its registers before clk_core (by about 71 ps at SS, 46 ps at TT
      - Latest
    * - clk_core
      - SS
-     - 306.4
-     - 320.9
-     - 347.0
+     - 252.9
+     - 270.2
+     - 300.1
    * - clk_core
      - TT
-     - 223.3
-     - 235.0
-     - 255.3
+     - 192.3
+     - 205.5
+     - 227.1
    * - clk_core
      - FF
-     - 176.2
-     - 186.8
-     - 202.6
+     - 156.3
+     - 169.1
+     - 185.6
    * - clk_cfg
      - SS
-     - 248.2
-     - 249.7
-     - 251.0
+     - 265.2
+     - 276.2
+     - 280.4
    * - clk_cfg
      - TT
-     - 188.0
-     - 189.5
-     - 190.7
+     - 199.1
+     - 207.5
+     - 210.3
    * - clk_cfg
      - FF
-     - 153.2
-     - 154.7
-     - 156.0
+     - 160.4
+     - 167.5
+     - 170.2
 
 Resets
 ------
@@ -96,7 +95,7 @@ Result chain
 
 - chain_s_valid, chain_s_data[63:0] and chain_s_credit are on the south edge, and chain_n_valid, chain_n_data[63:0] and chain_n_credit on the north edge, all on M5, so abutted instances connect straight across the shared edge.
 - Every chain signal is registered at both edges. The input and output budgets to the abutted neighbor are 311 ps each, counted from the mean clock arrival at the block's registers.
-- The south chain registers are clocked no later than the north ones and at most 25 ps earlier. They lead by 9.7 to 12.0 ps (run r06).
+- The south chain registers are clocked no later than the north ones and at most 25 ps earlier. They lead by 10.3 to 11.8 ps (run r09).
 - The collector at the north end must behave as a north neighbor: it starts with its credit grant 32 cycles after its release, grants at most eight credits, and returns one for each record that it takes.
 
 Job stream, registers and scan
@@ -136,29 +135,27 @@ The full table goes to build/own_checks/abutment/abutment_report.txt.
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Run
-   * - views against flat, worst difference, SS / TT / FF
-     - 8.1 / 6.8 / 5.8 ps, slightly pessimistic for setup and optimistic for hold where the slews are beyond the tables
-     - RUN?
+     - r06
+     - r09
    * - views against flat, worst difference, SS / TT / FF
      - 4.0 / 3.1 / 3.1 ps
-     - r06
-   * - tightest flat hold slack at FF
-     - 110.6 ps on chain_data[51]
-     - RUN?
+     - 0.7 / 0.5 / 0.5 ps
    * - tightest flat hold slack at FF
      - 112.7 ps
-     - r06
-   * - chain-net slew at SS
-     - 330 to 370 ps, a little beyond the last table index of about 320 ps, where the top extrapolates
-     - RUN?
+     - 99.4 ps on chain_data[51]
    * - worst chain-net slew, SS / TT / FF (flat, at the receiving pin)
      - 298.6 / 188.2 / 130.9 ps on chain_data[37]
-     - RUN?
-   * - least slew limit of a chain net (max_transition of chain_s_data[37] at SS)
-     - 296.0 ps
-     - RUN?
+     - 21.6 / 14.3 / 10.7 ps
+   * - worst slew at a receiving register's D pin, SS (flat)
+     - 245.0 ps
+     - 60.9 ps
+   * - least slew limit of a chain net (receiving pin at SS)
+     - 296.0 ps (max_transition of chain_s_data[37])
+     - 319.2 ps
+
+In r06 the chain outputs were driven by hold cells that repair had put in place of the port buffers, and the south chain registers sat next to the FIFO, up to 108 um from their pins, so the chain nets came close to the end of the Liberty tables.
+Since r08 the chain registers sit in strips at the pins, and every port has a buffer beside its pin (BUFx2 at an input, BUFx4 at an output) that repair leaves as it is.
+The r06 column was measured on a copy of the r06 layout with the abutment check as it now stands.
 
 Hand-off package
 ----------------
@@ -210,8 +207,7 @@ What rests on estimates
 Known weaknesses
 ----------------
 
-- The hold slack at FF is 11.5 ps (run r06), and a flat top can lose 4 to 6 ps of it (RUN?).
-- Three mutants survive because they change no output in any reachable state (:doc:`verification`).
-- On the layout of run RUN? chain_data[37] reaches 298.6 ps of slew at SS at the receiving buffer, over the 296.0 ps max_transition that the SS view gives chain_s_data[37], so make abutment fails there. The south chain registers of that layout sit 39 to 108 um from the south pins (86 um for the median one), and the receiving buffer of chain_s_data[37] 73 um, behind 12 fF of wire.
-- clk_cfg is not balanced to clk_core's insertion as the plan intends (see Clocks). The paths between the two clocks met their checks with the difference in them (run r06).
-- The pin table and the figures marked RUN? are to be written again from the final run with its new outline.
+- The hold slack at FF is 18.1 ps (run r09), on the address of u_pred_a0 against the SRAM's 50 ps hold requirement. The eco stage repairs hold to 20 ps on the extracted routes because a flat top reads hold inside a block some picoseconds lower than the block alone. This block has not been timed flat inside a top, so that loss is not measured here.
+- Three mutants survive because they change no output in any reachable state (:doc:`verification`). The mutant bars pass with them.
+- The IR drop was computed for one offset of the top's M8 straps (see Power and metal).
+- The SRAM views are typical-only, so the figures listed under What rests on estimates are estimates.

@@ -435,7 +435,7 @@ The trial synthesis sets the final figure, which is derived in runs/ and frozen 
 
 - West edge: u_pred_a0 (MY, pins east) flush with the core's south-west corner, a 20 um pin channel, then u_pred_a1 (R0, pins west) facing it. The read registers and hold buffers of the pair sit in the channel. u_source (MY) is at the north-west corner. The corridor between them holds the clock entry and the start of the intake.
 - East edge: u_pred_b0 and u_pred_b1 mirror the side A pair. u_weight (R0) is at the north-east corner, with the register file in the corridor below it.
-- Centre, south band: the evaluator front end on the centre line, lanes 0 and 1 west of it and lanes 2 and 3 east. Centre, north band: blend-and-SATD, with ranking, decision and sequencer beside the chain strip. The mask generator sits next to u_weight.
+- Centre: the logic between the macro columns is placed by the timing-driven placer, with regions only for the SRAM read registers and the chain registers. In the signed-off layout (runs/units_r10.png) the four lanes interleave with the evaluator front end in the middle and the east of the centre, blend-and-SATD takes the west and the south, and ranking, decision, sequencer and the chain FIFO lie in the north band. The mask generator sits next to u_weight, the register file in the east corridor below it, and the intake along the west corridor and next to u_source.
 - The chain runs from south to north on the vertical centre line. Its input registers sit in a strip at the south pins and its output registers in a strip at the north pins (each about 17.7 x 4 um, a third filled), with the FIFO and the arbiter between them. Every chain port has its own buffer beside the pin, a BUFx2 at an input and a BUFx4 at an output, which repair leaves as it is.
 - The fakeram obstructions cover M1 to M4 only, so the wide buses cross the macros on M5 and M6. West and east pins are spread along the whole edge on M6, above the macros, with M4 as a second layer in the corridors. North and south pins are on M5, each chain output at the x of its input twin.
 

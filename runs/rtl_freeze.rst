@@ -51,4 +51,4 @@ The worst estimated path moved from the mask generator (from u_intake/mask_slot 
 That path starts at a port, which the layout flow buffers before repair, so the estimate says little about the routed slack.
 
 The four-state reset check (``make reset-x``) passes on the RTL and the synthesized netlist of commit 6bc64d9.
-The layout has not been built from this RTL, so placement, routing, timing after repair and sign-off are still to be run, and the figures of runs r06 and r07 belong to the frozen RTL.
+Run r09 built the layout from this RTL and signed it off (SIGNOFF PASS, every own measurement passing), and the release run r10 repeated that from a clean checkout of commit 210bb71.

@@ -108,3 +108,13 @@ Until the tree is built they are with ideal clocks.
      - 0
      - 8,515 cells, 61,170 placed
      - :doc:`r09_closure`
+   * - r10
+     - 210bb71
+     - release 1.0: clean checkout to GDS, whole sign-off (PASS, record included), --release sign-off on the same build (PASS), every own measurement passes, hand-off package built
+     - +25.5
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 0
+     - as r09
+     - :doc:`r10_release`

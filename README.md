@@ -4,46 +4,47 @@ gpm_refine is the offset refinement engine for geometric partitioning (GPM) in a
 For each luma CU of 8x8 to 16x16 samples it takes a descriptor, the source block and 13 predictions per side from a 128-bit job stream, scores the 16 shortlisted splits with weighted SADs, refines the best eight with blended SATD and a rate term, and sends a 64-bit record up a credit-based result chain.
 The accelerator places eight of these in each column, abutted north to south.
 
-![placed layout](runs/placed_r02.png)
+![routed layout, cells coloured by unit](runs/routed_r10_small.png)
 
-The picture shows the placement of run r02 on the frozen floorplan: the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, and the logic in the centre.
+The picture is the routed layout of the release run r10, drawn by flow/unit_picture.py (`make readme-picture`): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, the logic in the centre coloured by unit, and the chain strips at the middle of the south and north edges.
+runs/units_r10.png is the same layout at full size, with a legend (`make unit-picture`).
 
 ## Status
 
-The sign-off command gave SIGNOFF PASS on the layout of commit ae917a5 (run r06 in runs/, figures in runs/signoff.csv), and every one of the project's own measurements passed on the same layout.
+Release 1.0 is commit 210bb71.
+`make signoff` from a clean checkout of that commit with an empty build folder (run r10) gave SIGNOFF PASS, every own measurement passed, and `signoff run signoff/gpm_refine.toml --release` on the same build gave SIGNOFF PASS.
+`make handoff` then built the hand-off package (doc/integration.rst).
 signoff/pending is empty.
-The RTL is frozen (runs/rtl_freeze.rst).
-Run r07 repeated it from a clean checkout of the same commit with an empty build folder, with the same verdict and every own measurement passing.
-The RTL has changed once since, at commit 6bc64d9, which adds a staging register set and a COMMIT register for design review case DR-13. It synthesizes to 49,403 cells (`make synth` at that commit), and its layout has not been built yet.
+The figures below are those of r10, which repeated those of r09 (the closing run in the working checkout, recorded in runs/signoff.csv).
+doc/release.rst says what 1.0 contains and what rests on estimates.
 
-| Target | Limit | Measured (run r06) |
+| Target | Limit | Measured (run r10) |
 |---|---|---|
 | cycles between 16x16 records | 2,400 | 2,291 (bench, test=workload) |
-| setup slack, func, SS / TT / FF | 0 | +10.6 / +172.2 / +257.4 ps |
-| hold slack, func and shift, SS / TT / FF | 0 | +34.9 / +21.4 / +11.5 ps |
-| synthesized cells | 100,000 (planned 50,000) | 49,149 |
-| placed cells | about 50,000 | 58,188 (with tree, hold and port buffers) |
-| starting utilization, 1.6:1 outline | 52% | 51.5% (r01), die 225.504 x 142.560 um |
+| setup slack, func, SS / TT / FF | 0 | +25.5 / +204.0 / +276.9 ps |
+| hold slack, func and shift, SS / TT / FF | 0 | +45.2 / +28.9 / +18.1 ps |
+| synthesized cells | 100,000 (planned 50,000) | 49,403 |
+| placed cells | about 50,000 | 61,170 (with tree, hold and port buffers) |
+| die, 1.6:1 outline frozen at RTL freeze | 32,518 um2 | 228.096 x 142.560 um, 32,517 um2 |
 | SLVT share of cells | 25% | 0% |
-| clk_core insertion at SS | 350 ps | 344.5 ps |
-| clk_core skew at SS, SRAM clock pins included | 80 ps | 38.8 ps |
-| south chain registers against north | 0 to -25 ps | -9.7 to -12.0 ps |
-| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 48.7 ps |
-| clock-pin slew at TT (sign-off) | 60 ps | 32.4 ps |
-| static IR drop per rail, fed at the top's M8 straps | 2% | 1.72% |
-| abutment, views against flat timing | 10 ps | 4.0 ps at SS, 3.1 at TT and FF |
+| clk_core insertion at SS, without derates | 350 ps | 298.0 ps |
+| clk_core skew at SS, SRAM clock pins included | 80 ps | 48.1 ps |
+| south chain registers against north | 0 to -25 ps | -10.3 to -11.8 ps |
+| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 44.6 ps |
+| static IR drop per rail, fed at the top's M8 straps | 2% | 1.34% VDD, 1.60% VSS |
+| abutment, views against flat timing, SS / TT / FF | 10 ps | 0.7 / 0.5 / 0.5 ps |
+| chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 21.6 ps |
 | router and DRC violations | 0 | 0 and 0 |
-| power at TT on the workload | | 49.6 mW |
+| power at TT on the workload | | 50.3 mW |
 
 Figures that rest on the SRAMs' typical-only timing and power views (paths through the macros, power and IR drop) are estimates.
 
 Open:
 
-- the layout and sign-off of the RTL of commit 6bc64d9;
 - three mutants that survive because they change no output in any reachable state (doc/verification.rst), although the mutant bars pass;
 - the SRAM macros have no layout in the kit, so DRC and LVS treat them as black boxes by their LEF;
-- the hold slack at FF is 11.5 ps, and a flat top can lose 4 to 6 ps of it;
-- the abutment check now also judges the chain-net slews, and on the layout that it was developed on (run RUN?) chain_data[37] is 2.6 ps over the 296.0 ps max_transition that the SS view gives its input (integration notes, Known weaknesses).
+- the hold slack at FF is 18.1 ps, and a flat top reads hold inside a block somewhat lower, which has not been measured for this block;
+- the IR drop is computed for one offset of the top's M8 straps (doc/integration.rst).
 
 ## Layout of the repository
 
