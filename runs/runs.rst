@@ -98,6 +98,16 @@ Until the tree is built they are with ideal clocks.
      - 0
      - 8,112 cells, 56,693 placed
      - :doc:`r08_outline_chain_clock`
+   * - r09, first attempt
+     - 2ee975b
+     - whole sign-off, stopped after the electrical check failed on a hold-ECO buffer (544 ps slew at SS)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`r09_closure`
    * - r09
      - 2964230
      - GDS and whole sign-off (PASS, figures recorded) with the register-commit RTL and the hold ECO, every own measurement passes
