@@ -11,7 +11,7 @@ runs/units_r10.png is the same layout at full size, with a legend (`make unit-pi
 
 ## Status
 
-Release 1.0 is commit 210bb71.
+Release 1.0 is commit 210bb71 (tag v1.0).
 `make signoff` from a clean checkout of that commit with an empty build folder (run r10) gave SIGNOFF PASS, every own measurement passed, and `signoff run signoff/gpm_refine.toml --release` on the same build gave SIGNOFF PASS.
 `make handoff` then built the hand-off package (doc/integration.rst).
 signoff/pending is empty.
