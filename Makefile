@@ -138,6 +138,33 @@ feed-points: final
 feed-points-update: final
 	python3 scripts/feed_points.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FEED_POINTS)
 
+# IR DROP ALONG A COLUMN
+# The die is 142.560 um tall, so a top grid of M8 straps every 20 um meets the
+# instances of a column 2.56 um further north each time, at eight offsets in
+# all. For each of the other seven the sign-off configuration is copied with
+# its own feed points, and only its IR check runs, in an output folder of its own.
+IR_OFFSETS := 2.56 5.12 7.68 10.24 12.80 15.36 17.92
+IR_OFFSET_DIR := build/ir_offsets
+
+ir-offsets: final
+	@mkdir -p $(IR_OFFSET_DIR)
+	@for offset in $(IR_OFFSETS); do \
+	  python3 scripts/feed_points.py --offset $$offset $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    $(IR_OFFSET_DIR)/power_$$offset.toml > /dev/null; \
+	  sed 's#signoff/$(DESIGN_NAME).power.toml#$(IR_OFFSET_DIR)/power_'$$offset'.toml#' $(SIGNOFF_CONFIG) \
+	    > $(IR_OFFSET_DIR)/$(DESIGN_NAME)_ir_$$offset.toml; \
+	done
+	@pids=""; \
+	for offset in $(IR_OFFSETS); do \
+	  $(SIGNOFF) run $(IR_OFFSET_DIR)/$(DESIGN_NAME)_ir_$$offset.toml -j 2 -v --only ir --out build/signoff/ir_$$offset \
+	    > $(IR_OFFSET_DIR)/ir_$$offset.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for offset in $(IR_OFFSETS); do echo "straps $$offset um north:"; grep -h "drop/\|^FAIL\|^SIGNOFF" $(IR_OFFSET_DIR)/ir_$$offset.log; done; \
+	exit $$failed
+
+.PHONY: ir-offsets
+
 # SIGN-OFF
 # The whole run, then the own measurements; a miss in either fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.

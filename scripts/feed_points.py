@@ -7,7 +7,17 @@ import sys
 M8_PITCH = 20.0
 M8_FIRST = {"VDD": 10.0, "VSS": 20.0}
 
-def_file, out_file = sys.argv[1], sys.argv[2]
+# --offset D moves the straps D um north, as the top's grid meets an instance
+# higher up a column.
+arguments = sys.argv[1:]
+offset = 0.0
+if arguments[:1] == ["--offset"]:
+    offset = float(arguments[1])
+    arguments = arguments[2:]
+if len(arguments) != 2:
+    sys.exit("usage: feed_points.py [--offset UM] DEF OUT")
+def_file, out_file = arguments
+first = {net: (y + offset) % M8_PITCH for net, y in M8_FIRST.items()}
 text = open(def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M).group(0)
@@ -24,7 +34,7 @@ for net in ("VDD", "VSS"):
         sys.exit(f"feed_points: no M7 straps on {net} in {def_file}")
     points = []
     for x, y_low, y_high in sorted(straps, key=lambda strap: int(strap[0])):
-        y = M8_FIRST[net]
+        y = first[net]
         while y * units <= int(y_high):
             if y * units >= int(y_low):
                 points.append(f'["M7", {int(x) / units:.3f}, {y:.3f}]')
