@@ -30,7 +30,9 @@ Power and metal
 - The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each. The block draws 50.3 mW at TT on the workload (run r09).
 
 Note that the die height of 142.560 um is not a multiple of the 20 um strap pitch.
-A top grid at a fixed pitch therefore crosses the instances of a column at offsets 2.56 um apart, and the drop has been computed for the offset above only. A strap pitch that divides 142.560 um (17.82 um, for example) would give every instance the same offset.
+A top grid at a fixed pitch therefore crosses the instances of a column at eight offsets 2.56 um apart.
+``make ir-offsets`` computes the drop at the other seven (run r11): the worst instance drops 1.62%, on VDD with the straps 10.24 um north of the assumed grid and on VSS at 15.36 um, against 1.60% at the assumed grid.
+A strap pitch that divides 142.560 um (17.82 um, for example) would give every instance the same offset.
 
 Clocks
 ------
@@ -209,5 +211,4 @@ Known weaknesses
 
 - The hold slack at FF is 18.1 ps (run r09), on the address of u_pred_a0 against the SRAM's 50 ps hold requirement. The eco stage repairs hold to 20 ps on the extracted routes because a flat top reads hold inside a block some picoseconds lower than the block alone. This block has not been timed flat inside a top, so that loss is not measured here.
 - Three mutants survive because they change no output in any reachable state (:doc:`verification`). The mutant bars pass with them.
-- The IR drop was computed for one offset of the top's M8 straps (see Power and metal).
 - The SRAM views are typical-only, so the figures listed under What rests on estimates are estimates.

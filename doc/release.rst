@@ -40,7 +40,7 @@ What rests on estimates
 
 - The SRAM macros have typical-only timing and power views. Paths through the macros carry 10% derates, and the power and the static IR drop rest on the assumed 1.4 mW and 1.1 mW of each macro.
 - The kit has no layout of the SRAM macros, so DRC and LVS treat them as black boxes by their LEF pins.
-- The IR drop assumes the top's M8 straps every 20 um at the offset given in :doc:`integration`, and was computed for that offset only.
+- The IR drop assumes the top's M8 straps every 20 um. Sign-off computed it at the offset given in :doc:`integration`, and run r11 at the seven other offsets at which such a grid meets the instances of a column (1.62% at the worst), on the same layout after the release, with commit c45f192, which adds only ``make ir-offsets`` and the offset option of the feed-point generator.
 
 Open
 ----

@@ -128,3 +128,13 @@ Until the tree is built they are with ideal clocks.
      - 0
      - as r09
      - :doc:`r10_release`
+   * - r11
+     - c45f192
+     - static IR drop of r09's layout at the other seven strap offsets of a column (every run PASS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r11_ir_offsets`

@@ -31,7 +31,7 @@ doc/release.rst says what 1.0 contains and what rests on estimates.
 | clk_core skew at SS, SRAM clock pins included | 80 ps | 48.1 ps |
 | south chain registers against north | 0 to -25 ps | -10.3 to -11.8 ps |
 | clock-tree slew at SS (SDC clock-path limit) | 60 ps | 44.6 ps |
-| static IR drop per rail, fed at the top's M8 straps | 2% | 1.34% VDD, 1.60% VSS |
+| static IR drop per rail, fed at the top's M8 straps | 2% | 1.34% VDD, 1.60% VSS; 1.62% at the worst of the eight strap offsets along a column (r11) |
 | abutment, views against flat timing, SS / TT / FF | 10 ps | 0.7 / 0.5 / 0.5 ps |
 | chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 21.6 ps |
 | router and DRC violations | 0 | 0 and 0 |
@@ -43,8 +43,7 @@ Open:
 
 - three mutants that survive because they change no output in any reachable state (doc/verification.rst), although the mutant bars pass;
 - the SRAM macros have no layout in the kit, so DRC and LVS treat them as black boxes by their LEF;
-- the hold slack at FF is 18.1 ps, and a flat top reads hold inside a block somewhat lower, which has not been measured for this block;
-- the IR drop is computed for one offset of the top's M8 straps (doc/integration.rst).
+- the hold slack at FF is 18.1 ps, and a flat top reads hold inside a block somewhat lower, which has not been measured for this block.
 
 ## Layout of the repository
 
@@ -75,4 +74,5 @@ It runs the testbench, coverage and mutants through `signoff`, synthesis, the la
 `make signoff` builds the layout to GDS and the hand-off views (build/gpm_refine/final and build/gpm_refine/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), runs the whole sign-off and then the own measurements (`make own-checks`).
 
 `make handoff` collects what the top needs in build/handoff/ with a manifest of checksums, as the integration notes describe.
+`make ir-offsets` repeats the sign-off's IR check at the seven other offsets at which a top grid of M8 straps every 20 um meets the instances of a column.
 `make pin-table` writes the pin table in doc/ from the abstract, and `make unit-picture` and `make readme-picture` draw the routed layout coloured by unit into the final stage folder.
