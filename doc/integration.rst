@@ -91,6 +91,7 @@ Resets
 - rst_core_n must stay low for at least 16 clk_core cycles and rst_cfg_n for at least 8 clk_cfg cycles.
 - Every instance of a column, the job-stream senders of those instances and the collector at the column's north end must share one rst_core_n. The top may pipeline it along the column, but the releases at two neighbors (and at the top instance and the collector) must lie within 16 clk_core cycles of each other. Each receiver waits 32 cycles after its own release before granting its first credit, so that no credit is granted to a sender that is still in reset.
 - The first job beat after a core reset must be a descriptor.
+- After power-up or a scan test, rst_core_n must be asserted no later than rst_cfg_n is released. Otherwise a core in an unknown state can send records that the counters of release 1.1 (RECORDS, ERRORS) count and keep through the core reset.
 
 Result chain
 ------------

@@ -191,9 +191,9 @@ A write updates only the bytes whose wstrb bit is set.
    * - 0x000
      - ID
      - RO
-     - 0x47504D01
-     - block identifier
-     - 0x47504D01
+     - 0x47504D02
+     - block identifier, 0x47504D01 in release 1.0
+     - 0x47504D02
    * - 0x004
      - STATUS
      - W1C
@@ -224,8 +224,38 @@ A write updates only the bytes whose wstrb bit is set.
      - 0
      - staging set; byte b of OFFSET_BITSi is the rate of offset 4i + b, and only byte 0 of OFFSET_BITS3 (offset 12) exists
      - the staged value, 0 in bytes 1 to 3 of OFFSET_BITS3
+   * - 0x030
+     - RECORDS
+     - RO
+     - 0
+     - the number of local records, result and error records, that this instance has sent on chain_n, modulo 2^32; passing records are not counted
+     - the count
+   * - 0x034
+     - ERRORS
+     - RO
+     - 0
+     - bits 15:0 the number of error records that this instance has sent on chain_n, held at 65,535 once reached; bits 31:16 the tag of the last error record sent, 0 before the first
+     - the count and the tag
 
 FRAME_ERR is set after the beat that shows the fault has been accepted and before the error record leaves on chain_n. It keeps its value through rst_core_n and is cleared by rst_cfg_n.
+
+RECORDS and ERRORS exist from release 1.1 on, which ID 0x47504D02 tells apart from release 1.0 (0x47504D01), where 0x030 and 0x034 are unmapped and read 0.
+Writes to them are ignored.
+
+Record counters
+~~~~~~~~~~~~~~~
+
+A record is transferred at the clk_core edge that ends a cycle in which chain_n_valid is high, the edge at which the north neighbor samples it.
+RECORDS and ERRORS count the block's own records, result and error records, at their transfer edges. Records from the south that the block passes on are not counted.
+An error record also adds one to bits 15:0 of ERRORS unless they hold 65,535, and writes its tag (record bits 63:48) into bits 31:16 at the same edge.
+RECORDS wraps from 2^32 - 1 to 0.
+
+The counters are on clk_core and keep their values through rst_core_n.
+rst_cfg_n clears them at every clk_core edge after the third clk_cfg edge that samples it low, through the third clk_cfg edge that samples it high again.
+Counting restarts at the next clk_core edge.
+
+After power-up or a scan test, rst_core_n must be asserted no later than rst_cfg_n is released, so that no record of a core in an unknown state is counted.
+Until a release of rst_cfg_n after that, RECORDS, ERRORS and FRAME_ERR are undefined.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -294,3 +324,13 @@ Where requests meet
      - that CU copies the set from before the commit
    * - error record of a later CU ready while an earlier CU is being refined
      - the records leave in CU order, so the error record waits
+   * - AR handshake of RECORDS or ERRORS at the transfer edge of a local record
+     - the read returns the value before the record; a record transferred one clk_core edge earlier is in the value read
+   * - local record transferred at a clk_core edge at which rst_cfg_n clears the counters
+     - the record is not counted and its tag is not kept
+   * - local record transferred at the first clk_core edge after the last clearing edge
+     - RECORDS reads 1, and for an error record ERRORS reads 1 with its tag
+   * - error record when bits 15:0 of ERRORS hold 65,535
+     - bits 15:0 stay at 65,535, bits 31:16 take the record's tag, and RECORDS counts it
+   * - write to RECORDS or ERRORS at the edge of a read of it
+     - the write is ignored and the read returns the count

@@ -97,6 +97,10 @@ Units
      - gpm_chain
      - south input registers, receive FIFO, priority, north output registers, credits
      - 2,000
+   * - record counters (release 1.1)
+     - gpm_record_count
+     - RECORDS and ERRORS on clk_core, from the local-record flag that the chain keeps with its north output register
+     - 400
    * - wrappers
      - gpm_sram_256x128, gpm_sram_64x256, gpm_clock_gate
      - SRAM macros and clock gate cells
@@ -409,10 +413,10 @@ An asserted reset opens every clock gate, so that gated flops see clock edges du
      - What it does alone
    * - rst_core_n
      - 16 clk_core cycles
-     - drops the CU in flight and any CU already accepted, with no record; empties the chain FIFO and drops the records in it; clears the credit counter; holds job_ready, chain_n_valid and chain_s_credit low from the fifth edge after the pin falls. The register file, both sets included, and STATUS keep their values.
+     - drops the CU in flight and any CU already accepted, with no record; empties the chain FIFO and drops the records in it; clears the credit counter; holds job_ready, chain_n_valid and chain_s_credit low from the fifth edge after the pin falls. The register file, both sets included, STATUS and the record counters keep their values.
    * - rst_cfg_n
      - 8 clk_cfg cycles
-     - returns the registers to their defaults, the staging and the active set alike, and the AXI channels to idle, dropping a write or read in progress without a response; holds the AXI ready and valid outputs low from the fifth clk_cfg edge after the pin falls. The core goes on, and keeps the register copies of the CUs that it holds.
+     - returns the registers to their defaults, the staging and the active set alike, clears the record counters on clk_core, and the AXI channels to idle, dropping a write or read in progress without a response; holds the AXI ready and valid outputs low from the fifth clk_cfg edge after the pin falls. The core goes on, and keeps the register copies of the CUs that it holds.
 
 The minimum lengths cover the pin register, the pipeline, the clock gates' latch and the double buffer's handshakes with margin.
 When both are asserted, each domain does what it does alone.
