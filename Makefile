@@ -57,6 +57,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # LAYOUT
 include flow/flow.mk
 include flow/back_end.mk
+include flow/eco.mk
 
 ci-flow: place
 
