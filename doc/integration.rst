@@ -128,9 +128,10 @@ The views leave out:
 - the drivers of the functional SDC, because the top times its own drivers into the block's pins;
 - coupling between nets, which the views took to ground, as read_spef does by default.
 
-make abutment times two abutted instances on the views and flat with both netlists and SPEF, with these derates and uncertainties in both.
+make abutment times two abutted instances on the views and flat with both netlists and SPEF, with these derates and uncertainties in both (scripts/abutment_func.sdc, func mode).
 The flat timing joins the two halves of each net between the instances into one net, because read_spef -path alone leaves the receiving half unjoined and drops its wire delay.
 It fails where views and flat differ by more than 10 ps, and where a chain-net slew is over the limit of its receiving pins (the last slew index of the view's and the cells' tables, and the input's max_transition in the SS view).
+It also reports the worst setup and hold slack over every path of the flat pair, next to one instance timed alone from the same netlist, SPEF and constraints, and fails on a negative flat slack.
 The full table goes to build/own_checks/abutment/abutment_report.txt.
 
 .. list-table:: Abutted chain paths
@@ -158,6 +159,34 @@ The full table goes to build/own_checks/abutment/abutment_report.txt.
 In r06 the chain outputs were driven by hold cells that repair had put in place of the port buffers, and the south chain registers sat next to the FIFO, up to 108 um from their pins, so the chain nets came close to the end of the Liberty tables.
 Since r08 the chain registers sit in strips at the pins, and every port has a buffer beside its pin (BUFx2 at an input, BUFx4 at an output) that repair leaves as it is.
 The r06 column was measured on a copy of the r06 layout with the abutment check as it now stands.
+
+.. list-table:: Worst slack of the flat pair and of one instance alone, 1.0 layout (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup, pair
+     - Setup, alone
+     - Hold, pair
+     - Hold, alone
+   * - SS
+     - 18.2
+     - 18.2
+     - 46.3
+     - 46.3
+   * - TT
+     - 276.8
+     - 276.8
+     - 29.7
+     - 29.7
+   * - FF
+     - 409.7
+     - 409.7
+     - 19.9
+     - 19.9
+
+The pair and the single instance read the same worst slack at every corner. The pair's clock ports are ideal, so no path inside an instance changes, and the chain paths between the two keep more slack (99.4 ps of hold at FF).
+The worst hold is a scan input (SI) of a register in u_pred_b0, which func mode still checks.
+These slacks leave out the block's extra uncertainty between clk_core and clk_cfg and its port budgets, so they are not the sign-off figures.
 
 Hand-off package
 ----------------

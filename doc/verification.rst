@@ -89,7 +89,7 @@ These scripts cover what the sign-off command does not measure, and each was see
      - clk_core insertion and skew at SS with the SRAM clock pins, and the arrival of each south chain register against its north twin
    * - scripts/abutment_check.tcl
      - abutment
-     - two stacked instances, every chain path timed on the hand-off Liberty views and flat with both SPEFs, within 10 ps at SS, TT and FF, and the slew of every chain net within the last slew index of its receiving pins' tables and the max_transition of the SS view
+     - two stacked instances, every chain path timed on the hand-off Liberty views and flat with both SPEFs, within 10 ps at SS, TT and FF, and the slew of every chain net within the last slew index of its receiving pins' tables and the max_transition of the SS view, and no negative slack over the whole flat pair, whose worst setup and hold are reported against one instance alone
    * - scripts/pin_table.py
      - pin-table
      - every pin of the abstract on one die edge, the edge that the interface gives it and the layer that the settings give that edge, M4 only beside no macro, and each north chain pin at the x of its south twin

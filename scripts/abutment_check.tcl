@@ -8,11 +8,10 @@ proc setting {name default} {
 set views_dir [setting ABUTMENT_VIEWS build/gpm_refine/views]
 set final_dir [setting ABUTMENT_FINAL build/gpm_refine/final]
 set work_dir [setting ABUTMENT_WORK build/own_checks/abutment]
+set sdc_file [setting ABUTMENT_SDC [file join [file dirname [info script]] abutment_func.sdc]]
 set report_file $work_dir/abutment_report.txt
 set corners {SS TT FF}
 set agreement_limit 10.0
-set period_core 888.9
-set period_cfg 1777.8
 
 # Chain paths as the abutted pair sees them: through the upper input pins, and the credit back through the lower one.
 set chain_pins [list u_north/chain_s_valid u_south/chain_n_credit]
@@ -29,9 +28,30 @@ proc find_one {dir pattern what} {
   return [file join $dir [lindex $found 0]]
 }
 
+# Worst setup and hold over every timed path of the session
+proc write_worst_paths {file} {
+  set handle [open $file w]
+  foreach {check delay} {setup max hold min} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 1] {
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst eq ""} {
+      puts "abutment_check: FAIL: no timed $check path"
+      exit 1
+    }
+    puts $handle [format "%s\t%.2f\t%s\t%s" $check [get_property $worst slack] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  }
+  close $handle
+}
+
 # TIMING SESSION
 # Each corner and each view of the block is timed in a session of its own, because the view and the netlist
 # both define gpm_refine and one session can't hold two corners without mixing their clock-to-output.
+# The alone session times one instance from the same netlist, SPEF and constraints as the flat pair.
 if {[info exists ::env(ABUTMENT_METHOD)]} {
   set corner $::env(ABUTMENT_CORNER)
   set method $::env(ABUTMENT_METHOD)
@@ -49,28 +69,24 @@ if {[info exists ::env(ABUTMENT_METHOD)]} {
     read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
     read_verilog [find_one $final_dir gpm_refine.v "netlist"]
   }
-  read_verilog $work_dir/gpm_refine_pair.v
-  link_design -hier gpm_refine_pair
+  set spef [find_one $final_dir *${corner}*.spef "SPEF"]
+  if {$method eq "alone"} {
+    link_design gpm_refine
+    read_spef $spef
+  } else {
+    read_verilog $work_dir/gpm_refine_pair.v
+    link_design -hier gpm_refine_pair
+  }
   if {$method eq "flat"} {
-    set spef [find_one $final_dir *${corner}*.spef "SPEF"]
     read_spef -path u_south $spef
     read_spef -path u_north $spef
     read_spef $work_dir/${corner}_boundary.spef
   }
+  read_sdc $sdc_file
 
-  create_clock -name clk_core -period $period_core [get_ports clk_core]
-  create_clock -name clk_cfg -period $period_cfg [get_ports clk_cfg]
-  set_propagated_clock [all_clocks]
-  set_clock_uncertainty -setup 27 [all_clocks]
-  set_clock_uncertainty -hold 8 [all_clocks]
-  set_case_analysis 0 [get_ports scan_en]
-
-  # Both ways carry the block's OCV, so that the views are judged as the top will time them.
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-  if {$method eq "flat"} {
-    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
-    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+  if {$method eq "alone"} {
+    write_worst_paths $work_dir/${corner}_alone_worst.tsv
+    exit 0
   }
 
   set result [open $work_dir/${corner}_${method}.tsv w]
@@ -109,6 +125,9 @@ if {[info exists ::env(ABUTMENT_METHOD)]} {
   }
   close $slews
   close $result
+  if {$method eq "flat"} {
+    write_worst_paths $work_dir/${corner}_flat_worst.tsv
+  }
   exit 0
 }
 
@@ -352,16 +371,21 @@ if {![info exists ::env(ABUTMENT_TIMER)]} {
   puts "abutment_check: FAIL: ABUTMENT_TIMER names no timing command"
   exit 1
 }
+if {![file readable $sdc_file]} {
+  puts "abutment_check: FAIL: cannot read the constraints $sdc_file"
+  exit 1
+}
+set session_outputs {views {.tsv _slews.tsv} flat {.tsv _slews.tsv _worst.tsv} alone {_worst.tsv}}
 set failures {}
 foreach corner $corners {
-  foreach method {views flat} {
+  dict for {method suffixes} $session_outputs {
     set ::env(ABUTMENT_CORNER) $corner
     set ::env(ABUTMENT_METHOD) $method
     set log $work_dir/${corner}_${method}.log
-    file delete -force $work_dir/${corner}_${method}.tsv $work_dir/${corner}_${method}_slews.tsv
+    set outputs [lmap suffix $suffixes { string cat $work_dir/${corner}_$method $suffix }]
+    file delete -force {*}$outputs
     set stopped [catch {exec {*}$::env(ABUTMENT_TIMER) [info script] < /dev/null >& $log}]
-    if {$stopped || ![file exists $work_dir/${corner}_${method}.tsv]
-        || ![file exists $work_dir/${corner}_${method}_slews.tsv]} {
+    if {$stopped || [lsearch -exact [lmap output $outputs { file exists $output }] 0] >= 0} {
       puts "abutment_check: FAIL: the $method session at $corner stopped, see $log"
       exit 1
     }
@@ -507,8 +531,13 @@ proc chain_net {pin} {
 }
 
 set view_ss [find_one $views_dir *SS*.lib "view"]
+set handle [open $sdc_file]
+set mode [expr {[regexp {set_case_analysis\s+0\s+\[get_ports\s+\{?scan_en\}?\]} [read $handle]] \
+  ? "func mode, scan_en held at 0" : "scan_en not held, so shift paths are timed too"}]
+close $handle
 set report [list "Abutment timing of two abutted gpm_refine, views against flat" \
-  "views  [file normalize $views_dir]" "final  [file normalize $final_dir]" "" \
+  "views        [file normalize $views_dir]" "final        [file normalize $final_dir]" \
+  "constraints  [file normalize $sdc_file] ($mode)" "" \
   "Slacks and slews are in ps. diff is the view's slack less the flat one, which must agree within $agreement_limit ps." \
   "A slew is the worse of rise and fall at the driving output pin (out), at the receiving input pin (in) and, flat," \
   "at the receiving register's D pin. A chain net's limit is the least of the last slew index of its receiving pins'" \
@@ -636,6 +665,58 @@ foreach entry [lrange $ranked 0 4] {
   lassign [dict get $flat $pin] setup hold start end
   puts [format "    %7.1f ps  %s -> %s" $slack $start $end]
 }
+
+# WHOLE PAIR
+# Every path of both instances, flat, against one instance alone. Only a negative flat slack fails.
+proc read_worst {file} {
+  global failures
+  set worst {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] check slack start end
+    if {$check ni {setup hold} || ![string is double -strict $slack]} {
+      lappend failures "unreadable line in $file: $line"
+      continue
+    }
+    dict set worst $check [list $slack $start $end]
+  }
+  close $handle
+  return $worst
+}
+
+lappend report "" "WHOLE PAIR" \
+  "Worst slack over every timed path of both instances flat, and of one instance alone in its own session," \
+  "from the same netlist, SPEF and constraints ($mode). diff is flat less alone. Ports other than" \
+  "clk_core, clk_cfg and scan_en carry no delays, so paths from and to them are not timed in either." \
+  [format "%-6s %8s %8s %8s  %8s %8s %8s" corner "setup" "" "" "hold" "" ""] \
+  [format "%-6s %8s %8s %8s  %8s %8s %8s" "" flat alone diff flat alone diff]
+puts "  worst slack over both instances flat, against one alone (ps), from [file tail $sdc_file] ($mode):"
+puts [format "  %-6s %11s %11s %8s %11s %11s %8s" corner "setup flat" "setup alone" diff "hold flat" "hold alone" diff]
+set worst_paths {}
+foreach corner $corners {
+  set flat [read_worst $work_dir/${corner}_flat_worst.tsv]
+  set alone [read_worst $work_dir/${corner}_alone_worst.tsv]
+  set row {}
+  foreach check {setup hold} {
+    if {![dict exists $flat $check] || ![dict exists $alone $check]} {
+      lappend failures "no worst $check slack of the whole pair or of one instance at $corner"
+      set row {}
+      break
+    }
+    lassign [dict get $flat $check] flat_slack start end
+    set alone_slack [lindex [dict get $alone $check] 0]
+    lappend row $flat_slack $alone_slack [expr {$flat_slack - $alone_slack}]
+    lappend worst_paths [format "  %-6s %-5s %7.1f ps  %s -> %s" $corner $check $flat_slack $start $end]
+    if {$flat_slack < 0.0} {
+      lappend failures [format "%s slack of the flat pair at %s: %.1f ps" $check $corner $flat_slack]
+    }
+  }
+  if {[llength $row] == 6} {
+    lappend report [format "%-6s %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f" $corner {*}$row]
+    puts [format "  %-6s %11.1f %11.1f %8.1f %11.1f %11.1f %8.1f" $corner {*}$row]
+  }
+}
+lappend report "" "Worst paths of the flat pair:" {*}$worst_paths
 
 # VERDICT
 foreach failure $failures {
