@@ -124,6 +124,16 @@ reset-x: synth
 
 own-checks: slvt-share clock-report abutment scan-shift reset-x
 
+# CELLS ADDED BY THE LAYOUT
+# BUFFER_LAYOUT can name the final folder of a kept build, whose synthesized
+# netlist is then read from the synth folder beside it.
+BUFFER_LAYOUT ?= $(FINAL_DIR)
+
+buffer-report: $(if $(filter $(FINAL_DIR),$(BUFFER_LAYOUT)),final)
+	BUFFER_DB=$(BUFFER_LAYOUT)/$(DESIGN_NAME).odb BUFFER_SPEF=$(BUFFER_LAYOUT)/$(DESIGN_NAME)_ss.spef \
+	  BUFFER_SYNTH=$(BUFFER_LAYOUT)/../synth/$(DESIGN_NAME).v BUFFER_OUT=build/own_checks/buffers/buffer_breakdown.txt \
+	  $(PNR) scripts/buffer_breakdown.tcl
+
 # IR FEED POINTS
 # The sign-off configuration includes the feed points of the top's M8 straps
 # on the block's M7 pins. They follow the grid, so a changed grid must be
@@ -172,7 +182,7 @@ signoff: final views feed-points
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
-.PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks feed-points feed-points-update signoff
+.PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks buffer-report feed-points feed-points-update signoff
 
 # HAND-OFF PACKAGE
 # The SDC of each mode is written again from the final database, because the

@@ -74,5 +74,6 @@ It runs the testbench, coverage and mutants through `signoff`, synthesis, the la
 `make signoff` builds the layout to GDS and the hand-off views (build/gpm_refine/final and build/gpm_refine/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), runs the whole sign-off and then the own measurements (`make own-checks`).
 
 `make handoff` collects what the top needs in build/handoff/ with a manifest of checksums, as the integration notes describe.
+`make buffer-report` counts the cells that the layout flow added after synthesis, by cause, with their area (`BUFFER_LAYOUT=DIR` reads the final folder of a kept build instead).
 `make ir-offsets` repeats the sign-off's IR check at the seven other offsets at which a top grid of M8 straps every 20 um meets the instances of a column.
 `make pin-table` writes the pin table in doc/ from the abstract, and `make unit-picture` and `make readme-picture` draw the routed layout coloured by unit into the final stage folder.
