@@ -118,9 +118,10 @@ abutment: $(ROUTED_STAGES)
 scan-shift: final
 	SIM_GATES="$(SIM_GATES)" scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN_NAME).v
 
-reset-x: synth
+reset-x: synth final
 	SIM="$(SIM)" scripts/reset_xcheck.sh
 	SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(SYNTH_NETLIST)
+	SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(FINAL_DIR)/$(DESIGN_NAME).v
 
 own-checks: slvt-share clock-report abutment scan-shift reset-x
 

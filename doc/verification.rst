@@ -74,7 +74,7 @@ These scripts cover what the sign-off command does not measure, and each was see
      - Check
    * - scripts/reset_xcheck.sh
      - reset-x
-     - four-state run from X of the RTL and the synthesized netlist, with each reset at its minimum length, no control output unknown afterwards, and the core reset asserted in each of the 402 cycles from a CU's last beat to its record (intake, every evaluation pass and the gaps between them, ranking and refinement)
+     - four-state run from X of the RTL, the synthesized netlist and the final netlist (scan flops, clock tree and hold cells included), with each reset at its minimum length, no control output unknown afterwards, and the core reset asserted in each of the 402 cycles from a CU's last beat to its record (intake, every evaluation pass and the gaps between them, ranking and refinement)
    * - scripts/scan_shift.sh
      - scan-shift
      - a pattern shifted through each of the eight chains of the final netlist, with the inversion parity of each chain worked out from the netlist
@@ -93,3 +93,5 @@ These scripts cover what the sign-off command does not measure, and each was see
    * - scripts/pin_table.py
      - pin-table
      - every pin of the abstract on one die edge, the edge that the interface gives it and the layer that the settings give that edge, M4 only beside no macro, and each north chain pin at the x of its south twin
+
+The reset check takes its RTL folder from RESET_RTL and its work folder from RESET_WORK, and the scan check its work folder from SCAN_WORK, so that a second layout can be checked without overwriting the results of the first.

@@ -1,7 +1,8 @@
 #!/bin/bash
 set -euo pipefail
 
-work=build/own_checks/reset
+work=${RESET_WORK:-build/own_checks/reset}
+rtl=${RESET_RTL:-rtl}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 netlist=""
 if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
@@ -11,7 +12,7 @@ fi
 
 if [ -n "$netlist" ]; then
   simulator=${SIM_GATES:-}
-  run=netlist
+  run=netlist_$(basename "$(dirname "$netlist")")
   if [ ! -f "$netlist" ]; then
     echo "reset_xcheck: FAIL: $netlist does not exist" >&2
     exit 1
@@ -19,6 +20,10 @@ if [ -n "$netlist" ]; then
 else
   simulator=${SIM:-}
   run=rtl
+  if ! compgen -G "$rtl/*.v" > /dev/null; then
+    echo "reset_xcheck: FAIL: no RTL files in $rtl" >&2
+    exit 1
+  fi
 fi
 if [ -z "$simulator" ]; then
   echo "reset_xcheck: FAIL: no simulator command (SIM for the RTL, SIM_GATES for a netlist)" >&2
@@ -45,7 +50,7 @@ done
     echo "$netlist"
   else
     echo "+define+RESET_X_RTL"
-    ls rtl/*.v
+    ls "$rtl"/*.v
   fi
   echo "tests/reset/reset_x_tb.sv"
 } > "$work/$run.f"

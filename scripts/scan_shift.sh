@@ -2,7 +2,7 @@
 set -euo pipefail
 
 netlist=${1:-build/gpm_refine/final/gpm_refine.v}
-work=build/own_checks/scan
+work=${SCAN_WORK:-build/own_checks/scan}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 if [ -z "${SIM_GATES:-}" ]; then
