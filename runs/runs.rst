@@ -4,6 +4,7 @@ Runs of gpm_refine
 Each row is a run that decided something, with its record beside it.
 Slacks are at SS in the func mode, with OCV derates, uncertainty, scan flops and clock gates in.
 Until the tree is built they are with ideal clocks.
+Cell area is the standard cells' area without the macros, as the figures line of each sign-off report gives it (cell_area_um2), and Cells counts the placed cells without fill and taps unless marked synthesized.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +18,7 @@ Until the tree is built they are with ideal clocks.
      - Overflow
      - DRC
      - Cell area (um2)
+     - Cells
      - Record
    * - r01
      - 9db7f99
@@ -26,7 +28,8 @@ Until the tree is built they are with ideal clocks.
      -
      -
      -
-     - 7,022 cells, 15,560 with macros
+     - 15,560 with the six macros, which take 8,539
+     - 49,155 synthesized
      - :doc:`r01_synthesis`
    * - r02
      - 89c8981
@@ -36,7 +39,8 @@ Until the tree is built they are with ideal clocks.
      -
      - 0 (trial global route)
      -
-     - 16,482 with macros
+     - not recorded
+     - 49,155 synthesized (the netlist of r01)
      - :doc:`r02_placement`
    * - r03
      - b8d9d73
@@ -46,7 +50,8 @@ Until the tree is built they are with ideal clocks.
      - -56.4 (shift), +8.3 (func, FF)
      - 0
      - 0
-     - 8,165 cells, 57,484 placed
+     - 8,165
+     - 57,484
      - :doc:`r03_first_signoff`
    * - r04
      - 448e873
@@ -56,7 +61,8 @@ Until the tree is built they are with ideal clocks.
      - +5.0 (FF)
      - 0
      - 0
-     - 8,168 cells, 57,554 placed
+     - 8,168
+     - 57,554
      - :doc:`r04_second_signoff`
    * - r05
      - 3d23cce
@@ -66,7 +72,8 @@ Until the tree is built they are with ideal clocks.
      - +11.1 (FF)
      - 0
      - 0
-     - 8,233 cells, 58,188 placed
+     - 8,233
+     - 58,188
      - :doc:`r05_signoff_pass`
    * - r06
      - ae917a5
@@ -76,7 +83,8 @@ Until the tree is built they are with ideal clocks.
      - +11.5 (FF)
      - 0
      - 0
-     - 8,234 cells, 58,188 placed
+     - 8,234
+     - 58,188
      - :doc:`r06_signed_off`
    * - r07
      - ae917a5
@@ -86,6 +94,7 @@ Until the tree is built they are with ideal clocks.
      - as r06
      - 0
      - 0
+     - 8,234
      - as r06
      - r07_signoff.txt
    * - r08
@@ -96,7 +105,8 @@ Until the tree is built they are with ideal clocks.
      - +11.3 (FF)
      - 0
      - 0
-     - 8,112 cells, 56,693 placed
+     - 8,112
+     - 56,693
      - :doc:`r08_outline_chain_clock`
    * - r09, first attempt
      - 2ee975b
@@ -106,7 +116,8 @@ Until the tree is built they are with ideal clocks.
      - 
      - 0
      - 0
-     - 
+     - not recorded
+     -
      - :doc:`r09_closure`
    * - r09
      - 2964230
@@ -116,7 +127,8 @@ Until the tree is built they are with ideal clocks.
      - +18.1 (FF)
      - 0
      - 0
-     - 8,515 cells, 61,170 placed
+     - 8,515
+     - 61,170
      - :doc:`r09_closure`
    * - r10
      - 210bb71
@@ -126,7 +138,8 @@ Until the tree is built they are with ideal clocks.
      - +18.1 (FF)
      - 0
      - 0
-     - as r09
+     - 8,515
+     - 61,170
      - :doc:`r10_release`
    * - r11
      - c45f192
@@ -136,5 +149,6 @@ Until the tree is built they are with ideal clocks.
      - 
      - 
      - 
-     - 
+     - not recorded
+     -
      - :doc:`r11_ir_offsets`
