@@ -85,7 +85,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/bench
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
-ci: bench synth equiv early check-floorplan
+ci: bench synth equiv early check-floorplan eco-ci
 
 # ROUTED LAYOUT
 # HANDOFF_FROM can name a kept build folder with final/ and views/ of a routed
@@ -183,6 +183,7 @@ ir-offsets: final
 signoff: final views feed-points
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 
 .PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks buffer-report feed-points feed-points-update signoff
 

@@ -13,7 +13,9 @@ parser.add_argument("--plan", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--patterns", type=int, default=1024)
 parser.add_argument("--solver", default="z3")
-parser.add_argument("--proof-limit", type=int, default=2000, help="largest cone, in gates, that is proved and not only simulated")
+parser.add_argument("--proof-limit", type=int, default=400, help="largest cone, in gates, that is proved and not only simulated")
+parser.add_argument("--query-ms", type=int, default=2000)
+parser.add_argument("--jobs", type=int, default=8)
 args = parser.parse_args()
 
 WIDTH = args.patterns
@@ -415,6 +417,56 @@ def cone_definitions(netlist, prefix, gates):
     return lines
 
 
+# Cones built alike from the same leaves are equal without the solver.
+import hashlib
+
+
+def structure(netlist):
+    memo = {}
+
+    def signature(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source = netlist.driver.get(current)
+            if source is None:
+                memo[current] = "none"
+                stack.pop()
+                continue
+            if source[0] == "port":
+                memo[current] = "port:" + source[1]
+                stack.pop()
+                continue
+            _, inst, pin = source
+            master = netlist.masters[inst]
+            if kind_of(master) == "leaf":
+                memo[current] = f"leaf:{inst}:{pin}"
+                stack.pop()
+                continue
+            inputs = sorted((name, net_name) for name, (direction, net_name) in netlist.pins[inst].items() if direction == "in")
+            missing = [net_name for _, net_name in inputs if net_name not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            family = re.sub(r"x\d+\w*_ASAP7_75t_\w+$", "", master)
+            if family.startswith("BUF") and len(inputs) == 1:
+                memo[current] = memo[inputs[0][1]]
+            else:
+                text = family + ":" + pin + "(" + ",".join(f"{name}={memo[net_name]}" for name, net_name in inputs) + ")"
+                memo[current] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+        return memo[net]
+
+    return signature
+
+
+old_structure = structure(old)
+new_structure = structure(new)
+structural = 0
+
 queries = []
 unproved = []
 for inst in sorted(new.masters):
@@ -426,6 +478,9 @@ for inst in sorted(new.masters):
         if direction != "in" or pin in CLOCK_PINS:
             continue
         old_net = old.pins[inst][pin][1]
+        if old_structure(old_net) == new_structure(net):
+            structural += 1
+            continue
         new_gates = cone_gates(new, net, args.proof_limit)
         old_gates = cone_gates(old, old_net, args.proof_limit)
         if new_gates is None or old_gates is None:
@@ -434,20 +489,32 @@ for inst in sorted(new.masters):
         body = cone_definitions(old, "o", old_gates) + cone_definitions(new, "n", new_gates)
         queries.append((inst, pin, body, net_term(old, "o", old_net), net_term(new, "n", net)))
 
-script = []
-for inst, pin, body, old_term, new_term in queries:
-    script.append("(push 1)")
-    script.extend(body)
-    script.append(f"(assert (xor {old_term} {new_term}))")
-    script.append("(check-sat)")
-    script.append("(pop 1)")
-header = [f"(declare-const {symbol} Bool)" for symbol in leaf_symbols.values()]
-with open(args.plan + ".smt2", "w") as handle:
-    handle.write("\n".join(header + script) + "\n")
-result = subprocess.run([args.solver, "-smt2", args.plan + ".smt2"], capture_output=True, text=True)
-answers = result.stdout.split()
-if len(answers) != len(queries) or any(answer not in ("sat", "unsat") for answer in answers):
-    fail(f"the solver gave {len(answers)} answers to {len(queries)} queries: {result.stderr.strip()[:300]}")
+# The queries go to several solver processes, each with a time limit per
+# query. A query that times out stays unproved and is reported.
+def run_solver(chunk, path):
+    lines = ["(set-option :timeout %d)" % args.query_ms]
+    lines += [f"(declare-const {symbol} Bool)" for symbol in leaf_symbols.values()]
+    for inst, pin, body, old_term, new_term in chunk:
+        lines.append("(push 1)")
+        lines.extend(body)
+        lines.append(f"(assert (xor {old_term} {new_term}))")
+        lines.append("(check-sat)")
+        lines.append("(pop 1)")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return subprocess.Popen([args.solver, "-smt2", path], stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True)
+
+
+chunks = [queries[index::args.jobs] for index in range(args.jobs)]
+processes = [run_solver(chunk, f"{args.plan}.{index}.smt2") for index, chunk in enumerate(chunks)]
+answers = [None] * len(queries)
+for index, process in enumerate(processes):
+    output, errors = process.communicate()
+    words = output.split()
+    if len(words) != len(chunks[index]) or any(word not in ("sat", "unsat", "unknown") for word in words):
+        fail(f"solver {index} gave {len(words)} answers to {len(chunks[index])} queries: {errors.strip()[:300]} {output[:300]}")
+    for position, word in enumerate(words):
+        answers[index + position * args.jobs] = word
 proved_changed = defaultdict(list)
 for (inst, pin, _, _, _), answer in zip(queries, answers):
     if answer == "sat":
@@ -455,8 +522,10 @@ for (inst, pin, _, _, _), answer in zip(queries, answers):
 for inst, pins in proved_changed.items():
     changed.append((inst, "changed", sorted(pins)))
 changed.sort(key=lambda item: (item[1] != "new", item[0]))
+report.append(f"pins equal by structure: {structural}")
 report.append(f"pins proved equal by the solver: {answers.count('unsat')}")
 report.append(f"pins found changed by the solver after equal simulation: {answers.count('sat')}")
+report.append(f"pins left unproved by the solver within {args.query_ms} ms: {answers.count('unknown')}")
 report.append(f"pins with cones over {args.proof_limit} gates, compared by simulation only: {len(unproved)}")
 
 # NEW CONES

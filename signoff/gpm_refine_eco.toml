@@ -1,4 +1,4 @@
-include = ["signoff/gpm_refine.limits.toml", "signoff/gpm_refine.power.toml"]
+include = ["signoff/gpm_refine.limits.toml", "signoff/gpm_refine.power.toml", "signoff/gpm_refine_eco.frozen.toml"]
 name = "gpm_refine-eco"
 design = "build/eco/src/design.json"
 
@@ -50,3 +50,21 @@ reason = "the layout flow swaps the flops for scan flops and stitches the eight 
 [power]
 mode = "func"
 workload = "test=workload"
+
+# ECO TARGETS
+# Ceilings from the estimate in the release notes (ECO targets of release 1.1)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
