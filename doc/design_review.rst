@@ -4,6 +4,7 @@ gpm_refine design review
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone.
 Each finding below came with a failing case, and the plan carries its fix.
 A second reading of the plan added the later rows, and DR-12 and DR-13 were added after RTL freeze.
+DR-14 to DR-19 review the change of release 1.1, the RECORDS and ERRORS counters, against :doc:`interface` and the planned RTL.
 The last column names the bench run (``test=NAME`` in design.json), sign-off check or run record that covers the case, and says so where it does not exist yet.
 
 .. list-table::
@@ -80,3 +81,33 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - high
      - The writes go to a staging set, and a write to COMMIT (0x00C) copies the whole of it into the active set at one clk_cfg edge. CUs copy the active set as before. This is an RTL change after freeze, listed in the RTL freeze record.
      - test=regs (the whole set rewritten in random word order and committed twelve times while one CU is sent back to back, each record matched to the set that the commit time gives, and every word-by-word mix of the two sets giving a third record; commits one clk_core edge before, at and after the edge of a second descriptor beat; writes to COMMIT that must not commit); test=reset_cfg (a CU on the reset values of the active set).
+   * - DR-14
+     - The ID reads 0x47504D01 in release 1.0 and in 1.1. A 1.0 part returns 0 at 0x030, as every unmapped address does, and so does a 1.1 part before its first record, so a driver that must run on both cannot tell a count of zero from a missing counter.
+     - medium
+     - The ID of release 1.1 is 0x47504D02, given once in the register table of :doc:`interface`. In the ECO it is a constant of the read multiplexer.
+     - test=regs (ID after the register reset and after every register check); scripts/reset_xcheck.sh (make reset-x), which reads the ID after power-up.
+   * - DR-15
+     - The change dropped the heading "AXI4-Lite behaviour", so the six AXI rules read as part of "Record counters", and the reference to that heading under "Staging, commit and snapshot" pointed to nothing.
+     - low
+     - The heading is back before the AXI rules in :doc:`interface`.
+     - None in the bench; the note was read again against its references.
+   * - DR-16
+     - The note gave no transfer edge for a record. Taking the edge that ends the cycle with chain_n_valid high, or the edge that starts it, changes a read whose AR handshake falls on that edge by one.
+     - low
+     - :doc:`interface` defines the transfer edge as the clk_core edge that ends a cycle in which chain_n_valid is high, the edge at which the north neighbor samples it. The counters count from the chain's north register and the local flag kept with it.
+     - test=counters (RECORDS and ERRORS read with the AR handshake at the transfer edge of a local record, and at the clk_cfg edge after a record transferred between two clk_cfg edges, against a reference that follows chain_n edge by edge).
+   * - DR-17
+     - Several outcomes were given two or three times, and two remarks on where the clear starts could be read against the AXI wording as different edges, although no read can see where it starts.
+     - low
+     - Each meeting case is given once, in the table "Where requests meet". The clear is given as the rule that a read can observe: every clk_core edge after the third clk_cfg edge that samples rst_cfg_n low, through the third that samples it high, with counting from the next edge.
+     - test=counters_reset_cfg (an error record at the last clearing edge, not counted, and one at the next edge, which RECORDS and ERRORS read as 1 with its tag).
+   * - DR-18
+     - After power-up, rst_cfg_n is released before rst_core_n is first asserted. The core sends records from its power-up state, the counters count them, possibly with a random tag, and the core reset keeps them. In a four-state run RECORDS reads X.
+     - low
+     - After power-up or a scan test, rst_core_n must be asserted no later than rst_cfg_n is released (:doc:`interface`, :doc:`integration`). Until a release of rst_cfg_n after that, RECORDS, ERRORS and FRAME_ERR are undefined.
+     - test=counters and test=counters_reset_core (RECORDS, ERRORS and STATUS read as 0 after both resets from the start of the run); scripts/reset_xcheck.sh (make reset-x, four-state from X, no unknown bit in those three reads).
+   * - DR-19
+     - Bit b of RECORDS first changes after 2^b records, so the bench never reaches bits 17 to 31 or the wrap, and a cut carry or a count that stops at 2^32 - 1 would go unseen.
+     - low
+     - None in the design. gpm_record_count is proved on its own: the increment, the wrap from 2^32 - 1 to 0, ERRORS bits 15:0 held at 65,535 with the tag still written, and the clear over a count.
+     - tests/formal/record_count.sby (proof by induction from any state, :doc:`verification`); test=counters_saturate (65,539 error records at the top level).
