@@ -61,6 +61,85 @@ Three survivors are left, and each of them changes no output in any reachable st
 A scratch bench that watched for the three conditions inside the design saw none of them in any run, from zero, all-ones and random start states.
 Sign-off did not try to prove them, because the design is too large for its analysis.
 
+Release 1.1: record counters
+----------------------------
+
+RECORDS and ERRORS are verified on the patched copy of the sources that ``make eco-src`` writes to build/eco/src.
+eco/20_bench.patch extends the testbench and the four-state reset bench, and eco/40_proof.patch adds a proof of gpm_record_count.
+The frozen bench and its twelve runs stay as they are for 1.0.
+
+The testbench keeps its own reference of both counters, which follows chain_n edge by edge.
+It counts each local record at its transfer edge, holds ERRORS bits 15:0 at 65,535, takes the tag of every error record, and clears all three at each clk_core edge whose third clk_cfg edge back sampled rst_cfg_n low.
+Passing records carry the passing tag, so the reference leaves them out.
+Every read of RECORDS or ERRORS is checked against the reference as it stood before the read's AR edge.
+
+Sign-off allows a bench twelve runs, so the patched design.json runs sizes, ties, selection and random (seed 7) as one run and chain and chain_block as another.
+A run that names several tests runs them in order, with both resets and the bench's defaults restored between them, and each test seeds its random numbers from the run's seed as it did alone.
+The regs run checks ID 0x47504D02 and no longer takes 0x030 as unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - counters
+     - RECORDS, ERRORS and STATUS read as 0, with no unknown bit, after both resets from the start of the run; the framing case with 16 short illegal CUs between its CUs, passing records from the south and random credit returns, with both counters read throughout; AR handshakes at the transfer edge of a local record and at the clk_cfg edge after a record transferred between two clk_cfg edges, for each counter; writes to both counters, one at the edge of a read of it
+   * - counters_saturate
+     - 65,539 error records from one-beat illegal CUs between two 8x8 CUs, with passing records and reads throughout; ERRORS read at 65,534, then after each of five more error records with new tags at 65,535 with that tag, and RECORDS counting on to 65,541
+   * - counters_reset_cfg
+     - two register resets in mid-traffic, each followed by a read of one counter offered in the first cycle after it; an error record held back by withheld credits and released so that it is transferred at the last clearing edge of a reset (RECORDS and ERRORS read 0) and, after another reset, at the next edge (RECORDS 1, ERRORS 1 with its tag)
+   * - counters_reset_core
+     - RECORDS, ERRORS and STATUS after both resets from the start, as in counters; the core reset in mid-traffic with a RECORDS read in the first cycle after it; a second core reset with north credits withheld, across which both counts are kept, and an ERRORS read in the first cycle after it
+
+In Verilator counters_saturate takes 2.3 s for 165,305 cycles, and the twelve runs of the patched bench take about 4 s together (sign-off run eco_bench).
+The saturation run is one of those twelve, so it runs wherever the patched bench runs: in the bench, coverage and mutants checks and in sign-off's gate-level runs.
+Each run also passes in the simulator, where counters_saturate takes about 3 s.
+
+We checked that the counter runs fail on three changed copies of the RTL: counters fed from the chain's send decision instead of the north register, passing records counted, and the counters cleared by the core reset.
+
+scripts/reset_xcheck.sh, run from the root of the patched copy, passes on its RTL.
+Its four-state bench now reads the new ID, and RECORDS, ERRORS and STATUS after power-up with no unknown bit.
+
+Proof of the counters
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot reach the wrap of RECORDS or its bits 17 to 31, so gpm_record_count is proved on its own.
+tests/formal/record_count_check.sv states what the module does from one clk_core edge to the next, from any state and for any inputs:
+
+- a record adds one to RECORDS, which wraps from 2^32 - 1 to 0, and without a record RECORDS holds;
+- an error record adds one to ERRORS bits 15:0 unless they hold 65,535, where they stay, and writes its tag into bits 31:16 in both cases;
+- a clear sets both words to 0, whatever record is transferred at its edge.
+
+``cd build/eco/src/tests/formal && sby -f record_count.sby`` proves the assertions by induction (task prove) and reaches three covers (task cover): the wrap, an error record at 65,535 with a new tag, and a clear at the edge of an error record.
+It was seen to fail on scratch copies of the module whose ERRORS held at 65,534, whose RECORDS stopped at 2^32 - 1, and whose clear left the tag as it was.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.1 (patched copy)
+   * - lines covered
+     - 90%
+     - 99.7% (898 of 901), sign-off run eco_bench
+   * - branches covered
+     - 90%
+     - 99.2% (522 of 526), sign-off run eco_bench
+   * - mutants caught, all modules
+     - 26 of 30
+     - 29 of 30, sign-off run eco_mutants
+   * - mutants caught, control logic
+     - 14 of 20
+     - 18 of 20, sign-off run eco_mutants
+
+Every line and branch of the new and changed RTL is reached. The three lines and four branches that are not are in the mask generator, the sequencer and the intake, as many as in 1.0.
+The change of the chain's north register block moved one mutant of the draw onto it, which inverted a bit of chain_n_data between records and survived the first mutants run.
+The bench now checks that chain_n_data holds while chain_n_valid is low, which catches it.
+The three survivors are the unreachable ones of 1.0 in gpm_intake, gpm_sequencer and gpm_evaluator, described under Mutants.
+
 Own checks
 ----------
 
