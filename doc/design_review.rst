@@ -99,7 +99,7 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
    * - DR-17
      - Several outcomes were given two or three times, and two remarks on where the clear starts could be read against the AXI wording as different edges, although no read can see where it starts.
      - low
-     - Each meeting case is given once, in the table "Where requests meet". The clear is given as the rule that a read can observe: every clk_core edge after the third clk_cfg edge that samples rst_cfg_n low, through the third that samples it high, with counting from the next edge.
+     - The meeting cases are in the table "Where requests meet", and the two remarks are gone. The clear is given as the rule that a read can observe: every clk_core edge after the third clk_cfg edge that samples rst_cfg_n low, through the third that samples it high, with counting from the next edge.
      - test=counters_reset_cfg (an error record at the last clearing edge, not counted, and one at the next edge, which RECORDS and ERRORS read as 1 with its tag).
    * - DR-18
      - After power-up, rst_cfg_n is released before rst_core_n is first asserted. The core sends records from its power-up state, the counters count them, possibly with a random tag, and the core reset keeps them. In a four-state run RECORDS reads X.
