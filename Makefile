@@ -87,15 +87,15 @@ bench:
 
 ci: bench synth equiv early check-floorplan eco-ci
 
-# ROUTED LAYOUT
-# HANDOFF_FROM can name a kept build folder with final/ and views/ of a routed
-# layout. The abutment check, the hand-off package and the pin table then take
-# their inputs from there, and the layout stages are not run.
+# RELEASED LAYOUT
+# Release 1.1 is the ECO's layout, so the hand-off package, the pin table and
+# the pictures take it. HANDOFF_FROM can name a kept build folder with final/
+# and views/ of a routed layout instead, and the layout stages are not run.
 HANDOFF_FROM ?=
 ifeq ($(HANDOFF_FROM),)
-ROUTED_FINAL = $(FINAL_DIR)
-ROUTED_VIEWS = $(VIEWS_DIR)
-ROUTED_STAGES = final views
+ROUTED_FINAL = $(ECO_FINAL_DIR)
+ROUTED_VIEWS = $(ECO_VIEWS_DIR)
+ROUTED_STAGES = eco-final eco-views
 else
 ROUTED_FINAL = $(HANDOFF_FROM)/final
 ROUTED_VIEWS = $(HANDOFF_FROM)/views
@@ -112,8 +112,8 @@ slvt-share: final
 clock-report: final
 	CLOCK_INPUT=$(FINAL_DIR)/$(DESIGN_NAME).def CLOCK_SPEF=$(SS_SPEF) $(PNR) scripts/clock_report.tcl
 
-abutment: $(ROUTED_STAGES)
-	ABUTMENT_FINAL=$(ROUTED_FINAL) ABUTMENT_VIEWS=$(ROUTED_VIEWS) ABUTMENT_TIMER="$(PNR)" \
+abutment: final views
+	ABUTMENT_FINAL=$(FINAL_DIR) ABUTMENT_VIEWS=$(VIEWS_DIR) ABUTMENT_TIMER="$(PNR)" \
 	  tclsh scripts/abutment_check.tcl
 
 scan-shift: final
@@ -196,7 +196,7 @@ HANDOFF_SDC_DIR = $(LAYOUT_DIR)/handoff_sdc
 HANDOFF_SDC_INPUTS = $(ROUTED_FINAL)/$(DESIGN_NAME).odb \
                      $(foreach corner,$(SIGNOFF_CORNERS),$(ROUTED_FINAL)/$(DESIGN_NAME)_$(corner).spef) \
                      $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_NAME)_$(mode).sdc) flow/handoff_sdc.tcl
-ABUTMENT_REPORT := build/own_checks/abutment/abutment_report.txt
+ABUTMENT_REPORT := build/own_checks/released/abutment/abutment_report.txt
 
 handoff-sdc: $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_func.sdc
 
@@ -220,10 +220,14 @@ HANDOFF_PARTS = final=$(ROUTED_FINAL)/$(DESIGN_NAME).gds \
                 $(foreach mode,$(HANDOFF_MODES),handoff-sdc=$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
                 abutment=$(ABUTMENT_REPORT)
 
-handoff: $(ROUTED_STAGES) abutment handoff-sdc
+released-abutment: $(ROUTED_STAGES)
+	ABUTMENT_FINAL=$(ROUTED_FINAL) ABUTMENT_VIEWS=$(ROUTED_VIEWS) ABUTMENT_WORK=$(dir $(ABUTMENT_REPORT)) \
+	  ABUTMENT_TIMER="$(PNR)" tclsh scripts/abutment_check.tcl
+
+handoff: $(ROUTED_STAGES) released-abutment handoff-sdc
 	python3 flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)
 
-.PHONY: handoff handoff-sdc
+.PHONY: handoff handoff-sdc released-abutment
 
 # PIN TABLE
 # doc/pins.rst is written from the abstract and committed. PIN_TABLE_RUN names
@@ -236,13 +240,15 @@ pin-table: $(filter views,$(ROUTED_STAGES))
 .PHONY: pin-table
 
 # PICTURES
-# The routed layout with its cells coloured by unit, and a small one for the
-# README, both in the final stage folder.
+# The released layout with its cells coloured by unit, and a small one for
+# the README, both in build/pictures.
+PICTURE_DIR := build/pictures
+
 define unit_picture
-	@mkdir -p $(FINAL_DIR)
-	@$(PYTHON_EXE) flow/unit_picture.py --def $(ROUTED_FINAL)/$(DESIGN_NAME).def --width $(1) --out $(FINAL_DIR)/$(2) \
-	  > $(FINAL_DIR)/$(basename $(2)).log 2>&1 || { tail -n 20 $(FINAL_DIR)/$(basename $(2)).log; exit 1; }
-	@tail -n 1 $(FINAL_DIR)/$(basename $(2)).log
+	@mkdir -p $(PICTURE_DIR)
+	@$(PYTHON_EXE) flow/unit_picture.py --def $(ROUTED_FINAL)/$(DESIGN_NAME).def --width $(1) --out $(PICTURE_DIR)/$(2) \
+	  > $(PICTURE_DIR)/$(basename $(2)).log 2>&1 || { tail -n 20 $(PICTURE_DIR)/$(basename $(2)).log; exit 1; }
+	@tail -n 1 $(PICTURE_DIR)/$(basename $(2)).log
 endef
 
 unit-picture: $(filter final,$(ROUTED_STAGES))

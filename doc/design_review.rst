@@ -110,4 +110,4 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - Bit b of RECORDS first changes after 2^b records, so the bench never reaches bits 17 to 31 or the wrap, and a cut carry or a count that stops at 2^32 - 1 would go unseen.
      - low
      - None in the design. gpm_record_count is proved on its own: the increment, the wrap from 2^32 - 1 to 0, ERRORS bits 15:0 held at 65,535 with the tag still written, and the clear over a count.
-     - tests/formal/record_count.sby (proof by induction from any state, :doc:`verification`); test=counters_saturate (65,539 error records at the top level).
+     - tests/formal/record_count.sby (make eco-proof, proof by induction from any state in which the full flags agree with the counts, :doc:`verification`); test=counters_saturate (65,539 error records at the top level).

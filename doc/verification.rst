@@ -104,14 +104,18 @@ Proof of the counters
 ~~~~~~~~~~~~~~~~~~~~~
 
 The bench cannot reach the wrap of RECORDS or its bits 17 to 31, so gpm_record_count is proved on its own.
-tests/formal/record_count_check.sv states what the module does from one clk_core edge to the next, from any state and for any inputs:
+The module keeps each count in two halves, with a flag that holds whether the lower half is full, so that no path runs through a 32-bit increment (run r12).
+tests/formal/record_count_check.sv states what the module does from one clk_core edge to the next, for any inputs, from any state in which the flags agree with the counts, as they do after a clear:
+
+- the flags go on agreeing with the counts;
 
 - a record adds one to RECORDS, which wraps from 2^32 - 1 to 0, and without a record RECORDS holds;
 - an error record adds one to ERRORS bits 15:0 unless they hold 65,535, where they stay, and writes its tag into bits 31:16 in both cases;
 - a clear sets both words to 0, whatever record is transferred at its edge.
 
 ``cd build/eco/src/tests/formal && sby -f record_count.sby`` proves the assertions by induction (task prove) and reaches three covers (task cover): the wrap, an error record at 65,535 with a new tag, and a clear at the edge of an error record.
-It was seen to fail on scratch copies of the module whose ERRORS held at 65,534, whose RECORDS stopped at 2^32 - 1, and whose clear left the tag as it was.
+The harness reads the flags by hierarchical names, which the SystemVerilog front end of the proof reads (read_slang).
+It was seen to fail on scratch copies of the first, unsplit module whose ERRORS held at 65,534, whose RECORDS stopped at 2^32 - 1, and whose clear left the tag as it was, and on a copy of the split module whose lower-half flag was set one count early.
 
 Figures
 ~~~~~~~

@@ -1,9 +1,8 @@
 diff --git a/tests/formal/record_count.sby b/tests/formal/record_count.sby
 new file mode 100644
-index 0000000..c719ee9
 --- /dev/null
 +++ b/tests/formal/record_count.sby
-@@ -0,0 +1,21 @@
+@@ -0,0 +1,20 @@
 +[tasks]
 +prove
 +cover
@@ -18,8 +17,7 @@ index 0000000..c719ee9
 +smtbmc yices
 +
 +[script]
-+read -formal gpm_record_count.v
-+read -formal record_count_check.sv
++read_slang gpm_record_count.v record_count_check.sv --top record_count_check
 +prep -top record_count_check
 +
 +[files]
@@ -27,10 +25,9 @@ index 0000000..c719ee9
 +record_count_check.sv
 diff --git a/tests/formal/record_count_check.sv b/tests/formal/record_count_check.sv
 new file mode 100644
-index 0000000..6ef484d
 --- /dev/null
 +++ b/tests/formal/record_count_check.sv
-@@ -0,0 +1,80 @@
+@@ -0,0 +1,94 @@
 +// Properties of gpm_record_count from any state and for any inputs.
 +module record_count_check (
 +    input         clk,
@@ -71,6 +68,20 @@ index 0000000..6ef484d
 +    wire counted = past_valid & ~past_clear & past_sent;
 +    wire error_counted = counted & past_data[47];
 +    wire held = past_valid & ~past_clear & ~past_sent;
++
++    // FULL FLAGS
++    // The counters keep whether a half is full in a flag of its own. The
++    // proof starts from any state in which the flags agree with the counts,
++    // as they do after a clear, and shows that they go on agreeing.
++    wire flags_agree = (u_counters.record_low_full == (u_counters.record_low == 16'hFFFF))
++                     & (u_counters.error_full == (u_counters.error_count == 16'hFFFF));
++
++    always @(*) begin
++        if (!past_valid)
++            assume (flags_agree);
++        else
++            assert (flags_agree);
++    end
 +
 +    // CLEAR
 +    always @(*) begin

@@ -173,6 +173,7 @@ eco-frozen-update: eco-final
 # The same scripts as for 1.0, on the ECO's final folder and the patched RTL,
 # with work folders of their own.
 ECO_OWN := build/own_checks_eco
+ECO_RESET_TB = $(ECO_SRC)/tests/reset/reset_x_tb.sv
 
 eco-own-checks: eco-layout
 	SLVT_INPUT=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def $(PNR) scripts/slvt_share.tcl
@@ -180,9 +181,9 @@ eco-own-checks: eco-layout
 	ABUTMENT_FINAL=$(ECO_FINAL_DIR) ABUTMENT_VIEWS=$(ECO_VIEWS_DIR) ABUTMENT_WORK=$(ECO_OWN)/abutment ABUTMENT_TIMER="$(PNR)" \
 	  tclsh scripts/abutment_check.tcl
 	SCAN_WORK=$(ECO_OWN)/scan SIM_GATES="$(SIM_GATES)" scripts/scan_shift.sh $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
-	RESET_WORK=$(ECO_OWN)/reset RESET_RTL=$(ECO_SRC)/rtl SIM="$(SIM)" scripts/reset_xcheck.sh
-	RESET_WORK=$(ECO_OWN)/reset SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(ECO_SYNTH)
-	RESET_WORK=$(ECO_OWN)/reset SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
+	RESET_WORK=$(ECO_OWN)/reset RESET_RTL=$(ECO_SRC)/rtl RESET_TB=$(ECO_RESET_TB) SIM="$(SIM)" scripts/reset_xcheck.sh
+	RESET_WORK=$(ECO_OWN)/reset RESET_TB=$(ECO_RESET_TB) SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(ECO_SYNTH)
+	RESET_WORK=$(ECO_OWN)/reset RESET_TB=$(ECO_RESET_TB) SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
 
 eco-feed-points: eco-final
 	python3 scripts/feed_points.py $(ECO_FINAL_DIR)/$(DESIGN_NAME).def $(ECO_FINAL_DIR)/feed_points.toml

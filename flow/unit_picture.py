@@ -24,6 +24,7 @@ UNITS = [
     ("chain", ("u_chain/",), 0x222222),
     ("sequencer", ("u_sequencer/",), 0xC2B280),
     ("registers", ("u_regs/",), 0xF99379),
+    ("record counters", ("u_counters/",), 0xE6007E),
     ("SRAM read registers", ("u_pred_a0/", "u_pred_a1/", "u_pred_b0/", "u_pred_b1/", "u_source/", "u_weight/"),
      0x7FB2B8),
     ("reset pipes", ("u_core_reset/", "u_cfg_reset/"), 0x654522),
@@ -90,7 +91,8 @@ def main():
         unit = unit_of(name)
         counts[unit] += 1
         top.shapes(layers[unit]).insert(box)
-    empty = [unit for unit, prefixes, color in UNITS if counts[unit] == 0]
+    # The record counters exist from release 1.1 on.
+    empty = [unit for unit, prefixes, color in UNITS if counts[unit] == 0 and unit != "record counters"]
     if empty or not macros:
         sys.exit(f"unit_picture: FAIL: no cells of {', '.join(empty) or 'any macro'} in {args.def_file}")
 

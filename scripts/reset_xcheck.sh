@@ -3,6 +3,7 @@ set -euo pipefail
 
 work=${RESET_WORK:-build/own_checks/reset}
 rtl=${RESET_RTL:-rtl}
+bench=${RESET_TB:-tests/reset/reset_x_tb.sv}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 netlist=""
 if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
@@ -52,7 +53,7 @@ done
     echo "+define+RESET_X_RTL"
     ls "$rtl"/*.v
   fi
-  echo "tests/reset/reset_x_tb.sv"
+  echo "$bench"
 } > "$work/$run.f"
 
 # SIMULATION
