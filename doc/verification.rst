@@ -91,7 +91,7 @@ The regs run checks ID 0x47504D02 and no longer takes 0x030 as unmapped.
    * - counters_reset_core
      - RECORDS, ERRORS and STATUS after both resets from the start, as in counters; the core reset in mid-traffic with a RECORDS read in the first cycle after it; a second core reset with north credits withheld, across which both counts are kept, and an ERRORS read in the first cycle after it
 
-In Verilator counters_saturate takes 2.3 s for 165,305 cycles, and the twelve runs of the patched bench take about 4 s together (sign-off run eco_bench).
+In Verilator counters_saturate takes 2.3 s for 165,305 cycles, and the twelve runs of the patched bench take about 4 s together (make eco-bench).
 The saturation run is one of those twelve, so it runs wherever the patched bench runs: in the bench, coverage and mutants checks and in sign-off's gate-level runs.
 Each run also passes in the simulator, where counters_saturate takes about 3 s.
 
@@ -128,16 +128,16 @@ Figures
      - Release 1.1 (patched copy)
    * - lines covered
      - 90%
-     - 99.7% (898 of 901), sign-off run eco_bench
+     - 99.7% (905 of 908), make eco-bench at commit f134ee8
    * - branches covered
      - 90%
-     - 99.2% (522 of 526), sign-off run eco_bench
+     - 99.2% (524 of 528), make eco-bench at commit f134ee8
    * - mutants caught, all modules
      - 26 of 30
-     - 29 of 30, sign-off run eco_mutants
+     - 29 of 30, make eco-bench at commit f134ee8
    * - mutants caught, control logic
      - 14 of 20
-     - 18 of 20, sign-off run eco_mutants
+     - 18 of 20, make eco-bench at commit f134ee8
 
 Every line and branch of the new and changed RTL is reached. The three lines and four branches that are not are in the mask generator, the sequencer and the intake, as many as in 1.0.
 The change of the chain's north register block moved one mutant of the draw onto it, which inverted a bit of chain_n_data between records and survived the first mutants run.

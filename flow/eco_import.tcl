@@ -432,7 +432,7 @@ foreach inst $created {
   lassign [$inst getLocation] px py
   set moved [expr {max($moved, abs($px - $x) + abs($py - $y))}]
 }
-puts "largest legalization move: [expr {$moved / 1000.0}] um"
+puts "largest distance of a new cell from its first target: [expr {$moved / 1000.0}] um"
 
 # TOUCHED NETS
 # Nets with a new or lost pin lose their wires, and the route stage routes them again.
@@ -475,7 +475,7 @@ puts $channel "register pins rewired: [llength $rewires]"
 puts $channel "gates removed: [llength $removed]"
 puts $channel "clock leaves taken: [dict size $leaf_load]"
 puts $channel "nets touched: [dict size $touched]"
-puts $channel "largest legalization move: [expr {$moved / 1000.0}] um"
+puts $channel "largest distance of a new cell from its first target: [expr {$moved / 1000.0}] um"
 foreach stitch $stitches {
   puts $channel "scan: [lindex $stitch 3] flops on [lindex $stitch 0] after [lindex $stitch 1], before [lindex $stitch 2]"
 }

@@ -61,7 +61,10 @@ if {[info exists ::env(ABUTMENT_METHOD)]} {
     read_liberty [find_one $views_dir *${corner}*.lib "view"]
   } else {
     foreach flavor {R L SL} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavor}VT_${corner}_nldm_*.lib*] {
+      # The kit has two issues of some libraries (RVT SIMPLE at FF); the
+      # first, which the layout flow reads too, is taken.
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*.lib*]] 0]
         read_liberty $lib
       }
     }

@@ -30,7 +30,10 @@ define_corners {*}$corners
 foreach corner $corners {
   set name [string toupper $corner]
   foreach flavor {R L SL} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${flavor}VT_${name}_nldm_*.lib*] {
+    # The kit has two issues of some libraries (RVT SIMPLE at FF); the
+    # first, which the layout flow reads too, is taken.
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${name}_nldm_*.lib*]] 0]
       read_liberty -corner $corner $lib
     }
   }
