@@ -12,3 +12,16 @@ gpm_refine,setup_slack_ns,0.025473
 gpm_refine,synth_cells,49403
 gpm_refine,timed_endpoints,49097
 gpm_refine,wire_length_um,432542
+gpm_refine-eco,bench_cu_cycles,2291
+gpm_refine-eco,cell_area_um2,8599.9
+gpm_refine-eco,core_area_um2,30934.8
+gpm_refine-eco,die_area_um2,32517.4
+gpm_refine-eco,excepted_endpoints,0
+gpm_refine-eco,exceptions,1
+gpm_refine-eco,hold_slack_ns,0.018088
+gpm_refine-eco,period_ns,0.8889
+gpm_refine-eco,power_mw,50.509
+gpm_refine-eco,setup_slack_ns,0.025455
+gpm_refine-eco,synth_cells,49692
+gpm_refine-eco,timed_endpoints,49432
+gpm_refine-eco,wire_length_um,439518
