@@ -82,3 +82,137 @@ We set the ECO's goals from this estimate. It was written after trial runs of th
 - Nets rerouted: about 1,200 nets touched by the import and 500 by repair, with margin for the router's neighbours, so at most 2,000.
 
 Removed cells are not bounded. They are the gates of the old read multiplexer and its buffers that the new cones leave dead.
+
+How it was built and signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r12 brought the ECO to timing in the working checkout, and run r13 (commit badf5fc, ``make eco-signoff SIGNOFF_FLAGS=--record``) signed it off and recorded its figures.
+Release 1.1 is commit 79f19b7, which adds those figures to runs/signoff.csv and changes nothing that the build reads.
+The release run r14 cloned 79f19b7 into a new folder with an empty build folder and ran, in order:
+
+- ``make signoff``, which builds 1.0 from synthesis to the views, signs it off and runs its own measurements, then builds the ECO (patched sources, synthesis, cone plan, import, route, repair, fill, final, views), checks its frozen table and feed points, proves the counters, signs it off with signoff/gpm_refine_eco.toml and runs the own measurements on the ECO layout;
+- ``signoff run signoff/gpm_refine_eco.toml --release`` on the same build;
+- ``make handoff``, which packs the 1.1 layout.
+
+The verdicts and figures are in runs/r14_release.rst.
+
+ECO figures
+~~~~~~~~~~~
+
+The frozen check of run r13 compares the final layout of 1.1 with the final DEF of 1.0.
+Ports, pins, pin order, outline, placement and clock tree are unchanged but for the listed exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Run r13
+   * - cells added
+     - 1,300 at most
+     - 1,116 (769 copied gates, 67 flops, 117 setup buffers, 163 hold buffers)
+   * - cells removed
+     -
+     - 196 (the old read multiplexer and its hold buffers)
+   * - cells resized
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 2,000 at most
+     - 1,830
+
+The new flops hang on 23 leaf nets of the 1.0 clock tree, at most three on one, and are stitched after u_intake/staged_offset_bits[80] into that register's clk_core scan chain, which grows by 67 flops.
+The fill and decap cells change where the new cells went (1,407 of them), which the check does not count.
+
+Timing and measurements before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (run r10)
+     - 1.1 (run r13)
+   * - setup slack, func, SS / TT / FF (ps)
+     - +25.5 / +204.0 / +276.9
+     - +25.5 / +203.7 / +277.2
+   * - hold slack, func and shift, SS / TT / FF (ps)
+     - +45.2 / +28.9 / +18.1
+     - +46.2 / +29.7 / +18.1
+   * - synthesized cells
+     - 49,403
+     - 49,692
+   * - placed cells, SLVT share
+     - 61,170, 0%
+     - 62,090, 0%
+   * - cell area (um2)
+     - 8,515
+     - 8,600
+   * - clk_core insertion at SS without derates, skew (ps)
+     - 298.0, 48.1
+     - 298.0, 48.1
+   * - clock-tree slew at SS (ps)
+     - 44.6
+     - 46.9 (at a counter flop)
+   * - south chain registers against north (ps)
+     - -10.3 to -11.8
+     - -10.3 to -11.9
+   * - static IR drop, VDD / VSS
+     - 1.34% / 1.60%
+     - 1.33% / 1.58%
+   * - power at TT on the workload
+     - 50.3 mW
+     - 50.5 mW
+   * - abutment, views against flat, SS / TT / FF (ps)
+     - 0.7 / 0.5 / 0.5
+     - 1.1 / 0.5 / 0.5
+   * - chain-net slew of two abutted instances at SS (ps)
+     - 21.6
+     - 21.6
+
+The worst paths of 1.0 stay the worst: u_decision s1_rate to s2_product at SS for setup, and u_sequencer a_address to the u_pred_a0 address at FF for hold.
+The new paths meet with margin. The counters' increments and the read of the counters into read_data on clk_cfg were repaired to the same setup margin of 0 and hold margin of 20 ps as the hold ECO of 1.0.
+
+Hold in a flat top
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 left open how much hold a flat top loses against the block alone.
+The abutment check now times two abutted instances flat over every path of both, with the block's func constraints, and one instance alone from the same netlist, SPEF and constraints.
+The pair reads the same worst setup and hold as one instance at every corner, on 1.0 and on 1.1, because the paths inside an instance see the same clock and loads, and the chain paths between the two keep about 100 ps of hold at FF.
+
+.. list-table:: Worst slack, flat pair and one instance alone (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Setup SS / TT / FF, pair
+     - Setup, alone
+     - Hold SS / TT / FF, pair
+     - Hold, alone
+   * - 1.0 (r10 layout)
+     - 18.2 / 276.8 / 409.7
+     - the same
+     - 46.3 / 29.7 / 19.9
+     - the same
+   * - 1.1 (run r13)
+     - 18.2 / 276.8 / 408.8
+     - the same
+     - 46.3 / 30.4 / 20.2
+     - the same
+
+These figures leave out the block's extra 50 ps between clk_core and clk_cfg and its port budgets, which sign-off applies, so they differ from the sign-off slacks. A top whose clock network skews the two instances would see more, and that network is the top's to time.
+
+What rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+As in 1.0, the SRAM views are typical-only, so paths through the macros, power and IR drop are estimates, and DRC and LVS see the SRAMs as LEF black boxes.
+The IR drop of 1.1 was computed at the assumed offset of the top's M8 straps only. The power grid is unchanged and the added cells draw about 0.2 mW, so the seven other offsets of run r11 were not run again.
+
+Open
+~~~~
+
+- The three mutant survivors of 1.0 survive in 1.1 as well, for the same reasons.
+- The register inputs that the cone comparison left to random words (694 at the solver's time limit, 3 with large cones) are proved by sign-off's equivalence check of the result, not by the comparison.
+- The goals of the ECO were set after trial runs of its stages, as said above.

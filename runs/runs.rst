@@ -152,3 +152,36 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - not recorded
      -
      - :doc:`r11_ir_offsets`
+   * - r12
+     - f134ee8
+     - release 1.1 ECO stages on the 1.0 database, in the working checkout: four attempts to the repair stage, the last with the split counters (no sign-off)
+     - +18.2 (repair stage, extracted)
+     - 0
+     - +20.2 (FF, repair stage)
+     - 0
+     - 0
+     - not recorded
+     - 62,090
+     - :doc:`r12_eco_closure`
+   * - r13
+     - badf5fc
+     - release 1.1: the ECO signed off in the working checkout (PASS, 29 checks, figures recorded), every own measurement of the ECO layout passes
+     - +25.5
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 0
+     - 8,600
+     - 62,090
+     - r13_signoff.txt
+   * - r14
+     - 79f19b7
+     - release 1.1: clean checkout, make signoff of 1.0 and of the ECO (both PASS), --release sign-off of the ECO (PASS), every own measurement passes on both layouts, hand-off package of 1.1 built
+     - +25.5
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 0
+     - 8,600
+     - 62,090
+     - :doc:`r14_release`
