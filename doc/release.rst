@@ -95,6 +95,7 @@ The release run r14 cloned 79f19b7 into a new folder with an empty build folder 
 - ``make handoff``, which packs the 1.1 layout.
 
 The verdicts and figures are in runs/r14_release.rst.
+CI (``.ci/run``, which runs ``make ci`` with the patched bench and the proof) passed on a clean clone of d376e56, the commit that adds these records, with an empty HOME in 9 minutes.
 
 ECO figures
 ~~~~~~~~~~~
