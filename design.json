@@ -15,6 +15,7 @@
     "rtl/gpm_sequencer.v",
     "rtl/gpm_regs.v",
     "rtl/gpm_chain.v",
+    "rtl/gpm_record_count.v",
     "rtl/gpm_refine.v",
     "models/fakeram_256x128.v",
     "models/fakeram7_64x256.v"
@@ -35,17 +36,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sizes",
-      "+test=ties",
-      "+test=selection",
-      "+test=random +seed=7",
+      "+test=sizes,ties,selection,random +seed=7",
       "+test=framing",
       "+test=regs",
-      "+test=chain",
-      "+test=chain_block",
+      "+test=chain,chain_block",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=counters",
+      "+test=counters_saturate",
+      "+test=counters_reset_cfg",
+      "+test=counters_reset_core"
     ]
   },
   "spec": "doc/plan.rst",

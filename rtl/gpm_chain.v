@@ -13,7 +13,8 @@ module gpm_chain (
 
     input         local_valid,
     input  [63:0] local_data,
-    output        local_taken
+    output        local_taken,
+    output        local_sent
 );
 
     // SOUTH INPUT REGISTERS
@@ -85,6 +86,7 @@ module gpm_chain (
 
     reg        north_valid;
     reg [63:0] north_data;
+    reg        north_local;             // north register holds this block's own record
 
     always @(posedge clk) begin
         if (rst)
@@ -94,13 +96,16 @@ module gpm_chain (
     end
 
     always @(posedge clk) begin
-        if (send)
+        if (send) begin
             north_data <= send_pass ? fifo_head : local_data;
+            north_local <= send_local;
+        end
     end
 
     assign chain_n_valid = north_valid;
     assign chain_n_data = north_data;
     assign local_taken = send_local;
+    assign local_sent = north_valid & north_local;
 
     // SOUTH CREDIT GRANT
 

@@ -62,6 +62,8 @@ module gpm_refine #(
     // REGISTERS
 
     wire         frame_error;
+    wire [31:0]  records;
+    wire [31:0]  errors;
     wire [15:0]  lambda;
     wire [127:0] split_bits;
     wire [103:0] offset_bits;
@@ -87,6 +89,8 @@ module gpm_refine #(
         .s_axi_rdata   (s_axi_rdata),
         .s_axi_rresp   (s_axi_rresp),
         .frame_error   (frame_error),
+        .records       (records),
+        .errors        (errors),
         .lambda        (lambda),
         .split_bits    (split_bits),
         .offset_bits   (offset_bits)
@@ -517,6 +521,8 @@ module gpm_refine #(
 
     // RESULT CHAIN
 
+    wire record_sent;
+
     gpm_chain u_chain (
         .clk            (clk_core),
         .rst            (rst_core),
@@ -528,7 +534,19 @@ module gpm_refine #(
         .chain_n_credit (chain_n_credit),
         .local_valid    (record_valid),
         .local_data     (record_data),
-        .local_taken    (record_taken)
+        .local_taken    (record_taken),
+        .local_sent     (record_sent)
+    );
+
+    // RECORD COUNTERS
+
+    gpm_record_count u_counters (
+        .clk         (clk_core),
+        .clear       (rst_cfg),
+        .record_sent (record_sent),
+        .record_data (chain_n_data),
+        .records     (records),
+        .errors      (errors)
     );
 
     // Scan chains are stitched by the flow

@@ -22,12 +22,14 @@ module gpm_regs (
     output [1:0]   s_axi_rresp,
 
     input          frame_error,         // from clk_core, held for two of its cycles
+    input  [31:0]  records,             // from clk_core
+    input  [31:0]  errors,
     output [15:0]  lambda,
     output [127:0] split_bits,
     output [103:0] offset_bits
 );
 
-    localparam [31:0] ID_VALUE = 32'h47504D01;
+    localparam [31:0] ID_VALUE = 32'h47504D02;
 
     localparam [9:0] WORD_ID = 10'h000;
     localparam [9:0] WORD_STATUS = 10'h001;
@@ -35,6 +37,8 @@ module gpm_regs (
     localparam [9:0] WORD_COMMIT = 10'h003;
     localparam [9:0] WORD_SPLIT = 10'h004;
     localparam [9:0] WORD_OFFSET = 10'h008;
+    localparam [9:0] WORD_RECORDS = 10'h00C;
+    localparam [9:0] WORD_ERRORS = 10'h00D;
 
     // CHANNEL STATE
 
@@ -191,6 +195,8 @@ module gpm_regs (
             WORD_OFFSET + 1: read_mux = offset_value[63:32];
             WORD_OFFSET + 2: read_mux = offset_value[95:64];
             WORD_OFFSET + 3: read_mux = {24'd0, offset_value[103:96]};
+            WORD_RECORDS:    read_mux = records;
+            WORD_ERRORS:     read_mux = errors;
             default:         read_mux = 32'd0;
         endcase
     end

@@ -239,6 +239,13 @@ module reset_x_tb;
     data = s_axi_rdata;
   endtask
 
+  task automatic read_after_power_up(logic [11:0] address);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== 32'h0)
+      $error("reset_x_tb: 0x%03h reads %h after power-up", address, data);
+  endtask
+
   // SEQUENCE
   initial begin
     logic [63:0] reference, record;
@@ -272,8 +279,13 @@ module reset_x_tb;
     axi_write(12'h020, 32'h0302_0101);
     axi_write(12'h00c, 32'h0000_0001);
     axi_read(12'h000, identifier);
-    if (identifier !== 32'h4750_4d01)
+    if (identifier !== 32'h4750_4d02)
       $error("reset_x_tb: ID reads %h", identifier);
+
+    // Both resets were low from the first edge, so RECORDS, ERRORS and STATUS are known and zero
+    read_after_power_up(12'h030);
+    read_after_power_up(12'h034);
+    read_after_power_up(12'h004);
 
     // Reference record of the CU without interruption.
     send_cu();
