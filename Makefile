@@ -57,7 +57,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # LAYOUT
 include flow/flow.mk
 include flow/back_end.mk
-include flow/eco.mk
 
 ci-flow: place
 
@@ -85,22 +84,35 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/bench
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
-ci: bench synth equiv early check-floorplan eco-ci
+ci: bench proof synth equiv early check-floorplan
 
 # RELEASED LAYOUT
-# Release 1.1 is the ECO's layout, so the hand-off package, the pin table and
-# the pictures take it. HANDOFF_FROM can name a kept build folder with final/
-# and views/ of a routed layout instead, and the layout stages are not run.
+# The hand-off package, the pin table and the pictures take the routed layout
+# of this build. HANDOFF_FROM can name a kept build folder with final/ and
+# views/ of a routed layout instead, and the layout stages are not run.
 HANDOFF_FROM ?=
 ifeq ($(HANDOFF_FROM),)
-ROUTED_FINAL = $(ECO_FINAL_DIR)
-ROUTED_VIEWS = $(ECO_VIEWS_DIR)
-ROUTED_STAGES = eco-final eco-views
+ROUTED_FINAL = $(FINAL_DIR)
+ROUTED_VIEWS = $(VIEWS_DIR)
+ROUTED_STAGES = final views
 else
 ROUTED_FINAL = $(HANDOFF_FROM)/final
 ROUTED_VIEWS = $(HANDOFF_FROM)/views
 ROUTED_STAGES =
 endif
+
+# FORMAL PROOF OF THE RECORD COUNTERS
+# SymbiYosys proves gpm_record_count by induction (tests/formal/record_count.sby).
+PROOF_DIR := build/proof
+
+proof:
+	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)/rtl $(PROOF_DIR)/tests
+	cp rtl/gpm_record_count.v $(PROOF_DIR)/rtl/ && cp -r tests/formal $(PROOF_DIR)/tests/
+	cd $(PROOF_DIR)/tests/formal && sby -f record_count.sby > $(CURDIR)/$(PROOF_DIR)/proof.log 2>&1 \
+	  || { tail -n 20 $(CURDIR)/$(PROOF_DIR)/proof.log; exit 1; }
+	@grep -h "DONE\|PASS\|FAIL" $(PROOF_DIR)/proof.log | tail -n 3
+
+.PHONY: proof
 
 # OWN MEASUREMENTS
 # What the sign-off command does not measure, on the routed layout.
@@ -183,7 +195,7 @@ ir-offsets: final
 signoff: final views feed-points
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff
+	$(MAKE) proof
 
 .PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks buffer-report feed-points feed-points-update signoff
 

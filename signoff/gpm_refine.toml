@@ -49,3 +49,12 @@ reason = "the layout flow swaps the flops for scan flops and stitches the eight 
 [power]
 mode = "func"
 workload = "test=workload"
+
+# DROP-IN
+# Release 1.2 takes 1.1's place in the same column: its ports, pin shapes,
+# pin order and outline equal those of 1.1's final layout, whose frame
+# (header, die, rows and pins) scripts/frame_def.py wrote from run r14's final DEF.
+[frozen]
+start = "signoff/gpm_refine_1v1_frame.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new layout of the 1.1 function that must drop into 1.1's place"
