@@ -217,3 +217,97 @@ Open
 - The three mutant survivors of 1.0 survive in 1.1 as well, for the same reasons.
 - The register inputs that the cone comparison left to random words (694 at the solver's time limit, 3 with large cones) are proved by sign-off's equivalence check of the result, not by the comparison.
 - The goals of the ECO were set after trial runs of its stages, as said above.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the 1.1 function that removes the cells which the layout flow adds at their causes and cuts the clock power of idle registers.
+The RTL, bench and proof of 1.1 are folded into the main line, so ``make signoff`` builds 1.2 from synthesis, and releases 1.0 and 1.1 are rebuilt from their tags.
+The top keeps 1.1's ports, pin shapes and layers, outline, power grid and chain timing, which [frozen] in the sign-off configuration checks against the frame of 1.1's final DEF.
+
+Plan and estimate
+~~~~~~~~~~~~~~~~~
+
+We wrote this estimate from the buffer report of the 1.0 layout of run r14, its stage logs and the power report of 1.1, before the first layout run of 1.2.
+The goals of 1.2 come from it.
+
+Hold repair on the 1.0 layout ran three times: 2,718 buffers after the clock tree (2,680 of them in one pass over 2,279 endpoints, margin 15 ps on placement estimates), 623 on global routes, and 2,855 in the hold ECO on extracted routes (1,094 endpoints, margin 20 ps).
+Before the hold ECO, the worst hold at FF on extracted routes was +7.5 ps, so none of the 2,855 ECO buffers was needed to meet the specification's 8 ps of hold uncertainty, which the constraints already carry.
+The ECO margin was set for the 4 to 6 ps that a flat top was expected to lose, and the flat-pair check of runs r13 and r14 reads no loss at any corner.
+
+.. list-table:: Cells added by the layout flow, by cause (1.0 layout of run r14, and the 1.2 estimate)
+   :header-rows: 1
+
+   * - Cause
+     - 1.0 (r14)
+     - 1.2 estimate
+     - What changes
+   * - hold on scan shift paths
+     - 4,262
+     - 400
+     - chains stitched again after the clock tree, link by link on the same or a neighbouring leaf; hold margins from measured correlation
+   * - hold into SRAM inputs
+     - 783
+     - 450
+     - each SRAM clock leaf taken one level nearer the root, so the macro clocks about one buffer stage ahead of the registers that launch into it, within the setup slack of the write and address paths
+   * - hold between clk_core and clk_cfg
+     - 626
+     - 450
+     - clk_cfg tree balanced to clk_core's insertion, so that only the constraints' 58 ps stands between them
+   * - other hold (ports, chain ports, register to register)
+     - 525
+     - 300
+     - margins from measured correlation
+   * - timing-driven global placement (slew, load, fanout)
+     - 3,318
+     - 1,500
+     - the enable nets of the feedback multiplexers go with clock gating; the placer's repair kept only where a net breaks a limit
+   * - setup repair
+     - 2,877
+     - 2,000
+     - a multiplexer less on every gated register's data path
+   * - clock tree, port buffers, other
+     - 1,002
+     - 1,100
+     - the gated branches add leaves
+   * - all
+     - 13,393
+     - 6,200
+     -
+
+Hold margins: the flow's route estimate read the worst FF hold 7.5 ps above extraction at the end of global routing, and the flow's extraction read it 1.8 ps above sign-off's (hold ECO log and sign-off of run r14).
+We set HOLD_MARGIN to 8 ps for the clock tree and global route stages and ECO_HOLD_MARGIN to 3 ps on extracted routes, and measure both correlations again on the first 1.2 layout.
+
+Clock gating: the power report of 1.1 gives 11.9 mW to flip-flops, of which 4.35 mW is in 3,878 enable flops clocked every cycle and 2.6 mW in the 1,324 flops of u_eval_front.
+Gating register groups that share an enable through gpm_clock_gate, with scan_en on the test enable, removes the feedback multiplexers and the clock pin power of idle cycles.
+We count on 2.0 to 3.0 mW from it, and 0.5 mW from fewer repair and hold cells, so 1.2 is estimated at about 47.5 mW at TT on the workload.
+
+.. list-table:: Targets of 1.2 and goals
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (r14)
+     - Estimate
+     - Goal
+   * - cells added by the layout flow
+     - 13,673
+     - 6,200
+     - 7,000 at most
+   * - placed cells
+     - 62,090
+     - 52,500
+     - 56,000 at most
+   * - hold repair cells, of which on scan shift paths
+     - 6,359, 4,262
+     - 1,600, 400
+     - 2,500 and 500 at most
+   * - cell area (um2)
+     - 8,600
+     - 8,000
+     - 8,300 at most
+   * - power at TT on the workload (mW)
+     - 50.5
+     - 47.5
+     - 48.5 at most
+
+The sign-off configuration holds the goals on cell area and power, and ``make buffer-report`` fails over the ceilings on cells added, placed cells and hold cells.
