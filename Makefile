@@ -136,17 +136,43 @@ reset-x: synth final
 	SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(SYNTH_NETLIST)
 	SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(FINAL_DIR)/$(DESIGN_NAME).v
 
-own-checks: slvt-share clock-report abutment scan-shift reset-x
+own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report
 
 # CELLS ADDED BY THE LAYOUT
 # BUFFER_LAYOUT can name the final folder of a kept build, whose synthesized
-# netlist is then read from the synth folder beside it.
+# netlist is then read from the synth folder beside it. The report fails over
+# the ceilings of release 1.2 (doc/release.rst).
 BUFFER_LAYOUT ?= $(FINAL_DIR)
+BUFFER_CEILINGS ?= added 7000 placed 56000 hold 2500 scan_hold 500
 
 buffer-report: $(if $(filter $(FINAL_DIR),$(BUFFER_LAYOUT)),final)
 	BUFFER_DB=$(BUFFER_LAYOUT)/$(DESIGN_NAME).odb BUFFER_SPEF=$(BUFFER_LAYOUT)/$(DESIGN_NAME)_ss.spef \
 	  BUFFER_SYNTH=$(BUFFER_LAYOUT)/../synth/$(DESIGN_NAME).v BUFFER_OUT=build/own_checks/buffers/buffer_breakdown.txt \
-	  $(PNR) scripts/buffer_breakdown.tcl
+	  BUFFER_CEILINGS="$(BUFFER_CEILINGS)" $(PNR) scripts/buffer_breakdown.tcl
+
+# The same sort at the placed, tree and global-route stages, on placement
+# estimates and without ceilings, to judge a change before routing.
+BUFFER_STAGES := detail_place cts route
+
+buffer-stages: global_route
+	@mkdir -p build/own_checks/buffers
+	@for stage in $(BUFFER_STAGES); do \
+	  database=$(LAYOUT_DIR)/$$stage/$(DESIGN_NAME).odb; \
+	  [ $$stage = route ] && database=$(ROUTE_DIR)/$(DESIGN_NAME)_global.odb; \
+	  BUFFER_DB=$$database BUFFER_SPEF=estimate BUFFER_SYNTH=$(SYNTH_NETLIST) \
+	    BUFFER_OUT=build/own_checks/buffers/$$stage.txt $(PNR) scripts/buffer_breakdown.tcl \
+	    > build/own_checks/buffers/$$stage.log 2>&1 || { tail -n 5 build/own_checks/buffers/$$stage.log; exit 1; }; \
+	  echo "$$stage: $$(grep 'added in all' build/own_checks/buffers/$$stage.txt)"; \
+	done
+
+# POWER BY GROUP
+# Sorts the instance power of a sign-off run (POWER_RUN) by cell and name.
+POWER_RUN ?= build/signoff/$(DESIGN_NAME)
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --out build/own_checks/power/power_breakdown.txt
+
+.PHONY: power-breakdown
 
 # IR FEED POINTS
 # The sign-off configuration includes the feed points of the top's M8 straps
@@ -194,10 +220,11 @@ ir-offsets: final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 signoff: final views feed-points
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) power-breakdown
 	$(MAKE) own-checks
 	$(MAKE) proof
 
-.PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks buffer-report feed-points feed-points-update signoff
+.PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks buffer-report buffer-stages feed-points feed-points-update signoff
 
 # HAND-OFF PACKAGE
 # The SDC of each mode is written again from the final database, because the

@@ -14,12 +14,13 @@ export CTS_SINK_SLEW        = 47         # ps; the builder aims at 4/5 of it on 
 export CTS_BRANCH_TOLERANCE = 8          # ps between the mean arrivals of branches
 export CTS_CHAIN_LEAD       = 8 16       # ps of lead of the south chain registers at ss on placement estimates
 export CTS_CHAIN_LEAVES     = 3          # leaves on each side's chain branch
+export SRAM_CLOCK_LEAD      = 2          # tree levels by which an SRAM clock leaf leads its registers' leaves
 export CLOCK_TRUNK_LAYERS   = M5-M6
 export CLOCK_TRUNK_SEGMENT  = 45         # um at most between trunk repeaters
 export SETUP_MARGIN         = 0
-export HOLD_MARGIN          = 15         # ps; extraction reads FF hold about 9 ps under the route estimate, and a flat top 4 to 6 ps under the block
+export HOLD_MARGIN          = 8          # ps; extraction read the worst FF hold 7.5 ps under the global-route estimate (r14)
 CTS_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_SINK_SLEW) \
-               $(CTS_BRANCH_TOLERANCE) $(CTS_CHAIN_LEAD) $(CTS_CHAIN_LEAVES) \
+               $(CTS_BRANCH_TOLERANCE) $(CTS_CHAIN_LEAD) $(CTS_CHAIN_LEAVES) $(SRAM_CLOCK_LEAD) \
                $(CLOCK_TRUNK_LAYERS) $(CLOCK_TRUNK_SEGMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 # ROUTING SETTINGS
@@ -34,7 +35,7 @@ GLOBAL_ROUTE_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES)
 ROUTE_SETTINGS = $(PNR) $(PYTHON_EXE) $(CLOCK_TRUNK_LAYERS) $(FILL_CELLS)
 
 # HOLD ECO SETTINGS
-export ECO_HOLD_MARGIN = 20          # ps of hold kept on extracted routes, for the 4 to 6 ps that a flat top loses
+export ECO_HOLD_MARGIN = 3           # ps on extracted routes; sign-off read FF hold 1.8 ps under this stage's extraction (r14), a flat pair none under one block
 ECO_SETTINGS = $(PNR) $(PYTHON_EXE) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CLOCK_TRUNK_LAYERS) \
                $(FILL_CELLS) $(ECO_HOLD_MARGIN) $(RCX_RULES)
 
@@ -61,7 +62,7 @@ TECH_LEF = $(firstword $(LEF_FILES))
 # CLOCK TREE
 CTS_DIR    = $(LAYOUT_DIR)/cts
 CTS_INPUTS = $(DETAIL_PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
-             flow/corners.tcl flow/clock_figures.tcl flow/cts.tcl
+             flow/corners.tcl flow/clock_figures.tcl flow/cts.tcl flow/scan_order.tcl
 
 cts: $(CTS_DIR)/$(DESIGN_NAME).odb
 

@@ -54,24 +54,35 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATES
-# Each gate heads its own branch: it stands at the centre of its registers,
-# and its clock comes straight from the end of the trunk, with no tree between.
-set gates [lmap gate [get_cells -filter "ref_name =~ ICG*"] {
-  set clock_net [get_nets -of_objects [get_pins -of_objects $gate -filter "is_clock"]]
-  if {[get_full_name $clock_net] ne [get_full_name [get_nets -of_objects [get_ports clk_core]]]} continue
-  set gate
-}]
-set gated_nets {}
-foreach gate $gates {
-  set output [get_pins -of_objects $gate -filter "direction == output"]
-  set gated_net [get_nets -of_objects $output]
+# Each gate heads its own branch and stands at the centre of its registers.
+# The clk_core gates take their clock from the end of the trunk, where the
+# tree builder drives them as sinks. The clk_cfg gates stay on the clk_cfg tree.
+proc place_gate {gate} {
+  global block
+  set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
   set sinks [lmap pin [get_pins -of_objects $gated_net -filter "direction == input"] {
     location [$block findITerm [get_full_name $pin]]
   }]
   lassign [microns [mean_point $sinks]] x y
   place_inst -name [get_full_name $gate] -location [list $x $y] -status PLACED
-  lappend gated_nets [get_full_name $gated_net]
+  return [get_full_name $gated_net]
 }
+
+set gates {}
+set gated_nets {}
+set cfg_gated_nets {}
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set clock_net [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "is_clock"]]]
+  if {$clock_net eq [get_full_name [get_nets -of_objects [get_ports clk_core]]]} {
+    lappend gates $gate
+    lappend gated_nets [place_gate $gate]
+  } elseif {$clock_net eq [get_full_name [get_nets -of_objects [get_ports clk_cfg]]]} {
+    lappend cfg_gated_nets [place_gate $gate]
+  } else {
+    error "[get_full_name $gate]: clock gate on $clock_net, neither clk_core nor clk_cfg"
+  }
+}
+puts "clock gates: [llength $gates] on clk_core, [llength $cfg_gated_nets] on clk_cfg"
 
 # TRUNK
 # clk_core enters in the west corridor. A root buffer beside the pin drives a
@@ -157,7 +168,8 @@ set buffers [lmap size {4 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_ $vt }
 # The builder would take the SDC's clock-path slew limit as its aim, and
 # leaves built to that limit miss it once routed. A sink limit keeps the aim
 # at 4/5 of it; -max_slew instead builds deeper trees with fuller leaves.
-clock_tree_synthesis -clk_nets [concat $tree_net $gated_nets $cfg_net] \
+set gate_net [get_full_name [get_nets -of_objects [get_pins -of_objects $gate_root -filter "direction == output"]]]
+clock_tree_synthesis -clk_nets [concat $tree_net $gate_net $gated_nets $cfg_net $cfg_gated_nets] \
   -buf_list $buffers -root_buf $root_cell -max_skew [setting CTS_MAX_SKEW] -max_sink_slew [setting CTS_SINK_SLEW]
 set_propagated_clock [all_clocks]
 foreach cell $trunk_cells { unset_dont_touch $cell }
@@ -165,7 +177,10 @@ foreach cell $trunk_cells { unset_dont_touch $cell }
 # SRAM CLOCK LEAVES
 # An SRAM clock pin loads as much as fifty registers, so each one gets a leaf
 # of its own: a copy of the leaf buffer of the nearest ungated register of its
-# clock, driven from the same parent net.
+# clock. The macros need 50 ps of hold on every input, and their write and
+# address paths had 286 ps of setup to spare at SS (r14), so the leaf is
+# driven from SRAM_CLOCK_LEAD levels above that register's leaf, and the macro
+# clocks ahead of the registers that launch into it. Its read paths gain the same.
 proc behind_gate {net} {
   while 1 {
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
@@ -199,6 +214,14 @@ foreach entry $sram_pins {
   }
   set leaf [get_property [get_pins -of_objects [get_nets -of_objects $best] -filter "direction == output"] instance]
   set parent [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
+  # Up the tree by SRAM_CLOCK_LEAD levels, no further than the tree's root
+  for {set level 0} {$level < [setting SRAM_CLOCK_LEAD]} {incr level} {
+    set driver [get_pins -of_objects $parent -filter "direction == output"]
+    if {$driver eq "" || [get_full_name $parent] in [list $tree_net $cfg_net]} break
+    set inputs [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+    if {[llength $inputs] != 1} break
+    set parent [get_nets -of_objects $inputs]
+  }
   connect_pin $parent [get_pins $pin_name]
   lappend trunk_cells [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [get_property $leaf ref_name] \
     -location [microns [location [$block findITerm [get_full_name $best]]]] \
@@ -251,7 +274,7 @@ proc mean_late {pins} {
 }
 
 set branches [dict create]
-foreach net [concat $tree_net $gated_nets clk_cfg] {
+foreach net [concat $tree_net $gated_nets clk_cfg $cfg_gated_nets] {
   dict set branches $net [branch_sinks $net]
 }
 set target 0.0
@@ -462,6 +485,9 @@ for {set sweep 0} {$sweep < 3} {incr sweep} {
 }
 puts [format "chain branches: south mean %.1f, north mean %.1f, core mean %.1f ps at ss" \
   [arrival_mean $south_pins ss] [arrival_mean $north_pins ss] $core_mean]
+
+# SCAN CHAINS IN TREE ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets follow the mean arrival at the registers once the tree exists.

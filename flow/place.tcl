@@ -4,13 +4,18 @@ set stage_dir $::env(STAGE_DIR)
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
+# The placer's own repair passes are turned off: on 1.0 they kept 3,318 buffers
+# for timing on placement estimates, before any net was known to need one.
+# Detailed placement repairs the nets that break a limit, and setup repair the
+# paths that miss.
+global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY] -keep_resize_below_overflow 0
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
 # The chains are new nets: let the placer settle them before repair.
-global_placement -incremental -timing_driven -routability_driven -density [setting PLACE_DENSITY]
+global_placement -incremental -timing_driven -routability_driven -density [setting PLACE_DENSITY] \
+  -keep_resize_below_overflow 0
 
 # Legalize here, so that this checkpoint keeps its cells out of the macro halos
 # and within reach of their taps when it is checked.

@@ -24,7 +24,9 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [list $database $spef [string map {_ss.spef _ff.spef} $spef] $synth_netlist $sdc] {
+# "estimate" times a stage before extraction from its placement.
+set estimate [expr {$spef eq "estimate"}]
+foreach file [concat $database $synth_netlist $sdc [expr {$estimate ? {} : [list $spef [string map {_ss.spef _ff.spef} $spef]]}]] {
   if {![file exists $file]} {
     fail "$file does not exist"
   }
@@ -47,14 +49,20 @@ foreach corner $corners {
   read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
 }
 read_db $database
-foreach corner $corners {
-  read_spef -corner $corner [string map [list _ss.spef _$corner.spef] $spef]
+if {!$estimate} {
+  foreach corner $corners {
+    read_spef -corner $corner [string map [list _ss.spef _$corner.spef] $spef]
+  }
 }
 
 # The constraints as hold repair saw them: tree built and scan enable free, so that shift paths count too.
 set ::clock_tree_built 1
 set ::scan_free 1
 read_sdc $sdc
+if {$estimate} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -371,6 +379,7 @@ foreach inst $added {
 
 # TABLE
 set total 0
+set section_totals [dict create]
 set total_area 0.0
 set lines [list "Cells that the layout flow added to [file normalize $database]" \
   "beyond the synthesized netlist [file normalize $synth_netlist]." \
@@ -388,6 +397,7 @@ dict for {section rows} $groups {
     lappend lines [format "  %-56s %7d %12.2f" $row [dict get $count $section $row] [dict get $area $section $row]]
   }
   incr total $section_count
+  dict set section_totals $section $section_count
   set total_area [expr {$total_area + $section_area}]
 }
 set placed [expr {$kept - $macros + $total}]
@@ -407,6 +417,24 @@ if {[llength $unplaced] > 0} {
   lappend lines "" "FAIL: [llength $unplaced] added cells fit no group:" {*}[lmap cell [lrange $unplaced 0 49] { string cat "  " $cell }]
 }
 
+# CEILINGS
+# BUFFER_CEILINGS holds pairs of a figure (added, placed, hold, scan_hold) and its most.
+set figures [dict create added $total placed $placed \
+  hold [dict get $section_totals {hold buffers, by the source of the path}] \
+  scan_hold [dict get $count {hold buffers, by the source of the path} {scan shift paths}]]
+set over 0
+lappend lines ""
+foreach {figure most} [setting BUFFER_CEILINGS {}] {
+  if {![dict exists $figures $figure]} {
+    fail "no figure $figure to hold to a ceiling"
+  }
+  set value [dict get $figures $figure]
+  set verdict [expr {$value > $most ? "FAIL" : "pass"}]
+  lappend lines [format "%-58s %7d  ceiling %d, %s" "ceiling on $figure" $value $most $verdict]
+  if {$value > $most} {
+    set over 1
+  }
+}
 file mkdir [file dirname $report_file]
 set handle [open $report_file w]
 puts $handle [join $lines \n]
@@ -415,6 +443,11 @@ puts [join [lrange $lines 0 end] \n]
 puts "  report: $report_file"
 if {[llength $unplaced] > 0} {
   puts "buffer_breakdown: FAIL: [llength $unplaced] added cells fit no group"
+  exit 1
+}
+
+if {$over} {
+  puts "buffer_breakdown: FAIL: a figure is over its ceiling"
   exit 1
 }
 puts "buffer_breakdown: [llength $added] added cells in [dict size $groups] groups"

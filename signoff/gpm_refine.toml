@@ -58,3 +58,13 @@ workload = "test=workload"
 start = "signoff/gpm_refine_1v1_frame.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 is a new layout of the 1.1 function that must drop into 1.1's place"
+
+# TARGETS OF RELEASE 1.2
+# Ceilings from the estimate in the release notes (release 1.2, plan and estimate)
+[[goal]]
+figure = "cell_area_um2"
+max = 8300
+
+[[goal]]
+figure = "power_mw"
+max = 48.5
