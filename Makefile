@@ -165,6 +165,17 @@ buffer-stages: global_route
 	  echo "$$stage: $$(grep 'added in all' build/own_checks/buffers/$$stage.txt)"; \
 	done
 
+# HOLD CORRELATION
+# The global-route stage and the hold ECO (before its repair) each list the FF
+# hold of every endpoint under 60 ps; the margins in flow/back_end.mk rest on
+# their difference by path class.
+hold-correlation: eco
+	@mkdir -p build/own_checks/hold
+	python3 scripts/hold_correlation.py --estimate $(ROUTE_DIR)/hold_endpoints.tsv \
+	  --extracted $(ECO_DIR)/hold_endpoints.tsv --out build/own_checks/hold/hold_correlation.txt
+
+.PHONY: hold-correlation
+
 # POWER BY GROUP
 # Sorts the instance power of a sign-off run (POWER_RUN) by cell and name.
 POWER_RUN ?= build/signoff/$(DESIGN_NAME)

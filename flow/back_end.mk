@@ -75,7 +75,7 @@ $(CTS_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/inputs.sha
 # GLOBAL ROUTE
 ROUTE_DIR           = $(LAYOUT_DIR)/route
 GLOBAL_ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
-                      flow/corners.tcl flow/clock_figures.tcl flow/global_route.tcl
+                      flow/corners.tcl flow/clock_figures.tcl flow/global_route.tcl flow/hold_endpoints.tcl
 
 global_route: $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb
 
@@ -103,7 +103,7 @@ $(ROUTE_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/inputs.sha
 # HOLD ECO ON THE ROUTED DATABASE
 ECO_DIR    = $(LAYOUT_DIR)/eco
 ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_NAME).odb $(ROUTE_DIR)/$(DESIGN_NAME).guide $(FUNC_SDC) flow/config.mk \
-             flow/corners.tcl flow/hold_eco.tcl flow/check_m7_tracks.py
+             flow/corners.tcl flow/hold_eco.tcl flow/hold_endpoints.tcl flow/check_m7_tracks.py
 
 eco: $(ECO_DIR)/$(DESIGN_NAME).odb
 

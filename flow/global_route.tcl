@@ -162,6 +162,8 @@ foreach corner [setting CORNERS] {
   report_checks -path_delay min -scenes $corner -format end -group_path_count 5 >> $report
 }
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $out_dir/setup_global.rpt
+source [file join [file dirname [info script]] hold_endpoints.tcl]
+write_hold_endpoints $out_dir/hold_endpoints.tsv ff 60
 
 # Detailed routing takes most of an hour, so a placement whose setup misses
 # by more than ROUTE_SETUP_LIMIT stops here.

@@ -76,6 +76,8 @@ proc drv_count {} {
 # better than extraction does, on wire-heavy input and scan paths. This round
 # repairs hold once more on the extracted routes.
 annotate_extracted
+source [file join [file dirname [info script]] hold_endpoints.tcl]
+write_hold_endpoints $out_dir/hold_endpoints.tsv ff 60
 set report [open $out_dir/hold_eco.rpt w]
 puts $report [format "before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 remove_fillers
