@@ -230,6 +230,14 @@ foreach entry $sram_pins {
  [format %.1f [expr {$best_distance / $dbu}]] um from the nearest register"
 }
 estimate_parasitics -placement
+set register_span(clk_core) [arrival_stats $core_registers ss]
+set register_span(clk_cfg) [arrival_stats $cfg_registers ss]
+foreach entry $sram_pins {
+  lassign $entry pin_name source_net
+  lassign $register_span($source_net) first mean last
+  puts [format "%s: %.1f ps at ss; registers of %s %.1f to %.1f ps, mean %.1f (placement estimate)" $pin_name \
+    [arrival [get_pins $pin_name] ss] $source_net $first $last $mean]
+}
 
 proc worst_load_slew {cell corner} {
   set worst 0.0
@@ -323,6 +331,11 @@ dict for {net sinks} $branches {
 proc chain_registers_off {pins} {
   foreach pin $pins {
     set net [get_nets -of_objects $pin]
+    # A chain port register behind a clock gate would lose its gate here.
+    set net_driver [get_pins -of_objects $net -filter "direction == output"]
+    if {$net_driver ne "" && [string match ICG* [get_property [get_property $net_driver instance] ref_name]]} {
+      error "chain port register [get_full_name $pin] is clocked through a clock gate"
+    }
     disconnect_pin $net $pin
     # Drop leaves left without loads, and their parents in turn.
     while {[llength [get_pins -of_objects $net -filter "direction == input"]] == 0} {
