@@ -73,6 +73,17 @@ equiv: place
 equiv-synth: synth
 	$(EQUIV) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD_DIR)/equiv/synth
 
+# The synthesized netlist against the RTL of release 1.1 (the commit that
+# folded its patches), with scan_en at 0: clock gating must keep the function.
+REFERENCE_COMMIT := a009c1a
+REFERENCE_DIR := $(BUILD_DIR)/reference_1v1
+
+equiv-1v1: synth
+	rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)
+	git archive $(REFERENCE_COMMIT) rtl design.json | tar -x -C $(REFERENCE_DIR)
+	RTL_FILES="$$(cd $(REFERENCE_DIR) && python3 -c 'import json, os; design = json.load(open("design.json")); print(" ".join(os.path.join("$(REFERENCE_DIR)", f) for f in design["files"] if os.path.basename(f).split(".")[0] not in design["macros"]))')" \
+	  $(EQUIV) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD_DIR)/equiv/reference_1v1
+
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACE_DIR)/$(DESIGN_NAME).def
 
@@ -312,4 +323,4 @@ readme-picture: $(filter final,$(ROUTED_STAGES))
 clean:
 	rm -rf $(BUILD_DIR) build/signoff $(HANDOFF_DIR)
 
-.PHONY: equiv equiv-synth early check-floorplan bench ci clean
+.PHONY: equiv equiv-synth equiv-1v1 early check-floorplan bench ci clean

@@ -5,6 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Each finding below came with a failing case, and the plan carries its fix.
 A second reading of the plan added the later rows, and DR-12 and DR-13 were added after RTL freeze.
 DR-14 to DR-19 review the change of release 1.1, the RECORDS and ERRORS counters, against :doc:`interface` and the planned RTL.
+DR-20 to DR-30 review the recovery plan of release 1.2 (:doc:`release`) against the requirements, before its first layout run.
 The last column names the bench run (``test=NAME`` in design.json), sign-off check or run record that covers the case, and says so where it does not exist yet.
 
 .. list-table::
@@ -110,4 +111,59 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - Bit b of RECORDS first changes after 2^b records, so the bench never reaches bits 17 to 31 or the wrap, and a cut carry or a count that stops at 2^32 - 1 would go unseen.
      - low
      - None in the design. gpm_record_count is proved on its own: the increment, the wrap from 2^32 - 1 to 0, ERRORS bits 15:0 held at 65,535 with the tag still written, and the clear over a count.
-     - tests/formal/record_count.sby (make eco-proof, proof by induction from any state in which the full flags agree with the counts, :doc:`verification`); test=counters_saturate (65,539 error records at the top level).
+     - tests/formal/record_count.sby (make proof, proof by induction from any state in which the full flags agree with the counts, :doc:`verification`); test=counters_saturate (65,539 error records at the top level).
+   * - DR-20
+     - With the hold ECO margin cut from 20 to 3 ps, the worst hold of 1.0 (u_sequencer a_address into the u_pred_a0 address, +18.1 ps at FF) falls to a few ps. The 50 ps hold of the SRAM view is a typical-only constant that the SDC's SRAM derate does not touch. A margin taken from the worst-slack difference of one layout does not bound the difference at every endpoint.
+     - high
+     - The SRAM clock leaves lead their registers by a tree level (DR-21), so hold into the SRAM inputs is met by the clock rather than by a margin. Both margins come from the correlation of every endpoint under 60 ps, by class, between the global-route estimate and extraction at FF (make hold-correlation). The flow keeps one margin for each stage because repair takes one, and the table shows that it covers the classes.
+     - make hold-correlation (run r15: 95th percentile of the estimate's optimism 3.3 ps over all classes, 7.1 ps at input ports, 6.6 ps at SRAM inputs); sign-off hold at SS, TT and FF in both modes.
+   * - DR-21
+     - The skew figure counts the SRAM clock pins. At SS the earliest sink was 252.9 ps and the latest 300.1 ps (skew 48.1 ps), so an SRAM pin clocked two tree levels early can break the 80 ps limit, and one level has no fixed delay.
+     - high
+     - SRAM_CLOCK_LEAD is one level, and the clock tree stage prints each SRAM pin's arrival against the span of its clock's registers.
+     - The clock report (insertion and skew with the SRAM pins); the arrivals in the clock tree log (run r15: SRAM pins 259 to 269 ps at SS against registers 275 to 315 ps on global routes, skew 55.6 ps).
+   * - DR-22
+     - u_intake's staged_lambda, staged_split_bits and staged_offset_bits sample the active register set at every clk_core edge. Gated by a registered enable, the row at the edge that accepts a CU's second descriptor beat would return the set committed at that edge rather than the one before.
+     - high
+     - The staging registers keep their every-cycle load, or take an enable that is true at every edge at which the active set can change.
+     - test=regs (commits one clk_core edge before, at and after a second descriptor beat) on the RTL, and on the final netlist through equivalence.
+   * - DR-23
+     - A chain port register behind a clock gate would lose the gate when the clock tree stage moves it onto a chain branch, or its gate delay would land on one side only and push the south lead past its window.
+     - high
+     - No register that the chain branches clock is gated. The clock tree stage stops with an error on a chain port register behind a clock gate.
+     - flow/cts.tcl (the check in chain_registers_off); the clock report's south-to-north lead; the abutment check at SS, TT and FF.
+   * - DR-24
+     - A clock gate on clk_cfg was left out of the tree builder's nets, so one ICGx2 would drive the whole register file against the 60 ps clock-path slew limit, and its branch would not be balanced.
+     - high
+     - Gates on clk_cfg are placed at the centre of their registers, their nets are built by the tree builder, and each is balanced as a branch of its own.
+     - flow/cts.tcl; the clock report's clock-path slew at every corner and mode; sign-off hold between the clocks.
+   * - DR-25
+     - Every clk_core gate hangs on one BUFx24 at the sink centre with no tree below it. Gates in the pin channels are about 110 um away, where one driver reached 130 ps of slew at SS.
+     - high
+     - The net that feeds the clk_core gates is built by the tree builder like the other clock nets.
+     - The clock report (insertion, skew and slew at SS, TT and FF) on the final layout.
+   * - DR-26
+     - A gate's enable must be high in every cycle in which a flop of its group changes, its synchronous reset and clears included. The four-state reset bench watches only some valid bits, so a missing reset term could pass it.
+     - medium
+     - Every gate's enable includes the unit's reset. The 1.2 RTL is compared with the 1.1 RTL by the equivalence checker with scan_en at 0.
+     - The locked bench (twelve runs); make equiv-1v1 (the 1.2 netlist against the 1.1 RTL); make reset-x on the RTL, the synthesized and the final netlist.
+   * - DR-27
+     - A gate heads its branch, so its enable must arrive a subtree's delay earlier than a register's D. The estimate credits a multiplexer less to setup repair, although the worst path has none, and the removed enable nets to the placer's buffers.
+     - medium
+     - Enables come from registers where the cycle allows. The estimate's rows are judged on the first 1.2 layout, cause by cause.
+     - Sign-off setup at SS (the gate enable checks); make buffer-stages and make buffer-report on runs r15 and r16.
+   * - DR-28
+     - Re-stitched by position after the tree, links can join leaves of different branches, which share only the trunk, and the chain checks ran on the placed database alone.
+     - medium
+     - The chains are stitched again in the clock tree stage before hold repair, keeping each chain's flops, clock and last flop, leaf by leaf and parent by parent.
+     - The stage's scan_order.rpt (run r15: 121 of 9,399 links between leaves without a common parent, 2,136 before); make scan-shift through all eight chains on the final netlist; sign-off hold in the shift mode.
+   * - DR-29
+     - The two trees are already balanced within 6 ps at every corner, and they share no path, so OCV keeps a cost between them. Aligning them cannot remove the 626 hold cells between the clocks.
+     - medium
+     - The estimate's row for the cells between the clocks rested on this premise and is not met. Those cells follow from the 58 ps between the clocks.
+     - The buffer report's row between clk_core and clk_cfg (runs r15 and r16).
+   * - DR-30
+     - The drop-in check kept ports, pins, pin order and outline only. The cell-area and power goals and the ceilings of the buffer report were not in any file.
+     - medium
+     - Goals on cell_area_um2 and power_mw in the sign-off configuration; ceilings on cells added, placed cells, hold cells and scan hold cells in make buffer-report. The grid is held by make feed-points, and the chain timing by the abutment check.
+     - signoff/gpm_refine.toml ([frozen], goals); make buffer-report (fails on r14's 1.0 layout on all four ceilings); make feed-points; make ir-offsets in the release run.
