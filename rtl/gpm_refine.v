@@ -331,6 +331,7 @@ module gpm_refine #(
 
     gpm_sram_256x128 u_pred_a0 (
         .clk        (clk_core),
+        .test_enable (scan_en),
         .enable     (pred_a0_enable),
         .write      (pred_a0_write),
         .address    (pred_a_address),
@@ -340,6 +341,7 @@ module gpm_refine #(
 
     gpm_sram_256x128 u_pred_a1 (
         .clk        (clk_core),
+        .test_enable (scan_en),
         .enable     (pred_a1_enable),
         .write      (pred_a1_write),
         .address    (pred_a_address),
@@ -349,6 +351,7 @@ module gpm_refine #(
 
     gpm_sram_256x128 u_pred_b0 (
         .clk        (clk_core),
+        .test_enable (scan_en),
         .enable     (pred_b0_enable),
         .write      (pred_b0_write),
         .address    (pred_b_address),
@@ -358,6 +361,7 @@ module gpm_refine #(
 
     gpm_sram_256x128 u_pred_b1 (
         .clk        (clk_core),
+        .test_enable (scan_en),
         .enable     (pred_b1_enable),
         .write      (pred_b1_write),
         .address    (pred_b_address),
@@ -367,6 +371,7 @@ module gpm_refine #(
 
     gpm_sram_64x256 u_source (
         .clk        (clk_core),
+        .test_enable (scan_en),
         .enable     (source_enable),
         .write      (source_write),
         .address    (source_address),
@@ -376,6 +381,7 @@ module gpm_refine #(
 
     gpm_sram_64x256 u_weight (
         .clk        (clk_core),
+        .test_enable (scan_en),
         .enable     (weight_enable),
         .write      (weight_write),
         .address    (weight_address),

@@ -1,6 +1,7 @@
 // Single-port 256 x 128 SRAM macro with its read register.
 module gpm_sram_256x128 (
     input          clk,
+    input          test_enable,
     input          enable,
     input          write,
     input  [7:0]   address,
@@ -9,10 +10,20 @@ module gpm_sram_256x128 (
 );
 
     wire [127:0] macro_data;
+    wire         macro_clk;
     reg  [127:0] read_data_q;
 
+    // The macro draws its clock power on every edge, so its clock runs only in
+    // cycles that access it. rd_out holds while ce_in is low either way.
+    gpm_clock_gate u_macro_clock_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),
