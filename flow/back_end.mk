@@ -14,13 +14,14 @@ export CTS_SINK_SLEW        = 47         # ps; the builder aims at 4/5 of it on 
 export CTS_BRANCH_TOLERANCE = 8          # ps between the mean arrivals of branches
 export CTS_CHAIN_LEAD       = 8 16       # ps of lead of the south chain registers at ss on placement estimates
 export CTS_CHAIN_LEAVES     = 3          # leaves on each side's chain branch
-export SRAM_CLOCK_LEAD      = 1          # tree levels by which an SRAM clock leaf leads its registers' leaves; two would break the 80 ps skew
+export SRAM_CLOCK_LEAD      = 1          # tree levels above its registers' leaves at which an SRAM's clock gate or leaf starts
+export SRAM_CLOCK_CELL      = BUFx12f_ASAP7_75t  # drives each macro's clock pin after its clock gate
 export CLOCK_TRUNK_LAYERS   = M5-M6
 export CLOCK_TRUNK_SEGMENT  = 45         # um at most between trunk repeaters
 export SETUP_MARGIN         = 0
-export HOLD_MARGIN          = 8          # ps; extraction read the worst FF hold 7.5 ps under the global-route estimate (r14)
+export HOLD_MARGIN          = 5          # ps; the global-route estimate read FF hold 3.3 ps above extraction at the 95th percentile of endpoints (r15)
 CTS_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_SINK_SLEW) \
-               $(CTS_BRANCH_TOLERANCE) $(CTS_CHAIN_LEAD) $(CTS_CHAIN_LEAVES) $(SRAM_CLOCK_LEAD) \
+               $(CTS_BRANCH_TOLERANCE) $(CTS_CHAIN_LEAD) $(CTS_CHAIN_LEAVES) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_CELL) \
                $(CLOCK_TRUNK_LAYERS) $(CLOCK_TRUNK_SEGMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 # ROUTING SETTINGS

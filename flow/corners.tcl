@@ -21,4 +21,6 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_FILE)
 set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+# Hold repair takes the longer delay cells: an HB4xp67 gives about three
+# times the delay of an HB1xp67 for under twice its area.
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}

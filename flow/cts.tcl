@@ -44,11 +44,23 @@ report_worst_slack -min
 # SRAM CLOCK PINS
 # The tree builder puts macros on a separate tree, clocked well before their read registers.
 # Take the SRAM clock pins off the clock net now and hang them on the register tree afterwards.
+# A macro whose clock runs through a gate keeps the gate beside its pin, and
+# the gate's clock pin is the one taken off and hung on the tree.
 set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [clock_pin_of [get_cells [$inst getName]]]
   set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {$driver ne "" && [string match ICG* [get_property [get_property $driver instance] ref_name]]} {
+    set gate [get_property $driver instance]
+    lassign [microns [location [$block findITerm [get_full_name $pin]]]] x y
+    place_inst -name [get_full_name $gate] -location [list $x $y] -status PLACED
+    lappend sram_gates [get_full_name $gate]
+    set pin [get_pins -of_objects $gate -filter "is_clock"]
+    set net [get_nets -of_objects $pin]
+  }
   lappend sram_pins [list [get_full_name $pin] [get_full_name $net]]
   disconnect_pin $net $pin
 }
@@ -72,6 +84,7 @@ set gates {}
 set gated_nets {}
 set cfg_gated_nets {}
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  if {[get_full_name $gate] in $sram_gates} continue
   set clock_net [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "is_clock"]]]
   if {$clock_net eq [get_full_name [get_nets -of_objects [get_ports clk_core]]]} {
     lappend gates $gate
@@ -82,7 +95,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
     error "[get_full_name $gate]: clock gate on $clock_net, neither clk_core nor clk_cfg"
   }
 }
-puts "clock gates: [llength $gates] on clk_core, [llength $cfg_gated_nets] on clk_cfg"
+puts "clock gates: [llength $gates] on clk_core, [llength $cfg_gated_nets] on clk_cfg, [llength $sram_gates] before SRAM clock pins"
 
 # TRUNK
 # clk_core enters in the west corridor. A root buffer beside the pin drives a
@@ -222,10 +235,24 @@ foreach entry $sram_pins {
     if {[llength $inputs] != 1} break
     set parent [get_nets -of_objects $inputs]
   }
+  # A macro's clock gate stands in for the leaf: it goes midway from that
+  # register to the macro, and a driver beside the macro's pin takes its load.
+  # An ICGx4 driving the pin itself reached 92 ps of slew on extracted routes.
   connect_pin $parent [get_pins $pin_name]
-  lappend trunk_cells [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [get_property $leaf ref_name] \
-    -location [microns [location [$block findITerm [get_full_name $best]]]] \
-    -buffer_name sram_clock -net_name sram_clock]
+  set gate [get_property [get_pins $pin_name] instance]
+  if {[get_full_name $gate] in $sram_gates} {
+    set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set macro_pin [get_pins -of_objects $gated_net -filter "direction == input"]
+    set macro_point [location [$block findITerm [get_full_name $macro_pin]]]
+    place_inst -name [get_full_name $gate] -status PLACED \
+      -location [microns [mean_point [list [location [$block findITerm [get_full_name $best]]] $macro_point]]]
+    lappend trunk_cells [insert_buffer -load_pins $macro_pin -buffer_cell [setting SRAM_CLOCK_CELL]_$vt \
+      -location [microns $macro_point] -buffer_name sram_clock -net_name sram_clock]
+  } else {
+    lappend trunk_cells [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [get_property $leaf ref_name] \
+      -location [microns [location [$block findITerm [get_full_name $best]]]] \
+      -buffer_name sram_clock -net_name sram_clock]
+  }
   puts "$pin_name: own leaf beside [get_full_name $leaf], under [get_full_name $parent],\
  [format %.1f [expr {$best_distance / $dbu}]] um from the nearest register"
 }

@@ -104,6 +104,7 @@ if {$violations > 0} {
   puts $report "slew, capacitance and fanout misses after repair_design: $violations"
   if {$violations > 0} {
     close $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
     error "$violations slew, capacitance or fanout misses are left after the hold ECO"
   }
 }

@@ -31,4 +31,6 @@ source $::env(RC_FILE)
 set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
 
 # DFFHQx4 has no scan twin, so repair must not bring it back.
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+# Hold repair takes the longer delay cells: an HB4xp67 gives about three
+# times the delay of an HB1xp67 for under twice its area.
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}

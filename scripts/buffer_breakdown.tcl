@@ -350,7 +350,7 @@ foreach inst $added {
         lassign {{setup repair} {buffers and inverters}} section row
       }
     }
-    {^load_slew\d+$} {
+    {^(load_slew|max_cap|max_length|wire)\d+$} {
       lassign {{slew, capacitance and fanout repair} {buffers of later repair_design}} section row
     }
     {^remap\d+$} {
