@@ -149,6 +149,14 @@ reset-x: synth final
 
 own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report
 
+# CLOCK GATE ACTIVITY
+# The share of the workload's cycles in which each clock gate is enabled, on
+# the RTL. GATES can name some gates, and a name that is not found fails.
+GATES ?=
+
+gate-activity:
+	SIM="$(SIM)" scripts/gate_activity.sh $(GATES)
+
 # CELLS ADDED BY THE LAYOUT
 # BUFFER_LAYOUT can name the final folder of a kept build, whose synthesized
 # netlist is then read from the synth folder beside it. The report fails over
@@ -246,7 +254,7 @@ signoff: final views feed-points
 	$(MAKE) own-checks
 	$(MAKE) proof
 
-.PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks buffer-report buffer-stages feed-points feed-points-update signoff
+.PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff
 
 # HAND-OFF PACKAGE
 # The SDC of each mode is written again from the final database, because the
