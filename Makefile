@@ -147,7 +147,12 @@ reset-x: synth final
 	SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(SYNTH_NETLIST)
 	SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(FINAL_DIR)/$(DESIGN_NAME).v
 
-own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report
+# Each SRAM macro behind its own clock gate, with the macro's enable, scan_en
+# and clk_core, on the final netlist.
+sram-gate-check: final
+	python3 scripts/sram_gate_check.py $(FINAL_DIR)/$(DESIGN_NAME).v
+
+own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report sram-gate-check
 
 # CLOCK GATE ACTIVITY
 # The share of the workload's cycles in which each clock gate is enabled, on
@@ -254,7 +259,7 @@ signoff: final views feed-points
 	$(MAKE) own-checks
 	$(MAKE) proof
 
-.PHONY: slvt-share clock-report abutment scan-shift reset-x own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff
+.PHONY: slvt-share clock-report abutment scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff
 
 # HAND-OFF PACKAGE
 # The SDC of each mode is written again from the final database, because the
