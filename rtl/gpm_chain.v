@@ -95,8 +95,10 @@ module gpm_chain (
             north_valid <= send;
     end
 
+    // No load at the first edge of a reset, whose send still follows the state
+    // from before it, so chain_n_data holds from then on.
     always @(posedge clk) begin
-        if (send) begin
+        if (send && !rst) begin
             north_data <= send_pass ? fifo_head : local_data;
             north_local <= send_local;
         end
