@@ -78,9 +78,11 @@ equiv-synth: synth
 REFERENCE_COMMIT := a009c1a
 REFERENCE_DIR := $(BUILD_DIR)/reference_1v1
 
-equiv-1v1: synth
+reference-1v1:
 	rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)
 	git archive $(REFERENCE_COMMIT) rtl design.json | tar -x -C $(REFERENCE_DIR)
+
+equiv-1v1: synth reference-1v1
 	RTL_FILES="$$(cd $(REFERENCE_DIR) && python3 -c 'import json, os; design = json.load(open("design.json")); print(" ".join(os.path.join("$(REFERENCE_DIR)", f) for f in design["files"] if os.path.basename(f).split(".")[0] not in design["macros"]))')" \
 	  $(EQUIV) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD_DIR)/equiv/reference_1v1
 
@@ -95,7 +97,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/bench
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
-ci: bench proof synth equiv early check-floorplan
+ci: bench proof macro-idle-check synth equiv early check-floorplan
 
 # RELEASED LAYOUT
 # The hand-off package, the pin table and the pictures take the routed layout
@@ -152,7 +154,12 @@ reset-x: synth final
 sram-gate-check: final
 	python3 scripts/sram_gate_check.py $(FINAL_DIR)/$(DESIGN_NAME).v
 
-own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report sram-gate-check
+# Every bench run on the 1.1 RTL, whose SRAM clocks are not gated, with models
+# that flip rd_out after an idle edge (scripts/macro_idle_check.sh).
+macro-idle-check: reference-1v1
+	IDLE_RTL=$(REFERENCE_DIR) SIM="$(SIM)" scripts/macro_idle_check.sh
+
+own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report sram-gate-check macro-idle-check
 
 # CLOCK GATE ACTIVITY
 # The share of the workload's cycles in which each clock gate is enabled, on
@@ -336,4 +343,4 @@ readme-picture: $(filter final,$(ROUTED_STAGES))
 clean:
 	rm -rf $(BUILD_DIR) build/signoff $(HANDOFF_DIR)
 
-.PHONY: equiv equiv-synth equiv-1v1 early check-floorplan bench ci clean
+.PHONY: equiv equiv-synth equiv-1v1 reference-1v1 macro-idle-check early check-floorplan bench ci clean

@@ -24,6 +24,13 @@ module fakeram_256x128 (
             if (we_in)
                 mem[addr_in] <= wd_in;
         end
+`ifdef MACRO_IDLE_NOISE
+        // A macro whose output flips after an idle edge, to show that no
+        // reader uses rd_out after one
+        else begin
+            rd_out <= ~rd_out;
+        end
+`endif
     end
 
 endmodule

@@ -1,0 +1,78 @@
+#!/bin/bash
+set -euo pipefail
+
+# Every bench run on the RTL of release 1.1, whose SRAM clocks are not gated,
+# with SRAM models that flip rd_out after each edge with ce_in low.
+# A pass shows that no reader uses rd_out after an idle edge, so a gated macro
+# clock, which holds rd_out instead, changes nothing that the ports show.
+work=${IDLE_WORK:-build/own_checks/macro_idle}
+reference=${IDLE_RTL:?IDLE_RTL names the folder of the release 1.1 RTL}
+
+fail() {
+  echo "macro_idle_check: FAIL: $1" >&2
+  exit 1
+}
+
+if [ -z "${SIM:-}" ]; then
+  fail "no simulator command (SIM)"
+fi
+if ! compgen -G "$reference/rtl/*.v" > /dev/null; then
+  fail "no RTL files in $reference/rtl"
+fi
+mkdir -p "$work/cells"
+
+# CELL MODELS
+# The kit models the RVT cells only. The other flavors behave alike, so each gets a renamed copy.
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+for model in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
+  for flavor in R L SL; do
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$model" > "$work/cells/${flavor}_$(basename "$model")"
+  done
+done
+
+# FILES AND RUNS
+if ! python3 - design.json "$reference" "$work" <<'PYTHON'
+import json, os, sys
+
+design_file, reference, work = sys.argv[1:]
+design = json.load(open(design_file))
+reference_design = json.load(open(os.path.join(reference, "design.json")))
+bench = design["bench"]
+with open(f"{work}/files.f", "w") as files:
+    for model in sorted(__import__("glob").glob(f"{work}/cells/*.v")):
+        print(f"-v {model}", file=files)
+    for folder in design["inc"] + bench["inc"]:
+        print(f"+incdir+{folder}", file=files)
+    for name in reference_design["files"]:
+        stem = os.path.basename(name).split(".")[0]
+        # The reference's RTL, and this project's SRAM models
+        print(name if stem in design["macros"] else os.path.join(reference, name), file=files)
+    for name in bench["files"]:
+        print(name, file=files)
+with open(f"{work}/runs.txt", "w") as runs:
+    for run in bench["plusargs"]:
+        print(run, file=runs)
+PYTHON
+then
+  fail "design.json could not be read"
+fi
+
+# SIMULATION
+runs=0
+while read -r plusargs; do
+  runs=$((runs + 1))
+  log=$work/run_$runs.log
+  if ! $SIM -f "$work/files.f" -D MACRO_IDLE_NOISE $plusargs > "$log" 2>&1; then
+    tail -20 "$log" >&2
+    fail "run $runs ($plusargs) failed, see $log"
+  fi
+  if ! grep -q "^BENCH PASS" "$log"; then
+    grep "BENCH\|rror" "$log" | head -10 >&2 || true
+    fail "run $runs ($plusargs) did not pass, see $log"
+  fi
+  echo "macro_idle_check: run $runs passed: $plusargs"
+done < "$work/runs.txt"
+if [ "$runs" -eq 0 ]; then
+  fail "no bench runs in design.json"
+fi
+echo "macro_idle_check: PASS: $runs bench runs with rd_out flipped after idle SRAM edges"
