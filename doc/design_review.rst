@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Each finding below came with a failing case, and the plan carries its fix.
 A second reading of the plan added the later rows, and DR-12 and DR-13 were added after RTL freeze.
 DR-14 to DR-19 review the change of release 1.1, the RECORDS and ERRORS counters, against :doc:`interface` and the planned RTL.
-DR-20 to DR-30 review the recovery plan of release 1.2 (:doc:`release`) against the requirements, before its first layout run.
+DR-20 to DR-30 review the recovery plan of release 1.2 (:doc:`release`) against the requirements, before its first layout run, and DR-31 to DR-37 the SRAM clock gates that 1.2 added after it, on the trial layout of run r17.
 The last column names the bench run (``test=NAME`` in design.json), sign-off check or run record that covers the case, and says so where it does not exist yet.
 
 .. list-table::
@@ -125,7 +125,7 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
    * - DR-22
      - u_intake's staged_lambda, staged_split_bits and staged_offset_bits sample the active register set at every clk_core edge. Gated by a registered enable, the row at the edge that accepts a CU's second descriptor beat would return the set committed at that edge rather than the one before.
      - high
-     - The staging registers keep their every-cycle load, or take an enable that is true at every edge at which the active set can change.
+     - The staging registers keep their every-cycle load. Release 1.2 gates no register group in the end (run r16), so the case does not arise.
      - test=regs (commits one clk_core edge before, at and after a second descriptor beat) on the RTL, and on the final netlist through equivalence.
    * - DR-23
      - A chain port register behind a clock gate would lose the gate when the clock tree stage moves it onto a chain branch, or its gate delay would land on one side only and push the south lead past its window.
@@ -135,23 +135,23 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
    * - DR-24
      - A clock gate on clk_cfg was left out of the tree builder's nets, so one ICGx2 would drive the whole register file against the 60 ps clock-path slew limit, and its branch would not be balanced.
      - high
-     - Gates on clk_cfg are placed at the centre of their registers, their nets are built by the tree builder, and each is balanced as a branch of its own.
-     - flow/cts.tcl; the clock report's clock-path slew at every corner and mode; sign-off hold between the clocks.
+     - Gates on clk_cfg are placed at the centre of their registers, built by the tree builder as sinks of the clk_cfg tree after the branches behind them, and balanced as branches of their own.
+     - flow/cts.tcl; run r16 (the register file's gates balanced with the rest in trial 2). Release 1.2 has no gate on clk_cfg.
    * - DR-25
      - Every clk_core gate hangs on one BUFx24 at the sink centre with no tree below it. Gates in the pin channels are about 110 um away, where one driver reached 130 ps of slew at SS.
      - high
-     - The net that feeds the clk_core gates is built by the tree builder like the other clock nets.
-     - The clock report (insertion, skew and slew at SS, TT and FF) on the final layout.
+     - The gate feed was built by the tree builder (run r16, trial 1), from feeders for groups of up to six gates (trials 5 to 7), and with the gates as sinks of the register tree (trials 2 to 4). None kept insertion within 350 ps with 38 register gates, so release 1.2 keeps the five gates of 1.1 on the trunk's end, as before.
+     - runs/r16_gating.rst; the clock report on the final layout (insertion, skew and slew at SS, TT and FF).
    * - DR-26
      - A gate's enable must be high in every cycle in which a flop of its group changes, its synchronous reset and clears included. The four-state reset bench watches only some valid bits, so a missing reset term could pass it.
      - medium
-     - Every gate's enable includes the unit's reset. The 1.2 RTL is compared with the 1.1 RTL by the equivalence checker with scan_en at 0.
-     - The locked bench (twelve runs); make equiv-1v1 (the 1.2 netlist against the 1.1 RTL); make reset-x on the RTL, the synthesized and the final netlist.
+     - The register groups stay ungated in 1.2. The six SRAM clock gates take the macro's own chip enable, and the macro changes neither its array nor rd_out at an edge with ce_in low. The 1.2 netlist is compared with the 1.1 RTL by the equivalence checker with scan_en at 0.
+     - The locked bench (twelve runs); make equiv-1v1, which finds exactly the six macro clock pins different and every other point equal (run r17); make reset-x on the RTL, the synthesized and the final netlist.
    * - DR-27
      - A gate heads its branch, so its enable must arrive a subtree's delay earlier than a register's D. The estimate credits a multiplexer less to setup repair, although the worst path has none, and the removed enable nets to the placer's buffers.
      - medium
-     - Enables come from registers where the cycle allows. The estimate's rows are judged on the first 1.2 layout, cause by cause.
-     - Sign-off setup at SS (the gate enable checks); make buffer-stages and make buffer-report on runs r15 and r16.
+     - Enables come from registers where the cycle allows. The six SRAM gates take the macro's enable, which the sequencer and the intake drive from registers, and the gate's setup is timed at every corner.
+     - Sign-off setup at SS (the gate enable checks); make buffer-stages and make buffer-report on runs r15 and r17.
    * - DR-28
      - Re-stitched by position after the tree, links can join leaves of different branches, which share only the trunk, and the chain checks ran on the placed database alone.
      - medium
@@ -160,10 +160,45 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
    * - DR-29
      - The two trees are already balanced within 6 ps at every corner, and they share no path, so OCV keeps a cost between them. Aligning them cannot remove the 626 hold cells between the clocks.
      - medium
-     - The estimate's row for the cells between the clocks rested on this premise and is not met. Those cells follow from the 58 ps between the clocks.
-     - The buffer report's row between clk_core and clk_cfg (runs r15 and r16).
+     - The estimate's row for the cells between the clocks rested on this premise and is not met (780 to 973 hold cells in runs r15 to r17). Those cells follow from the 58 ps between the clocks.
+     - The buffer report's row between clk_core and clk_cfg (runs r15 and r17).
    * - DR-30
      - The drop-in check kept ports, pins, pin order and outline only. The cell-area and power goals and the ceilings of the buffer report were not in any file.
      - medium
      - Goals on cell_area_um2 and power_mw in the sign-off configuration; ceilings on cells added, placed cells, hold cells and scan hold cells in make buffer-report. The grid is held by make feed-points, and the chain timing by the abutment check.
      - signoff/gpm_refine.toml ([frozen], goals); make buffer-report (fails on r14's 1.0 layout on all four ceilings); make feed-points; make ir-offsets in the release run.
+   * - DR-31
+     - The gate and the driver after it take back most of the lead of the SRAM clock leaves. At FF the macro pins clock 10 to 15 ps ahead of the registers that launch into them (about 28 ps in run r15), u_intake pred_word[108] into the u_pred_a0 write data keeps +11.2 ps of hold, and the hold cells into SRAM inputs rose from 156 to 579.
+     - high
+     - Hold into the SRAM inputs is met by hold cells against the views' 50 ps, a typical-only constant, and the release notes give these figures as estimates. Two levels of lead with the gate (run r17 trials) spread the register tree and raised setup repair, so the lead stays at one level.
+     - Sign-off hold at FF on the SRAM inputs; the buffer report's row of registers to SRAM inputs (555 in run r19); the clock report's skew with the SRAM pins.
+   * - DR-32
+     - With the macros compared at their pins, the equivalence checker finds the six clock pins different whatever the gates do. A gate wired to another macro's enable, or to the wrong part of an enable, gives the same six points.
+     - high
+     - scripts/sram_gate_check.py follows the final netlist from each macro's clock pin to its gate and checks that the gate's enable has the same source as the macro's ce_in, its test enable the scan_en port and its clock the clk_core port. make equiv-1v1 stays a diagnosis, which must list exactly the six clock pins.
+     - make sram-gate-check in the own checks (fails on a netlist whose u_pred_a0 gate takes u_pred_a1's enable); make equiv-1v1 (run r17).
+   * - DR-33
+     - The kit's own simulation model of the macro drives X on rd_out after an edge with ce_in low, where the project's models hold it. Under that behaviour 1.1 lost rd_out after every idle edge and 1.2 keeps it, and the read register samples rd_out every cycle.
+     - medium
+     - The argument rests on the readers: no reader uses rd_out after an idle edge. The project's models flip rd_out after an idle edge when MACRO_IDLE_NOISE is defined, and the whole bench runs on the 1.1 RTL, whose macros see every edge.
+     - make macro-idle-check (twelve runs pass; a model that flips rd_out after reads of odd addresses fails the workload run), in make ci and the own checks.
+   * - DR-34
+     - The SRAM views charge 1.345 pJ on every clock edge and nothing for an access, so the whole saving of the gates (about 6.2 mW from the enable shares) is their charge for idle edges. A compiled SRAM that gates its own clock on CE would leave 1.2 near 49.6 mW.
+     - medium
+     - The release notes, the README and the integration notes give the power as an estimate on the typical-only views and say that the goal rests on their clock charge. The IR drop keeps the limits file's 1.4 and 1.1 mW a macro.
+     - Sign-off power (runs r17 and r19); doc/release.rst, section Release 1.2.
+   * - DR-35
+     - The deciding run had no record: the power, the equivalence result and the timing of the gated layout were only in scratch logs.
+     - medium
+     - runs/r17_sram_gating.rst and the rows of runs r15 to r19 in runs/runs.rst.
+     - runs/r17_sram_gating.rst; runs/r19_signoff.txt.
+   * - DR-36
+     - The plan says that a reset opens every clock gate (DR-6). The SRAM gates follow enables that reset to 0, so they stay shut in reset.
+     - low
+     - The plan states the exception: nothing behind the SRAM gates is reset, and read_data may be unknown until a macro's first read, as in 1.1.
+     - make reset-x on the RTL, the synthesized and the final netlist.
+   * - DR-37
+     - The equivalence holds scan_en at 0 and the macros are in no chain, so an SRAM gate's test enable tied to 0 or to a wrong net passes every check.
+     - low
+     - The netlist check of DR-32 requires scan_en on every SRAM gate's test enable. The integration notes say that SRAM contents are undefined after a scan test.
+     - make sram-gate-check; sign-off timing in the shift mode.

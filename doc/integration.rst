@@ -93,6 +93,7 @@ Resets
 - Every instance of a column, the job-stream senders of those instances and the collector at the column's north end must share one rst_core_n. The top may pipeline it along the column, but the releases at two neighbors (and at the top instance and the collector) must lie within 16 clk_core cycles of each other. Each receiver waits 32 cycles after its own release before granting its first credit, so that no credit is granted to a sender that is still in reset.
 - The first job beat after a core reset must be a descriptor.
 - After power-up or a scan test, rst_core_n must be asserted no later than rst_cfg_n is released. Otherwise a core in an unknown state can send records that the counters of release 1.1 (RECORDS, ERRORS) count and keep through the core reset.
+- The SRAM contents are undefined after a scan test, as after power-up, because scan_en opens the macros' clock gates (release 1.2) while the shift drives their inputs.
 
 Result chain
 ------------

@@ -403,7 +403,7 @@ Resets
 ~~~~~~
 
 Each reset passes through three registers of its own domain, the first at the pin, so the logic sees it four edges after the pin.
-An asserted reset opens every clock gate, so that gated flops see clock edges during reset.
+An asserted reset opens every clock gate of the lanes and the blend unit, so that gated flops see clock edges during reset. The SRAM clock gates follow the macros' enables, which reset to 0, so they stay shut in reset; nothing behind them is reset, and read_data is undefined until a macro's first read.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +430,46 @@ There are eight chains, one on clk_cfg and seven balanced chains on clk_core, an
 ASAP7's scan flops (SDFH) have only an inverted output, so chains invert, and no scan flop has an asynchronous reset, so every reset in the RTL is synchronous.
 The scan ports stand in the RTL with scan_out tied low, and are inserted by the flow.
 Clock gates (ICG, test enable on scan_en) sit on each evaluator lane and on the blend-and-SATD unit, and the sequencer drives their enables from registers.
+From release 1.2 each SRAM macro's clock also runs through a gate whose enable is the macro's chip enable (ce_in).
+In shift mode every gate is open, and the macros are not in a chain.
+
+Clock gating
+~~~~~~~~~~~~
+
+The SRAM views charge 1.345 pJ on every edge of a macro's clock pin, whether or not ce_in is high, so an ungated macro clock costs about 3 mW at 1.125 GHz.
+A macro changes neither its array nor rd_out at an edge with ce_in low, so its clock needs to run only in the cycles that access it.
+The read register after each macro keeps the ungated clock and samples rd_out every cycle, as before.
+The share of cycles is from ``make gate-activity`` on the workload run of the bench at commit 2f7f8cc (13,630 clk_core cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Clocks
+     - Share of workload cycles enabled
+   * - g_lane[0..3].u_clock_gate
+     - lane_clock_enable (sequencer)
+     - 419 flops each
+     - 39.07%
+   * - u_blend_clock_gate
+     - blend_clock_enable (sequencer)
+     - 1,053 flops
+     - 23.43%
+   * - u_pred_a0, u_pred_a1, u_pred_b0, u_pred_b1 .u_macro_clock_gate
+     - the macro's enable
+     - one fakeram_256x128 each
+     - 68.32%
+   * - u_source.u_macro_clock_gate
+     - source_enable
+     - one fakeram7_64x256
+     - 59.87%
+   * - u_weight.u_macro_clock_gate
+     - weight_enable
+     - one fakeram7_64x256
+     - 61.98%
+
+Gating register groups as well (the intake, split ranking, chain FIFO, register file, read registers and u_eval_front, 38 gates in all) was laid out in run r16. Every arrangement of the tree then put a gate in series with the trunk and held the ungated registers back about 45 ps, over the 350 ps insertion limit, so those groups stay ungated.
 
 Floorplan
 ---------
@@ -456,12 +496,12 @@ Sizes and margins
 - Reserved M7 tracks. Every third M7 track (pitch 0.064 um) from the die's west edge belongs to the top, so the block's M7 supply straps (0.032 um wide, every 5.76 um) sit on the other two tracks of a group. The die's width is a whole number of groups, so an instance placed on the top's grid keeps them whichever side its neighbor abuts.
 - Clock. The trunk runs about 122 um from the root at the west pin to the centre of the sinks. Driven by the root alone it would reach 130 ps of slew at SS, so it has a BUFx24 repeater at least every 45 um (two). With LVT buffers the insertion after routing is about 290 ps at SS without derates, against 350, so SLVT clock buffers are not needed.
 - Port budgets. Chain ports have 311 ps outside the block, so each side keeps about 888.9 - 311 - 27 = 550 ps for its own launch or capture, including the spread of the clock tree at the chain registers.
-- Hold. Repair on global routes keeps 15 ps at SS and FF, which extraction reads about 10 ps lower at FF on long input and scan wires. A last repair on the extracted routes (the eco stage) keeps 20 ps, because a flat top reads hold inside the block 4 to 6 ps lower than the block alone.
+- Hold. Repair after the tree and on global routes keeps 5 ps at SS and FF. Run r15 compared FF hold on the global-route estimate with extraction at every endpoint under 60 ps: the estimate read 3.3 ps high at the 95th percentile, and at most 15.7 ps on an input port path. A last repair on the extracted routes (the eco stage) keeps 3 ps, because sign-off read FF hold 1.8 ps under the flow's extraction, and two abutted instances timed flat read the same hold as one alone (releases 1.0 and 1.1). Hold repair uses HB3xp67 and HB4xp67, which give more delay for their area than HB1xp67 and HB2xp67.
 
 Power and clock
 ---------------
 
 - The supply grid has M1 rails, M5 and M6 straps over the whole core and the macros, and narrow M7 straps that are the block's supply pins. M8 and M9 belong to the top, and the block has no metal above M7. Every third M7 track, counted from the block's west edge, carries no block metal.
 - Static IR drop must stay within 2% per rail, with 1.4 mW per 256x128 SRAM and 1.1 mW per 64x256. Feed points are where the top's M8 straps cross the block's M7 pins, at the pitch that :doc:`integration` states.
-- clk_core enters in the west corridor. A root buffer drives a trunk with repeaters (double spacing on M5 and M6) to the centre of the sinks, then a balanced tree reaches the registers, with the clock gates fed from the trunk's end. The six SRAM clock pins hang on the register tree, not on a separate macro tree. The two chain strips get branches of their own from the trunk's end. Insertion is at most 350 ps and skew at most 80 ps at SS.
+- clk_core enters in the west corridor. A root buffer drives a trunk with repeaters (double spacing on M5 and M6) to the centre of the sinks, then a balanced tree reaches the registers, with the clock gates fed from the trunk's end. The six SRAM clock gates hang on the register tree one level above the leaf of the nearest ungated register, not on a separate macro tree, with a driver beside each macro's clock pin. The two chain strips get branches of their own from the trunk's end. Insertion is at most 350 ps and skew at most 80 ps at SS.
 - The south chain registers are clocked no later than the north ones and at most 25 ps earlier, because a later south register eats the hold margin of the abutted path. clk_cfg is balanced to clk_core's insertion.

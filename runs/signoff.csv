@@ -1,17 +1,17 @@
 name,figure,value
 gpm_refine,bench_cu_cycles,2291
-gpm_refine,cell_area_um2,8515.06
+gpm_refine,cell_area_um2,8141.09
 gpm_refine,core_area_um2,30934.8
 gpm_refine,die_area_um2,32517.4
 gpm_refine,excepted_endpoints,0
 gpm_refine,exceptions,1
-gpm_refine,hold_slack_ns,0.018088
+gpm_refine,hold_slack_ns,0.008915
 gpm_refine,period_ns,0.8889
-gpm_refine,power_mw,50.3368
-gpm_refine,setup_slack_ns,0.025473
-gpm_refine,synth_cells,49403
-gpm_refine,timed_endpoints,49097
-gpm_refine,wire_length_um,432542
+gpm_refine,power_mw,43.2664
+gpm_refine,setup_slack_ns,0.030156
+gpm_refine,synth_cells,49572
+gpm_refine,timed_endpoints,49450
+gpm_refine,wire_length_um,423356
 gpm_refine-eco,bench_cu_cycles,2291
 gpm_refine-eco,cell_area_um2,8599.9
 gpm_refine-eco,core_area_um2,30934.8
