@@ -8,6 +8,7 @@ Port behaviour is in :doc:`interface`, the floorplan and clocking in :doc:`plan`
 Every measured figure below names the run that made it, as recorded in runs/.
 Run r09 closed the design of release 1.0, and the release run r10 repeated it from a clean checkout with the same figures.
 Release 1.1 is a functional ECO on that layout (:doc:`release`). Its outline, pins, pin order, power grid and clock tree are those of 1.0, which the ECO's frozen check shows, so every figure of placement, pins and grid below holds for 1.1 as well. Where 1.1 measured a figure afresh (runs r13 and r14), it is given beside the 1.0 one.
+Release 1.2 is a new layout of the 1.1 function with the same outline, ports, pins, pin order and power grid, which the sign-off's frozen check against 1.1's layout and the feed points show (runs r19 and r20). Its own figures are given beside the others, and where a paragraph gives none for 1.2, its clock tree and timing figures differ and are in :doc:`release`.
 
 Placing an instance
 -------------------
@@ -27,8 +28,8 @@ Power and metal
 - The straps are 0.032 um wide, one of each rail every 5.76 um, with VSS and VDD 0.192 um apart (the first pair at 2.176 and 2.368 um from the west edge), and run the core height from 2.151 to 140.409 um (39 of each rail, run r09).
 - Every third M7 track over the block carries no block metal, for buses that cross the column. The free tracks are those at 0.016 um + n x 0.192 um from the block's west edge (M7 pitch 0.064 um).
 - The block's static IR drop is computed with feed points where the top's M8 straps cross the block's M7 supply pins. We assume an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the block's south edge (scripts/feed_points.py writes the points into the sign-off configuration), which gives 273 feed points a rail (run r09).
-- The block keeps its drop within 2% of the supply on each rail and uses 1.34% on VDD and 1.60% on VSS (run r09), and 1.33% and 1.58% in release 1.1 (run r14). The top's own drop adds to that, so the top must budget its share of the supply against what the block uses.
-- The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each. The block draws 50.3 mW at TT on the workload (run r09), and 50.5 mW in release 1.1 (run r14).
+- The block keeps its drop within 2% of the supply on each rail and uses 1.34% on VDD and 1.60% on VSS (run r09), 1.33% and 1.58% in release 1.1 (run r14), and 1.42% on the worse rail in release 1.2 (run r19). The top's own drop adds to that, so the top must budget its share of the supply against what the block uses.
+- The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each. The block draws 50.3 mW at TT on the workload (run r09), 50.5 mW in release 1.1 (run r14) and 43.3 mW in release 1.2 (run r19). The 1.2 figure rests on the SRAM views, which charge every clock edge and nothing for an access, and 1.2 gates each macro's clock with its chip enable (:doc:`release`).
 
 Note that the die height of 142.560 um is not a multiple of the 20 um strap pitch.
 A top grid at a fixed pitch therefore crosses the instances of a column at eight offsets 2.56 um apart.
@@ -41,7 +42,7 @@ Clocks
 - clk_core runs at 1.125 GHz (888.9 ps) in functional mode and at 200 MHz in scan shift.
 - clk_cfg is clk_core's source divided by two at the top (562.5 MHz), and 200 MHz in scan shift. There are no asynchronous clocks.
 - The top must deliver the rising edge of clk_cfg within 50 ps of that of clk_core at the block's pins, at every corner and in both modes. The block's paths between the two clocks are timed single-cycle with 50 ps of extra setup and hold uncertainty for this window, and carry no synchronizer. A divider flop at the top gives about 40 ps of clock-to-output at FF (an estimate of the design review), so the top must balance its own clk_core branch against it.
-- Both clocks enter on the west edge. The block's internal insertion delay of clk_core is at most 350 ps at SS, and the same at every instance, so that every column position times alike. The own clock report measures 298.0 ps at SS without derates, with 48.1 ps of skew (run r09, and the same in release 1.1, run r14).
+- Both clocks enter on the west edge. The block's internal insertion delay of clk_core is at most 350 ps at SS, and the same at every instance, so that every column position times alike. The own clock report measures 298.0 ps at SS without derates, with 48.1 ps of skew (run r09, and the same in release 1.1, run r14), and 307.5 ps with 43.0 ps in release 1.2 (run r19).
 
 For the top's balancing, the clock arrival at the block's registers from an ideal edge at the pin is as below (final stage report of run r09, midway between early and late, so without derates).
 clk_cfg is balanced to clk_core's mean arrival, within 6 ps at every corner.
@@ -194,7 +195,7 @@ These slacks leave out the block's extra uncertainty between clk_core and clk_cf
 Hand-off package
 ----------------
 
-``make handoff`` builds the package of release 1.1 from a clean checkout into build/handoff/, running the 1.0 layout, the ECO stages, the views and the abutment check of the 1.1 layout first.
+``make handoff`` builds the package of release 1.2 from a clean checkout into build/handoff/, running the layout, the views and the abutment check first. The packages of 1.0 and 1.1 are built from their tags.
 It stops if the abutment check fails.
 The SDC of each mode is written afresh with write_sdc from the final database, its SPEF and the mode's constraints, because the constraints in the repository source a Tcl file of the sign-off install, which the top lacks.
 Its port budgets count from the register whose clock arrival is nearest the mean at all three corners (a -reference_pin inside the block), where sign-off chooses one for each corner.
@@ -241,6 +242,7 @@ What rests on estimates
 Known weaknesses
 ----------------
 
-- The hold slack at FF is 18.1 ps (runs r09 and r14), on the address of u_pred_a0 against the SRAM's 50 ps hold requirement. Two abutted instances timed flat read the same worst hold as one instance alone at every corner (the table of the flat pair above, and :doc:`release` for 1.1); a top whose own clock network skews the instances must time that itself.
+- The hold slack at FF is 18.1 ps in 1.0 and 1.1 (runs r09 and r14), on the address of u_pred_a0 against the SRAM's 50 ps hold requirement, and 8.9 ps in 1.2 (run r19), on a scan shift link, since the hold margins of 1.2 no longer add the 15 and 20 ps that sign-off does not ask for. Two abutted instances timed flat read the same worst hold as one instance alone at every corner (the table of the flat pair above, and :doc:`release` for 1.1); a top whose own clock network skews the instances must time that itself.
+- The chain ports' Liberty arcs of 1.2 differ from 1.1's by up to 96 ps (:doc:`release`, Drop-in), although both meet the 311 ps chain budgets.
 - Three mutants survive because they change no output in any reachable state (:doc:`verification`). The mutant bars pass with them.
 - The SRAM views are typical-only, so the figures listed under What rests on estimates are estimates.

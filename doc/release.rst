@@ -311,3 +311,170 @@ We count on 2.0 to 3.0 mW from it, and 0.5 mW from fewer repair and hold cells, 
      - 48.5 at most
 
 The sign-off configuration holds the goals on cell area and power, and ``make buffer-report`` fails over the ceilings on cells added, placed cells and hold cells.
+
+What changed
+~~~~~~~~~~~~
+
+- The scan chains are stitched again in the clock tree stage, leaf by leaf and parent by parent, keeping each chain's flops, clock and last flop (flow/scan_order.tcl). Links between leaves without a common parent fell from 2,136 to 121 (run r15).
+- The hold margins come from the correlation of every endpoint under 60 ps at FF between the global-route estimate and extraction (make hold-correlation, run r15): 5 ps after the tree and on global routes, 3 ps on extracted routes. Hold repair takes the HB3xp67 and HB4xp67 delay cells.
+- Global placement runs without its own repair passes, so detailed placement buffers only the nets that break a limit.
+- Each SRAM macro's clock runs through a clock gate whose enable is the macro's chip enable, with scan_en on the test enable. The SRAM views charge 1.345 pJ on every clock edge, and the macros are accessed in 60% to 68% of the workload's cycles (make gate-activity). The gate hangs on the register tree one level above the nearest register's leaf, with a BUFx12f beside the macro's pin.
+- The north chain register loads only outside reset. At the first edge of a reset its enable still followed the state from before, and the gate-level run of the r17 netlist met a random start state at which chain_n_data changed at the fifth edge.
+- Gating 38 register groups (run r16) was tried and left out: with those gates the tree held the ungated registers back by about 45 ps and broke the 350 ps insertion limit in seven arrangements.
+
+Cells the layout adds, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: make buffer-report on the final layout
+   :header-rows: 1
+
+   * - Cause
+     - 1.0 layout (r14)
+     - 1.2 (r19)
+   * - clock tree
+     - 621
+     - 383
+   * - port buffers
+     - 374
+     - 380
+   * - hold, scan shift paths
+     - 4,262
+     - 58
+   * - hold, registers to SRAM inputs
+     - 783
+     - 555
+   * - hold, between clk_core and clk_cfg
+     - 626
+     - 583
+   * - hold, input and chain ports, register to register
+     - 525
+     - 427
+   * - slew, capacitance and fanout repair
+     - 3,325
+     - 1,253
+   * - setup repair
+     - 2,877
+     - 3,141
+   * - added in all
+     - 13,393 (13,673 with the ECO of 1.1)
+     - 6,780
+   * - placed cells
+     - 61,170 (62,090 in 1.1)
+     - 54,208
+
+Against the estimate, scan hold, the placer's buffers and the hold margins gave what they were expected to give.
+Setup repair did not fall, because the register gating that was to take a multiplexer off many paths was left out.
+The hold between the clocks (583, estimate 450) rests on the 58 ps between them (DR-29), and the hold into the SRAM inputs (555, estimate 450) on the clock gate and driver in front of each macro, which take back most of the lead of its leaf (DR-31).
+
+Figures of 1.2
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (r14)
+     - 1.2 (r19)
+   * - setup slack, func, SS / TT / FF (ps)
+     - +25.5 / +203.7 / +277.2
+     - +30.2 / +202.9 / +284.5
+   * - hold slack, func and shift, SS / TT / FF (ps)
+     - +46.2 / +29.7 / +18.1
+     - +27.0 / +15.7 / +8.9
+   * - cell area (um2)
+     - 8,600
+     - 8,141.1
+   * - placed cells
+     - 62,090
+     - 54,208
+   * - power at TT on the workload (mW)
+     - 50.5
+     - 43.3
+   * - clk_core insertion, skew at SS (clock report, ps)
+     - 298.0, 48.1
+     - 307.5, 43.0
+   * - clock-tree slew at SS (ps)
+     - 46.9
+     - 49.2
+   * - south chain registers against north (ps)
+     - -10.3 to -11.9
+     - -9.4 to -11.2
+   * - static IR drop, worse rail
+     - 1.58%
+     - 1.42%
+   * - abutment, views against flat, SS / TT / FF (ps); chain-net slew at SS
+     - 1.1 / 0.5 / 0.5; 21.6
+     - 1.1 / 0.5 / 0.6; 24.8
+   * - worst hold of two abutted instances flat at FF, against one alone (ps)
+     - 20.2, the same
+     - 9.0, the same
+   * - SLVT share
+     - 0%
+     - 0%
+
+The hold slack is lower because the margins no longer add 15 and 20 ps that sign-off does not ask for.
+The flat pair still reads the same hold as one instance alone, and the specification's 8 ps of hold uncertainty is in every figure.
+
+.. list-table:: Power at TT on the workload by group (make power-breakdown, mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.1 (r14)
+     - 1.2 (r19)
+   * - SRAM macros (Liberty)
+     - 19.29
+     - 13.06
+   * - flip-flops
+     - 12.03
+     - 12.49
+   * - clock tree and gates
+     - 5.68
+     - 4.90
+   * - combinational logic
+     - 3.89
+     - 4.58
+   * - hold cells
+     - 0.25
+     - 0.05
+   * - repair and port buffers
+     - 1.57
+     - 0.38
+   * - internal, switching, leakage
+     - 33.33, 8.58, 0.81
+     - 26.70, 7.96, 0.80
+   * - assumed power of the six macros (limits file)
+     - 7.80
+     - 7.80
+   * - power of the run
+     - 50.51
+     - 43.27
+
+The saving is almost all in the SRAM macros, and it is the SRAM views' charge for clock edges that the gates now hold back (DR-34).
+A compiled SRAM that gates its own clock on its chip enable would not show it, and 1.2 would then draw about 49.6 mW, the figure of run r15 without the gates.
+
+Drop-in
+~~~~~~~
+
+[frozen] in the sign-off configuration keeps ports, pin shapes, pin order and outline against the frame of 1.1's final DEF (signoff/gpm_refine_1v1_frame.def, run r14), and passes, and the pin table written from the 1.2 abstract equals 1.1's but for the run's name.
+A copy of the frame with chain_n_credit three M5 tracks east fails its pins item.
+The power grid is the same, which the committed feed points show on every build.
+
+The chain ports' Liberty arcs are not 1.1's (scripts/chain_arcs.py against the views of run r14): the clock-to-output of chain_n_data is up to 84 ps later at SS, 55 at TT and 40 at FF, and the input hold and setup arcs of chain_s_data move by up to 90 and 96 ps.
+Repair sized a smaller inverter between the north registers and the output buffers, and the lower hold margins put less delay behind the input buffers.
+Sign-off checks each layout against the 311 ps chain budgets at every corner and both meet them, so by those budgets a column may mix them, but the arcs differ and this item of the plan is not met.
+
+What rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The power figure and its saving rest on the SRAM views' charge for each clock edge, which is typical-only and charges nothing for an access.
+- Hold into the SRAM inputs is met against the views' constant 50 ps, typical-only.
+- The flat-pair figures are those of two 1.2 instances. A mixed column of 1.1 and 1.2 instances was not timed flat.
+- As before: the SRAM macros have no layout in the kit (DRC and LVS black boxes).
+
+Open
+~~~~
+
+- The chain ports' arcs differ from 1.1's (above).
+- Setup repair adds 3,141 cells, more than estimated. Most are in u_blend_satd, whose first stage reads the prediction SRAMs' read registers at the die's west and east edges across the core.
+- Three mutants survive because they change no output in a reachable state, as before.
+- make equiv-1v1 finds the six SRAM clock pins different from 1.1's, by design, and every other point equal. It is a diagnosis and exits with a failure.

@@ -64,9 +64,8 @@ Sign-off did not try to prove them, because the design is too large for its anal
 Release 1.1: record counters
 ----------------------------
 
-RECORDS and ERRORS are verified on the patched copy of the sources that ``make eco-src`` writes to build/eco/src.
-eco/20_bench.patch extends the testbench and the four-state reset bench, and eco/40_proof.patch adds a proof of gpm_record_count.
-The frozen bench and its twelve runs stay as they are for 1.0.
+Release 1.1 verified RECORDS and ERRORS on a patched copy of the sources (tag v1.1, ``make eco-src``).
+Since release 1.2 the patched testbench, four-state reset bench and proof are the project's own files, tb/gpm_refine_tb.sv is locked, and ``make proof`` runs the proof.
 
 The testbench keeps its own reference of both counters, which follows chain_n edge by edge.
 It counts each local record at its transfer edge, holds ERRORS bits 15:0 at 65,535, takes the tag of every error record, and clears all three at each clk_core edge whose third clk_cfg edge back sampled rst_cfg_n low.
@@ -91,7 +90,7 @@ The regs run checks ID 0x47504D02 and no longer takes 0x030 as unmapped.
    * - counters_reset_core
      - RECORDS, ERRORS and STATUS after both resets from the start, as in counters; the core reset in mid-traffic with a RECORDS read in the first cycle after it; a second core reset with north credits withheld, across which both counts are kept, and an ERRORS read in the first cycle after it
 
-In Verilator counters_saturate takes 2.3 s for 165,305 cycles, and the twelve runs of the patched bench take about 4 s together (make eco-bench).
+In Verilator counters_saturate takes 2.3 s for 165,305 cycles, and the twelve runs take about 4 s together.
 The saturation run is one of those twelve, so it runs wherever the patched bench runs: in the bench, coverage and mutants checks and in sign-off's gate-level runs.
 Each run also passes in the simulator, where counters_saturate takes about 3 s.
 
@@ -113,7 +112,7 @@ tests/formal/record_count_check.sv states what the module does from one clk_core
 - an error record adds one to ERRORS bits 15:0 unless they hold 65,535, where they stay, and writes its tag into bits 31:16 in both cases;
 - a clear sets both words to 0, whatever record is transferred at its edge.
 
-``cd build/eco/src/tests/formal && sby -f record_count.sby`` proves the assertions by induction (task prove) and reaches three covers (task cover): the wrap, an error record at 65,535 with a new tag, and a clear at the edge of an error record.
+``make proof`` (tests/formal/record_count.sby) proves the assertions by induction (task prove) and reaches three covers (task cover): the wrap, an error record at 65,535 with a new tag, and a clear at the edge of an error record.
 The harness reads the flags by hierarchical names, which the SystemVerilog front end of the proof reads (read_slang).
 It was seen to fail on scratch copies of the first, unsplit module whose ERRORS held at 65,534, whose RECORDS stopped at 2^32 - 1, and whose clear left the tag as it was, and on a copy of the split module whose lower-half flag was set one count early.
 
@@ -143,6 +142,42 @@ Every line and branch of the new and changed RTL is reached. The three lines and
 The change of the chain's north register block moved one mutant of the draw onto it, which inverted a bit of chain_n_data between records and survived the first mutants run.
 The bench now checks that chain_n_data holds while chain_n_valid is low, which catches it.
 The three survivors are the unreachable ones of 1.0 in gpm_intake, gpm_sequencer and gpm_evaluator, described under Mutants.
+
+Release 1.2: SRAM clock gates
+-----------------------------
+
+Release 1.2 clocks each SRAM macro through a gate whose enable is the macro's ce_in, and changes the north chain register to load only outside reset.
+The locked bench passes its twelve runs on this RTL, and sign-off's gate-level runs pass on the synthesized and the final netlist from each start state that it tries, three random and all ones (run r19).
+The r17 netlist, without the chain change, failed those runs from one random start state, because the north register could load at the first edge of a reset (runs/r17_sram_gating.rst).
+
+Two own checks stand where the equivalence checker cannot, since it compares the macros at their pins and finds their clock pins changed by design:
+
+- ``make sram-gate-check`` follows the final netlist from each macro's clock pin back to its gate, and checks that the gate's enable has the same source as the macro's ce_in, its test enable is the scan_en port and its clock the clk_core port. It fails on a copy whose u_pred_a0 gate takes u_pred_a1's enable.
+- ``make macro-idle-check`` runs the twelve bench runs on the RTL of 1.1, whose macros see every clock edge, with the SRAM models built with MACRO_IDLE_NOISE, which inverts rd_out after each edge with ce_in low. All pass, so no reader uses rd_out after an idle edge, and a macro that sees no such edge behaves the same at the ports. It fails on a model that inverts rd_out after reads at odd addresses.
+
+``make equiv-1v1`` compares the synthesized netlist with the RTL of 1.1 with scan_en at 0, and finds exactly the six macro clock pins different and every other point equal (run r17). It exits with a failure and is a diagnosis, not a gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.2 (run r19)
+   * - lines covered
+     - 90%
+     - 99.7% (905 of 908)
+   * - branches covered
+     - 90%
+     - 98.9% (522 of 528)
+   * - mutants caught, all modules
+     - 26 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 18 of 20
+
+The two branches that 1.2 no longer reaches are the idle branches of the SRAM models, which a gated macro never sees, because its clock does not run while ce_in is low.
+The three survivors are the unreachable ones of 1.0.
 
 Own checks
 ----------

@@ -21,6 +21,48 @@ The north register loaded whenever send was high, and at the first edge of a res
 Which start states do that depends on the netlist, and this one met one.
 The RTL now loads the north register only outside reset (run r19), which leaves its behaviour in operation as it was.
 
+Trials before it
+----------------
+
+The gated SRAM clocks were placed and routed to global route in several arrangements, each judged on the buffer report of the global-route database and the tree's estimate at SS.
+All of them ran on the same RTL in scratch worktrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - SRAM clock
+     - Cells added (global route)
+     - What decided it
+   * - a
+     - leaf copy two levels up, ICGx4 beside the macro pin
+     - 8,293
+     - 12 slew misses of 62 to 92 ps at the gates' outputs and macro pins after the hold ECO
+   * - b
+     - gate on a net three levels up, BUFx12f beside the pin
+     - 7,477
+     - all six gates on the tree's first net, whose load slowed the whole tree (insertion 389 ps on the estimate)
+   * - c
+     - gate two levels up, BUFx12f beside the pin
+     - 8,733
+     - macros 43 ps ahead of the registers' mean, skew 90 ps on the estimate, 4,875 cells of setup repair
+   * - d
+     - gate one level up, BUFx12f beside the pin (kept)
+     - 8,162
+     - 43.2 mW on its final layout; 613 hold cells into SRAM inputs
+   * - e
+     - as d, setup repair at detailed placement ending 10 ps short
+     - 7,861
+     - repair moved to the later stages
+   * - f
+     - as d, synthesis estimate with 10% derate in place of 5%
+     - 8,016
+     - 1,600 more synthesized cells
+   * - g
+     - as d, hold repair with HB3xp67 and HB4xp67 only (kept)
+     - 6,732
+     - 6,755 on the final layout, which run r17 signed off
+
 Figures of the layout
 ---------------------
 

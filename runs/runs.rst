@@ -111,9 +111,9 @@ Cell area is the standard cells' area without the macros, as the figures line of
    * - r09, first attempt
      - 2ee975b
      - whole sign-off, stopped after the electrical check failed on a hold-ECO buffer (544 ps slew at SS)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
      - 0
      - not recorded
@@ -144,11 +144,11 @@ Cell area is the standard cells' area without the macros, as the figures line of
    * - r11
      - c45f192
      - static IR drop of r09's layout at the other seven strap offsets of a column (every run PASS)
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - not recorded
      -
      - :doc:`r11_ir_offsets`
@@ -185,3 +185,58 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,600
      - 62,090
      - :doc:`r14_release`
+   * - r15
+     - 8a8c536
+     - 1.1 RTL on the 1.2 flow (scan in tree order, margins, no placer repair): final layout, slack, power and clock sign-off checks; 6,529 cells added
+     - +26.2
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 8,200 (global route)
+     - 54,362
+     - :doc:`r15_flow`
+   * - r16
+     - 8a8c536 and scratch RTL
+     - 38 register clock gates: seven clock tree arrangements, two to the final layout; insertion 356 to 358 ps against 350, not taken
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r16_gating`
+   * - r17
+     - 9e92c27
+     - gated SRAM clocks: whole sign-off with --record; FAIL in gatesim only (one random start state), 43.3 mW, 6,755 cells added
+     - +21.0
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 8,168
+     - 54,763
+     - :doc:`r17_sram_gating`
+   * - r18
+     - 11cd50d
+     - release run of the layout without clock gates and with the power goal open, stopped in synthesis to take up clock gating again
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r19
+     - 27bc581 (recorded in eab8988)
+     - the north register loads outside reset: whole sign-off with --record, SIGNOFF PASS (29 checks), every own measurement passes
+     - +30.2
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 8,141
+     - 54,208
+     - runs/r19_signoff.txt
