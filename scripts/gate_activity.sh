@@ -3,7 +3,6 @@ set -euo pipefail
 
 work=${ACTIVITY_WORK:-build/own_checks/gate_activity}
 monitor=tests/power/gate_activity_monitor.sv
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 fail() {
   echo "gate_activity: FAIL: $1" >&2
@@ -13,15 +12,10 @@ fail() {
 if [ -z "${SIM:-}" ]; then
   fail "no simulator command (SIM)"
 fi
-mkdir -p "$work/cells"
 
 # CELL MODELS
-# The kit models the RVT cells only. The other flavors behave alike, so each gets a renamed copy.
-for model in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
-  for flavor in R L SL; do
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$model" > "$work/cells/${flavor}_$(basename "$model")"
-  done
-done
+source scripts/cell_models.sh
+cell_models "$work"
 
 # FILES AND PLUSARGS
 # The design's files and the bench's, and the bench run of the workload test, from design.json.

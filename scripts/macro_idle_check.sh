@@ -19,16 +19,10 @@ fi
 if ! compgen -G "$reference/rtl/*.v" > /dev/null; then
   fail "no RTL files in $reference/rtl"
 fi
-mkdir -p "$work/cells"
 
 # CELL MODELS
-# The kit models the RVT cells only. The other flavors behave alike, so each gets a renamed copy.
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-for model in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
-  for flavor in R L SL; do
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$model" > "$work/cells/${flavor}_$(basename "$model")"
-  done
-done
+source scripts/cell_models.sh
+cell_models "$work"
 
 # FILES AND RUNS
 if ! python3 - design.json "$reference" "$work" <<'PYTHON'

@@ -4,7 +4,6 @@ set -euo pipefail
 work=${RESET_WORK:-build/own_checks/reset}
 rtl=${RESET_RTL:-rtl}
 bench=${RESET_TB:-tests/reset/reset_x_tb.sv}
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 netlist=""
 if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
   netlist=$1
@@ -30,15 +29,10 @@ if [ -z "$simulator" ]; then
   echo "reset_xcheck: FAIL: no simulator command (SIM for the RTL, SIM_GATES for a netlist)" >&2
   exit 1
 fi
-mkdir -p "$work/cells"
 
 # CELL MODELS
-# The kit models the RVT cells only. The other flavors behave alike, so each gets a renamed copy.
-for model in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
-  for flavor in R L SL; do
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$model" > "$work/cells/${flavor}_$(basename "$model")"
-  done
-done
+source scripts/cell_models.sh
+cell_models "$work"
 
 # FILES
 {

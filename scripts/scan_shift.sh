@@ -3,7 +3,6 @@ set -euo pipefail
 
 netlist=${1:-build/gpm_refine/final/gpm_refine.v}
 work=${SCAN_WORK:-build/own_checks/scan}
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 if [ -z "${SIM_GATES:-}" ]; then
   echo "scan_shift: FAIL: SIM_GATES names no simulator command for netlists" >&2
@@ -13,15 +12,10 @@ if [ ! -f "$netlist" ]; then
   echo "scan_shift: FAIL: $netlist does not exist" >&2
   exit 1
 fi
-mkdir -p "$work/cells"
 
 # CELL MODELS
-# The kit models the RVT cells only. The other flavors behave alike, so each gets a renamed copy.
-for model in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
-  for flavor in R L SL; do
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$model" > "$work/cells/${flavor}_$(basename "$model")"
-  done
-done
+source scripts/cell_models.sh
+cell_models "$work"
 
 # CHAINS
 if ! python3 tests/scan/scan_chains.py "$netlist" --order "$work/order.tsv" > "$work/chains.txt"; then
