@@ -312,6 +312,14 @@ We count on 2.0 to 3.0 mW from it, and 0.5 mW from fewer repair and hold cells, 
 
 The sign-off configuration holds the goals on cell area and power, and ``make buffer-report`` fails over the ceilings on cells added, placed cells and hold cells.
 
+How it was built and signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r19 signed off the layout in the working checkout (``make signoff SIGNOFF_FLAGS=--record``), and commit eab8988, release 1.2 (tag v1.2), adds its recorded figures.
+The release run r20 cloned eab8988 into a new folder with an empty build folder and ran ``make signoff``, ``signoff run signoff/gpm_refine.toml --release``, ``make ir-offsets`` and ``make handoff``.
+Both verdicts were SIGNOFF PASS with 30 checks, every own measurement passed, the drop at the seven other strap offsets stayed within 1.44%, and the figures equal r19's (runs/r20_release.rst).
+CI passed on a clean clone of eab8988 with an empty HOME in 9 minutes 31 seconds.
+
 What changed
 ~~~~~~~~~~~~
 
@@ -399,9 +407,9 @@ Figures of 1.2
    * - south chain registers against north (ps)
      - -10.3 to -11.9
      - -9.4 to -11.2
-   * - static IR drop, worse rail
-     - 1.58%
-     - 1.42%
+   * - static IR drop, worse rail; at the worst of the seven other strap offsets
+     - 1.58%; not rerun
+     - 1.42%; 1.44% (r20)
    * - abutment, views against flat, SS / TT / FF (ps); chain-net slew at SS
      - 1.1 / 0.5 / 0.5; 21.6
      - 1.1 / 0.5 / 0.6; 24.8

@@ -240,3 +240,14 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,141
      - 54,208
      - runs/r19_signoff.txt
+   * - r20
+     - eab8988
+     - release 1.2: clean clone, make signoff (PASS, 30 checks with the record), --release (PASS), every own measurement passes, IR at the seven other offsets within 1.44%, hand-off package built
+     - +30.2
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 8,141
+     - 54,208
+     - :doc:`r20_release`

@@ -27,7 +27,7 @@ runs/units_r20.png is the same layout at full size, with a legend (`make unit-pi
 | clk_core skew at SS, SRAM clock pins included | 80 ps | 43.0 ps | 48.1 ps | 48.1 ps |
 | south chain registers against north | 0 to -25 ps | -9.4 to -11.2 ps | -10.3 to -11.9 ps | -10.3 to -11.8 ps |
 | clock-tree slew at SS (SDC clock-path limit) | 60 ps | 49.2 ps | 46.9 ps | 44.6 ps |
-| static IR drop, worse rail, fed at the top's M8 straps | 2% | 1.42% | 1.58% | 1.60% |
+| static IR drop, worse rail, fed at the top's M8 straps | 2% | 1.42%; 1.44% at the worst strap offset (r20) | 1.58% | 1.60% |
 | abutment, views against flat timing, SS / TT / FF | 10 ps | 1.1 / 0.5 / 0.6 ps | 1.1 / 0.5 / 0.5 ps | 0.7 / 0.5 / 0.5 ps |
 | chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 24.8 ps | 21.6 ps | 21.6 ps |
 | worst hold of two abutted instances flat at FF, against one alone | | 9.0 ps, the same | 20.2 ps, the same | 19.9 ps, the same |
@@ -37,7 +37,9 @@ runs/units_r20.png is the same layout at full size, with a legend (`make unit-pi
 
 Release 1.2 is commit eab8988 (tag v1.2).
 It is a new layout of the 1.1 function with the SRAM clocks gated by each macro's chip enable, the scan chains stitched again after the clock tree, hold margins taken from a measured correlation, and the north chain register kept from loading in reset.
-Run r19 signed it off in the working checkout and recorded its figures (runs/r19_signoff.txt). The release run r20 cloned eab8988 into a new folder with an empty build folder and ran `make signoff`, `signoff run signoff/gpm_refine.toml --release`, `make ir-offsets` and `make handoff` (runs/r20_release.rst).
+Run r19 signed it off in the working checkout and recorded its figures (runs/r19_signoff.txt). The release run r20 cloned eab8988 into a new folder with an empty build folder and ran `make signoff` (SIGNOFF PASS, 30 checks, every own measurement passing), `signoff run signoff/gpm_refine.toml --release` (SIGNOFF PASS), `make ir-offsets` (within 1.44% at every offset) and `make handoff` (12 files), with figures equal to r19's (runs/r20_release.rst, runs/r20_signoff.txt).
+CI passed on a clean clone of eab8988 with an empty HOME in 9 minutes 31 seconds.
+The commits after eab8988 add these records, the notes and the README, a shared helper of the own simulation checks, and tools/README rows; none changes the layout flow.
 tb/pending, the list of open sign-off items, is empty.
 doc/release.rst says what changed and why, the cells by cause before and after, and what rests on estimates.
 
