@@ -4,7 +4,21 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 DESIGN_NAME := gpm_refine
-BUILD_DIR := build/$(DESIGN_NAME)
+
+# SPEED GRADES
+# Two grades come from one RTL and one flow: 1g125 (1.125 GHz, the main
+# product) and 1g25 (1.25 GHz). A stage target builds the grade that GRADE
+# names, each in a build folder, with constraints and a sign-off configuration
+# of its own; signoff, handoff, ir-offsets and ci go through every grade in GRADES.
+GRADES ?= 1g125 1g25
+GRADE ?= 1g125
+ifeq ($(filter $(GRADE),1g125 1g25),)
+$(error GRADE is 1g125 or 1g25, not '$(GRADE)')
+endif
+CONFIG_NAME := $(DESIGN_NAME)$(if $(filter-out 1g125,$(GRADE)),_$(GRADE))
+BUILD_DIR := build/$(CONFIG_NAME)
+LAYOUT_DIR := $(BUILD_DIR)
+OWN_DIR := build/own_checks/$(CONFIG_NAME)
 
 include tools/tools.mk
 
@@ -19,7 +33,10 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 DESIGN_JSON := design.json
 # The macros' simulation models stay out: synthesis takes the macros from Liberty.
 RTL_FILES := $(shell python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); print(" ".join(f for f in design["files"] if os.path.basename(f).split(".")[0] not in design["macros"]))' $(DESIGN_JSON))
-FUNC_SDC := constraints/$(DESIGN_NAME)_func.sdc
+# The 1.25 GHz grade's functional constraints set its period and read the
+# 1.125 GHz grade's file, so a stage reads both.
+FUNC_SDC := constraints/$(CONFIG_NAME)_func.sdc
+FUNC_SDC_INPUTS := $(sort $(FUNC_SDC) constraints/$(DESIGN_NAME)_func.sdc)
 SHIFT_SDC := constraints/$(DESIGN_NAME)_shift.sdc
 
 export DESIGN_NAME SLOW_LIBS MACRO_LIBS RTL_FILES
@@ -45,7 +62,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(if $(RTL_FILES),,$(error $(DESIGN_JSON) lists no RTL files))
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH) $(SLOW_LIBS) $(MACRO_LIBS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC_INPUTS) tools/synth.tcl,$(SYNTH) $(SLOW_LIBS) $(MACRO_LIBS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis"
@@ -57,6 +74,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # LAYOUT
 include flow/flow.mk
 include flow/back_end.mk
+# The grade's own settings override those of flow/config.mk and flow/back_end.mk.
+-include flow/grade_$(GRADE).mk
 
 ci-flow: place
 
@@ -64,7 +83,7 @@ ci-flow: place
 
 # CHECKS
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 SIGNOFF_CORES := 8
 
 equiv: place
@@ -94,10 +113,18 @@ check-floorplan: place
 
 # Coverage runs from RTL freeze on, and the mutants once the bench passes.
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/bench
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/bench
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
-ci: bench proof macro-idle-check synth equiv early check-floorplan
+# Each grade through global placement, its equivalence, early sign-off and
+# floorplan check; the two grades run side by side.
+ci: bench proof macro-idle-check
+	$(MAKE) -j 2 $(addprefix ci-grade-,$(GRADES))
+
+ci-grade-%:
+	$(MAKE) GRADE=$* synth equiv early check-floorplan > build/ci_$*.log 2>&1 \
+	  || { tail -n 40 build/ci_$*.log; exit 1; }
+	@echo "grade $*: synth equiv early check-floorplan passed"; grep -h "^SIGNOFF" build/ci_$*.log
 
 # RELEASED LAYOUT
 # The hand-off package, the pin table and the pictures take the routed layout
@@ -135,19 +162,20 @@ slvt-share: final
 	SLVT_INPUT=$(FINAL_DIR)/$(DESIGN_NAME).def $(PNR) scripts/slvt_share.tcl
 
 clock-report: final
-	CLOCK_INPUT=$(FINAL_DIR)/$(DESIGN_NAME).def CLOCK_SPEF=$(SS_SPEF) $(PNR) scripts/clock_report.tcl
+	CLOCK_INPUT=$(FINAL_DIR)/$(DESIGN_NAME).def CLOCK_SPEF=$(SS_SPEF) CLOCK_SDC=$(FUNC_SDC) \
+	  CLOCK_SLEW_SDCS="$(FUNC_SDC) $(SHIFT_SDC)" $(PNR) scripts/clock_report.tcl
 
 abutment: final views
 	ABUTMENT_FINAL=$(FINAL_DIR) ABUTMENT_VIEWS=$(VIEWS_DIR) ABUTMENT_TIMER="$(PNR)" \
-	  tclsh scripts/abutment_check.tcl
+	  ABUTMENT_WORK=$(OWN_DIR)/abutment ABUTMENT_PERIOD=$(CLOCK_PERIOD_PS) tclsh scripts/abutment_check.tcl
 
 scan-shift: final
-	SIM_GATES="$(SIM_GATES)" scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN_NAME).v
+	SCAN_WORK=$(OWN_DIR)/scan SIM_GATES="$(SIM_GATES)" scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN_NAME).v
 
 reset-x: synth final
-	SIM="$(SIM)" scripts/reset_xcheck.sh
-	SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(SYNTH_NETLIST)
-	SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(FINAL_DIR)/$(DESIGN_NAME).v
+	RESET_WORK=$(OWN_DIR)/reset SIM="$(SIM)" scripts/reset_xcheck.sh
+	RESET_WORK=$(OWN_DIR)/reset SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(SYNTH_NETLIST)
+	RESET_WORK=$(OWN_DIR)/reset SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(FINAL_DIR)/$(DESIGN_NAME).v
 
 # Each SRAM macro behind its own clock gate, with the macro's enable, scan_en
 # and clk_core, on the final netlist.
@@ -159,7 +187,8 @@ sram-gate-check: final
 macro-idle-check: reference-1v1
 	IDLE_RTL=$(REFERENCE_DIR) SIM="$(SIM)" scripts/macro_idle_check.sh
 
-own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report sram-gate-check macro-idle-check
+# The idle-edge bench runs the 1.1 RTL and belongs to no grade: signoff runs it once.
+own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report sram-gate-check
 
 # CLOCK GATE ACTIVITY
 # The share of the workload's cycles in which each clock gate is enabled, on
@@ -178,22 +207,22 @@ BUFFER_CEILINGS ?= added 7000 placed 56000 hold 2500 scan_hold 500
 
 buffer-report: $(if $(filter $(FINAL_DIR),$(BUFFER_LAYOUT)),final)
 	BUFFER_DB=$(BUFFER_LAYOUT)/$(DESIGN_NAME).odb BUFFER_SPEF=$(BUFFER_LAYOUT)/$(DESIGN_NAME)_ss.spef \
-	  BUFFER_SYNTH=$(BUFFER_LAYOUT)/../synth/$(DESIGN_NAME).v BUFFER_OUT=build/own_checks/buffers/buffer_breakdown.txt \
-	  BUFFER_CEILINGS="$(BUFFER_CEILINGS)" $(PNR) scripts/buffer_breakdown.tcl
+	  BUFFER_SYNTH=$(BUFFER_LAYOUT)/../synth/$(DESIGN_NAME).v BUFFER_OUT=$(OWN_DIR)/buffers/buffer_breakdown.txt \
+	  BUFFER_CEILINGS="$(BUFFER_CEILINGS)" BUFFER_SDC=$(FUNC_SDC) $(PNR) scripts/buffer_breakdown.tcl
 
 # The same sort at the placed, tree and global-route stages, on placement
 # estimates and without ceilings, to judge a change before routing.
 BUFFER_STAGES := detail_place cts route
 
 buffer-stages: global_route
-	@mkdir -p build/own_checks/buffers
+	@mkdir -p $(OWN_DIR)/buffers
 	@for stage in $(BUFFER_STAGES); do \
 	  database=$(LAYOUT_DIR)/$$stage/$(DESIGN_NAME).odb; \
 	  [ $$stage = route ] && database=$(ROUTE_DIR)/$(DESIGN_NAME)_global.odb; \
 	  BUFFER_DB=$$database BUFFER_SPEF=estimate BUFFER_SYNTH=$(SYNTH_NETLIST) \
-	    BUFFER_OUT=build/own_checks/buffers/$$stage.txt $(PNR) scripts/buffer_breakdown.tcl \
-	    > build/own_checks/buffers/$$stage.log 2>&1 || { tail -n 5 build/own_checks/buffers/$$stage.log; exit 1; }; \
-	  echo "$$stage: $$(grep 'added in all' build/own_checks/buffers/$$stage.txt)"; \
+	    BUFFER_OUT=$(OWN_DIR)/buffers/$$stage.txt BUFFER_SDC=$(FUNC_SDC) $(PNR) scripts/buffer_breakdown.tcl \
+	    > $(OWN_DIR)/buffers/$$stage.log 2>&1 || { tail -n 5 $(OWN_DIR)/buffers/$$stage.log; exit 1; }; \
+	  echo "$$stage: $$(grep 'added in all' $(OWN_DIR)/buffers/$$stage.txt)"; \
 	done
 
 # HOLD CORRELATION
@@ -201,18 +230,18 @@ buffer-stages: global_route
 # hold of every endpoint under 60 ps; the margins in flow/back_end.mk rest on
 # their difference by path class.
 hold-correlation: eco
-	@mkdir -p build/own_checks/hold
+	@mkdir -p $(OWN_DIR)/hold
 	python3 scripts/hold_correlation.py --estimate $(ROUTE_DIR)/hold_endpoints.tsv \
-	  --extracted $(ECO_DIR)/hold_endpoints.tsv --out build/own_checks/hold/hold_correlation.txt
+	  --extracted $(ECO_DIR)/hold_endpoints.tsv --out $(OWN_DIR)/hold/hold_correlation.txt
 
 .PHONY: hold-correlation
 
 # POWER BY GROUP
 # Sorts the instance power of a sign-off run (POWER_RUN) by cell and name.
-POWER_RUN ?= build/signoff/$(DESIGN_NAME)
+POWER_RUN ?= build/signoff/$(CONFIG_NAME)
 
 power-breakdown:
-	python3 scripts/power_breakdown.py --run $(POWER_RUN) --out build/own_checks/power/power_breakdown.txt
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --out $(OWN_DIR)/power/power_breakdown.txt
 
 .PHONY: power-breakdown
 
@@ -236,9 +265,9 @@ feed-points-update: final
 # all. For each of the other seven the sign-off configuration is copied with
 # its own feed points, and only its IR check runs, in an output folder of its own.
 IR_OFFSETS := 2.56 5.12 7.68 10.24 12.80 15.36 17.92
-IR_OFFSET_DIR := build/ir_offsets
+IR_OFFSET_DIR := build/ir_offsets/$(CONFIG_NAME)
 
-ir-offsets: final
+ir-offsets-grade: final
 	@mkdir -p $(IR_OFFSET_DIR)
 	@for offset in $(IR_OFFSETS); do \
 	  python3 scripts/feed_points.py --offset $$offset $(FINAL_DIR)/$(DESIGN_NAME).def \
@@ -248,36 +277,56 @@ ir-offsets: final
 	done
 	@pids=""; \
 	for offset in $(IR_OFFSETS); do \
-	  $(SIGNOFF) run $(IR_OFFSET_DIR)/$(DESIGN_NAME)_ir_$$offset.toml -j 2 -v --only ir --out build/signoff/ir_$$offset \
+	  $(SIGNOFF) run $(IR_OFFSET_DIR)/$(DESIGN_NAME)_ir_$$offset.toml -j 2 -v --only ir --out build/signoff/ir_$(CONFIG_NAME)_$$offset \
 	    > $(IR_OFFSET_DIR)/ir_$$offset.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	for offset in $(IR_OFFSETS); do echo "straps $$offset um north:"; grep -h "drop/\|^FAIL\|^SIGNOFF" $(IR_OFFSET_DIR)/ir_$$offset.log; done; \
 	exit $$failed
 
-.PHONY: ir-offsets
+.PHONY: ir-offsets-grade
 
 # SIGN-OFF
-# The whole run, then the own measurements; a miss in either fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
-signoff: final views feed-points
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) power-breakdown
-	$(MAKE) own-checks
-	$(MAKE) proof
+# Both grades' layouts side by side; then for each grade the whole sign-off
+# run, its power breakdown and own measurements; then the checks that belong
+# to no grade. A miss in any of them fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed, and
+# SIGNOFF_FLAGS=--release applies the release bars.
+layouts:
+	$(MAKE) -j 2 $(addprefix layout-grade-,$(GRADES))
 
-.PHONY: slvt-share clock-report abutment scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff
+layout-grade-%:
+	$(MAKE) GRADE=$* final views > build/layout_$*.log 2>&1 || { tail -n 40 build/layout_$*.log; exit 1; }
+	@echo "grade $*: layout done"
+
+signoff-grade: final views feed-points
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) GRADE=$(GRADE) power-breakdown
+	$(MAKE) GRADE=$(GRADE) own-checks
+
+signoff: layouts
+	@failed=0; for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff-grade || failed=1; done; \
+	$(MAKE) macro-idle-check || failed=1; \
+	$(MAKE) proof || failed=1; \
+	exit $$failed
+
+# Both grades' IR drop at the seven other strap offsets, one grade after the other.
+ir-offsets:
+	@failed=0; for grade in $(GRADES); do echo "grade $$grade"; $(MAKE) GRADE=$$grade ir-offsets-grade || failed=1; done; \
+	exit $$failed
+
+.PHONY: slvt-share clock-report abutment scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff signoff-grade layouts ir-offsets
 
 # HAND-OFF PACKAGE
 # The SDC of each mode is written again from the final database, because the
 # constraints source a Tcl file of the sign-off install that the top lacks.
-HANDOFF_DIR   := build/handoff
+HANDOFF_DIR   := build/handoff/$(CONFIG_NAME)
 HANDOFF_MODES := func shift
 HANDOFF_SDC_DIR = $(LAYOUT_DIR)/handoff_sdc
 HANDOFF_SDC_INPUTS = $(ROUTED_FINAL)/$(DESIGN_NAME).odb \
                      $(foreach corner,$(SIGNOFF_CORNERS),$(ROUTED_FINAL)/$(DESIGN_NAME)_$(corner).spef) \
-                     $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_NAME)_$(mode).sdc) flow/handoff_sdc.tcl
-ABUTMENT_REPORT := build/own_checks/released/abutment/abutment_report.txt
+                     $(FUNC_SDC_INPUTS) $(SHIFT_SDC) flow/handoff_sdc.tcl
+ABUTMENT_REPORT := $(OWN_DIR)/released/abutment/abutment_report.txt
 
 handoff-sdc: $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_func.sdc
 
@@ -287,7 +336,7 @@ $(HANDOFF_SDC_DIR)/inputs.sha: $(filter final,$(ROUTED_STAGES)) FORCE
 $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_func.sdc: $(HANDOFF_SDC_DIR)/inputs.sha
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "constraints $$mode"; \
-	  MODE_SDC=constraints/$(DESIGN_NAME)_$$mode.sdc SDC_OUT=$(@D)/$(DESIGN_NAME)_$$mode.sdc \
+	  MODE_SDC=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)) SDC_OUT=$(@D)/$(DESIGN_NAME)_$$mode.sdc \
 	    CORNERS="$(SIGNOFF_CORNERS)" FINAL_DIR=$(ROUTED_FINAL) $(PNR) flow/handoff_sdc.tcl \
 	    > $(@D)/sdc_$$mode.log 2>&1 || { tail -n 40 $(@D)/sdc_$$mode.log; exit 1; }; \
 	done
@@ -303,12 +352,16 @@ HANDOFF_PARTS = final=$(ROUTED_FINAL)/$(DESIGN_NAME).gds \
 
 released-abutment: $(ROUTED_STAGES)
 	ABUTMENT_FINAL=$(ROUTED_FINAL) ABUTMENT_VIEWS=$(ROUTED_VIEWS) ABUTMENT_WORK=$(dir $(ABUTMENT_REPORT)) \
-	  ABUTMENT_TIMER="$(PNR)" tclsh scripts/abutment_check.tcl
+	  ABUTMENT_TIMER="$(PNR)" ABUTMENT_PERIOD=$(CLOCK_PERIOD_PS) tclsh scripts/abutment_check.tcl
 
-handoff: $(ROUTED_STAGES) released-abutment handoff-sdc
+handoff-grade: $(ROUTED_STAGES) released-abutment handoff-sdc
 	python3 flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)
 
-.PHONY: handoff handoff-sdc released-abutment
+# One package for each grade, each with its own manifest.
+handoff:
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff-grade || exit 1; done
+
+.PHONY: handoff handoff-grade handoff-sdc released-abutment
 
 # PIN TABLE
 # doc/pins.rst is written from the abstract and committed. PIN_TABLE_RUN names
@@ -322,8 +375,8 @@ pin-table: $(filter views,$(ROUTED_STAGES))
 
 # PICTURES
 # The released layout with its cells coloured by unit, and a small one for
-# the README, both in build/pictures.
-PICTURE_DIR := build/pictures
+# the README, both in build/pictures/ and the grade's name.
+PICTURE_DIR := build/pictures/$(CONFIG_NAME)
 
 define unit_picture
 	@mkdir -p $(PICTURE_DIR)
@@ -341,6 +394,6 @@ readme-picture: $(filter final,$(ROUTED_STAGES))
 .PHONY: unit-picture readme-picture
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff $(HANDOFF_DIR)
+	rm -rf $(BUILD_DIR) build/signoff/$(CONFIG_NAME) $(OWN_DIR) $(HANDOFF_DIR)
 
 .PHONY: equiv equiv-synth equiv-1v1 reference-1v1 macro-idle-check early check-floorplan bench ci clean

@@ -1,6 +1,12 @@
 # CLOCKS
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
-create_clock -name clk_cfg -period 1777.8 -waveform {0 888.9} [get_ports clk_cfg]
+# clk_core's period in ps is the 1.125 GHz grade's, unless the 1.25 GHz
+# grade's constraints (gpm_refine_1g25_func.sdc) set it before they read this
+# file. clk_cfg is clk_core's source divided by two, rising edges aligned.
+if {![info exists ::clk_core_period]} {
+    set ::clk_core_period 888.9
+}
+create_clock -name clk_core -period $::clk_core_period [get_ports clk_core]
+create_clock -name clk_cfg -period [expr {2 * $::clk_core_period}] -waveform [list 0 $::clk_core_period] [get_ports clk_cfg]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -9,6 +9,7 @@ SIGNOFF_CORNERS = ss tt ff
 
 # CLOCK TREE SETTINGS
 export CTS_VT               = L          # SL needs the SLVT views in FLOW_VTS
+export SETUP_ONLY_VTS       =            # flavours that only setup repair may take
 export CTS_MAX_SKEW         = 60         # ps, the builder's own bound
 export CTS_SINK_SLEW        = 47         # ps; the builder aims at 4/5 of it on placement estimates, and routing adds up to 15 at ss
 export CTS_BRANCH_TOLERANCE = 8          # ps between the mean arrivals of branches
@@ -28,7 +29,7 @@ CTS_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CTS_VT
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.15
 export ROUTE_SETUP_LIMIT       = 30      # ps of setup miss on global routes that stops the flow
 export CLOCK_SLEW_MARGIN       = 9       # ps under the SDC's clock-path slew limit on global routes
-export FILL_CELLS = $(foreach vt,$(FLOW_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
+export FILL_CELLS = $(foreach vt,$(FILL_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
                       $(cell)_ASAP7_75t_$(vt)))
 GLOBAL_ROUTE_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CLOCK_TRUNK_LAYERS) \
                         $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_SETUP_LIMIT) \
@@ -62,8 +63,8 @@ TECH_LEF = $(firstword $(LEF_FILES))
 
 # CLOCK TREE
 CTS_DIR    = $(LAYOUT_DIR)/cts
-CTS_INPUTS = $(DETAIL_PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
-             flow/corners.tcl flow/clock_figures.tcl flow/cts.tcl flow/scan_order.tcl
+CTS_INPUTS = $(DETAIL_PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk \
+             flow/corners.tcl flow/setup_vts.tcl flow/clock_figures.tcl flow/cts.tcl flow/scan_order.tcl
 
 cts: $(CTS_DIR)/$(DESIGN_NAME).odb
 
@@ -75,8 +76,8 @@ $(CTS_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/inputs.sha
 
 # GLOBAL ROUTE
 ROUTE_DIR           = $(LAYOUT_DIR)/route
-GLOBAL_ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
-                      flow/corners.tcl flow/clock_figures.tcl flow/global_route.tcl flow/hold_endpoints.tcl
+GLOBAL_ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk \
+                      flow/corners.tcl flow/setup_vts.tcl flow/clock_figures.tcl flow/global_route.tcl flow/hold_endpoints.tcl
 
 global_route: $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb
 
@@ -87,8 +88,8 @@ $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb: $(ROUTE_DIR)/global_inputs.sha
 	$(call layout_stage,global_route,CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$(CTS_DIR)/$(DESIGN_NAME).odb)
 
 # DETAILED ROUTE AND FILL
-ROUTE_INPUTS = $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb $(FUNC_SDC) flow/config.mk \
-               flow/corners.tcl flow/route.tcl flow/check_m7_tracks.py
+ROUTE_INPUTS = $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk \
+               flow/corners.tcl flow/setup_vts.tcl flow/route.tcl flow/check_m7_tracks.py
 
 route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
 
@@ -103,8 +104,8 @@ $(ROUTE_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/inputs.sha
 
 # HOLD ECO ON THE ROUTED DATABASE
 ECO_DIR    = $(LAYOUT_DIR)/eco
-ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_NAME).odb $(ROUTE_DIR)/$(DESIGN_NAME).guide $(FUNC_SDC) flow/config.mk \
-             flow/corners.tcl flow/hold_eco.tcl flow/hold_endpoints.tcl flow/check_m7_tracks.py
+ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_NAME).odb $(ROUTE_DIR)/$(DESIGN_NAME).guide $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk \
+             flow/corners.tcl flow/setup_vts.tcl flow/hold_eco.tcl flow/hold_endpoints.tcl flow/check_m7_tracks.py
 
 eco: $(ECO_DIR)/$(DESIGN_NAME).odb
 
@@ -121,8 +122,8 @@ $(ROUTE_DIR)/$(DESIGN_NAME).guide: $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb ;
 
 # EXTRACTION, FINAL TIMING AND GDS
 FINAL_DIR    = $(LAYOUT_DIR)/final
-FINAL_INPUTS = $(ECO_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
-               flow/corners.tcl flow/clock_figures.tcl flow/final.tcl flow/stream.py
+FINAL_INPUTS = $(ECO_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk \
+               flow/corners.tcl flow/setup_vts.tcl flow/clock_figures.tcl flow/final.tcl flow/stream.py
 
 final: $(FINAL_DIR)/$(DESIGN_NAME).gds
 
@@ -141,8 +142,8 @@ $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: $(FINAL_DIR)/$(DE
 # One session for each corner; the first also writes the abstract, netlist,
 # SDC and SPEF.
 VIEWS_DIR    = $(LAYOUT_DIR)/views
-VIEWS_INPUTS = $(FINAL_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk \
-               flow/corners.tcl flow/views.tcl flow/check_m7_tracks.py
+VIEWS_INPUTS = $(FINAL_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk \
+               flow/corners.tcl flow/setup_vts.tcl flow/views.tcl flow/check_m7_tracks.py
 
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 

@@ -24,3 +24,4 @@ set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
 # Hold repair takes the longer delay cells: an HB4xp67 gives about three
 # times the delay of an HB1xp67 for under twice its area.
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+source [file join [file dirname [info script]] setup_vts.tcl]

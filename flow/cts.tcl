@@ -541,7 +541,7 @@ foreach cell $trunk_cells { set_dont_touch $cell }
 foreach net $trunk_nets { [$block findNet $net] setDoNotTouch 1 }
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+repair_setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 detailed_placement
 check_placement

@@ -34,7 +34,7 @@ puts "Port buffers kept from repair: $port_buffers"
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_setup
 
 # LEGALIZATION
 detailed_placement

@@ -6,6 +6,7 @@ LAYOUT_DIR    ?= build/$(DESIGN_NAME)
 SYNTH_NETLIST ?= $(LAYOUT_DIR)/synth/$(DESIGN_NAME).v
 FUNC_SDC      ?= constraints/$(DESIGN_NAME)_func.sdc
 FLOW_VTS      ?= L R
+FILL_VTS      ?= L R
 PYTHON_EXE    ?= python3
 
 LIB_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
@@ -45,7 +46,7 @@ FORCE:
 
 # FLOORPLAN
 FLOORPLAN_DIR    = $(LAYOUT_DIR)/floorplan
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/load.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk flow/load.tcl flow/setup_vts.tcl flow/floorplan.tcl \
                    flow/pdn.tcl flow/scan_swap.tcl
 
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
@@ -58,7 +59,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/inputs.sha
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
 PLACE_DIR    = $(LAYOUT_DIR)/place
-PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk flow/load.tcl flow/place.tcl \
+PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk flow/load.tcl flow/setup_vts.tcl flow/place.tcl \
                flow/scan_stitch.tcl flow/picture.py
 
 place: $(PLACE_DIR)/$(DESIGN_NAME).odb
@@ -72,7 +73,7 @@ $(PLACE_DIR)/$(DESIGN_NAME).odb: $(PLACE_DIR)/inputs.sha
 
 # REPAIR AND DETAILED PLACEMENT
 DETAIL_PLACE_DIR    = $(LAYOUT_DIR)/detail_place
-DETAIL_PLACE_INPUTS = $(PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) flow/config.mk flow/load.tcl \
+DETAIL_PLACE_INPUTS = $(PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk flow/load.tcl flow/setup_vts.tcl \
                       flow/detail_place.tcl flow/picture.py
 
 detail_place: $(DETAIL_PLACE_DIR)/$(DESIGN_NAME).odb

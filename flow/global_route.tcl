@@ -68,7 +68,7 @@ foreach cell [lrange $balance $removed end] { set_dont_touch $cell }
 puts [format "clk_cfg: %d balance buffers taken out, left %.1f ps later than clk_core" $removed $late_by]
 
 repair_design
-repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+repair_setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 
 # CLOCK SLEW ON GLOBAL ROUTES

@@ -1,6 +1,9 @@
 # CLOCKS
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
-create_clock -name clk_cfg -period 1777.8 [get_ports clk_cfg]
+# The grade's clk_core period in ps (ABUTMENT_PERIOD), 1.125 GHz by default;
+# clk_cfg is divided by two.
+set period [expr {[info exists ::env(ABUTMENT_PERIOD)] ? $::env(ABUTMENT_PERIOD) : 888.9}]
+create_clock -name clk_core -period $period [get_ports clk_core]
+create_clock -name clk_cfg -period [expr {2 * $period}] [get_ports clk_cfg]
 set_propagated_clock [all_clocks]
 
 # The block's extra 50 ps between clk_core and clk_cfg is not set, so paths
