@@ -486,3 +486,173 @@ Open
 - Setup repair adds 3,141 cells, more than estimated. Most are in u_blend_satd, whose first stage reads the prediction SRAMs' read registers at the die's west and east edges across the core.
 - Three mutants survive because they change no output in a reachable state, as before.
 - make equiv-1v1 finds the six SRAM clock pins different from 1.1's, by design, and every other point equal. It is a diagnosis and exits with a failure.
+
+Release 1.3
+-----------
+
+Release 1.3 adds a 1.25 GHz speed grade beside the 1.125 GHz part, which stays the main product.
+Both grades come from one RTL and one flow, each with its own settings (flow/grade_1g125.mk, flow/grade_1g25.mk), constraints, build folder and sign-off configuration (signoff/gpm_refine.toml, signoff/gpm_refine_1g25.toml).
+The fast grade takes 1.2's slot in the same column, so ports, pin shapes, pin order, outline, power grid and function stay 1.2's, and every external delay stays in picoseconds (chain 311 ps, west edge 356 ps, AXI4-Lite 978 ps of the 1,600 ps clk_cfg period).
+
+Plan and estimate of the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We wrote this plan from two readings taken before the first layout run at 800 ps.
+The first times release 1.2's routed layout (release run r20, SS extraction) against the 800 ps constraints.
+The second is synthesis of the unchanged RTL against the 800 ps constraints.
+
+On 1.2's layout, 836 clk_core endpoints and 26 clk_cfg endpoints miss at SS.
+For each we summed the delay of the hold cells on its worst path.
+
+.. list-table:: Endpoints that miss at 800 ps on 1.2's layout, by class (SS, worst path of each endpoint)
+   :header-rows: 1
+
+   * - Start -> end
+     - Endpoints
+     - Worst slack (ps)
+     - Met without the path's hold cells
+     - Cause
+   * - u_eval_front -> lane evaluators
+     - 250
+     - -55.2
+     - 0
+     - ripple chains of full adders in the pair sums, and the launching registers' clock 45 ps later than the capturing ones'
+   * - u_blend_satd -> u_blend_satd
+     - 155
+     - -65.9
+     - 0
+     - adder chains of the column and row halves
+   * - u_mask_gen -> u_mask_gen
+     - 92
+     - -57.3
+     - 0
+     - logic depth
+   * - evaluators -> evaluators, evaluators -> u_split_rank, u_split_rank -> u_split_rank
+     - 130
+     - -65.6
+     - 1
+     - adder and compare chains
+   * - SRAM read registers of u_pred_a0/a1/b0/b1 -> u_blend_satd
+     - 105
+     - -49.2
+     - 0
+     - the read data cross the core, then the blend's first adders
+   * - u_sequencer -> u_blend_satd, u_sequencer / u_blend_satd -> u_decision, u_decision -> u_decision
+     - 65
+     - -60.9
+     - 0
+     - position pipe fan-out and the rate times lambda product
+   * - job_valid -> u_intake
+     - 33
+     - -48.8
+     - 33
+     - 155 ps of hold cells on the shared part of the path
+   * - s_axi_araddr -> u_regs read data (clk_cfg)
+     - 26
+     - -91.7
+     - 26
+     - 145 ps of hold cells on the shared part of the path
+
+Synthesis sized all of these paths for 888.9 ps.
+Synthesis builds its adders and carry networks to the clock, so the grade's own constraints are the first fix.
+Against 800 ps it gives 52,534 cells and 7,462 um2 of standard cells, against 49,578 cells and 7,167 um2 for 888.9 ps (+6.0% cells, +4.1% area), and its layout estimate reads a worst path of -10.0 ps where 1.2's read +2.7 ps.
+1.2's layout ended 27 ps better than its synthesis estimate.
+
+The fixes, each at its cause:
+
+- Adder and compare chains (u_eval_front to the evaluators, u_blend_satd, u_mask_gen, u_split_rank, u_decision): synthesis against 800 ps, as above.
+- What still misses after that: setup repair may take SLVT cells, and only setup repair (SETUP_ONLY_VTS in flow/grade_1g25.mk). Fill, decap, the clock tree, hold cells and the placer's own repair stay LVT and RVT. We expect SLVT on under 5% of the cells, against the 25% allowed.
+- The input ports (job_valid, s_axi_araddr): hold repair put its cells on the part of the path that the long and short paths share, where 1.2 had setup slack to spare. At 800 ps repair keeps the setup margin, so the hold cells must go on the short branches. We change no RTL here. Registering the AXI read address would move the AR handshake or the read data one clk_cfg edge later, and the interface fixes both (a read returns the registers as they stand at its AR edge, and a read may be accepted at the edge at which a write takes effect).
+- SRAM read data to u_blend_satd: synthesis and SLVT first. A register stage at the blend's input would add one clk_core cycle to each CU, and stays the fallback if the first layout misses by more than SLVT can cover.
+- Clock tree: unchanged. Insertion (307.5 ps in 1.2) and skew do not depend on the period, and the 350 ps limit holds at both grades.
+
+No RTL change is planned for the fast grade, so both grades build from release 1.2's RTL.
+Cycles per CU therefore stay the bench's 2,291 for both.
+
+.. list-table:: Estimate and goals of the 1.25 GHz grade
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (r20)
+     - Estimate
+     - Goal or limit
+   * - standard cells after synthesis
+     - 49,578
+     - 52,534 (synthesis)
+     -
+   * - cells added by the layout flow
+     - 6,780
+     - 8,000
+     - 9,000 at most
+   * - of which setup repair
+     - 3,141
+     - 4,200
+     -
+   * - hold cells, of which on scan shift paths
+     - 1,623, 58
+     - 1,900, 100
+     - 2,500 and 500 at most
+   * - placed cells
+     - 54,208
+     - 58,500
+     - 60,000 at most (specification)
+   * - cell area (um2)
+     - 8,141.1
+     - 8,500
+     - 8,600 at most (specification)
+   * - SLVT share of cells
+     - 0%
+     - under 5%
+     - 25% at most (specification)
+   * - power at TT on the workload (mW)
+     - 43.27
+     - 49.0
+     - 51.5 at most
+   * - energy per 16x16 CU at TT (nJ)
+     - 88.1
+     - 89.8
+     - 95 at most (specification)
+
+Power scales with the clock for every group but leakage, and leakage at TT is 0.80 mW of 43.27, nearly all of it the SRAM views' constant.
+The limits file scales the macros' assumed power to 1.56 and 1.22 mW (8.68 mW in all, 7.80 at 1.125 GHz).
+The instance power of 1.2 (35.47 mW) times 1.111 gives 39.4 mW, and the estimate adds 1 mW for the larger logic and repair.
+Energy per CU is power times the bench's 2,291 cycles times 0.8 ns.
+The goal on power follows from the 95 nJ limit (51.8 mW at 2,291 cycles), less a margin.
+
+.. list-table:: Power at TT by group, estimate of the 1.25 GHz grade (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.2 (r20)
+     - Estimate
+     - Ceiling
+   * - SRAM macros (Liberty)
+     - 13.06
+     - 14.51
+     - 15.0
+   * - flip-flops
+     - 12.49
+     - 13.88
+     - 14.5
+   * - clock tree and gates
+     - 4.90
+     - 5.45
+     - 5.8
+   * - combinational logic
+     - 4.58
+     - 5.60
+     - 6.3
+   * - hold cells, repair and port buffers
+     - 0.43
+     - 0.60
+     - 1.0
+
+The fast grade's sign-off configuration holds the goal on power, and its buffer report (flow/grade_1g25.mk) and power breakdown fail over the ceilings above.
+The 1.125 GHz grade keeps 1.2's configuration, goals and ceilings.
+
+Chain ports in both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's chain arcs moved against 1.1's because repair chose the cells in front of the output buffers and behind the input buffers.
+In 1.3 the flow builds each chain port from named cells of fixed masters, placed by script beside the pin and kept from every repair step: the inverter that drives each chain output's buffer, and the delay cells between each chain input's buffer and its register.
+The chain arcs of both grades are then set by these cells, and scripts/chain_arcs.py tabulates them against 1.1's and 1.2's at each corner.
