@@ -237,11 +237,14 @@ hold-correlation: eco
 .PHONY: hold-correlation
 
 # POWER BY GROUP
-# Sorts the instance power of a sign-off run (POWER_RUN) by cell and name.
+# Sorts the instance power of a sign-off run (POWER_RUN) by cell and name, and
+# fails over the grade's ceilings (POWER_CEILINGS, in flow/grade_*.mk).
+POWER_CEILINGS ?=
 POWER_RUN ?= build/signoff/$(CONFIG_NAME)
 
 power-breakdown:
-	python3 scripts/power_breakdown.py --run $(POWER_RUN) --out $(OWN_DIR)/power/power_breakdown.txt
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --out $(OWN_DIR)/power/power_breakdown.txt \
+	  --ceilings "$(POWER_CEILINGS)"
 
 .PHONY: power-breakdown
 

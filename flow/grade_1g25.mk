@@ -7,3 +7,9 @@ export CLOCK_PERIOD_PS = 800.0
 # at 800 ps. Fill, decap, flops before repair and the clock tree stay LVT/RVT.
 export FLOW_VTS       = L R SL
 export SETUP_ONLY_VTS = SL
+
+# CEILINGS
+# From the estimate in the release notes (release 1.3, plan and estimate of the
+# 1.25 GHz grade): make buffer-report and make power-breakdown fail over them.
+BUFFER_CEILINGS = added 9000 placed 60000 hold 2500 scan_hold 500
+POWER_CEILINGS = SRAM macros=15.0; flip-flops=14.5; clock tree and gates=5.8; combinational logic=6.3; hold cells + repair and port buffers=1.0

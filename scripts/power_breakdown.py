@@ -9,6 +9,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True, help="output folder of a sign-off run, with report.json and power/")
 parser.add_argument("--out", required=True)
+parser.add_argument("--ceilings", default="",
+                    help="GROUP=MW pairs separated by semicolons; a group over its ceiling fails")
 args = parser.parse_args()
 
 instances_file = os.path.join(args.run, "power", "instances.tsv")
@@ -57,6 +59,20 @@ if rows == 0:
 
 # REPORT
 instance_total = sum(group["total_w"] for group in totals.values()) * 1e3
+
+# CEILINGS
+# A ceiling may name several groups joined by " + ".
+ceilings = []
+for entry in filter(None, (part.strip() for part in args.ceilings.split(";"))):
+    names, _, value = entry.rpartition("=")
+    groups = [name.strip() for name in names.split(" + ")]
+    unknown = [name for name in groups if name not in totals]
+    if not names or unknown:
+        sys.exit(f"power_breakdown: FAIL: unknown group in ceiling '{entry}'")
+    try:
+        ceilings.append((groups, float(value)))
+    except ValueError:
+        sys.exit(f"power_breakdown: FAIL: unparsed ceiling '{entry}'")
 lines = [f"power by group, sign-off run {os.path.normpath(args.run)} (mW)", "",
          f"{'group':26s} {'cells':>7s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total':>9s}"]
 for group, _ in RULES:
@@ -75,7 +91,17 @@ lines += ["",
           f"sequential {figures.get('sequential_power_mw', float('nan')):.3f}, "
           f"combinational {figures.get('combinational_power_mw', float('nan')):.3f}, "
           f"macro {figures.get('macro_power_mw', float('nan')):.3f}"]
+over = 0
+if ceilings:
+    lines += ["", "ceilings (mW):"]
+for groups, ceiling in ceilings:
+    value = sum(totals[group]["total_w"] for group in groups) * 1e3
+    verdict = "pass" if value <= ceiling else "FAIL"
+    over += verdict == "FAIL"
+    lines.append(f"  {' + '.join(groups):45s} {value:8.3f} of {ceiling:8.3f}  {verdict}")
 os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
 with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
+if over:
+    sys.exit(f"power_breakdown: FAIL: {over} group(s) over the ceiling")

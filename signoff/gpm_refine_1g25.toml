@@ -22,3 +22,6 @@ sdc = ["constraints/gpm_refine_shift.sdc"]
 # TARGETS OF THE 1.25 GHZ GRADE
 # Beyond the limits' goals, from the estimate in the release notes (release
 # 1.3, plan and estimate of the 1.25 GHz grade).
+[[goal]]
+figure = "power_mw"
+max = 51.5
