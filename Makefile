@@ -187,8 +187,15 @@ sram-gate-check: final
 macro-idle-check: reference-1v1
 	IDLE_RTL=$(REFERENCE_DIR) SIM="$(SIM)" scripts/macro_idle_check.sh
 
+# Leakage at SS and TT, which the sign-off power run (TT) gives at one corner
+leakage: final
+	@mkdir -p $(OWN_DIR)/leakage
+	LEAKAGE_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb LEAKAGE_SDC=$(FUNC_SDC) LEAKAGE_OUT=$(OWN_DIR)/leakage/leakage.txt \
+	  $(PNR) scripts/leakage.tcl > $(OWN_DIR)/leakage/leakage.log 2>&1 || { tail -n 20 $(OWN_DIR)/leakage/leakage.log; exit 1; }
+	@cat $(OWN_DIR)/leakage/leakage.txt
+
 # The idle-edge bench runs the 1.1 RTL and belongs to no grade: signoff runs it once.
-own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report sram-gate-check
+own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report sram-gate-check leakage
 
 # CLOCK GATE ACTIVITY
 # The share of the workload's cycles in which each clock gate is enabled, on
@@ -318,7 +325,7 @@ ir-offsets:
 	@failed=0; for grade in $(GRADES); do echo "grade $$grade"; $(MAKE) GRADE=$$grade ir-offsets-grade || failed=1; done; \
 	exit $$failed
 
-.PHONY: slvt-share clock-report abutment scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff signoff-grade layouts ir-offsets
+.PHONY: leakage slvt-share clock-report abutment scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff signoff-grade layouts ir-offsets
 
 # HAND-OFF PACKAGE
 # The SDC of each mode is written again from the final database, because the
