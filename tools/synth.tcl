@@ -11,7 +11,7 @@ read_liberty {*}$::env(MACRO_LIBS)
 
 # Every flop must map to DFFHQN, which the floorplan step swaps for its SDFH
 # twin, and be LVT. DFFHQx4 has no scan twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DFF*_ASAP7_75t_R}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
 # REGISTERS
 # Keep every register of the RTL, constant and equal ones too, so that the
