@@ -26,7 +26,9 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-SLOW_LIBS := $(foreach vt,LVT RVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+# Synthesis maps to the flavours in SYNTH_VTS, which a grade's settings may widen.
+SYNTH_VTS ?= LVT RVT
+SLOW_LIBS = $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 
 # SOURCES
@@ -364,11 +366,16 @@ released-abutment: $(ROUTED_STAGES)
 	ABUTMENT_FINAL=$(ROUTED_FINAL) ABUTMENT_VIEWS=$(ROUTED_VIEWS) ABUTMENT_WORK=$(dir $(ABUTMENT_REPORT)) \
 	  ABUTMENT_TIMER="$(PNR)" ABUTMENT_PERIOD=$(CLOCK_PERIOD_PS) tclsh scripts/abutment_check.tcl
 
+# A kept build must be this grade's: its folder is named after the configuration.
 handoff-grade: $(ROUTED_STAGES) released-abutment handoff-sdc
+	$(if $(HANDOFF_FROM),@[ "$$(basename $(abspath $(HANDOFF_FROM)))" = $(CONFIG_NAME) ] \
+	  || { echo "HANDOFF_FROM $(HANDOFF_FROM) is not a build of $(CONFIG_NAME)"; exit 1; })
 	python3 flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)
 
-# One package for each grade, each with its own manifest.
+# One package for each grade, each with its own manifest. HANDOFF_FROM names
+# one grade's kept build, so it goes with a GRADES of one grade.
 handoff:
+	$(if $(and $(HANDOFF_FROM),$(filter-out 1,$(words $(GRADES)))),$(error HANDOFF_FROM needs GRADES set to one grade))
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff-grade || exit 1; done
 
 .PHONY: handoff handoff-grade handoff-sdc released-abutment

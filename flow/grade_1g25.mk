@@ -3,8 +3,10 @@
 export CLOCK_PERIOD_PS = 800.0
 
 # LIBRARIES
-# Setup repair may take SLVT cells on the paths that LVT and RVT cannot close
-# at 800 ps. Fill, decap, flops before repair and the clock tree stay LVT/RVT.
+# Synthesis maps to SLVT where a path needs it at 800 ps, in place of wider
+# adders and larger cells (flops stay LVT). After it, only setup repair may take
+# SLVT cells. Fill, decap, hold cells and the clock tree stay LVT and RVT.
+SYNTH_VTS             = LVT RVT SLVT
 export FLOW_VTS       = L R SL
 export SETUP_ONLY_VTS = SL
 
