@@ -36,6 +36,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +period_ns=0.8",
       "+test=sizes,ties,selection,random +seed=7",
       "+test=framing",
       "+test=regs",

@@ -40,7 +40,7 @@ set libraries {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123
 define_corners {*}$corners
 foreach corner $corners {
   set name [string toupper $corner]
-  foreach flavor {R L} {
+  foreach flavor {R L SL} {
     dict for {group ending} $libraries {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${name}_nldm_$ending
     }

@@ -29,11 +29,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the eight chains after global placement"
 
-# POWER
-[power]
-mode = "func"
-workload = "test=workload"
-
 # DROP-IN
 # Both grades take 1.1's place in the same column: their ports, pin shapes,
 # pin order and outline equal those of 1.1's final layout, whose frame

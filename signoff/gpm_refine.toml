@@ -19,6 +19,11 @@ sdc = ["constraints/gpm_refine_func.sdc"]
 name = "shift"
 sdc = ["constraints/gpm_refine_shift.sdc"]
 
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
+
 # TARGETS OF RELEASE 1.2
 # Ceilings from the estimate in the release notes (release 1.2, plan and estimate)
 [[goal]]

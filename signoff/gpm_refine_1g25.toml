@@ -19,6 +19,13 @@ sdc = ["constraints/gpm_refine_1g25_func.sdc"]
 name = "shift"
 sdc = ["constraints/gpm_refine_shift.sdc"]
 
+# POWER
+# The workload run at the grade's own period: the bench takes the first
+# +period_ns, so this run's clk_core toggles at 800 ps.
+[power]
+mode = "func"
+workload = "test=workload,period_ns=0.8"
+
 # TARGETS OF THE 1.25 GHZ GRADE
 # Beyond the limits' goals, from the estimate in the release notes (release
 # 1.3, plan and estimate of the 1.25 GHz grade).
