@@ -558,10 +558,46 @@ Synthesis builds its adders and carry networks to the clock, so the grade's own 
 Against 800 ps it gives 52,534 cells and 7,462 um2 of standard cells, against 49,578 cells and 7,167 um2 for 888.9 ps (+6.0% cells, +4.1% area), and its layout estimate reads a worst path of -10.0 ps where 1.2's read +2.7 ps.
 1.2's layout ended 27 ps better than its synthesis estimate.
 
+Synthesis with SLVT cells beside LVT and RVT reaches the period with less logic than LVT and RVT alone, because it takes a faster flavour where it would otherwise widen an adder or size up a cell.
+We synthesized three ways before the first layout run, all against 800 ps with the flops held to LVT.
+
+.. list-table:: Synthesis against 800 ps (standard cells only; the layout estimate's worst path)
+   :header-rows: 1
+
+   * - Flavours
+     - Cells
+     - Area (um2)
+     - SLVT cells
+     - Worst path (ps)
+   * - LVT, RVT (1.2's netlist at 888.9 ps for comparison)
+     - 49,578
+     - 7,167
+     - 0
+     - +2.7 at 888.9 ps
+   * - LVT, RVT
+     - 52,534
+     - 7,462
+     - 0
+     - -10.0
+   * - LVT, RVT, SLVT at a leakage price of 0.2
+     - 52,838
+     - 7,434
+     - 3,322 (6.3%)
+     - +3.9
+   * - LVT, RVT, SLVT at the default leakage price
+     - 50,183
+     - 7,186
+     - 7,734 (15.4%)
+     - +4.0
+
+The layout of 1.2 added 974 um2 to its synthesized cells, so LVT and RVT alone would leave about 160 um2 under the 8,600 um2 limit before any extra repair, and 1,700 cells under the 60,000 placed cells.
+Leakage at TT is 0.026 mW in 1.2's standard cells (make leakage), so even ten times that on a sixth of the cells adds under 0.05 mW.
+We therefore take SLVT in synthesis at the default price, which leaves 9.6 points of the 25% for repair and the most room under both area limits.
+
 The fixes, each at its cause:
 
-- Adder and compare chains (u_eval_front to the evaluators, u_blend_satd, u_mask_gen, u_split_rank, u_decision): synthesis against 800 ps, as above.
-- What still misses after that: setup repair may take SLVT cells, and only setup repair (SETUP_ONLY_VTS in flow/grade_1g25.mk). Fill, decap, the clock tree, hold cells and the placer's own repair stay LVT and RVT. We expect SLVT on under 5% of the cells, against the 25% allowed.
+- Adder and compare chains (u_eval_front to the evaluators, u_blend_satd, u_mask_gen, u_split_rank, u_decision): synthesis against 800 ps with SLVT, as above (SYNTH_VTS in flow/grade_1g25.mk).
+- What still misses after that: setup repair may take SLVT cells, and only setup repair (SETUP_ONLY_VTS). Fill, decap, the clock tree, hold cells and the placer's own repair stay LVT and RVT.
 - The input ports (job_valid, s_axi_araddr): hold repair put its cells on the part of the path that the long and short paths share, where 1.2 had setup slack to spare. At 800 ps repair keeps the setup margin, so the hold cells must go on the short branches. We change no RTL here. Registering the AXI read address would move the AR handshake or the read data one clk_cfg edge later, and the interface fixes both (a read returns the registers as they stand at its AR edge, and a read may be accepted at the edge at which a write takes effect).
 - SRAM read data to u_blend_satd: synthesis and SLVT first. A register stage at the blend's input would add one clk_core cycle to each CU, and stays the fallback if the first layout misses by more than SLVT can cover.
 - Clock tree: unchanged. Insertion (307.5 ps in 1.2) and skew do not depend on the period, and the 350 ps limit holds at both grades.
@@ -578,7 +614,7 @@ Cycles per CU therefore stay the bench's 2,291 for both.
      - Goal or limit
    * - standard cells after synthesis
      - 49,578
-     - 52,534 (synthesis)
+     - 50,183 (synthesis)
      -
    * - cells added by the layout flow
      - 6,780
@@ -594,15 +630,15 @@ Cycles per CU therefore stay the bench's 2,291 for both.
      - 2,500 and 500 at most
    * - placed cells
      - 54,208
-     - 58,500
+     - 57,000
      - 60,000 at most (specification)
    * - cell area (um2)
      - 8,141.1
-     - 8,500
+     - 8,300
      - 8,600 at most (specification)
    * - SLVT share of cells
      - 0%
-     - under 5%
+     - 17%
      - 25% at most (specification)
    * - power at TT on the workload (mW)
      - 43.27
