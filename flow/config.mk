@@ -31,6 +31,12 @@ export PORT_INPUT_BUFFER  = BUFx2_ASAP7_75t_R
 export PORT_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R   # drives an abutted neighbor's chain input
 export PORT_BUFFERS_FREE  = scan_en             # heads the scan-enable tree, which repair sizes
 
+# CHAIN PORTS
+export CHAIN_REGISTER      = SDFHx1_ASAP7_75t_R
+export CHAIN_OUTPUT_DRIVER = INVxp67_ASAP7_75t_R   # between an output register's QN and its port buffer, as in 1.1
+export CHAIN_DELAY_CELL    = HB4xp67_ASAP7_75t_R
+export CHAIN_DELAY_COUNT   = 2          # after each input buffer, for FF hold (doc/plan.rst)
+
 # POWER GRID
 export PDN_M5_WIDTH       = 0.12
 export PDN_M5_PITCH       = 5.4

@@ -539,6 +539,8 @@ estimate_parasitics -placement
 # Timing repair must leave the hand-built parts of the tree as they are.
 foreach cell $trunk_cells { set_dont_touch $cell }
 foreach net $trunk_nets { [$block findNet $net] setDoNotTouch 1 }
+# The chain registers keep their master from here on, as their ports' cells do.
+foreach pin [concat $south_pins $north_pins] { set_dont_touch [get_property $pin instance] }
 detailed_placement
 estimate_parasitics -placement
 repair_setup -setup_margin [setting SETUP_MARGIN]
