@@ -11,6 +11,11 @@ write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 write_verilog -remove_cells [setting PHYSICAL_CELLS] $out_dir/$design.v
 
+# CHAIN PORT CELLS
+# Detailed placement listed them, and no later stage may have changed them.
+set chain_record [file join [file dirname $out_dir] detail_place chain_cells.tsv]
+puts [exec $::env(PYTHON_EXE) scripts/chain_cells.py --record $chain_record --def $out_dir/$design.def]
+
 # EXTRACTION
 # The kit has one set of extraction rules, so every corner's SPEF holds the
 # same values; each is still read with its own -corner, so that no corner
