@@ -498,6 +498,37 @@ Sizes and margins
 - Port budgets. Chain ports have 311 ps outside the block, so each side keeps about 888.9 - 311 - 27 = 550 ps for its own launch or capture, including the spread of the clock tree at the chain registers.
 - Hold. Repair after the tree and on global routes keeps 5 ps at SS and FF. Run r15 compared FF hold on the global-route estimate with extraction at every endpoint under 60 ps: the estimate read 3.3 ps high at the 95th percentile, and at most 15.7 ps on an input port path. A last repair on the extracted routes (the eco stage) keeps 3 ps, because sign-off read FF hold 1.8 ps under the flow's extraction, and two abutted instances timed flat read the same hold as one alone (releases 1.0 and 1.1). Hold repair uses HB3xp67 and HB4xp67, which give more delay for their area than HB1xp67 and HB2xp67.
 
+Chain port cells
+~~~~~~~~~~~~~~~~
+
+Every chain port runs through cells of set masters that detailed placement names, places beside the pin and fixes, and that repair may not change (dont_touch on the cells and the nets between them).
+The registers are kept from the clock tree stage on, because a dont_touch register stops the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Cells from the pin
+     - Names
+   * - chain_s_valid, chain_s_data, chain_n_credit
+     - BUFx2, two HB4xp67, the gate that synthesis put in front of a valid or credit register, SDFHx1
+     - <port>_buffer, <port>_delay_1, <port>_delay_2
+   * - chain_n_valid, chain_n_data, chain_s_credit
+     - BUFx4, INVxp67, SDFHx1 (QN)
+     - <port>_buffer, <port>_inverter
+
+Bus indices become part of the name (chain_s_data[13] gives chain_s_data_13_buffer).
+Each port's cells and its register lie side by side in one run, so every port of a kind sees the same wires.
+The inverter drives the port buffer alone, and the register's other loads keep the inverter that synthesis gave them.
+The inverter is the INVxp67 of release 1.1, whose views the top was built against.
+
+The delay cells are set for FF hold.
+At FF the chain registers clock 35 ps after the reference pin of the input budget, with derates (197.1 against 162.4 ps), and with 8 ps of uncertainty and a hold time of -6 ps a path from the pin needs 37 ps.
+The pin and the BUFx2 give 13 ps.
+One HB4xp67 gives 34 to 36 ps and would leave about 10 ps. A fixed path gets no later repair, so we take two, which leave 44 ps on the worst chain input.
+At SS the two take about 220 ps, and the worst chain input keeps 236 ps of setup at 888.9 ps and 132 ps at 800 ps (the 1.25 GHz grade, on placement estimates after global routing).
+The final stage checks every listed cell's name, master, place and nets against the list that detailed placement writes (scripts/chain_cells.py).
+
 Power and clock
 ---------------
 
