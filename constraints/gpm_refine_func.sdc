@@ -32,6 +32,11 @@ set_clock_uncertainty -from clk_cfg -to clk_core -hold 58
 if {![info exists ::scan_free] || !$::scan_free} {
     # Functional mode holds scan shift off. Shift paths are timed in the shift mode.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The flow frees scan_en for hold repair only. Its setup belongs to the
+    # shift mode at 5 ns, and at the functional period the scan enable tree
+    # would take setup repair that no mode asks for.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ON-CHIP VARIATION

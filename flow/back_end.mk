@@ -123,7 +123,7 @@ $(ROUTE_DIR)/$(DESIGN_NAME).guide: $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb ;
 # EXTRACTION, FINAL TIMING AND GDS
 FINAL_DIR    = $(LAYOUT_DIR)/final
 FINAL_INPUTS = $(ECO_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk \
-               flow/corners.tcl flow/setup_vts.tcl flow/clock_figures.tcl flow/final.tcl flow/stream.py
+               flow/corners.tcl flow/setup_vts.tcl flow/clock_figures.tcl flow/final.tcl flow/stream.py scripts/chain_cells.py
 
 final: $(FINAL_DIR)/$(DESIGN_NAME).gds
 

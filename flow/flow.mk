@@ -74,7 +74,7 @@ $(PLACE_DIR)/$(DESIGN_NAME).odb: $(PLACE_DIR)/inputs.sha
 # REPAIR AND DETAILED PLACEMENT
 DETAIL_PLACE_DIR    = $(LAYOUT_DIR)/detail_place
 DETAIL_PLACE_INPUTS = $(PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk flow/load.tcl flow/setup_vts.tcl \
-                      flow/detail_place.tcl flow/picture.py
+                      flow/detail_place.tcl flow/chain_ports.tcl flow/picture.py
 
 detail_place: $(DETAIL_PLACE_DIR)/$(DESIGN_NAME).odb
 

@@ -10,6 +10,10 @@ SYNTH_VTS             = LVT RVT SLVT
 export FLOW_VTS       = L R SL
 export SETUP_ONLY_VTS = SL
 
+# FILL
+# Filler placement needs fillers of each implant that the rows hold, SLVT too.
+FILL_VTS = L R SL
+
 # CEILINGS
 # From the estimate in the release notes (release 1.3, plan and estimate of the
 # 1.25 GHz grade): make buffer-report and make power-breakdown fail over them.
