@@ -542,6 +542,11 @@ For each we summed the delay of the hold cells on its worst path.
      - -60.9
      - 0
      - position pipe fan-out and the rate times lambda product
+   * - u_eval_front -> u_eval_front, u_split_rank -> u_sequencer
+     - 6
+     - -11.3
+     - 0
+     - logic depth
    * - job_valid -> u_intake
      - 33
      - -48.8
@@ -590,7 +595,8 @@ We synthesized three ways before the first layout run, all against 800 ps with t
      - 7,734 (15.4%)
      - +4.0
 
-The layout of 1.2 added 974 um2 to its synthesized cells, so LVT and RVT alone would leave about 160 um2 under the 8,600 um2 limit before any extra repair, and 1,700 cells under the 60,000 placed cells.
+The layout of 1.2 added 974 um2 to its synthesized cells for 6,780 added cells (0.144 um2 a cell) and took out about 2,150 cells of synthesis.
+At that rate 8,000 added cells come to 1,150 um2, which with LVT and RVT alone gives 8,610 um2, over the 8,600 um2 limit, and with SLVT 8,340 um2.
 Leakage at TT is 0.026 mW in 1.2's standard cells (make leakage), so even ten times that on a sixth of the cells adds under 0.05 mW.
 We therefore take SLVT in synthesis at the default price, which leaves 9.6 points of the 25% for repair and the most room under both area limits.
 
@@ -599,7 +605,8 @@ The fixes, each at its cause:
 - Adder and compare chains (u_eval_front to the evaluators, u_blend_satd, u_mask_gen, u_split_rank, u_decision): synthesis against 800 ps with SLVT, as above (SYNTH_VTS in flow/grade_1g25.mk).
 - What still misses after that: setup repair may take SLVT cells, and only setup repair (SETUP_ONLY_VTS). Fill, decap, the clock tree, hold cells and the placer's own repair stay LVT and RVT.
 - The input ports (job_valid, s_axi_araddr): hold repair put its cells on the part of the path that the long and short paths share, where 1.2 had setup slack to spare. At 800 ps repair keeps the setup margin, so the hold cells must go on the short branches. We change no RTL here. Registering the AXI read address would move the AR handshake or the read data one clk_cfg edge later, and the interface fixes both (a read returns the registers as they stand at its AR edge, and a read may be accepted at the edge at which a write takes effect).
-- SRAM read data to u_blend_satd: synthesis and SLVT first. A register stage at the blend's input would add one clk_core cycle to each CU, and stays the fallback if the first layout misses by more than SLVT can cover.
+- SRAM read data to u_blend_satd: synthesis and SLVT first. A register stage at the blend's input would add one clk_core cycle to each CU and 512 flops (about 187 um2) to both grades. We take it only if this class still misses setup at SS after repair on global routes.
+- Clock skew on u_eval_front to the lanes: the launching registers clocked up to 45 ps after the capturing ones in 1.2. We leave the tree's skew bound (60 ps) as it is and let synthesis and repair close the class, because useful skew on one branch moves the insertion and the SRAM skew that the clock report holds.
 - Clock tree: unchanged. Insertion (307.5 ps in 1.2) and skew do not depend on the period, and the 350 ps limit holds at both grades.
 
 No RTL change is planned for the fast grade, so both grades build from release 1.2's RTL.
@@ -630,11 +637,11 @@ Cycles per CU therefore stay the bench's 2,291 for both.
      - 2,500 and 500 at most
    * - placed cells
      - 54,208
-     - 57,000
+     - 56,700
      - 60,000 at most (specification)
    * - cell area (um2)
      - 8,141.1
-     - 8,300
+     - 8,350
      - 8,600 at most (specification)
    * - SLVT share of cells
      - 0%
@@ -642,16 +649,16 @@ Cycles per CU therefore stay the bench's 2,291 for both.
      - 25% at most (specification)
    * - power at TT on the workload (mW)
      - 43.27
-     - 49.0
+     - 48.7
      - 51.5 at most
    * - energy per 16x16 CU at TT (nJ)
      - 88.1
-     - 89.8
+     - 89.3
      - 95 at most (specification)
 
 Power scales with the clock for every group but leakage, and leakage at TT is 0.80 mW of 43.27, nearly all of it the SRAM views' constant.
 The limits file scales the macros' assumed power to 1.56 and 1.22 mW (8.68 mW in all, 7.80 at 1.125 GHz).
-The instance power of 1.2 (35.47 mW) times 1.111 gives 39.4 mW, and the estimate adds 1 mW for the larger logic and repair.
+The instance power of 1.2 (35.47 mW) times 1.111 gives 39.4 mW, and the estimate adds 0.6 mW for the larger logic and repair, so the groups below sum to 40.0 mW and, with the macros' 8.68 mW, to 48.7 mW.
 Energy per CU is power times the bench's 2,291 cycles times 0.8 ns.
 The goal on power follows from the 95 nJ limit (51.8 mW at 2,291 cycles), less a margin.
 

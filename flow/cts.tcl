@@ -182,8 +182,12 @@ set buffers [lmap size {4 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_ $vt }
 # leaves built to that limit miss it once routed. A sink limit keeps the aim
 # at 4/5 of it; -max_slew instead builds deeper trees with fuller leaves.
 set gate_net [get_full_name [get_nets -of_objects [get_pins -of_objects $gate_root -filter "direction == output"]]]
+# No tree waits for a later one to spare hold cells. At 800 ps the builder made
+# every tree up to 53 ps later for that, which took clk_core's insertion past
+# 350 ps; hold repair mends those paths instead.
 clock_tree_synthesis -clk_nets [concat $tree_net $gate_net $gated_nets $cfg_net $cfg_gated_nets] \
-  -buf_list $buffers -root_buf $root_cell -max_skew [setting CTS_MAX_SKEW] -max_sink_slew [setting CTS_SINK_SLEW]
+  -buf_list $buffers -root_buf $root_cell -max_skew [setting CTS_MAX_SKEW] -max_sink_slew [setting CTS_SINK_SLEW] \
+  -no_tree_balance
 set_propagated_clock [all_clocks]
 foreach cell $trunk_cells { unset_dont_touch $cell }
 

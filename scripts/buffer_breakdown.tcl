@@ -276,6 +276,11 @@ set groups {
     {inputs}
     {outputs}
   }
+  {chain port cells, fixed} {
+    {port buffers}
+    {delay cells}
+    {output inverters}
+  }
   {hold buffers, by the source of the path} {
     {input ports}
     {chain ports}
@@ -328,6 +333,15 @@ foreach inst $added {
     }
     {^(clock_balance|chain_delay)\d+$} {
       lassign {{clock tree} {delay buffers of branch balance}} section row
+    }
+    {^chain_(s_valid|s_data_\d+|n_credit|n_valid|n_data_\d+|s_credit)_buffer$} {
+      lassign {{chain port cells, fixed} {port buffers}} section row
+    }
+    {^chain_(s_valid|s_data_\d+|n_credit)_delay_\d+$} {
+      lassign {{chain port cells, fixed} {delay cells}} section row
+    }
+    {^chain_(n_valid|n_data_\d+|s_credit)_inverter$} {
+      lassign {{chain port cells, fixed} {output inverters}} section row
     }
     {^input\d+$} {
       if {[reaches_port $inst INPUT]} {
