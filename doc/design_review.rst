@@ -6,6 +6,7 @@ Each finding below came with a failing case, and the plan carries its fix.
 A second reading of the plan added the later rows, and DR-12 and DR-13 were added after RTL freeze.
 DR-14 to DR-19 review the change of release 1.1, the RECORDS and ERRORS counters, against :doc:`interface` and the planned RTL.
 DR-20 to DR-30 review the recovery plan of release 1.2 (:doc:`release`) against the requirements, before its first layout run, and DR-31 to DR-37 the SRAM clock gates that 1.2 added after it, on the trial layout of run r17.
+DR-38 to DR-46 review the plan of release 1.3's 1.25 GHz grade and the changes to constraints, configuration and flow for two grades, before the first layout run at 800 ps.
 The last column names the bench run (``test=NAME`` in design.json), sign-off check or run record that covers the case, and says so where it does not exist yet.
 
 .. list-table::
@@ -202,3 +203,48 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - low
      - The netlist check of DR-32 requires scan_en on every SRAM gate's test enable. The integration notes say that SRAM contents are undefined after a scan test.
      - make sram-gate-check; sign-off timing in the shift mode.
+   * - DR-38
+     - The power run of the 1.25 GHz configuration would toggle clk_core at 888.9 ps. Sign-off appends +period_ns from design.json's first clock to every bench run, and both configurations shared one [power] workload, so power_mw, the energy goal and the IR drop of the fast grade could not be judged (sign-off wants the SDC's period within 1%).
+     - high
+     - design.json gains the run ``+test=workload +period_ns=0.8`` (the bench takes the first +period_ns), and [power] moves out of signoff/gpm_refine.common.toml into each configuration, the fast one naming ``test=workload,period_ns=0.8``.
+     - Bench check of signoff/gpm_refine_1g25.toml (17 of 17 runs pass, and the run's log reads a clk_core period of 0.8000 ns); sign-off power of the 1.25 GHz grade in the release run.
+   * - DR-39
+     - Hold cells of 1.2 sit on the segment that the port paths share at their endpoints (hold36216 and hold36336 before u_regs read_data[29], hold36147, hold36148 and hold36473 before u_intake in_data[78]), where at 800 ps the setup room is smaller than their delay. The plan gave no mechanism that moves them.
+     - high
+     - At FF the short paths are job_data into u_intake and the clk_core counters into the read multiplexer (58 ps of hold uncertainty between the clocks), not the address or job_valid paths. Hold repair walks back from the endpoint to the first driver whose loads keep setup slack, so at 800 ps it puts its cells on those branches. No RTL change, and the fallback is a flow step that pads the named branches.
+     - Global route and final of the 1.25 GHz layouts (runs r21 to r23): no setup miss on job_valid or s_axi_araddr endpoints, and hold met at FF; sign-off timing.
+   * - DR-40
+     - The plan's own figures put the cell area over the limit. 1.2 added 974 um2 for 6,780 cells, so 8,000 added cells on LVT and RVT synthesis (7,462 um2) give about 8,610 um2.
+     - high
+     - Synthesis of the fast grade maps to SLVT as well (7,186 um2, 50,183 cells), and the estimate states its area per added cell.
+     - doc/release.rst, plan of the 1.25 GHz grade; cell_area_um2 in sign-off of both grades.
+   * - DR-41
+     - Guards named in the plan were missing: no power goal in the fast configuration, no buffer ceilings of its own, no power ceilings by group anywhere, and the buffer report read no SLVT views, so SLVT cells had no arcs.
+     - medium
+     - power_mw at most 51.5 in signoff/gpm_refine_1g25.toml, BUFFER_CEILINGS and POWER_CEILINGS in flow/grade_1g25.mk, ``--ceilings`` in scripts/power_breakdown.py, SLVT views in scripts/buffer_breakdown.tcl.
+     - make power-breakdown (fails on 1.2's run with a 13.0 mW SRAM ceiling); make buffer-report of the 1.25 GHz layouts; signoff validate.
+   * - DR-42
+     - Once setup repair may take SLVT cells, its threshold-swap moves also reach flops and the cells of whole critical cones, and the plan's share of SLVT had no basis.
+     - medium
+     - SLVT flops, latches, clock gates and delay cells stay dont_use in setup repair as well (flow/setup_vts.tcl), and the share is measured at the final stage against 25%.
+     - make slvt-share on each 1.25 GHz layout (19.0% in run r22).
+   * - DR-43
+     - ``make handoff HANDOFF_FROM=DIR`` passed one kept build to both grades, so the fast grade's package could hold the 1.125 GHz layout with 800 ps constraints.
+     - medium
+     - HANDOFF_FROM needs GRADES of one grade, and a kept build's folder must carry the grade's configuration name.
+     - make -n handoff with HANDOFF_FROM and two grades stops; a 1.125 GHz folder given to the fast grade fails.
+   * - DR-44
+     - Fixing the chain port cells alone leaves the nets between them, the registers and the register's other loads to repair, and the clock-to-output arc still carries each grade's own insertion at the chain leaves.
+     - medium
+     - The chain port cells, their registers and the nets between them are fixed and dont_touch (flow/chain_ports.tcl, the registers again after the tree), and the final stage checks every cell, net and link against detailed placement's list (scripts/chain_cells.py). The register's QN net keeps its other loads (scan input), so the output arcs still spread by up to 37 ps at SS, and the arcs of the two grades differ by their chain leaves' insertion.
+     - scripts/chain_cells.py in the final stage (fails on a DEF with one delay cell moved one site, and on one with a delay cell's pin taken off its net); scripts/chain_arcs.py tables in the release notes.
+   * - DR-45
+     - The plan named the 45 ps of clock skew against u_eval_front to the lanes as a cause but kept the tree, and left the trigger of the SRAM-to-blend register stage unstated.
+     - medium
+     - The register stage is taken only if that class misses setup at SS after repair on global routes; the tree keeps its skew bound, because useful skew on one branch moves insertion and the SRAM skew.
+     - Setup by class at global route and final of the 1.25 GHz layouts (runs r21 to r23).
+   * - DR-46
+     - The release notes' arithmetic: the power groups summed to 40.0 mW, not 40.4; 1.2's placed cells are not its synthesized cells plus the added ones (the flow takes out about 2,150); six missing endpoints had no row in the class table.
+     - low
+     - Corrected in the plan and estimate of the 1.25 GHz grade.
+     - doc/release.rst.
