@@ -234,6 +234,24 @@ buffer-stages: global_route
 	  echo "$$stage: $$(grep 'added in all' $(OWN_DIR)/buffers/$$stage.txt)"; \
 	done
 
+# SETUP BY CLASS
+# Endpoints under CLASSES_BELOW ps of setup slack at SS, by the units of their
+# worst path's start and end. CLASSES_STAGE picks the layout: final (extracted),
+# or detail_place, cts or global_route on placement estimates.
+CLASSES_STAGE ?= final
+CLASSES_BELOW ?= 30
+CLASSES_DB = $(if $(filter final,$(CLASSES_STAGE)),$(FINAL_DIR)/$(DESIGN_NAME).odb,$(if $(filter global_route,$(CLASSES_STAGE)),$(ROUTE_DIR)/$(DESIGN_NAME)_global.odb,$(LAYOUT_DIR)/$(CLASSES_STAGE)/$(DESIGN_NAME).odb))
+
+path-classes: $(CLASSES_STAGE)
+	@mkdir -p $(OWN_DIR)/classes
+	CLASSES_DB=$(CLASSES_DB) CLASSES_SPEF=$(if $(filter final,$(CLASSES_STAGE)),$(SS_SPEF),estimate) \
+	  CLASSES_SDC=$(FUNC_SDC) CLASSES_BELOW=$(CLASSES_BELOW) CLASSES_OUT=$(OWN_DIR)/classes/$(CLASSES_STAGE).txt \
+	  $(PNR) scripts/path_classes.tcl > $(OWN_DIR)/classes/$(CLASSES_STAGE).log 2>&1 \
+	  || { tail -n 20 $(OWN_DIR)/classes/$(CLASSES_STAGE).log; exit 1; }
+	@cat $(OWN_DIR)/classes/$(CLASSES_STAGE).txt
+
+.PHONY: path-classes
+
 # HOLD CORRELATION
 # The global-route stage and the hold ECO (before its repair) each list the FF
 # hold of every endpoint under 60 ps; the margins in flow/back_end.mk rest on
