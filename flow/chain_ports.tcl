@@ -135,7 +135,7 @@ foreach bterm [$block getBTerms] {
     for {set index 1} {$index <= $delay_count} {incr index} {
       set delay [new_cell $delay_master ${base}_delay_$index]
       [input_pin $delay] connect $net
-      set net [new_net ${base}_delay_$index]
+      set net [new_net ${base}_delayed_$index]
       [output_pin $delay] connect $net
       lappend path $delay
     }
