@@ -13,6 +13,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--reference", required=True, help="view of the release to keep")
 parser.add_argument("--view", required=True, help="view of the new layout")
 parser.add_argument("--limit", type=float, default=10.0)
+parser.add_argument("--ranges", action="store_true",
+                    help="also print each view's range of every arc over the chain data bits")
 args = parser.parse_args()
 
 PIN = re.compile(r'^\s*pin\("?([^")]+)"?\)\s*\{')
@@ -76,6 +78,18 @@ for key in reference:
     kind = key[2]
     if kind not in worst or abs(difference) > abs(worst[kind][0]):
         worst[kind] = (difference, key[0], key[3])
+if args.ranges:
+    # The range of each arc over the 64 data bits of a bus, in each view
+    for name, found in (("reference", reference), ("view", view)):
+        spans = {}
+        for (pin, related, kind, table, _), value in found.items():
+            bus = re.sub(r"\[\d+\]$", "[*]", pin)
+            if bus == pin:
+                continue
+            low, high = spans.get((bus, kind, table), (value, value))
+            spans[(bus, kind, table)] = (min(low, value), max(high, value))
+        for (bus, kind, table), (low, high) in sorted(spans.items()):
+            print(f"{name:9s} {bus:16s} {kind:14s} {table:16s} {low:7.1f} to {high:7.1f} ps, spread {high - low:5.1f}")
 failed = False
 for kind, (difference, pin, table) in sorted(worst.items()):
     verdict = "pass" if abs(difference) <= args.limit else "FAIL"
