@@ -22,7 +22,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 1.125 GHz
+     - core clock, 1.125 GHz (1.25 GHz in the fast grade)
    * - clk_cfg
      - in
      - 1

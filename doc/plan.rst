@@ -3,6 +3,7 @@ gpm_refine implementation plan
 
 gpm_refine is the offset refinement engine for geometric partitioning (GPM) in our encoder.
 It is hardened as one ASAP7 macro of about 50,000 placed cells and six SRAM macros, clocked at 1.125 GHz, and the accelerator arrays it eight times per encoder core in north-south columns.
+A second speed grade at 1.25 GHz (clk_core at 800 ps) is built from the same RTL for the faster product, with the same ports, pins, outline, power grid and function. Each grade has its own constraints, settings and sign-off configuration.
 For each luma CU of 8x8 to 16x16 samples it takes a descriptor, the source block and 13 predictions per side from the job stream, scores the 16 shortlisted splits, refines the best eight with blended SATD, and sends one 64-bit record up the column's result chain.
 
 The block is one flat hardened level, named ``gpm_refine`` in the RTL, in signoff/ and in the limits.
@@ -378,11 +379,11 @@ Clocks, resets and modes
      - shift
    * - clk_core
      - clock port
-     - 888.9 ps
+     - 888.9 ps (1.25 GHz grade: 800 ps)
      - 5 ns
    * - clk_cfg
      - clock port, clk_core's source divided by two at the top, rising edges within 50 ps of clk_core's at the pins
-     - 1,777.8 ps
+     - 1,777.8 ps (1.25 GHz grade: 1,600 ps)
      - 5 ns
    * - rst_core_n
      - synchronous active-low reset of the clk_core domain
@@ -398,6 +399,7 @@ The top must deliver the rising edge of clk_cfg within 50 ps of that of clk_core
 Paths between the two clocks carry 50 ps more uncertainty for setup and hold, so that hold repair pads them against that window.
 Uncertainty is otherwise 27 ps for setup and 8 ps for hold on both clocks in both modes.
 In ``shift`` both clocks run at 200 MHz and scan_en is free, so shift and capture are both timed at 5 ns; in ``func`` scan_en is held at 0.
+The external delays are the same in picoseconds at both grades, because the neighbours, the west edge and the fabric are as far away.
 
 Resets
 ~~~~~~
