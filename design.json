@@ -42,8 +42,7 @@
       "+test=regs",
       "+test=chain,chain_block",
       "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=reset_both",
+      "+test=reset_cfg,reset_both",
       "+test=counters",
       "+test=counters_saturate",
       "+test=counters_reset_cfg",
