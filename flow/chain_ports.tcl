@@ -1,9 +1,10 @@
 # CHAIN PORT CELLS
 # Every chain port runs through cells of set masters with set names, placed
 # here and fixed, so that its timing arcs do not depend on what repair chooses.
-# An output is register QN, an inverter of its own and the port buffer. An
-# input is the port buffer, CHAIN_DELAY_COUNT delay cells for hold, any gate
-# that synthesis put in front of the register, and the register.
+# An output is register QN, an inverter of its own and the port buffer, with
+# a tap beside the register for every other load of QN. An input is the port
+# buffer, CHAIN_DELAY_COUNT delay cells for hold, any gate that synthesis put
+# in front of the register, and the register.
 set dbu [$block getDefUnits]
 set chain_cells {}
 set chain_nets {}
@@ -78,6 +79,7 @@ proc input_pin {inst} {
 
 set register_master [setting CHAIN_REGISTER]
 set driver_master [setting CHAIN_OUTPUT_DRIVER]
+set tap_master [setting CHAIN_TAP_CELL]
 set delay_master [setting CHAIN_DELAY_CELL]
 set delay_count [setting CHAIN_DELAY_COUNT]
 set chain_paths {}
@@ -97,6 +99,7 @@ foreach bterm [$block getBTerms] {
   $buffer rename ${base}_buffer
   lappend chain_cells $buffer
   lappend chain_nets $pin_net
+  set tail {}
 
   # INPUT: buffer, delays, gate, register
   if {[$bterm getIoType] eq "INPUT"} {
@@ -196,21 +199,44 @@ foreach bterm [$block getBTerms] {
     [output_pin $inverter] connect $net
     $buffer_input connect $net
     set path [list $buffer $inverter]
+
+    # The scan link and the logic that QN fed move behind a tap, so that
+    # their wires no longer load the port's arc. Scan ordering in the clock
+    # tree stage links the register's successor through the tap as well.
+    set tap [new_cell $tap_master ${base}_tap]
+    set tapped [odb::dbNet_create $block ${base}_tapped]
+    if {$tapped eq "NULL"} {
+      error "cannot make net ${base}_tapped"
+    }
+    $tapped setSigType SIGNAL
+    foreach iterm [$qn_net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getInst] eq $inverter} continue
+      $iterm disconnect
+      $iterm connect $tapped
+    }
+    foreach bterm [$qn_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $tapped
+    }
+    [input_pin $tap] connect $qn_net
+    [output_pin $tap] connect $tapped
+    lappend chain_nets $qn_net
+    set tail [list $tap]
   }
   if {[[$register getMaster] getName] ne $register_master} {
     $register swapMaster [chain_master $register_master]
   }
   lappend chain_registers $register
-  lappend chain_paths [list $port [$bterm getIoType] $path $register]
+  lappend chain_paths [list $port [$bterm getIoType] $path $register $tail]
 }
 puts "Chain ports: [llength $chain_paths], cells added and named: [llength $chain_cells]"
 
 
 # PLACEMENT IN THE CHAIN STRIPS
-# Each port's cells and its register go side by side in one run, buffer
-# first, in the free span nearest the pin and in the rows at the edge first,
-# so that every port of a kind sees the same wires. A row further in costs as
-# much as a micron along the edge.
+# Each port's cells, its register and any tap go side by side in one run,
+# buffer first, in the free span nearest the pin and in the rows at the edge
+# first, so that every port of a kind sees the same wires. A row further in
+# costs as much as a micron along the edge.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_cost $dbu
 foreach side {south north} {
@@ -302,12 +328,12 @@ proc place_run {side cells target} {
 
 set chain_paths [lsort -index 0 -dictionary $chain_paths]
 foreach entry $chain_paths {
-  lassign $entry port direction path register
+  lassign $entry port direction path register tail
   set side [expr {[string match chain_s_* $port] ? "south" : "north"}]
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set buffer_width [[[lindex $path 0] getMaster] getWidth]
-  place_run $side [concat $path [list $register]] [expr {$pin_x - $buffer_width / 2}]
+  place_run $side [concat $path [list $register] $tail] [expr {$pin_x - $buffer_width / 2}]
 }
 
 # DONT TOUCH

@@ -34,6 +34,7 @@ export PORT_BUFFERS_FREE  = scan_en             # heads the scan-enable tree, wh
 # CHAIN PORTS
 export CHAIN_REGISTER      = SDFHx1_ASAP7_75t_R
 export CHAIN_OUTPUT_DRIVER = INVxp67_ASAP7_75t_R   # between an output register's QN and its port buffer, as in 1.1
+export CHAIN_TAP_CELL      = BUFx2_ASAP7_75t_R     # beside an output register, for its other QN loads
 export CHAIN_DELAY_CELL    = HB4xp67_ASAP7_75t_R
 export CHAIN_DELAY_COUNT   = 2          # after each input buffer, for FF hold (doc/plan.rst)
 
