@@ -178,9 +178,30 @@ proc leaf_order {flops start} {
 }
 
 # STITCH
-# Every SI moves to the QN net of its new predecessor, and the first to the
-# chain's head net. Buffers that only fed
-# an old link are left without loads and go.
+# Every SI moves to the scan-out net of its new predecessor, and the first to
+# the chain's head net. Buffers that only fed an old link are left without
+# loads and go.
+
+# A chain output register's QN is kept to its port inverter and its tap, so
+# its successor links to the tap's output instead.
+proc scan_out_net {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {![$net isDoNotTouch]} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        return [$output getNet]
+      }
+    }
+  }
+  error "[$flop getName]: QN net [$net getName] is kept but has no tap"
+}
+
 proc restitch {head order} {
   set net $head
   set freed {}
@@ -192,7 +213,7 @@ proc restitch {head order} {
       $si connect $net
       lappend freed $old
     }
-    set net [[$flop findITerm QN] getNet]
+    set net [scan_out_net $flop]
   }
   return $freed
 }
@@ -205,7 +226,7 @@ proc remove_unloaded {nets} {
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $loads] > 0} continue
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} continue
+    if {$driver eq "NULL" || [$driver isDoNotTouch] || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} continue
     set input [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }] 0]
     set upstream [$input getNet]
     odb::dbInst_destroy $driver
