@@ -280,6 +280,7 @@ set groups {
     {port buffers}
     {delay cells}
     {output inverters}
+    {register taps}
   }
   {hold buffers, by the source of the path} {
     {input ports}
@@ -342,6 +343,9 @@ foreach inst $added {
     }
     {^chain_(n_valid|n_data_\d+|s_credit)_inverter$} {
       lassign {{chain port cells, fixed} {output inverters}} section row
+    }
+    {^chain_(n_valid|n_data_\d+|s_credit)_tap$} {
+      lassign {{chain port cells, fixed} {register taps}} section row
     }
     {^input\d+$} {
       if {[reaches_port $inst INPUT]} {
