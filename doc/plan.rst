@@ -514,13 +514,17 @@ The registers are kept from the clock tree stage on, because a dont_touch regist
      - BUFx2, two HB4xp67, the gate that synthesis put in front of a valid or credit register, SDFHx1
      - <port>_buffer, <port>_delay_1, <port>_delay_2
    * - chain_n_valid, chain_n_data, chain_s_credit
-     - BUFx4, INVxp67, SDFHx1 (QN)
-     - <port>_buffer, <port>_inverter
+     - BUFx4, INVxp67, SDFHx1 (QN), and a BUFx2 tap on QN
+     - <port>_buffer, <port>_inverter, <port>_tap
 
 Bus indices become part of the name (chain_s_data[13] gives chain_s_data_13_buffer).
 Each port's cells and its register lie side by side in one run, so every port of a kind sees the same wires.
-The inverter drives the port buffer alone, and the register's other loads keep the inverter that synthesis gave them.
-The inverter is the INVxp67 of release 1.1, whose views the top was built against.
+The inverter drives the port buffer alone.
+It is the INVxp67 of release 1.1, whose views the top was built against.
+The register's QN net is kept as well and joins only the register, the inverter and the tap, which sits beside the register.
+Every other load of QN (the scan input of the next flop and the logic that synthesis hung on the register) moves to the tap's output net, <port>_tapped.
+Scan ordering in the clock tree stage links a chain output register's successor to that net, so a long scan wire no longer loads the port's arc.
+With the tap, each clock-to-output arc of the 64 data bits varies by less than 7 ps at SS over the bus, against about 40 ps when the scan wire hung on QN.
 
 The delay cells are set for FF hold.
 At FF the chain registers clock 35 ps after the reference pin of the input budget, with derates (197.1 against 162.4 ps), and with 8 ps of uncertainty and a hold time of -6 ps a path from the pin needs 37 ps.
