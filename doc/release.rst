@@ -699,3 +699,15 @@ Chain ports in both grades
 Release 1.2's chain arcs moved against 1.1's because repair chose the cells in front of the output buffers and behind the input buffers.
 In 1.3 the flow builds each chain port from named cells of fixed masters, placed by script beside the pin and kept from every repair step: the inverter that drives each chain output's buffer, and the delay cells between each chain input's buffer and its register.
 The chain arcs of both grades are then set by these cells, and scripts/chain_arcs.py tabulates them against 1.1's and 1.2's at each corner.
+
+What changed
+~~~~~~~~~~~~
+
+The RTL and the bench are release 1.2's. Both grades changed in the flow:
+
+- Each grade synthesizes against its own constraints, so synthesis sizes its adders and carry networks to the grade's period. The 1.25 GHz grade maps to SLVT as well where a path needs it, with flops held to LVT (flow/grade_1g25.mk).
+- After synthesis only setup repair may take SLVT cells, and never SLVT flops, latches, clock gates or delay cells (flow/setup_vts.tcl). Fill and decap include SLVT fillers where SLVT cells stand, because filler placement needs a filler for every implant in the rows.
+- The flow frees scan_en for hold repair, and setup from scan_en is left to the shift mode at 5 ns. At 800 ps the scan enable tree had led the worst setup endpoints at global route (run r21).
+- Clock trees do not wait for one another to spare hold cells. At 800 ps the tree builder made every tree up to 53 ps later for that (run r22).
+- Every chain port runs through named cells of fixed masters, placed by script beside the pin and kept from every repair step (flow/chain_ports.tcl): the port buffer, two HB4xp67 delay cells behind each input, an INVxp67 between each output register and its buffer, and a BUFx2 tap that takes the output register's other loads, scan input included. The registers keep their SDFHx1 master. The final stage checks every cell, net and link against detailed placement's list (scripts/chain_cells.py).
+- Two reset tests share one bench run, so that the workload run at 0.8 ns keeps the count at 12. The 1.25 GHz configuration takes its power from that run.

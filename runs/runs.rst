@@ -251,3 +251,80 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,141
      - 54,208
      - :doc:`r20_release`
+   * - r21
+     - f268e70 (content, run from the working tree)
+     - 1.25 GHz to global route; routing stopped at filler placement (DPL-0050)
+     - -1.8 (GR)
+     - -4.4
+     - +5.1 (GR)
+     - 0
+     - not reached
+     - 
+     - 56,733 (GR)
+     - :doc:`r21_fast_grade`
+   * - r22
+     - 5f198a8
+     - both grades to final; 1.25 GHz insertion 388.3 ps in the final report (trees waiting for hold)
+     - +15.7 / +9.8 (flow)
+     - 0
+     - +5.1 / +9.4 (flow)
+     - 0
+     - 0
+     - 
+     - 55,471 / 54,208
+     - :doc:`r21_fast_grade`
+   * - r23
+     - 56866b6
+     - both grades to final; 1.25 GHz insertion 335.9 ps (clock report)
+     - +14.9 / +9.8 (flow)
+     - 0
+     - +5.9 / +9.4 (flow)
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`r21_fast_grade`
+   * - r24
+     - 8b76c58
+     - first whole sign-off of both grades, stopped: net and instance of one name
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r21_fast_grade`
+   * - r25
+     - ea988fe
+     - both grades to final again; structure, crossings, frozen, sdc, exceptions pass
+     - +14.9 / +9.8 (flow)
+     - 0
+     - +5.9 / +9.4 (flow)
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`r21_fast_grade`
+   * - r26
+     - ea988fe
+     - whole sign-off, 1.125 GHz: every check that ran passed but design (13 bench runs, at most 12); stopped in drc
+     - met (sign-off slack check passed)
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`r21_fast_grade`
+   * - r27
+     - cc7dea0
+     - whole sign-off of both grades with --record: SIGNOFF PASS on each (29 checks), every own measurement passes
+     - +18.3 (1.25 GHz) / +23.9 (1.125 GHz)
+     - 0
+     - +6.5 / +7.8 (FF)
+     - 0
+     - 0
+     - 8,156 / 8,152
+     - 55,450 / 54,753
+     - runs/r27_signoff.txt

@@ -1,17 +1,17 @@
 name,figure,value
 gpm_refine,bench_cu_cycles,2291
-gpm_refine,cell_area_um2,8141.09
+gpm_refine,cell_area_um2,8151.63
 gpm_refine,core_area_um2,30934.8
 gpm_refine,die_area_um2,32517.4
 gpm_refine,excepted_endpoints,0
 gpm_refine,exceptions,1
-gpm_refine,hold_slack_ns,0.008915
+gpm_refine,hold_slack_ns,0.007763
 gpm_refine,period_ns,0.8889
-gpm_refine,power_mw,43.2664
-gpm_refine,setup_slack_ns,0.030156
+gpm_refine,power_mw,43.6116
+gpm_refine,setup_slack_ns,0.023938
 gpm_refine,synth_cells,49572
 gpm_refine,timed_endpoints,49450
-gpm_refine,wire_length_um,423356
+gpm_refine,wire_length_um,431484
 gpm_refine-eco,bench_cu_cycles,2291
 gpm_refine-eco,cell_area_um2,8599.9
 gpm_refine-eco,core_area_um2,30934.8
@@ -25,3 +25,17 @@ gpm_refine-eco,setup_slack_ns,0.025455
 gpm_refine-eco,synth_cells,49692
 gpm_refine-eco,timed_endpoints,49432
 gpm_refine-eco,wire_length_um,439518
+gpm_refine_1g25,bench_cu_cycles,2291
+gpm_refine_1g25,cell_area_um2,8155.95
+gpm_refine_1g25,core_area_um2,30934.8
+gpm_refine_1g25,cu_energy_nj,88.8113
+gpm_refine_1g25,die_area_um2,32517.4
+gpm_refine_1g25,excepted_endpoints,0
+gpm_refine_1g25,exceptions,1
+gpm_refine_1g25,hold_slack_ns,0.006528
+gpm_refine_1g25,period_ns,0.8
+gpm_refine_1g25,power_mw,48.4566
+gpm_refine_1g25,setup_slack_ns,0.0183
+gpm_refine_1g25,synth_cells,50177
+gpm_refine_1g25,timed_endpoints,49450
+gpm_refine_1g25,wire_length_um,425451
