@@ -227,7 +227,7 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - Once setup repair may take SLVT cells, its threshold-swap moves also reach flops and the cells of whole critical cones, and the plan's share of SLVT had no basis.
      - medium
      - SLVT flops, latches, clock gates and delay cells stay dont_use in setup repair as well (flow/setup_vts.tcl), and the share is measured at the final stage against 25%.
-     - make slvt-share on each 1.25 GHz layout (19.0% in run r22).
+     - make slvt-share on each 1.25 GHz layout (19.0% in run r22, 19.76% in run r27, limit 25%).
    * - DR-43
      - ``make handoff HANDOFF_FROM=DIR`` passed one kept build to both grades, so the fast grade's package could hold the 1.125 GHz layout with 800 ps constraints.
      - medium
@@ -236,8 +236,8 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
    * - DR-44
      - Fixing the chain port cells alone leaves the nets between them, the registers and the register's other loads to repair, and the clock-to-output arc still carries each grade's own insertion at the chain leaves.
      - medium
-     - The chain port cells, their registers and the nets between them are fixed and dont_touch (flow/chain_ports.tcl, the registers again after the tree), and the final stage checks every cell, net and link against detailed placement's list (scripts/chain_cells.py). The register's QN net keeps its other loads (scan input), so the output arcs still spread by up to 37 ps at SS, and the arcs of the two grades differ by their chain leaves' insertion.
-     - scripts/chain_cells.py in the final stage (fails on a DEF with one delay cell moved one site, and on one with a delay cell's pin taken off its net); scripts/chain_arcs.py tables in the release notes.
+     - The chain port cells, their registers and the nets between them are fixed and dont_touch (flow/chain_ports.tcl, the registers again after the tree), and the final stage checks every cell, net and link against detailed placement's list (scripts/chain_cells.py). A fixed tap on each output register's QN takes its other loads, and the scan chains are stitched through it, so the clock-to-output arcs of the 64 bits lie within 6.4 ps of each other in each timing group at SS (run r27). The arcs of the two grades differ by their chain leaves' insertion (about 24 ps at SS).
+     - scripts/chain_cells.py in the final stage (fails on a DEF with one delay cell moved one site, on one with a delay cell's pin taken off its net, and on one with a scan input moved back onto a register's QN); scripts/chain_arcs.py --ranges tables in the release notes (run r27).
    * - DR-45
      - The plan named the 45 ps of clock skew against u_eval_front to the lanes as a cause but kept the tree, and left the trigger of the SRAM-to-blend register stage unstated.
      - medium

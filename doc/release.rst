@@ -711,3 +711,306 @@ The RTL and the bench are release 1.2's. Both grades changed in the flow:
 - Clock trees do not wait for one another to spare hold cells. At 800 ps the tree builder made every tree up to 53 ps later for that (run r22).
 - Every chain port runs through named cells of fixed masters, placed by script beside the pin and kept from every repair step (flow/chain_ports.tcl): the port buffer, two HB4xp67 delay cells behind each input, an INVxp67 between each output register and its buffer, and a BUFx2 tap that takes the output register's other loads, scan input included. The registers keep their SDFHx1 master. The final stage checks every cell, net and link against detailed placement's list (scripts/chain_cells.py).
 - Two reset tests share one bench run, so that the workload run at 0.8 ns keeps the count at 12. The 1.25 GHz configuration takes its power from that run.
+
+Chain arcs of 1.3
+~~~~~~~~~~~~~~~~~
+
+The chain data arcs of both grades now lie within 3 ps of each other over the 64 bits on the input side, and within 6.4 ps in each timing group of the clock-to-output arcs (scripts/chain_arcs.py --ranges on the views of run r27).
+The table gives each arc's range over the bits in its rising timing group.
+The two grades differ by the insertion at their chain leaves, about 24 ps at SS, and 1.1 and 1.2 spread by 39 to 136 ps because repair chose their cells.
+Every chain path meets the 311 ps budgets in both grades, and the abutment check reads views and flat timing within 1.1 ps.
+
+.. list-table:: Chain data arcs over the 64 bits, first table entry (ps)
+   :header-rows: 1
+
+   * - Corner, arc
+     - 1.1 (r14)
+     - 1.2 (r20)
+     - 1.3 at 1.125 GHz
+     - 1.3 at 1.25 GHz
+   * - SS, input hold, rise
+     - 92.3 to 167.1
+     - 145.4 to 184.6
+     - 137.0 to 139.7
+     - 163.1 to 165.8
+   * - SS, input setup, rise
+     - -94.3 to -12.3
+     - -110.1 to -64.4
+     - -53.5 to -50.8
+     - -76.7 to -74.1
+   * - SS, clock to output, rise
+     - 411.5 to 547.1
+     - 443.1 to 544.5
+     - 430.3 to 456.6
+     - 454.3 to 481.1
+   * - TT, input hold, rise
+     - 90.9 to 136.7
+     - 125.8 to 150.9
+     - 117.1 to 119.5
+     - 136.4 to 138.8
+   * - TT, input setup, rise
+     - -87.8 to -35.5
+     - -98.5 to -69.3
+     - -61.3 to -59.2
+     - -78.5 to -76.5
+   * - TT, clock to output, rise
+     - 298.7 to 386.4
+     - 322.4 to 385.6
+     - 315.0 to 332.6
+     - 332.7 to 350.6
+   * - FF, input hold, rise
+     - 88.7 to 120.8
+     - 113.3 to 129.9
+     - 105.9 to 108.4
+     - 121.1 to 123.3
+   * - FF, input setup, rise
+     - -79.5 to -45.3
+     - -89.5 to -69.9
+     - -60.2 to -58.2
+     - -73.7 to -71.8
+   * - FF, clock to output, rise
+     - 234.5 to 294.2
+     - 253.7 to 297.0
+     - 248.7 to 262.2
+     - 262.4 to 276.1
+
+How it was built and signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r27 signed off both grades in the working checkout (``make signoff SIGNOFF_FLAGS=--record``, commit cc7dea0, recorded in 1916cae): SIGNOFF PASS on each configuration with 29 checks, and every own measurement passed.
+The runs that led there, with the paths by class before and after, are in runs/r21_fast_grade.rst.
+
+Figures of 1.3
+~~~~~~~~~~~~~~
+
+.. list-table:: Run r27 (sign-off and own measurements)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 at 1.25 GHz
+     - 1.3 at 1.125 GHz
+     - 1.2 (r19)
+   * - setup slack, func, SS / TT / FF (ps)
+     - +18.3 / +152.0 / +214.1
+     - +23.9 / +217.6 / +286.1
+     - +30.2 / +202.9 / +284.5
+   * - hold slack, func and shift, SS / TT / FF (ps)
+     - +21.0 / +11.4 / +6.5
+     - +25.8 / +13.4 / +7.8
+     - +27.0 / +15.7 / +8.9
+   * - synthesized cells
+     - 50,177
+     - 49,572
+     - 49,572
+   * - cells added by the layout flow, of which setup repair
+     - 6,933, 3,061
+     - 6,816, 2,406
+     - 6,780, 3,141
+   * - hold cells, of which on scan shift paths
+     - 1,843, 92
+     - 1,799, 94
+     - 1,623, 58
+   * - placed cells
+     - 55,450
+     - 54,753
+     - 54,208
+   * - cell area (um2)
+     - 8,155.9
+     - 8,151.6
+     - 8,141.1
+   * - SLVT share of cells
+     - 19.76%
+     - 0%
+     - 0%
+   * - power at TT on the workload (mW)
+     - 48.46
+     - 43.61
+     - 43.27
+   * - energy per 16x16 CU at TT (nJ, power times 2,291 cycles times the period)
+     - 88.8
+     - 88.8
+     - 88.1
+   * - leakage at TT, in all and in standard cells (mW)
+     - 0.886, 0.113
+     - 0.797, 0.024
+     - 0.799, 0.026
+   * - leakage at SS, in all and in standard cells (mW)
+     - 1.540, 0.767
+     - 1.010, 0.237
+     - 1.030, 0.257
+   * - clk_core insertion, skew at SS (clock report, ps)
+     - 335.2, 49.5
+     - 320.0, 66.0
+     - 307.5, 43.0
+   * - south chain registers against north (ps)
+     - -11.8 to -13.8
+     - -12.0 to -14.1
+     - -9.4 to -11.2
+   * - clock-tree slew at SS (ps)
+     - 46.2
+     - 46.6
+     - 49.2
+   * - static IR drop, worse rail, at the assumed strap offset
+     - 1.77%
+     - 1.36%
+     - 1.42%
+   * - abutment, views against flat, SS / TT / FF (ps); chain-net slew at SS
+     - 1.1 / 0.5 / 0.6; 31.1
+     - 1.0 / 0.4 / 0.6; 31.6
+     - 1.1 / 0.5 / 0.6; 24.8
+   * - worst hold of two abutted instances flat at FF, against one alone (ps)
+     - 6.6, the same
+     - 8.0, the same
+     - 9.0, the same
+
+The energy per CU is nearly the same at both clocks, because nearly all of the power is switching and internal power, which a CU spends once whatever the clock.
+SLVT costs 0.09 mW of leakage at TT and 0.53 mW at SS in the fast grade.
+The 1.125 GHz grade's tree spends skew on purpose (66 ps, within 80), and its chain branches came out about 20 ps later against the core once the chain taps stood beside the registers.
+
+.. list-table:: Estimate of the 1.25 GHz grade against run r27
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Result
+     - Goal or limit
+   * - cells added by the layout flow, of which setup repair
+     - 8,000, 4,200
+     - 6,933, 3,061
+     - 9,000
+   * - hold cells, of which on scan shift paths
+     - 1,900, 100
+     - 1,843, 92
+     - 2,500, 500
+   * - placed cells
+     - 56,700
+     - 55,450
+     - 60,000
+   * - cell area (um2)
+     - 8,350
+     - 8,155.9
+     - 8,600
+   * - SLVT share
+     - 17%
+     - 19.76%
+     - 25%
+   * - power at TT (mW)
+     - 48.7
+     - 48.46
+     - 51.5
+   * - energy per CU (nJ)
+     - 89.3
+     - 88.8
+     - 95
+
+.. list-table:: Power at TT on the workload by group (make power-breakdown, run r27, mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.3 at 1.25 GHz (ceiling)
+     - 1.3 at 1.125 GHz
+     - 1.2 (r19)
+   * - SRAM macros (Liberty)
+     - 14.42 (15.0)
+     - 13.07
+     - 13.06
+   * - flip-flops
+     - 13.86 (14.5)
+     - 12.41
+     - 12.49
+   * - clock tree and gates
+     - 5.54 (5.8)
+     - 5.39
+     - 4.90
+   * - combinational logic
+     - 5.38 (6.3)
+     - 4.61
+     - 4.58
+   * - hold cells, repair and port buffers
+     - 0.58 (1.0)
+     - 0.33
+     - 0.43
+   * - assumed power of the six macros (limits file)
+     - 8.68
+     - 7.80
+     - 7.80
+   * - power of the run
+     - 48.46
+     - 43.61
+     - 43.27
+
+What rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Power, energy and the IR drop rest on the SRAM views, which are typical-only and charge every clock edge (DR-34), and on the limits file's assumed macro power.
+- The fast grade's power is taken from the workload run at 0.8 ns, the same bench with the faster clock.
+- Hold into the SRAM inputs is met against the views' constant 50 ps, as in 1.2.
+
+Open
+~~~~
+
+- The chain arcs differ between the grades by their chain leaves' insertion, and from 1.1's and 1.2's by their spread. Each grade's own views give its arcs, and a column of one grade meets the budgets by sign-off and the abutment check. A column that mixes grades or releases was not timed flat.
+- The clock-to-output arcs of the chain_n_data bits still differ by the two timing groups of each pin (about 19 ps at SS), which the tables of the view keep apart.
+- The 1.125 GHz grade's skew rose from 43.0 to 66.0 ps, within the 80 ps limit.
+- As in 1.2: three unreachable mutant survivors, make equiv-1v1 as a diagnosis, and no SRAM layout in the kit.
+
+Figures of earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run r14)
+     - 1.0 (run r10)
+   * - sign-off verdict
+     - PASS, and PASS with --release
+     - PASS, and PASS with --release
+   * - cells added by the layout flow
+     - 13,673
+     - 13,393
+   * - placed cells
+     - 62,090
+     - 61,170
+   * - hold cells, of which on scan shift paths
+     - 6,359, 4,262
+     - 6,196, 4,262
+   * - cell area (um2)
+     - 8,600
+     - 8,515
+   * - power at TT on the workload (mW)
+     - 50.5
+     - 50.3
+   * - cycles between 16x16 records
+     - 2,291
+     - 2,291
+   * - setup slack, func, SS / TT / FF (ps)
+     - +25.5 / +203.7 / +277.2
+     - +25.5 / +204.0 / +276.9
+   * - hold slack, func and shift, SS / TT / FF (ps)
+     - +46.2 / +29.7 / +18.1
+     - +45.2 / +28.9 / +18.1
+   * - synthesized cells
+     - 49,692
+     - 49,403
+   * - SLVT share of cells
+     - 0%
+     - 0%
+   * - clk_core insertion, skew at SS (ps)
+     - 298.0, 48.1
+     - 298.0, 48.1
+   * - south chain registers against north (ps)
+     - -10.3 to -11.9
+     - -10.3 to -11.8
+   * - clock-tree slew at SS (ps)
+     - 46.9
+     - 44.6
+   * - static IR drop, worse rail
+     - 1.58%
+     - 1.60%
+   * - abutment, views against flat, SS / TT / FF (ps); chain-net slew at SS
+     - 1.1 / 0.5 / 0.5; 21.6
+     - 0.7 / 0.5 / 0.5; 21.6
+   * - worst hold of two abutted instances flat at FF, against one alone (ps)
+     - 20.2, the same
+     - 19.9, the same
