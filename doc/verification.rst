@@ -179,6 +179,38 @@ Two own checks stand where the equivalence checker cannot, since it compares the
 The two branches that 1.2 no longer reaches are the idle branches of the SRAM models, which a gated macro never sees, because its clock does not run while ce_in is low.
 The three survivors are the unreachable ones of 1.0.
 
+Release 1.3: two speed grades
+-----------------------------
+
+Release 1.3 keeps 1.2's RTL and bench, so one bench serves both grades.
+The bench run list gains ``+test=workload +period_ns=0.8``, the workload at the 1.25 GHz grade's period, from which that grade's sign-off takes its power (the bench takes the first +period_ns it is given).
+To stay within sign-off's twelve runs, reset_cfg and reset_both share one run, which the bench allows by a comma-separated test list.
+Both configurations pass the bench (16 items) and the gate-level runs of their own synthesized and final netlists (run r27), and the idle-edge bench passes all twelve runs on the 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.3, both grades (run r27)
+   * - lines covered
+     - 90%
+     - 99.7%
+   * - branches covered
+     - 90%
+     - 98.9%
+   * - mutants caught, all modules
+     - 26 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 18 of 20
+
+Two own checks came with the grades:
+
+- scripts/chain_cells.py, in the final stage, checks every fixed chain port cell's master, name and place, the exact pins of every protected net, and that each output inverter and tap stands on its register's QN. It fails on a DEF with one delay cell moved one site, on one with a delay cell's pin taken off its net, and on one with a scan input moved back onto a register's QN.
+- ``make power-breakdown`` fails over the grade's power ceilings by group; it fails on release 1.2's run with a 13.0 mW ceiling on the SRAM macros.
+
 Own checks
 ----------
 
