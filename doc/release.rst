@@ -779,6 +779,8 @@ How it was built and signed off
 
 Run r27 signed off both grades in the working checkout (``make signoff SIGNOFF_FLAGS=--record``, commit cc7dea0, recorded in 1916cae): SIGNOFF PASS on each configuration with 29 checks, and every own measurement passed.
 The runs that led there, with the paths by class before and after, are in runs/r21_fast_grade.rst.
+The release run r28 cloned 1916cae (tag v1.3) into a new folder with an empty build folder and ran ``make signoff SIGNOFF_FLAGS=--release``, which runs ``signoff run`` with --release on both configurations, then ``make ir-offsets`` and ``make handoff``.
+Both verdicts were SIGNOFF PASS with 30 checks including the record, every own measurement passed, the drop at the seven other strap offsets stayed within 1.40% (1.125 GHz) and 1.77% (1.25 GHz), and every figure equals r27's (runs/r28_release.rst).
 
 Figures of 1.3
 ~~~~~~~~~~~~~~
@@ -850,10 +852,10 @@ Figures of 1.3
      - 46.2
      - 46.6
      - 49.2
-   * - static IR drop, worse rail, at the assumed strap offset
-     - 1.77%
-     - 1.36%
-     - 1.42%
+   * - static IR drop, worse rail, at the assumed strap offset; worst of the seven other offsets (r28)
+     - 1.77%; 1.77%
+     - 1.36%; 1.40%
+     - 1.42%; 1.44%
    * - abutment, views against flat, SS / TT / FF (ps); chain-net slew at SS
      - 1.1 / 0.5 / 0.6; 31.1
      - 1.0 / 0.4 / 0.6; 31.6

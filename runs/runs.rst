@@ -328,3 +328,14 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,156 / 8,152
      - 55,450 / 54,753
      - runs/r27_signoff.txt
+   * - r28
+     - 1916cae
+     - release 1.3: clean clone, make signoff SIGNOFF_FLAGS=--release (PASS on both configurations, 30 checks each with the record), every own measurement passes, IR at the seven other offsets within 1.40% and 1.77%, both hand-off packages built
+     - +18.3 (1.25 GHz) / +23.9 (1.125 GHz)
+     - 0
+     - +6.5 / +7.8 (FF)
+     - 0
+     - 0
+     - 8,156 / 8,152
+     - 55,450 / 54,753
+     - :doc:`r28_release`

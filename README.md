@@ -30,7 +30,7 @@ runs/units_r28_1g25.png and runs/units_r28_1g125.png are the two grades at full 
 | clk_core skew at SS, SRAM clock pins included | 80 ps | 49.5 ps | 66.0 ps | 43.0 ps |
 | south chain registers against north | 0 to -25 ps | -11.8 to -13.8 ps | -12.0 to -14.1 ps | -9.4 to -11.2 ps |
 | clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.2 ps | 46.6 ps | 49.2 ps |
-| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.77%; IR_1G25_OFFSETS | 1.36%; IR_1G125_OFFSETS | 1.42%; 1.44% |
+| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.77%; 1.77% (r28) | 1.36%; 1.40% (r28) | 1.42%; 1.44% (r20) |
 | abutment, views against flat timing, SS / TT / FF | 10 ps | 1.1 / 0.5 / 0.6 ps | 1.0 / 0.4 / 0.6 ps | 1.1 / 0.5 / 0.6 ps |
 | chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 31.1 ps | 31.6 ps | 24.8 ps |
 | worst hold of two abutted instances flat at FF, against one alone | | 6.6 ps, the same | 8.0 ps, the same | 9.0 ps, the same |
@@ -43,7 +43,9 @@ The figures of 1.1 and 1.0 are in doc/release.rst.
 
 Release 1.3 is commit 1916cae (tag v1.3), both grades from one RTL and one flow.
 Run r27 signed off both grades in the working checkout and recorded their figures (runs/r27_signoff.txt).
-RELEASE_RUN_PARAGRAPH
+The release run r28 cloned 1916cae into a new folder with an empty build folder and ran `make signoff SIGNOFF_FLAGS=--release`, which runs `signoff run` with --release on both configurations (SIGNOFF PASS on each, 30 checks with the record, every own measurement passing), `make ir-offsets` (within 1.40% and 1.77% at every offset) and `make handoff` (12 files and a manifest for each grade), with figures equal to r27's (runs/r28_release.rst, runs/r28_signoff.txt).
+CI passed on a clean clone of c5e346c, which differs from 1916cae only in notes, with an empty HOME in 9 minutes 23 seconds while the release run used the machine.
+The commits after 1916cae add the records of r28, the pictures, the pin table and the notes; none changes what the build reads.
 tb/pending, the list of open sign-off items, is empty.
 doc/release.rst gives the plan and estimate of the fast grade, what changed and why, the paths by class before and after, the chain arcs, power by group and leakage, what rests on estimates and what is open; runs/r21_fast_grade.rst has the runs that led there.
 
