@@ -490,7 +490,7 @@ Open
 Release 1.3
 -----------
 
-Release 1.3 adds a 1.25 GHz speed grade beside the 1.125 GHz part, which stays the main product.
+Release 1.3 is commit 1916cae (tag v1.3), signed off by the release run r28. It adds a 1.25 GHz speed grade beside the 1.125 GHz part, which stays the main product.
 Both grades come from one RTL and one flow, each with its own settings (flow/grade_1g125.mk, flow/grade_1g25.mk), constraints, build folder and sign-off configuration (signoff/gpm_refine.toml, signoff/gpm_refine_1g25.toml).
 The fast grade takes 1.2's slot in the same column, so ports, pin shapes, pin order, outline, power grid and function stay 1.2's, and every external delay stays in picoseconds (chain 311 ps, west edge 356 ps, AXI4-Lite 978 ps of the 1,600 ps clk_cfg period).
 
