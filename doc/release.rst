@@ -1016,3 +1016,156 @@ Figures of earlier releases
    * - worst hold of two abutted instances flat at FF, against one alone (ps)
      - 20.2, the same
      - 19.9, the same
+
+Release 1.4
+-----------
+
+Release 1.4 puts planned spare cells into the base layout of both grades and proves them with a metal-only ECO on that base.
+The 1.4 base has the function of 1.3, ID 0x47504D02 included, and is rebuilt by ``make`` from the base RTL and scripts.
+The ECO adds STATUS bit 1 (BUSY) and changes ID to 0x47504D03, in both grades from one patch in eco/ (:doc:`interface`).
+The base layers of each grade (every cell and its place, fill included) stay exactly as in the 1.4 base, and only metal and via masks change.
+
+Spare plan
+~~~~~~~~~~
+
+We wrote this plan before the first layout run with spares.
+It sizes the spares from the changes that a block like this needs late, and the first user of the plan is the BUSY and ID change.
+
+.. list-table:: Late changes and the spares they take
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Cells
+   * - a register bit or its decode (a new status or control bit, a changed constant)
+     - u_regs, u_counters
+     - a flop on clk_cfg, 4 to 6 gates for a 10-bit address compare, an AO22 per read-data bit
+   * - a control term (a condition in a state machine, a stall, a qualifier)
+     - u_sequencer, u_decision, u_intake
+     - 2 to 4 gates (NAND, NOR, AOI, OAI), sometimes a flop
+   * - a chain or credit term (a valid or credit qualifier, one more count condition)
+     - u_chain at its south and north registers
+     - 2 to 4 gates, one XOR for a counter bit
+   * - a hold or slew fix found after tape-in
+     - any unit
+     - an HB1xp67 or a BUFx2
+   * - a constant changed from 0 to 1
+     - anywhere
+     - a TIEHIx1
+
+One cluster covers one such change with room for a second.
+It has 19 cells, all RVT: NAND2xp5 (2), NOR2xp33 (2), NAND3xp33, NOR3xp33, AOI21xp5, OAI21xp5, AOI22xp5, INVx1 (2), BUFx2, XOR2xp5, AO22x1, HB1xp67, SDFHx1 (2), TIELOx1 and TIEHIx1.
+The kit has no two-input multiplexer, so an AO22x1 with an INVx1 stands for one.
+A spare cell is RVT because RVT leaks least of the two flavours that fill, repair and the tree use, and no spare may move the fast grade's SLVT share.
+
+.. list-table:: Clusters
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Clock of the spare flops
+     - Placed at
+   * - u_regs
+     - 3
+     - clk_cfg
+     - the centres of three groups of its registers by position
+   * - u_counters
+     - 1
+     - clk_core
+     - the centre of its registers
+   * - u_intake
+     - 2
+     - clk_core
+     - the centres of two groups of its registers by position
+   * - u_sequencer, u_decision
+     - 1 each
+     - clk_core
+     - the centre of each unit's registers
+   * - u_chain
+     - 2
+     - clk_core
+     - the centres of its south input registers and of its north output registers
+   * - u_eval_front, the four lanes, u_split_rank, u_blend_satd
+     - 1 each
+     - clk_core
+     - the centre of each unit's registers
+
+That is 14 clusters and 266 cells.
+A script places them after the first global placement, from the units' registers that it finds by query, and before the scan chains are stitched.
+The clusters are legalized with the rest and are not moved by any later stage.
+
+- Every spare input is tied to its cluster's TIELOx1, and the outputs are open. The TIEHIx1's output is open too, ready to serve as a constant 1.
+- Gates, tie cells and tie nets are dont_touch, so that repair never resizes, removes or buffers them.
+- The spare flops are scan flops: D on the tie net, SE on scan_en, SI and QN on a scan chain of their clock, stitched by location with the other flops, and CLK on the clock net, so the tree builder hangs them on its tree. They are not dont_touch, because the tree builder stops on a dont_touch flop. Lane spares hang on clk_core ahead of the lanes' clock gates, so a late change in a lane that needs a gated flop cannot use them.
+- The buffer report counts the spares as their own cause.
+
+The distance that a spare may be from its logic follows from the delay of a spare gate with its wire at SS, RVT, 40 ps input slew, load 0.173 fF/um:
+
+.. list-table:: Delay of a spare gate with its wire at SS (ps, OpenSTA on the kit's Liberty, without the wire's resistance, which adds about 7 ps at 50 um and 28 ps at 100 um)
+   :header-rows: 1
+
+   * - Wire
+     - NAND2xp5
+     - BUFx2
+   * - 10 um
+     - 43
+     - 43
+   * - 25 um
+     - 68
+     - 50
+   * - 50 um
+     - 109
+     - 63
+   * - 100 um
+     - 192
+     - 91
+
+A register path of the datapath keeps 18 to 30 ps at SS in the fast grade, so a spare cannot serve one at 1.25 GHz, and a spare within 25 um takes about 70 ps of it at 1.125 GHz, where the worst datapath path keeps 24 ps and most keep 100 ps or more.
+Control, register-file and chain terms keep hundreds of ps, so a spare within 50 um serves them at both periods, and a BUFx2 carries such a term 100 um in about 120 ps.
+No register of a unit lies more than about 50 um from its nearest cluster at the outline's scale (228 x 143 um), so every control term meets the second bound.
+
+.. list-table:: Cost of the spares (OpenSTA at TT on the kit's Liberty, one cluster times 14)
+   :header-rows: 1
+
+   * - Figure
+     - One cluster
+     - 14 clusters
+     - 1.125 GHz grade (1.3, limit or goal)
+     - 1.25 GHz grade (1.3, limit or goal)
+   * - cell area (um2)
+     - 1.86
+     - 26.1
+     - 8,151.6 + 26.1 = 8,177.7 (8,300)
+     - 8,155.9 + 26.1 = 8,182.0 (8,600)
+   * - placed cells
+     - 19
+     - 266
+     - 54,753 + 266 = 55,019 (56,000)
+     - 55,450 + 266 = 55,716 (60,000)
+   * - leakage at TT / SS (uW)
+     - 0.0015 / 0.017
+     - 0.020 / 0.24
+     - 0.797 mW at TT, unchanged to three places
+     - 0.886 mW at TT, unchanged to three places
+   * - power at TT (mW)
+     - 0.0026 in the two flops' clock pins at 1.125 GHz, and about 0.0018 in the tree's wire to them
+     - 0.062 at 1.125 GHz, 0.069 at 1.25 GHz
+     - 43.61 + 0.06 = 43.67 (48.5)
+     - 48.46 + 0.07 = 48.53 (51.5)
+
+The tree gains 28 sinks, two at each cluster's place, which its leaf clustering takes without a new level.
+The energy per 16x16 CU of the fast grade grows by the same 0.14%, from 88.8 to about 88.9 nJ (95).
+
+The ECO on the spares
+~~~~~~~~~~~~~~~~~~~~~
+
+BUSY is formed from registers that the base already has in the clk_core domain, as a small function of their outputs, and the read multiplexer of u_regs takes it into read data bit 1 at STATUS.
+ID's bit 0 becomes 1, which adds a term for address 0 into read data bit 0.
+Both are read on clk_cfg like FRAME_ERR and the record counters, as timed paths between the related clocks, so no synchronizer is needed.
+
+- Logic. BUSY's OR of a few register outputs takes two or three gates near u_intake, u_sequencer and u_chain and a BUFx2 toward u_regs. The two address decodes share a NOR of bits 11:3 (three NOR3xp33 and a NAND3xp33) and then take bit 2 each. Each read-data bit takes one AO22x1 or AOI/OAI pair behind its present logic. In all about 15 cells from three or four clusters, and no new register.
+- Timing. BUSY's path runs from a clk_core register to the read-data register of u_regs on clk_cfg, one clk_core period at most, about 120 um of wire and four gates: about 350 ps at SS against 888.9 and 800 ps. The address decode runs from the s_axi_araddr port, whose budget leaves 800 ps of clk_cfg's 1,778 ps. Hold at FF on these short paths is read after the ECO and closed on the cluster's HB1xp67 where it misses.
+- Masks. The changed nets are routed on M2 to M5 with vias V1 to V4, so those eight masks change. M1, M6, M7, V5 and V6 stay as in the base, and the ECO's sign-off configuration holds them in its frozen table with base_layers, ports, pins, pin_order, outline and clock_tree.
+- Estimate for the goals. Cells added, removed, resized and moved: 0. Nets rerouted: the spare inputs' nets, their sources, the two read-data inputs and the tie nets of the clusters used, about 35, with a ceiling of 60.
+
+After the ECO, the record lists the spares used and left, by kind and region.
