@@ -124,6 +124,7 @@ ci: bench proof macro-idle-check
 	$(MAKE) -j 2 $(addprefix ci-grade-,$(GRADES))
 
 ci-grade-%:
+	@mkdir -p build
 	$(MAKE) GRADE=$* synth equiv early check-floorplan > build/ci_$*.log 2>&1 \
 	  || { tail -n 40 build/ci_$*.log; exit 1; }
 	@echo "grade $*: synth equiv early check-floorplan passed"; grep -h "^SIGNOFF" build/ci_$*.log
@@ -326,6 +327,7 @@ layouts:
 	$(MAKE) -j 2 $(addprefix layout-grade-,$(GRADES))
 
 layout-grade-%:
+	@mkdir -p build
 	$(MAKE) GRADE=$* final views > build/layout_$*.log 2>&1 || { tail -n 40 build/layout_$*.log; exit 1; }
 	@echo "grade $*: layout done"
 

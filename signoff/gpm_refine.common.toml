@@ -1,6 +1,6 @@
-# What both speed grades share: structure, macros, scan, the power workload
-# and the drop-in frame. signoff/gpm_refine.toml (1.125 GHz) and
-# signoff/gpm_refine_1g25.toml (1.25 GHz) include it.
+# What both speed grades and their ECOs share: structure, macros and scan.
+# signoff/gpm_refine.toml (1.125 GHz), signoff/gpm_refine_1g25.toml (1.25 GHz)
+# and the ECO configurations of both include it.
 
 # STRUCTURE
 [[allow]]
@@ -28,12 +28,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the eight chains after global placement"
-
-# DROP-IN
-# Both grades take 1.1's place in the same column: their ports, pin shapes,
-# pin order and outline equal those of 1.1's final layout, whose frame
-# (header, die, rows and pins) scripts/frame_def.py wrote from run r14's final DEF.
-[frozen]
-start = "signoff/gpm_refine_1v1_frame.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "each grade is a new layout of the 1.1 function that must drop into 1.1's place"

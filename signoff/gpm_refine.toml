@@ -1,5 +1,5 @@
 # The 1.125 GHz grade, the main product.
-include = ["signoff/gpm_refine.limits.toml", "signoff/gpm_refine.power.toml", "signoff/gpm_refine.common.toml"]
+include = ["signoff/gpm_refine.limits.toml", "signoff/gpm_refine.power.toml", "signoff/gpm_refine.common.toml", "signoff/gpm_refine.dropin.toml"]
 design = "design.json"
 
 # clk_cfg is divided from the source of clk_core at the top, rising edges aligned

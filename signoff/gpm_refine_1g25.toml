@@ -1,5 +1,5 @@
 # The 1.25 GHz grade: clk_core at 800 ps, clk_cfg at 1,600 ps.
-include = ["signoff/gpm_refine_1g25.limits.toml", "signoff/gpm_refine.power.toml", "signoff/gpm_refine.common.toml"]
+include = ["signoff/gpm_refine_1g25.limits.toml", "signoff/gpm_refine.power.toml", "signoff/gpm_refine.common.toml", "signoff/gpm_refine.dropin.toml"]
 design = "design.json"
 
 # clk_cfg is divided from the source of clk_core at the top, rising edges aligned
