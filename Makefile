@@ -18,7 +18,6 @@ endif
 CONFIG_NAME := $(DESIGN_NAME)$(if $(filter-out 1g125,$(GRADE)),_$(GRADE))
 BUILD_DIR := build/$(CONFIG_NAME)
 LAYOUT_DIR := $(BUILD_DIR)
-OWN_DIR := build/own_checks/$(CONFIG_NAME)
 
 include tools/tools.mk
 
@@ -76,6 +75,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # LAYOUT
 include flow/flow.mk
 include flow/back_end.mk
+include flow/eco_layout.mk
 # The grade's own settings override those of flow/config.mk and flow/back_end.mk.
 -include flow/grade_$(GRADE).mk
 
@@ -120,7 +120,7 @@ bench:
 
 # Each grade through global placement, its equivalence, early sign-off and
 # floorplan check; the two grades run side by side.
-ci: bench proof macro-idle-check
+ci: bench eco-ci proof macro-idle-check
 	$(MAKE) -j 2 $(addprefix ci-grade-,$(GRADES))
 
 ci-grade-%:
@@ -130,14 +130,14 @@ ci-grade-%:
 	@echo "grade $*: synth equiv early check-floorplan passed"; grep -h "^SIGNOFF" build/ci_$*.log
 
 # RELEASED LAYOUT
-# The hand-off package, the pin table and the pictures take the routed layout
-# of this build. HANDOFF_FROM can name a kept build folder with final/ and
-# views/ of a routed layout instead, and the layout stages are not run.
+# The hand-off package, the pin table and the pictures take the grade's ECO
+# layout, which is release 1.4. HANDOFF_FROM can name a kept build folder with
+# final/ and views/ of a routed layout instead, and the layout stages are not run.
 HANDOFF_FROM ?=
 ifeq ($(HANDOFF_FROM),)
-ROUTED_FINAL = $(FINAL_DIR)
-ROUTED_VIEWS = $(VIEWS_DIR)
-ROUTED_STAGES = final views
+ROUTED_FINAL = $(ECO_FINAL_DIR)
+ROUTED_VIEWS = $(ECO_VIEWS_DIR)
+ROUTED_STAGES = eco-final eco-views
 else
 ROUTED_FINAL = $(HANDOFF_FROM)/final
 ROUTED_VIEWS = $(HANDOFF_FROM)/views
@@ -157,33 +157,59 @@ proof:
 
 .PHONY: proof
 
+# LAYOUT UNDER CHECK
+# ECO=1 points the sign-off run, the own measurements, the IR offsets and the
+# pictures at the grade's ECO layout, ECO=0 at its base.
+ECO ?= 0
+ifeq ($(ECO),1)
+CHECK_NAME        := $(CONFIG_NAME)_eco
+CHECK_FINAL        = $(ECO_FINAL_DIR)
+CHECK_VIEWS        = $(ECO_VIEWS_DIR)
+CHECK_FINAL_STAGE := eco-final
+CHECK_VIEWS_STAGE := eco-views
+CHECK_SYNTH        = $(ECO_SYNTH_NETLIST)
+CHECK_SYNTH_STAGE := eco-synth
+CHECK_RESET        = RESET_RTL=$(ECO_SOURCE)/rtl RESET_TB=$(ECO_SOURCE)/tests/reset/reset_x_tb.sv
+else
+CHECK_NAME        := $(CONFIG_NAME)
+CHECK_FINAL        = $(FINAL_DIR)
+CHECK_VIEWS        = $(VIEWS_DIR)
+CHECK_FINAL_STAGE := final
+CHECK_VIEWS_STAGE := views
+CHECK_SYNTH        = $(SYNTH_NETLIST)
+CHECK_SYNTH_STAGE := synth
+CHECK_RESET        =
+endif
+CHECK_CONFIG := signoff/$(CHECK_NAME).toml
+OWN_DIR      := build/own_checks/$(CHECK_NAME)
+
 # OWN MEASUREMENTS
 # What the sign-off command does not measure, on the routed layout.
-SS_SPEF := $(FINAL_DIR)/$(DESIGN_NAME)_ss.spef
+SS_SPEF = $(CHECK_FINAL)/$(DESIGN_NAME)_ss.spef
 
-slvt-share: final
-	SLVT_INPUT=$(FINAL_DIR)/$(DESIGN_NAME).def $(PNR) scripts/slvt_share.tcl
+slvt-share: $(CHECK_FINAL_STAGE)
+	SLVT_INPUT=$(CHECK_FINAL)/$(DESIGN_NAME).def $(PNR) scripts/slvt_share.tcl
 
-clock-report: final
-	CLOCK_INPUT=$(FINAL_DIR)/$(DESIGN_NAME).def CLOCK_SPEF=$(SS_SPEF) CLOCK_SDC=$(FUNC_SDC) \
+clock-report: $(CHECK_FINAL_STAGE)
+	CLOCK_INPUT=$(CHECK_FINAL)/$(DESIGN_NAME).def CLOCK_SPEF=$(SS_SPEF) CLOCK_SDC=$(FUNC_SDC) \
 	  CLOCK_SLEW_SDCS="$(FUNC_SDC) $(SHIFT_SDC)" $(PNR) scripts/clock_report.tcl
 
-abutment: final views
-	ABUTMENT_FINAL=$(FINAL_DIR) ABUTMENT_VIEWS=$(VIEWS_DIR) ABUTMENT_TIMER="$(PNR)" \
+abutment: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE)
+	ABUTMENT_FINAL=$(CHECK_FINAL) ABUTMENT_VIEWS=$(CHECK_VIEWS) ABUTMENT_TIMER="$(PNR)" \
 	  ABUTMENT_WORK=$(OWN_DIR)/abutment ABUTMENT_PERIOD=$(CLOCK_PERIOD_PS) tclsh scripts/abutment_check.tcl
 
-scan-shift: final
-	SCAN_WORK=$(OWN_DIR)/scan SIM_GATES="$(SIM_GATES)" scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN_NAME).v
+scan-shift: $(CHECK_FINAL_STAGE)
+	SCAN_WORK=$(OWN_DIR)/scan SIM_GATES="$(SIM_GATES)" scripts/scan_shift.sh $(CHECK_FINAL)/$(DESIGN_NAME).v
 
-reset-x: synth final
-	RESET_WORK=$(OWN_DIR)/reset SIM="$(SIM)" scripts/reset_xcheck.sh
-	RESET_WORK=$(OWN_DIR)/reset SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(SYNTH_NETLIST)
-	RESET_WORK=$(OWN_DIR)/reset SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(FINAL_DIR)/$(DESIGN_NAME).v
+reset-x: $(CHECK_SYNTH_STAGE) $(CHECK_FINAL_STAGE)
+	RESET_WORK=$(OWN_DIR)/reset $(CHECK_RESET) SIM="$(SIM)" scripts/reset_xcheck.sh
+	RESET_WORK=$(OWN_DIR)/reset $(CHECK_RESET) SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(CHECK_SYNTH)
+	RESET_WORK=$(OWN_DIR)/reset $(CHECK_RESET) SIM_GATES="$(SIM_GATES)" scripts/reset_xcheck.sh $(CHECK_FINAL)/$(DESIGN_NAME).v
 
 # Each SRAM macro behind its own clock gate, with the macro's enable, scan_en
 # and clk_core, on the final netlist.
-sram-gate-check: final
-	python3 scripts/sram_gate_check.py $(FINAL_DIR)/$(DESIGN_NAME).v
+sram-gate-check: $(CHECK_FINAL_STAGE)
+	python3 scripts/sram_gate_check.py $(CHECK_FINAL)/$(DESIGN_NAME).v
 
 # Every bench run on the 1.1 RTL, whose SRAM clocks are not gated, with models
 # that flip rd_out after an idle edge (scripts/macro_idle_check.sh).
@@ -191,9 +217,9 @@ macro-idle-check: reference-1v1
 	IDLE_RTL=$(REFERENCE_DIR) SIM="$(SIM)" scripts/macro_idle_check.sh
 
 # Leakage at SS and TT, which the sign-off power run (TT) gives at one corner
-leakage: final
+leakage: $(CHECK_FINAL_STAGE)
 	@mkdir -p $(OWN_DIR)/leakage
-	LEAKAGE_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb LEAKAGE_SDC=$(FUNC_SDC) LEAKAGE_OUT=$(OWN_DIR)/leakage/leakage.txt \
+	LEAKAGE_DB=$(CHECK_FINAL)/$(DESIGN_NAME).odb LEAKAGE_SDC=$(FUNC_SDC) LEAKAGE_OUT=$(OWN_DIR)/leakage/leakage.txt \
 	  $(PNR) scripts/leakage.tcl > $(OWN_DIR)/leakage/leakage.log 2>&1 || { tail -n 20 $(OWN_DIR)/leakage/leakage.log; exit 1; }
 	@cat $(OWN_DIR)/leakage/leakage.txt
 
@@ -212,10 +238,10 @@ gate-activity:
 # BUFFER_LAYOUT can name the final folder of a kept build, whose synthesized
 # netlist is then read from the synth folder beside it. The report fails over
 # the ceilings of release 1.2 (doc/release.rst).
-BUFFER_LAYOUT ?= $(FINAL_DIR)
+BUFFER_LAYOUT ?= $(CHECK_FINAL)
 BUFFER_CEILINGS ?= added 7000 placed 56000 hold 2500 scan_hold 500
 
-buffer-report: $(if $(filter $(FINAL_DIR),$(BUFFER_LAYOUT)),final)
+buffer-report: $(if $(filter $(CHECK_FINAL),$(BUFFER_LAYOUT)),$(CHECK_FINAL_STAGE))
 	BUFFER_DB=$(BUFFER_LAYOUT)/$(DESIGN_NAME).odb BUFFER_SPEF=$(BUFFER_LAYOUT)/$(DESIGN_NAME)_ss.spef \
 	  BUFFER_SYNTH=$(BUFFER_LAYOUT)/../synth/$(DESIGN_NAME).v BUFFER_OUT=$(OWN_DIR)/buffers/buffer_breakdown.txt \
 	  BUFFER_CEILINGS="$(BUFFER_CEILINGS)" BUFFER_SDC=$(FUNC_SDC) $(PNR) scripts/buffer_breakdown.tcl
@@ -268,7 +294,7 @@ hold-correlation: eco
 # Sorts the instance power of a sign-off run (POWER_RUN) by cell and name, and
 # fails over the grade's ceilings (POWER_CEILINGS, in flow/grade_*.mk).
 POWER_CEILINGS ?=
-POWER_RUN ?= build/signoff/$(CONFIG_NAME)
+POWER_RUN ?= build/signoff/$(CHECK_NAME)
 
 power-breakdown:
 	python3 scripts/power_breakdown.py --run $(POWER_RUN) --out $(OWN_DIR)/power/power_breakdown.txt \
@@ -282,9 +308,9 @@ power-breakdown:
 # written again with feed-points-update and committed.
 FEED_POINTS := signoff/$(DESIGN_NAME).power.toml
 
-feed-points: final
-	python3 scripts/feed_points.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/feed_points.toml
-	@cmp -s $(FINAL_DIR)/feed_points.toml $(FEED_POINTS) \
+feed-points: $(CHECK_FINAL_STAGE)
+	python3 scripts/feed_points.py $(CHECK_FINAL)/$(DESIGN_NAME).def $(CHECK_FINAL)/feed_points.toml
+	@cmp -s $(CHECK_FINAL)/feed_points.toml $(FEED_POINTS) \
 	  || { echo "$(FEED_POINTS) differs from the final grid: run make feed-points-update"; exit 1; }
 
 feed-points-update: final
@@ -296,19 +322,19 @@ feed-points-update: final
 # all. For each of the other seven the sign-off configuration is copied with
 # its own feed points, and only its IR check runs, in an output folder of its own.
 IR_OFFSETS := 2.56 5.12 7.68 10.24 12.80 15.36 17.92
-IR_OFFSET_DIR := build/ir_offsets/$(CONFIG_NAME)
+IR_OFFSET_DIR := build/ir_offsets/$(CHECK_NAME)
 
-ir-offsets-grade: final
+ir-offsets-grade: $(CHECK_FINAL_STAGE)
 	@mkdir -p $(IR_OFFSET_DIR)
 	@for offset in $(IR_OFFSETS); do \
-	  python3 scripts/feed_points.py --offset $$offset $(FINAL_DIR)/$(DESIGN_NAME).def \
+	  python3 scripts/feed_points.py --offset $$offset $(CHECK_FINAL)/$(DESIGN_NAME).def \
 	    $(IR_OFFSET_DIR)/power_$$offset.toml > /dev/null; \
-	  sed 's#signoff/$(DESIGN_NAME).power.toml#$(IR_OFFSET_DIR)/power_'$$offset'.toml#' $(SIGNOFF_CONFIG) \
+	  sed 's#signoff/$(DESIGN_NAME).power.toml#$(IR_OFFSET_DIR)/power_'$$offset'.toml#' $(CHECK_CONFIG) \
 	    > $(IR_OFFSET_DIR)/$(DESIGN_NAME)_ir_$$offset.toml; \
 	done
 	@pids=""; \
 	for offset in $(IR_OFFSETS); do \
-	  $(SIGNOFF) run $(IR_OFFSET_DIR)/$(DESIGN_NAME)_ir_$$offset.toml -j 2 -v --only ir --out build/signoff/ir_$(CONFIG_NAME)_$$offset \
+	  $(SIGNOFF) run $(IR_OFFSET_DIR)/$(DESIGN_NAME)_ir_$$offset.toml -j 2 -v --only ir --out build/signoff/ir_$(CHECK_NAME)_$$offset \
 	    > $(IR_OFFSET_DIR)/ir_$$offset.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
@@ -318,9 +344,10 @@ ir-offsets-grade: final
 .PHONY: ir-offsets-grade
 
 # SIGN-OFF
-# Both grades' layouts side by side; then for each grade the whole sign-off
-# run, its power breakdown and own measurements; then the checks that belong
-# to no grade. A miss in any of them fails.
+# Both grades' base layouts side by side, and for each grade the whole
+# sign-off run, its power breakdown and own measurements; then the patched
+# sources, both grades' ECO layouts side by side, and the same for each ECO;
+# then the checks that belong to no layout. A miss in any of them fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed, and
 # SIGNOFF_FLAGS=--release applies the release bars.
 layouts:
@@ -331,23 +358,36 @@ layout-grade-%:
 	$(MAKE) GRADE=$* final views > build/layout_$*.log 2>&1 || { tail -n 40 build/layout_$*.log; exit 1; }
 	@echo "grade $*: layout done"
 
-signoff-grade: final views feed-points
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) GRADE=$(GRADE) power-breakdown
-	$(MAKE) GRADE=$(GRADE) own-checks
+eco-layouts: eco-source
+	$(MAKE) -j 2 $(addprefix eco-layout-grade-,$(GRADES))
+
+eco-layout-grade-%:
+	@mkdir -p build
+	$(MAKE) GRADE=$* eco-layout > build/eco_layout_$*.log 2>&1 || { tail -n 40 build/eco_layout_$*.log; exit 1; }
+	@echo "grade $*: ECO layout done"
+
+signoff-grade: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE) feed-points
+	$(SIGNOFF) run $(CHECK_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) GRADE=$(GRADE) ECO=$(ECO) power-breakdown
+	$(MAKE) GRADE=$(GRADE) ECO=$(ECO) own-checks
 
 signoff: layouts
-	@failed=0; for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff-grade || failed=1; done; \
+	@failed=0; for grade in $(GRADES); do $(MAKE) GRADE=$$grade ECO=0 signoff-grade || failed=1; done; \
+	$(MAKE) eco-layouts || failed=1; \
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade ECO=1 signoff-grade || failed=1; done; \
 	$(MAKE) macro-idle-check || failed=1; \
 	$(MAKE) proof || failed=1; \
 	exit $$failed
 
-# Both grades' IR drop at the seven other strap offsets, one grade after the other.
+# IR drop at the seven other strap offsets, for each grade's base and ECO.
 ir-offsets:
-	@failed=0; for grade in $(GRADES); do echo "grade $$grade"; $(MAKE) GRADE=$$grade ir-offsets-grade || failed=1; done; \
+	@failed=0; for grade in $(GRADES); do for eco in 0 1; do \
+	  echo "grade $$grade, $$([ $$eco = 1 ] && echo ECO || echo base)"; \
+	  $(MAKE) GRADE=$$grade ECO=$$eco ir-offsets-grade || failed=1; \
+	done; done; \
 	exit $$failed
 
-.PHONY: leakage slvt-share clock-report abutment scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff signoff-grade layouts ir-offsets
+.PHONY: leakage slvt-share clock-report abutment scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff signoff-grade layouts eco-layouts ir-offsets
 
 # HAND-OFF PACKAGE
 # The SDC of each mode is written again from the final database, because the

@@ -13,7 +13,11 @@ write_verilog -remove_cells [setting PHYSICAL_CELLS] $out_dir/$design.v
 
 # CHAIN PORT CELLS
 # Detailed placement listed them, and no later stage may have changed them.
+# An ECO's layout names its base's record in CHAIN_RECORD.
 set chain_record [file join [file dirname $out_dir] detail_place chain_cells.tsv]
+if {[info exists ::env(CHAIN_RECORD)]} {
+  set chain_record $::env(CHAIN_RECORD)
+}
 puts [exec $::env(PYTHON_EXE) scripts/chain_cells.py --record $chain_record --def $out_dir/$design.def]
 
 # EXTRACTION
