@@ -451,13 +451,15 @@ pin-table: $(filter views,$(ROUTED_STAGES))
 .PHONY: pin-table
 
 # PICTURES
-# The released layout with its cells coloured by unit, and a small one for
-# the README, both in build/pictures/ and the grade's name.
+# The released layout with its cells coloured by unit and its spares marked,
+# used or free, and a small one for the README, both in build/pictures/ and
+# the grade's name.
 PICTURE_DIR := build/pictures/$(CONFIG_NAME)
 
 define unit_picture
 	@mkdir -p $(PICTURE_DIR)
 	@$(PYTHON_EXE) flow/unit_picture.py --def $(ROUTED_FINAL)/$(DESIGN_NAME).def --width $(1) --out $(PICTURE_DIR)/$(2) \
+	  $(if $(HANDOFF_FROM),,--spares-used $(ECO_MAP_DIR)/spares_used.txt) \
 	  > $(PICTURE_DIR)/$(basename $(2)).log 2>&1 || { tail -n 20 $(PICTURE_DIR)/$(basename $(2)).log; exit 1; }
 	@tail -n 1 $(PICTURE_DIR)/$(basename $(2)).log
 endef

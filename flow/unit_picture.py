@@ -32,6 +32,13 @@ UNITS = [
 BUFFERS = ("clock and repair buffers", 0xD4D4D4)
 OTHER = ("other", 0xFF00FF)
 
+# Spare cells are drawn on top, each as a square marker larger than the cell,
+# so that they show at the README's scale. --spares-used names the spares that
+# an ECO took, one name at the start of each line.
+SPARES_FREE = ("spare cells, free", 0x00C8FF)
+SPARES_USED = ("spare cells, used by the ECO", 0xFF0000)
+SPARE_MARKER = 1.6  # um, the half side of a marker
+
 # Cells that the flow adds sit at the top level, or inside a unit under one of
 # these names (hold and repair buffers, port buffers, the tree's own cells).
 BUFFER_NAME = re.compile(r"(hold|rebuffer|input|output|clkbuf|clock_|chain_delay|chain_(south|north)_leaf|load_slew)[^/]*$")
@@ -53,6 +60,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=2400, help="pixels")
+    parser.add_argument("--spares-used", help="file whose lines start with the names of the spares in use")
     args = parser.parse_args()
 
     # LAYOUT
@@ -76,7 +84,11 @@ def main():
     picture = kdb.Layout()
     picture.dbu = layout.dbu
     top = picture.create_cell("units")
-    groups = [(unit, color) for unit, prefixes, color in UNITS] + [BUFFERS, OTHER]
+    groups = [(unit, color) for unit, prefixes, color in UNITS] + [BUFFERS, OTHER, SPARES_FREE, SPARES_USED]
+    used = set()
+    if args.spares_used:
+        with open(args.spares_used) as handle:
+            used = {line.split()[0] for line in handle if line.strip()}
     layers = {unit: picture.layer(number + 1, 0) for number, (unit, color) in enumerate(groups)}
     counts = {unit: 0 for unit, color in groups}
     macros = []
@@ -88,7 +100,12 @@ def main():
         if box.height() > MACRO_HEIGHT:
             macros.append((name.rsplit("/", 1)[0], box))
             continue
-        unit = unit_of(name)
+        if name.startswith("spare_"):
+            unit = SPARES_USED[0] if name in used else SPARES_FREE[0]
+            box = kdb.DBox(box.center().x - SPARE_MARKER, box.center().y - SPARE_MARKER,
+                           box.center().x + SPARE_MARKER, box.center().y + SPARE_MARKER)
+        else:
+            unit = unit_of(name)
         counts[unit] += 1
         top.shapes(layers[unit]).insert(box)
     # The record counters exist from release 1.1 on.
