@@ -7,6 +7,7 @@ A second reading of the plan added the later rows, and DR-12 and DR-13 were adde
 DR-14 to DR-19 review the change of release 1.1, the RECORDS and ERRORS counters, against :doc:`interface` and the planned RTL.
 DR-20 to DR-30 review the recovery plan of release 1.2 (:doc:`release`) against the requirements, before its first layout run, and DR-31 to DR-37 the SRAM clock gates that 1.2 added after it, on the trial layout of run r17.
 DR-38 to DR-46 review the plan of release 1.3's 1.25 GHz grade and the changes to constraints, configuration and flow for two grades, before the first layout run at 800 ps.
+DR-47 to DR-57 review the spare plan of release 1.4 and its metal-only ECO (BUSY and ID, as :doc:`interface` states them), from the requirements, the plan and the interface note, before the first layout run with spares.
 The last column names the bench run (``test=NAME`` in design.json), sign-off check or run record that covers the case, and says so where it does not exist yet.
 
 .. list-table::
@@ -248,3 +249,58 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - low
      - Corrected in the plan and estimate of the 1.25 GHz grade.
      - doc/release.rst.
+   * - DR-47
+     - The read-data register of u_regs has no enable pin and holds a pending response through logic in front of D. New read-data terms added behind that logic without the AR handshake change rdata while rvalid is high: a queued read of STATUS turns bit 1 to 1 when a job starts, and a master that parks araddr at 0 turns bit 0 of any pending response to 1.
+     - high
+     - Both ECO terms are qualified with s_axi_arvalid and arready (release notes, release 1.4, the ECO on the spares); the RTL patch keeps the read register's enable.
+     - Equivalence of each ECO's final netlist with the synthesized patched RTL (sign-off equiv and rtl checks); the patched bench's reads with rready held back while arvalid shows 0x000 and 0x004.
+   * - DR-48
+     - The plan held M1, M6 and M7 but gave no way to see what the router moves: a neighbour or a clock net rerouted on M4 or M6 to make room for the ECO's long nets would go uncounted, and the estimate of rerouted nets was not enforced.
+     - high
+     - The detailed route of the ECO stays on M2 to M5; the frozen table holds the wires and vias of M1, M6 to M9 and V5 to V8; nets_rerouted has a ceiling of 60; the route stage lists every net whose routed shapes differ from the base's and fails if one is a clock net.
+     - The frozen check and goals of signoff/gpm_refine_eco.toml and signoff/gpm_refine_1g25_eco.toml; the route stage's list of changed nets in the ECO run record.
+   * - DR-49
+     - BUSY as an OR of a few register outputs cannot fall at the edge that the note defines if a slot stays held for one cycle after its record is loaded, and misses a waiting error record that only a slot holds.
+     - medium
+     - BUSY is written in the RTL patch from named base registers, with the slot-release edge that the function relies on stated, and the gate count taken from that function.
+     - The patched bench's BUSY reads at every clk_cfg edge around each record load, both clk_cfg phases, with an error CU waiting behind a CU in refinement.
+   * - DR-50
+     - If an illegal CU's error record leaves before its job_last, BUSY falls while the rest of the CU is still being accepted, and a host that waits for BUSY at 0 stops the stream in mid-CU.
+     - medium
+     - BUSY stays high until both the faulty CU's job_last has been accepted and its error record has been loaded (:doc:`interface`).
+     - The patched bench: an illegal 16x16 CU, an illegal 2-beat CU and a late job_last with a long tail into an idle block, STATUS read at every clk_cfg edge.
+   * - DR-51
+     - The reach rule took delay only: a NOR2xp33 or NOR3xp33 reaches the 320 ps slew limit at about 40 um of wire at SS, so spares within 50 um break the slew limit, and an address decode built from the NOR3s of three u_regs clusters needs them within 40 um of one another.
+     - medium
+     - A reach by kind in the plan (NOR spares 30 um, other gates 50 um, longer legs on a BUFx2); each cluster has two NOR3xp33 and two BUFx2, so that one cluster holds a 10-bit compare.
+     - Sign-off's slew check on each ECO layout at SS; the ECO map stage's distances in spares_used.txt.
+   * - DR-52
+     - With clk_cfg made by a divider flop in a zero-delay simulation of the top, clk_cfg rises in the same update step as the clk_core registers, so a read samples BUSY after the edge and reads one clk_core cycle off the note.
+     - medium
+     - The integration notes ask for clk_cfg without that delta delay in a zero-delay simulation; the bench drives both clocks from one process in both phases.
+     - The patched bench in both clk_cfg phases; hold of the clk_core to clk_cfg paths at FF in sign-off.
+   * - DR-53
+     - Spare cells serve no function until an ECO uses them, against the rule that every cell serves the function.
+     - medium
+     - None in the design: release 1.4 asks for spares as the planned means of metal-only changes. They are counted as their own cause in the buffer report and kept within every limit and goal.
+     - make buffer-report (spare cells as a cause of their own); make spare-report.
+   * - DR-54
+     - The cluster table read as 17 clusters, the cluster area was 1.91 um2 and not 1.86, and the ECO's claim of three or four clusters did not fit the NOR3s and BUSY gates it named.
+     - low
+     - Table and cost corrected: 16 clusters of 21 cells, 336 cells, 32.9 um2, 32 flops; the ECO takes four to six clusters.
+     - make spare-report on each base (cells and area by kind and region).
+   * - DR-55
+     - The SRAM read registers in the west and east pin channels lay over 80 um from every cluster, out of reach of a late hold or slew fix.
+     - low
+     - One cluster in each pin channel, at the centre of each side's read registers.
+     - make spare-report (distance of each unit's registers to their nearest cluster).
+   * - DR-56
+     - The araddr budget was given for the 1.125 GHz grade only: at 1.25 GHz clk_cfg's 1,600 ps leave 622 ps after the 978 ps port budget, not 800.
+     - low
+     - The budget is stated for each grade; the decode takes about 300 ps.
+     - Sign-off timing of the s_axi_araddr paths at SS in both ECO layouts.
+   * - DR-57
+     - Spares at the chain's south input registers cannot serve a valid or credit qualifier there, because the chain-port cells, their registers and nets are fixed and checked by name, and the chain inputs keep 132 ps at 800 ps, not hundreds.
+     - low
+     - The chain spares serve only logic behind the south input registers and ahead of the north output registers' D pins, with at most two gates on a chain path.
+     - scripts/chain_cells.py in the final stage of each ECO layout.

@@ -1043,9 +1043,12 @@ It sizes the spares from the changes that a block like this needs late, and the 
    * - a control term (a condition in a state machine, a stall, a qualifier)
      - u_sequencer, u_decision, u_intake
      - 2 to 4 gates (NAND, NOR, AOI, OAI), sometimes a flop
-   * - a chain or credit term (a valid or credit qualifier, one more count condition)
-     - u_chain at its south and north registers
+   * - a chain or credit term (a FIFO or credit count condition, a send qualifier)
+     - u_chain, behind its south input registers and ahead of its north output registers
      - 2 to 4 gates, one XOR for a counter bit
+   * - a hold or slew fix at the SRAM read registers
+     - the SRAM pin channels
+     - an HB1xp67 or a BUFx2
    * - a hold or slew fix found after tape-in
      - any unit
      - an HB1xp67 or a BUFx2
@@ -1054,7 +1057,8 @@ It sizes the spares from the changes that a block like this needs late, and the 
      - a TIEHIx1
 
 One cluster covers one such change with room for a second.
-It has 19 cells, all RVT: NAND2xp5 (2), NOR2xp33 (2), NAND3xp33, NOR3xp33, AOI21xp5, OAI21xp5, AOI22xp5, INVx1 (2), BUFx2, XOR2xp5, AO22x1, HB1xp67, SDFHx1 (2), TIELOx1 and TIEHIx1.
+It has 21 cells, all RVT: NAND2xp5 (2), NOR2xp33 (2), NAND3xp33, NOR3xp33 (2), AOI21xp5, OAI21xp5, AOI22xp5, INVx1 (2), BUFx2 (2), XOR2xp5, AO22x1, HB1xp67, SDFHx1 (2), TIELOx1 and TIEHIx1.
+A 10-bit address compare takes two NOR3xp33 and a NOR2xp33 of one cluster, and the second BUFx2 carries a term out of the cluster's reach.
 The kit has no two-input multiplexer, so an AO22x1 with an INVx1 stands for one.
 A spare cell is RVT because RVT leaks least of the two flavours that fill, repair and the tree use, and no spare may move the fast grade's SLVT share.
 
@@ -1085,12 +1089,16 @@ A spare cell is RVT because RVT leaks least of the two flavours that fill, repai
      - 2
      - clk_core
      - the centres of its south input registers and of its north output registers
-   * - u_eval_front, the four lanes, u_split_rank, u_blend_satd
-     - 1 each
+   * - u_eval_front, the four lanes taken together, u_split_rank, u_blend_satd
+     - 1 each, 4 in all
      - clk_core
      - the centre of each unit's registers
+   * - SRAM read registers
+     - 2
+     - clk_core
+     - the centres of the read registers of side A (west pin channel) and of side B (east pin channel)
 
-That is 14 clusters and 266 cells.
+That is 16 clusters and 336 cells, 32 of them flops (6 on clk_cfg).
 A script places them after the first global placement, from the units' registers that it finds by query, and before the scan chains are stitched.
 The clusters are legalized with the rest and are not moved by any later stage.
 
@@ -1098,6 +1106,7 @@ The clusters are legalized with the rest and are not moved by any later stage.
 - Gates, tie cells and tie nets are dont_touch, so that repair never resizes, removes or buffers them.
 - The spare flops are scan flops: D on the tie net, SE on scan_en, SI and QN on a scan chain of their clock, stitched by location with the other flops, and CLK on the clock net, so the tree builder hangs them on its tree. They are not dont_touch, because the tree builder stops on a dont_touch flop. Lane spares hang on clk_core ahead of the lanes' clock gates, so a late change in a lane that needs a gated flop cannot use them.
 - The buffer report counts the spares as their own cause.
+- The chain-port cells of u_chain, their registers and the nets between them are fixed and checked by name (scripts/chain_cells.py), so the chain spares serve only logic behind the south input registers and ahead of the north output registers' D pins.
 
 The distance that a spare may be from its logic follows from the delay of a spare gate with its wire at SS, RVT, 40 ps input slew, load 0.173 fF/um:
 
@@ -1120,41 +1129,46 @@ The distance that a spare may be from its logic follows from the delay of a spar
      - 192
      - 91
 
-A register path of the datapath keeps 18 to 30 ps at SS in the fast grade, so a spare cannot serve one at 1.25 GHz, and a spare within 25 um takes about 70 ps of it at 1.125 GHz, where the worst datapath path keeps 24 ps and most keep 100 ps or more.
-Control, register-file and chain terms keep hundreds of ps, so a spare within 50 um serves them at both periods, and a BUFx2 carries such a term 100 um in about 120 ps.
-No register of a unit lies more than about 50 um from its nearest cluster at the outline's scale (228 x 143 um), so every control term meets the second bound.
+The output slew limits the reach more than the delay does.
+The kit's inputs take at most 320 ps of slew at SS, which each kind reaches at these lengths of wire (OpenSTA at SS, RVT, 40 ps input slew, 0.173 fF/um, without the wire's resistance, from the review of this plan): NOR3xp33 40 um, NOR2xp33 42 um, XOR2xp5 and AOI22xp5 62 um, AOI21xp5 and OAI21xp5 64 um, NAND3xp33 66 um, NAND2xp5 and HB1xp67 84 um, AO22x1 126 um, INVx1 128 um and BUFx2 256 um.
+A NOR spare therefore drives at most 30 um of wire, any other gate at most 50 um, and a longer leg goes through a BUFx2.
 
-.. list-table:: Cost of the spares (OpenSTA at TT on the kit's Liberty, one cluster times 14)
+A register path of the datapath keeps 18 to 30 ps at SS in the fast grade, so a spare cannot serve one at 1.25 GHz, and a spare within 25 um takes about 70 ps of it at 1.125 GHz, where the worst datapath path keeps 24 ps and most keep 100 ps or more.
+Control and register-file terms keep hundreds of ps, so a spare within reach serves them at both periods, and a BUFx2 carries such a term 100 um in about 120 ps.
+The chain's input paths keep less (the worst had 132 ps at 800 ps), so a chain term takes at most two spare gates.
+The spare report gives each unit's registers' distance to their nearest cluster after placement.
+
+.. list-table:: Cost of the spares (OpenSTA at TT on the kit's Liberty, one cluster times 16)
    :header-rows: 1
 
    * - Figure
      - One cluster
-     - 14 clusters
+     - 16 clusters
      - 1.125 GHz grade (1.3, limit or goal)
      - 1.25 GHz grade (1.3, limit or goal)
    * - cell area (um2)
-     - 1.86
-     - 26.1
-     - 8,151.6 + 26.1 = 8,177.7 (8,300)
-     - 8,155.9 + 26.1 = 8,182.0 (8,600)
+     - 2.06
+     - 32.9
+     - 8,151.6 + 32.9 = 8,184.5 (8,300)
+     - 8,155.9 + 32.9 = 8,188.8 (8,600)
    * - placed cells
-     - 19
-     - 266
-     - 54,753 + 266 = 55,019 (56,000)
-     - 55,450 + 266 = 55,716 (60,000)
+     - 21
+     - 336
+     - 54,753 + 336 = 55,089 (56,000)
+     - 55,450 + 336 = 55,786 (60,000)
    * - leakage at TT / SS (uW)
-     - 0.0015 / 0.017
-     - 0.020 / 0.24
+     - 0.0017 / 0.020
+     - 0.027 / 0.32
      - 0.797 mW at TT, unchanged to three places
      - 0.886 mW at TT, unchanged to three places
    * - power at TT (mW)
      - 0.0026 in the two flops' clock pins at 1.125 GHz, and about 0.0018 in the tree's wire to them
-     - 0.062 at 1.125 GHz, 0.069 at 1.25 GHz
-     - 43.61 + 0.06 = 43.67 (48.5)
-     - 48.46 + 0.07 = 48.53 (51.5)
+     - 0.070 at 1.125 GHz, 0.078 at 1.25 GHz
+     - 43.61 + 0.07 = 43.68 (48.5)
+     - 48.46 + 0.08 = 48.54 (51.5)
 
-The tree gains 28 sinks, two at each cluster's place, which its leaf clustering takes without a new level.
-The energy per 16x16 CU of the fast grade grows by the same 0.14%, from 88.8 to about 88.9 nJ (95).
+The tree gains 32 sinks, two at each cluster's place, which its leaf clustering takes without a new level.
+The energy per 16x16 CU of the fast grade grows by 0.17%, from 88.8 to about 89.0 nJ (95).
 
 The ECO on the spares
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1163,9 +1177,9 @@ BUSY is formed from registers that the base already has in the clk_core domain, 
 ID's bit 0 becomes 1, which adds a term for address 0 into read data bit 0.
 Both are read on clk_cfg like FRAME_ERR and the record counters, as timed paths between the related clocks, so no synchronizer is needed.
 
-- Logic. BUSY's OR of a few register outputs takes two or three gates near u_intake, u_sequencer and u_chain and a BUFx2 toward u_regs. The two address decodes share a NOR of bits 11:3 (three NOR3xp33 and a NAND3xp33) and then take bit 2 each. Each read-data bit takes one AO22x1 or AOI/OAI pair behind its present logic. In all about 15 cells from three or four clusters, and no new register.
-- Timing. BUSY's path runs from a clk_core register to the read-data register of u_regs on clk_cfg, one clk_core period at most, about 120 um of wire and four gates: about 350 ps at SS against 888.9 and 800 ps. The address decode runs from the s_axi_araddr port, whose budget leaves 800 ps of clk_cfg's 1,778 ps. Hold at FF on these short paths is read after the ECO and closed on the cluster's HB1xp67 where it misses.
-- Masks. The changed nets are routed on M2 to M5 with vias V1 to V4, so those eight masks change. M1, M6, M7, V5 and V6 stay as in the base, and the ECO's sign-off configuration holds them in its frozen table with base_layers, ports, pins, pin_order, outline and clock_tree.
-- Estimate for the goals. Cells added, removed, resized and moved: 0. Nets rerouted: the spare inputs' nets, their sources, the two read-data inputs and the tie nets of the clusters used, about 35, with a ceiling of 60.
+- Logic. BUSY is written in the RTL patch from named base registers, and its gate count comes from that function. The read-data register of u_regs has no enable pin, so it holds its value through logic in front of D. Each new term is therefore qualified with the AR handshake (s_axi_arvalid and arready), or it would change the read data of a pending response. The two address decodes share a NOR of bits 11:3 and the handshake, and then take bit 2 each. Each read-data bit takes an AOI21xp5 and an INVx1 behind its present logic. In all about 20 cells from four to six clusters, and no new register.
+- Timing. BUSY's path runs from clk_core registers to the read-data register of u_regs on clk_cfg, one clk_core period at most, about 120 um of wire on a BUFx2 and four gates: about 350 ps at SS against 888.9 and 800 ps. The address decode runs from the s_axi_araddr port, whose budget of 978 ps leaves 800 ps of clk_cfg's 1,778 ps in the 1.125 GHz grade and 622 ps of 1,600 ps in the fast grade, against about 300 ps for the decode. Hold at FF on these short paths is read after the ECO and closed on a cluster's HB1xp67 where it misses.
+- Masks. The changed nets are routed on M2 to M5 with vias V1 to V4, so those eight masks change. M1, M6 to M9 and V5 to V8 stay as in the base, and the ECO's sign-off configuration holds their wires and vias in its frozen table, with base_layers, ports, pins, pin_order, outline and clock_tree. The router may still move a neighbour's wires on the changed layers. The route stage lists every net whose routed shapes differ from the base's and fails if a clock net is among them, and sign-off's count of rerouted nets has a ceiling.
+- Estimate for the goals. Cells added, removed, resized and moved: 0. Nets rerouted: the spare inputs' nets, their sources (ten address bits, the handshake, the BUSY terms), the two read-data inputs, the new nets and the tie nets of the clusters used, about 40, with a ceiling of 60.
 
 After the ECO, the record lists the spares used and left, by kind and region.
