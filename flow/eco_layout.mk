@@ -46,10 +46,13 @@ $(ECO_MAP_DIR)/plan.tsv: $(ECO_MAP_DIR)/$(DESIGN_NAME).odb ;
 # The base database again, with the plan applied inside an incremental global
 # route, so that only the changed nets get new guides; detailed routing then
 # stays between ECO_BOTTOM_LAYER and ECO_TOP_LAYER. No cell moves, so the fill
-# of the base stays, and the stage checks that no gap is left to fill.
+# of the base stays, and the stage checks that no gap is left to fill. It
+# lists every net whose routing differs from the base's, and fails if a
+# clock net or a supply net is among them.
 ECO_ROUTE_DIR    = $(ECO_BUILD)/route
 ECO_ROUTE_INPUTS = $(ECO_BASE_FINAL)/$(DESIGN_NAME).odb $(ECO_BASE_GUIDES) $(ECO_MAP_DIR)/plan.tsv $(FUNC_SDC_INPUTS) \
-                   flow/config.mk flow/grade_$(GRADE).mk flow/corners.tcl flow/setup_vts.tcl flow/spare_eco.tcl $(ECO_CHANGE)
+                   flow/config.mk flow/grade_$(GRADE).mk flow/corners.tcl flow/setup_vts.tcl flow/spare_eco.tcl $(ECO_CHANGE) \
+                   flow/eco_changed_nets.py
 
 eco-route: $(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb
 
@@ -62,6 +65,8 @@ $(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb: $(ECO_ROUTE_DIR)/inputs.sha
 	  ECO_STEP=route ECO_CHANGE=$(ECO_CHANGE) ECO_PLAN=$(ECO_MAP_DIR)/plan.tsv ROUTE_GUIDES=$(ECO_BASE_GUIDES))
 	$(PYTHON_EXE) flow/check_m7_tracks.py --def $(@D)/$(DESIGN_NAME).def --tech-lef $(TECH_LEF) \
 	  > $(@D)/m7_tracks.rpt || { cat $(@D)/m7_tracks.rpt; exit 1; }
+	$(PYTHON_EXE) flow/eco_changed_nets.py --base $(ECO_BASE_FINAL)/$(DESIGN_NAME).def --eco $(@D)/$(DESIGN_NAME).def \
+	  --out $(@D)/changed_nets.tsv
 
 # EXTRACTION, FINAL TIMING, GDS AND VIEWS
 # The base's stage scripts on the ECO's database. The chain-port cells are
