@@ -339,3 +339,14 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,156 / 8,152
      - 55,450 / 54,753
      - :doc:`r28_release`
+   * - r29
+     - f0e0060
+     - 1.125 GHz from 1.3's detailed placement to final and views with no skew on purpose in the tree: clock report skew 49.9 ps (66.0 in 1.3), chain arcs within 2.4 ps of 1.3's, sign-off slack and electrical pass
+     - +23.5
+     - 0
+     - +7.8 (FF)
+     - 4 tracks at the end of global routing (3 in 1.3)
+     - 0 (router, after fill)
+     - not recorded
+     - 54,766
+     - :doc:`r29_skew`
