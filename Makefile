@@ -171,6 +171,25 @@ abutment: final views
 	ABUTMENT_FINAL=$(FINAL_DIR) ABUTMENT_VIEWS=$(VIEWS_DIR) ABUTMENT_TIMER="$(PNR)" \
 	  ABUTMENT_WORK=$(OWN_DIR)/abutment ABUTMENT_PERIOD=$(CLOCK_PERIOD_PS) tclsh scripts/abutment_check.tcl
 
+# MIXED COLUMN
+# Two abutted instances of different layouts, each of them south once, flat and
+# on the views. MIXED_LAYOUTS names two kept build folders with final/ and
+# views/, which are not built here. The column runs at the slower grade's clock.
+MIXED_LAYOUTS ?= build/$(DESIGN_NAME) build/$(DESIGN_NAME)_1g25
+MIXED_PERIOD ?= 888.9
+
+mixed-column:
+	$(if $(filter 2,$(words $(MIXED_LAYOUTS))),,$(error MIXED_LAYOUTS names two build folders))
+	@failed=0; \
+	for pair in "$(word 1,$(MIXED_LAYOUTS)) $(word 2,$(MIXED_LAYOUTS))" "$(word 2,$(MIXED_LAYOUTS)) $(word 1,$(MIXED_LAYOUTS))"; do \
+	  set -- $$pair; \
+	  echo "$$(basename $$1) south of $$(basename $$2) at $(MIXED_PERIOD) ps"; \
+	  ABUTMENT_FINAL=$$1/final ABUTMENT_VIEWS=$$1/views ABUTMENT_NORTH_FINAL=$$2/final ABUTMENT_NORTH_VIEWS=$$2/views \
+	    ABUTMENT_WORK=build/own_checks/mixed/$$(basename $$1)_south_of_$$(basename $$2) ABUTMENT_TIMER="$(PNR)" \
+	    ABUTMENT_PERIOD=$(MIXED_PERIOD) tclsh scripts/abutment_check.tcl || failed=1; \
+	done; \
+	exit $$failed
+
 scan-shift: final
 	SCAN_WORK=$(OWN_DIR)/scan SIM_GATES="$(SIM_GATES)" scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN_NAME).v
 
@@ -345,7 +364,7 @@ ir-offsets:
 	@failed=0; for grade in $(GRADES); do echo "grade $$grade"; $(MAKE) GRADE=$$grade ir-offsets-grade || failed=1; done; \
 	exit $$failed
 
-.PHONY: leakage slvt-share clock-report abutment scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff signoff-grade layouts ir-offsets
+.PHONY: leakage slvt-share clock-report abutment mixed-column scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff signoff-grade layouts ir-offsets
 
 # HAND-OFF PACKAGE
 # The SDC of each mode is written again from the final database, because the

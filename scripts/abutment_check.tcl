@@ -7,6 +7,9 @@ proc setting {name default} {
 }
 set views_dir [setting ABUTMENT_VIEWS build/gpm_refine/views]
 set final_dir [setting ABUTMENT_FINAL build/gpm_refine/final]
+# The north instance is the same layout as the south one unless both of its folders are named.
+set north_views_dir [setting ABUTMENT_NORTH_VIEWS $views_dir]
+set north_final_dir [setting ABUTMENT_NORTH_FINAL $final_dir]
 set work_dir [setting ABUTMENT_WORK build/own_checks/abutment]
 set sdc_file [setting ABUTMENT_SDC [file join [file dirname [info script]] abutment_func.sdc]]
 set report_file $work_dir/abutment_report.txt
@@ -19,6 +22,20 @@ for {set bit 0} {$bit < 64} {incr bit} {
   lappend chain_pins "u_north/chain_s_data\[$bit\]"
 }
 
+# LAYOUTS
+# A mixed pair reads the north layout as its own module and view cell, gpm_refine_north, from renamed
+# copies in the work folder, since both layouts define gpm_refine.
+if {[info exists ::env(ABUTMENT_NORTH_FINAL)] != [info exists ::env(ABUTMENT_NORTH_VIEWS)]} {
+  puts "abutment_check: FAIL: ABUTMENT_NORTH_FINAL and ABUTMENT_NORTH_VIEWS go together"
+  exit 1
+}
+set mixed [expr {[file normalize $north_final_dir] ne [file normalize $final_dir] \
+  || [file normalize $north_views_dir] ne [file normalize $views_dir]}]
+set instances [list u_south u_north]
+set layout_final [dict create u_south $final_dir u_north $north_final_dir]
+set layout_views [dict create u_south $views_dir u_north $north_views_dir]
+set module_name [dict create u_south gpm_refine u_north [expr {$mixed ? "gpm_refine_north" : "gpm_refine"}]]
+
 proc find_one {dir pattern what} {
   set found [lsearch -all -inline -nocase [glob -nocomplain -tails -directory $dir *] $pattern]
   if {[llength $found] != 1} {
@@ -28,21 +45,22 @@ proc find_one {dir pattern what} {
   return [file join $dir [lindex $found 0]]
 }
 
-# Worst setup and hold over every timed path of the session
-proc write_worst_paths {file} {
-  set handle [open $file w]
+# Worst setup and hold over every timed path of the session, or of the paths that end in some cells
+proc write_worst_paths {file {cells {}} {label ""}} {
+  set handle [open $file [expr {$label eq "" ? "w" : "a"}]]
+  set ends [expr {[llength $cells] ? [list -to $cells] : {}}]
   foreach {check delay} {setup max hold min} {
     set worst ""
-    foreach end [find_timing_paths -path_delay $delay -group_path_count 1] {
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$ends] {
       if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
         set worst $end
       }
     }
     if {$worst eq ""} {
-      puts "abutment_check: FAIL: no timed $check path"
+      puts "abutment_check: FAIL: no timed $check path $label"
       exit 1
     }
-    puts $handle [format "%s\t%.2f\t%s\t%s" $check [get_property $worst slack] \
+    puts $handle [format "%s%s\t%.2f\t%s\t%s" $label $check [get_property $worst slack] \
       [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
   }
   close $handle
@@ -51,14 +69,19 @@ proc write_worst_paths {file} {
 # TIMING SESSION
 # Each corner and each view of the block is timed in a session of its own, because the view and the netlist
 # both define gpm_refine and one session can't hold two corners without mixing their clock-to-output.
-# The alone session times one instance from the same netlist, SPEF and constraints as the flat pair.
+# The alone session times one instance (ABUTMENT_SIDE) from the same netlist, SPEF and constraints as the
+# flat pair.
 if {[info exists ::env(ABUTMENT_METHOD)]} {
   set corner $::env(ABUTMENT_CORNER)
   set method $::env(ABUTMENT_METHOD)
+  set side [setting ABUTMENT_SIDE u_south]
   set platform $::env(FLOW_HOME)/platforms/asap7
 
   if {$method eq "views"} {
     read_liberty [find_one $views_dir *${corner}*.lib "view"]
+    if {$mixed} {
+      read_liberty $work_dir/gpm_refine_north_${corner}.lib
+    }
   } else {
     foreach flavor {R L SL} {
       # The kit has two issues of some libraries (RVT SIMPLE at FF); the
@@ -70,25 +93,33 @@ if {[info exists ::env(ABUTMENT_METHOD)]} {
     }
     read_liberty $platform/lib/NLDM/fakeram_256x128.lib
     read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-    read_verilog [find_one $final_dir gpm_refine.v "netlist"]
+    if {$method eq "alone"} {
+      read_verilog [expr {$side eq "u_north" && $mixed ? "$work_dir/gpm_refine_north.v" \
+        : [find_one [dict get $layout_final $side] gpm_refine.v "netlist"]}]
+    } else {
+      read_verilog [find_one $final_dir gpm_refine.v "netlist"]
+      if {$mixed} {
+        read_verilog $work_dir/gpm_refine_north.v
+      }
+    }
   }
-  set spef [find_one $final_dir *${corner}*.spef "SPEF"]
   if {$method eq "alone"} {
-    link_design gpm_refine
-    read_spef $spef
+    link_design [dict get $module_name $side]
+    read_spef [find_one [dict get $layout_final $side] *${corner}*.spef "SPEF"]
   } else {
     read_verilog $work_dir/gpm_refine_pair.v
     link_design -hier gpm_refine_pair
   }
   if {$method eq "flat"} {
-    read_spef -path u_south $spef
-    read_spef -path u_north $spef
+    foreach instance $instances {
+      read_spef -path $instance [find_one [dict get $layout_final $instance] *${corner}*.spef "SPEF"]
+    }
     read_spef $work_dir/${corner}_boundary.spef
   }
   read_sdc $sdc_file
 
   if {$method eq "alone"} {
-    write_worst_paths $work_dir/${corner}_alone_worst.tsv
+    write_worst_paths $work_dir/${corner}_alone[expr {$mixed ? "_$side" : ""}]_worst.tsv
     exit 0
   }
 
@@ -130,6 +161,12 @@ if {[info exists ::env(ABUTMENT_METHOD)]} {
   close $result
   if {$method eq "flat"} {
     write_worst_paths $work_dir/${corner}_flat_worst.tsv
+    # Each instance of a mixed pair on its own: the paths that end in it
+    if {$mixed} {
+      foreach instance $instances {
+        write_worst_paths $work_dir/${corner}_flat_instances.tsv [get_cells $instance/*] "$instance\t"
+      }
+    }
   }
   exit 0
 }
@@ -137,27 +174,70 @@ if {[info exists ::env(ABUTMENT_METHOD)]} {
 # WRAPPER
 file mkdir $work_dir
 file delete -force $report_file
-set netlist [find_one $final_dir gpm_refine.v "netlist"]
-set handle [open $netlist]
-set ports {}
-set inside 0
-while {[gets $handle line] >= 0} {
-  if {!$inside} {
-    set inside [regexp {^\s*module\s+gpm_refine\M} $line]
-  } elseif {[regexp {^\s*endmodule} $line]} {
-    break
-  } elseif {[regexp {^\s*(input|output)\s*(\[\d+:\d+\])?\s*([\w\s,]+);} $line -> direction range names]} {
-    foreach name [split [string map {, " "} $names]] {
-      if {$name ne ""} {
-        lappend ports [list $name $range]
+
+proc netlist_ports {netlist} {
+  set handle [open $netlist]
+  set ports {}
+  set inside 0
+  while {[gets $handle line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^\s*module\s+gpm_refine\M} $line]
+    } elseif {[regexp {^\s*endmodule} $line]} {
+      break
+    } elseif {[regexp {^\s*(input|output)\s*(\[\d+:\d+\])?\s*([\w\s,]+);} $line -> direction range names]} {
+      foreach name [split [string map {, " "} $names]] {
+        if {$name ne ""} {
+          lappend ports [list $name $range $direction]
+        }
       }
     }
   }
+  close $handle
+  if {[llength $ports] == 0} {
+    puts "abutment_check: FAIL: no ports of gpm_refine found in $netlist"
+    exit 1
+  }
+  return $ports
 }
-close $handle
-if {[llength $ports] == 0} {
-  puts "abutment_check: FAIL: no ports of gpm_refine found in $netlist"
-  exit 1
+
+set netlist [find_one $final_dir gpm_refine.v "netlist"]
+set ports [netlist_ports $netlist]
+
+# RENAMED NORTH LAYOUT
+# The two layouts must have the same ports, and each renaming must hit exactly once.
+proc write_renamed {source target pattern replacement what} {
+  set handle [open $source]
+  set text [read $handle]
+  close $handle
+  set count [regsub -line $pattern $text $replacement text]
+  if {$count != 1} {
+    puts "abutment_check: FAIL: $count matches of $what in $source, expected one"
+    exit 1
+  }
+  set handle [open $target w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+if {$mixed} {
+  set north_netlist [find_one $north_final_dir gpm_refine.v "netlist"]
+  set north_ports [netlist_ports $north_netlist]
+  if {[lsort $north_ports] ne [lsort $ports]} {
+    set only_south [lmap port $ports { expr {$port in $north_ports ? [continue] : [lindex $port 0]} }]
+    set only_north [lmap port $north_ports { expr {$port in $ports ? [continue] : [lindex $port 0]} }]
+    puts "abutment_check: FAIL: the ports of $north_netlist differ from those of $netlist\
+ (only south: [join $only_south {, }]; only north: [join $only_north {, }])"
+    exit 1
+  }
+  write_renamed $north_netlist $work_dir/gpm_refine_north.v {^(\s*module\s+)gpm_refine\M} {\1gpm_refine_north} "module gpm_refine"
+  foreach corner $corners {
+    set view [find_one $north_views_dir *${corner}*.lib "view"]
+    set renamed $work_dir/gpm_refine_north_${corner}.lib.part
+    write_renamed $view $renamed {^(\s*cell\s*\(\s*"?)gpm_refine("?\s*\))} {\1gpm_refine_north\2} "cell gpm_refine"
+    write_renamed $renamed $work_dir/gpm_refine_north_${corner}.lib {^(\s*library\s*\(\s*"?)gpm_refine} {\1gpm_refine_north} \
+      "library gpm_refine"
+    file delete $renamed
+  }
 }
 
 set links {
@@ -190,7 +270,7 @@ foreach instance {u_south u_north} {
       lappend connections ".$name\($wire\)"
     }
   }
-  puts $wrapper "  gpm_refine $instance ([join $connections {, }]);"
+  puts $wrapper "  [dict get $module_name $instance] $instance ([join $connections {, }]);"
 }
 puts $wrapper "endmodule"
 close $wrapper
@@ -213,28 +293,8 @@ proc node_name {token own_index port junction top_net offset prefix map} {
   return "$prefix/$token"
 }
 
-proc write_boundary_spef {block_spef pair_spef links ports} {
-  # SHARED PORTS
-  set wanted {}
-  foreach port $ports {
-    lassign $port name range
-    foreach instance {u_south u_north} {
-      if {![dict exists $links $instance,$name]} {
-        continue
-      }
-      set net [dict get $links $instance,$name]
-      if {$range eq ""} {
-        dict lappend wanted $name [list $instance $net]
-      } else {
-        regexp {\[(\d+):(\d+)\]} $range -> high low
-        for {set bit $low} {$bit <= $high} {incr bit} {
-          dict lappend wanted "$name\[$bit\]" [list $instance "$net\[$bit\]"]
-        }
-      }
-    }
-  }
-
-  # PORT NETS OF THE BLOCK
+# The port nets that the pair wants from one block's SPEF, with its name map and units
+proc read_port_nets {block_spef wanted} {
   set map {}
   set header {}
   set port_nets {}
@@ -276,6 +336,37 @@ proc write_boundary_spef {block_spef pair_spef links ports} {
     }
   }
   close $handle
+  return [dict create map $map header $header port_nets $port_nets]
+}
+
+# block_spefs gives each instance's SPEF, which may be one file for both.
+proc write_boundary_spef {block_spefs pair_spef links ports} {
+  # SHARED PORTS
+  set wanted {}
+  foreach port $ports {
+    lassign $port name range
+    foreach instance {u_south u_north} {
+      if {![dict exists $links $instance,$name]} {
+        continue
+      }
+      set net [dict get $links $instance,$name]
+      if {$range eq ""} {
+        dict lappend wanted $name [list $instance $net]
+      } else {
+        regexp {\[(\d+):(\d+)\]} $range -> high low
+        for {set bit $low} {$bit <= $high} {incr bit} {
+          dict lappend wanted "$name\[$bit\]" [list $instance "$net\[$bit\]"]
+        }
+      }
+    }
+  }
+
+  # PORT NETS OF THE BLOCKS
+  set parsed {}
+  foreach block_spef [lsort -unique [dict values $block_spefs]] {
+    dict set parsed $block_spef [read_port_nets $block_spef $wanted]
+  }
+  set header [dict get $parsed [dict get $block_spefs u_south] header]
 
   # STITCHED NETS
   set top_nets {}
@@ -300,6 +391,9 @@ proc write_boundary_spef {block_spef pair_spef links ports} {
     foreach half $halves {
       lassign $half instance port
       incr offset 10000
+      set block_spef [dict get $block_spefs $instance]
+      set map [dict get $parsed $block_spef map]
+      set port_nets [dict get $parsed $block_spef port_nets]
       if {![dict exists $port_nets $port]} {
         puts "abutment_check: FAIL: no net of port $port in $block_spef"
         exit 1
@@ -365,7 +459,8 @@ proc write_boundary_spef {block_spef pair_spef links ports} {
 }
 
 foreach corner $corners {
-  write_boundary_spef [find_one $final_dir *${corner}*.spef "SPEF"] $work_dir/${corner}_boundary.spef $links $ports
+  set block_spefs [dict map {instance final} $layout_final { find_one $final *${corner}*.spef "SPEF" }]
+  write_boundary_spef $block_spefs $work_dir/${corner}_boundary.spef $links $ports
 }
 
 # SESSIONS
@@ -378,18 +473,29 @@ if {![file readable $sdc_file]} {
   puts "abutment_check: FAIL: cannot read the constraints $sdc_file"
   exit 1
 }
-set session_outputs {views {.tsv _slews.tsv} flat {.tsv _slews.tsv _worst.tsv} alone {_worst.tsv}}
+# Each session: its name, method, the instance that it times alone, and its outputs
+set sessions [list {views views u_south {.tsv _slews.tsv}}]
+if {$mixed} {
+  lappend sessions {flat flat u_south {.tsv _slews.tsv _worst.tsv _instances.tsv}}
+  foreach instance $instances {
+    lappend sessions [list alone_$instance alone $instance {_worst.tsv}]
+  }
+} else {
+  lappend sessions {flat flat u_south {.tsv _slews.tsv _worst.tsv}} {alone alone u_south {_worst.tsv}}
+}
 set failures {}
 foreach corner $corners {
-  dict for {method suffixes} $session_outputs {
+  foreach session $sessions {
+    lassign $session name method side suffixes
     set ::env(ABUTMENT_CORNER) $corner
     set ::env(ABUTMENT_METHOD) $method
-    set log $work_dir/${corner}_${method}.log
-    set outputs [lmap suffix $suffixes { string cat $work_dir/${corner}_$method $suffix }]
+    set ::env(ABUTMENT_SIDE) $side
+    set log $work_dir/${corner}_${name}.log
+    set outputs [lmap suffix $suffixes { string cat $work_dir/${corner}_$name $suffix }]
     file delete -force {*}$outputs
     set stopped [catch {exec {*}$::env(ABUTMENT_TIMER) [info script] < /dev/null >& $log}]
     if {$stopped || [lsearch -exact [lmap output $outputs { file exists $output }] 0] >= 0} {
-      puts "abutment_check: FAIL: the $method session at $corner stopped, see $log"
+      puts "abutment_check: FAIL: the $name session at $corner stopped, see $log"
       exit 1
     }
   }
@@ -534,18 +640,28 @@ proc chain_net {pin} {
 }
 
 set view_ss [find_one $views_dir *SS*.lib "view"]
+set receiver_view_ss [dict map {instance views} $layout_views { find_one $views *SS*.lib "view" }]
 set handle [open $sdc_file]
 set mode [expr {[regexp {set_case_analysis\s+0\s+\[get_ports\s+\{?scan_en\}?\]} [read $handle]] \
   ? "func mode, scan_en held at 0" : "scan_en not held, so shift paths are timed too"}]
 close $handle
-set report [list "Abutment timing of two abutted gpm_refine, views against flat" \
-  "views        [file normalize $views_dir]" "final        [file normalize $final_dir]" \
-  "constraints  [file normalize $sdc_file] ($mode)" "" \
+if {$mixed} {
+  set report [list "Abutment timing of two abutted gpm_refine of different layouts, views against flat" \
+    "south views  [file normalize $views_dir]" "south final  [file normalize $final_dir]" \
+    "north views  [file normalize $north_views_dir]" "north final  [file normalize $north_final_dir]"]
+} else {
+  set report [list "Abutment timing of two abutted gpm_refine, views against flat" \
+    "views        [file normalize $views_dir]" "final        [file normalize $final_dir]"]
+}
+lappend report "constraints  [file normalize $sdc_file] ($mode)" "" \
   "Slacks and slews are in ps. diff is the view's slack less the flat one, which must agree within $agreement_limit ps." \
   "A slew is the worse of rise and fall at the driving output pin (out), at the receiving input pin (in) and, flat," \
   "at the receiving register's D pin. A chain net's limit is the least of the last slew index of its receiving pins'" \
   "tables (the view's and the cells') and the max_transition of the input pin in the SS view ([file tail $view_ss])." \
-  "The D pin's limit is the last slew index of its cell's tables."]
+  "The D pin's limit is the last slew index of its cell's tables."
+if {$mixed} {
+  lappend report "Each input pin's max_transition is read from the SS view of its own instance."
+}
 
 puts "abutment_check: chain paths between two abutted gpm_refine, views against flat"
 puts [format "  %-6s %10s %10s %10s %10s %10s" corner "setup view" "setup flat" "hold view" "hold flat" "worst diff"]
@@ -589,10 +705,11 @@ foreach corner $corners {
 
     # Limits of the chain net and of the register behind it
     # A limit that cannot be read is a failure of its own, and is kept as -1, which judges no slew.
-    set port [lindex [split $pin /] end]
-    set limits [list [pin_limit $view_ss gpm_refine $port max_transition]]
+    lassign [split $pin /] receiver port
+    set receiver_view [dict get $receiver_view_ss $receiver]
+    set limits [list [pin_limit $receiver_view gpm_refine $port max_transition]]
     if {[lindex $limits 0] eq ""} {
-      lappend failures "no max_transition of $port in $view_ss"
+      lappend failures "no max_transition of $port in $receiver_view"
     }
     if {![dict exists $view_slews [list $pin in]] || ![dict exists $flat_slews [list $pin D]]} {
       lappend failures "no slews of $net at $corner"
@@ -671,55 +788,105 @@ foreach entry [lrange $ranked 0 4] {
 
 # WHOLE PAIR
 # Every path of both instances, flat, against one instance alone. Only a negative flat slack fails.
-proc read_worst {file} {
+# A mixed pair compares the paths that end in each instance with that instance alone.
+proc read_worst {file {keyed 0}} {
   global failures
   set worst {}
   set handle [open $file]
   while {[gets $handle line] >= 0} {
-    lassign [split $line \t] check slack start end
+    set fields [split $line \t]
+    set key [expr {$keyed ? [lindex $fields 0] : ""}]
+    lassign [lrange $fields $keyed end] check slack start end
     if {$check ni {setup hold} || ![string is double -strict $slack]} {
       lappend failures "unreadable line in $file: $line"
       continue
     }
-    dict set worst $check [list $slack $start $end]
+    dict set worst {*}$key $check [list $slack $start $end]
   }
   close $handle
   return $worst
 }
 
-lappend report "" "WHOLE PAIR" \
-  "Worst slack over every timed path of both instances flat, and of one instance alone in its own session," \
-  "from the same netlist, SPEF and constraints ($mode). diff is flat less alone. Ports other than" \
-  "clk_core, clk_cfg and scan_en carry no delays, so paths from and to them are not timed in either." \
-  [format "%-6s %8s %8s %8s  %8s %8s %8s" corner "setup" "" "" "hold" "" ""] \
-  [format "%-6s %8s %8s %8s  %8s %8s %8s" "" flat alone diff flat alone diff]
-puts "  worst slack over both instances flat, against one alone (ps), from [file tail $sdc_file] ($mode):"
-puts [format "  %-6s %11s %11s %8s %11s %11s %8s" corner "setup flat" "setup alone" diff "hold flat" "hold alone" diff]
-set worst_paths {}
-foreach corner $corners {
-  set flat [read_worst $work_dir/${corner}_flat_worst.tsv]
-  set alone [read_worst $work_dir/${corner}_alone_worst.tsv]
-  set row {}
-  foreach check {setup hold} {
-    if {![dict exists $flat $check] || ![dict exists $alone $check]} {
-      lappend failures "no worst $check slack of the whole pair or of one instance at $corner"
+if {$mixed} {
+  lappend report "" "WHOLE PAIR" \
+    "Worst slack over the timed paths that end in each instance of the flat pair, and of that instance alone" \
+    "in its own session, from the same netlist, SPEF and constraints ($mode). diff is flat less alone." \
+    "Ports other than clk_core, clk_cfg and scan_en carry no delays, so paths from and to them are not timed." \
+    [format "%-6s %-8s %8s %8s %8s  %8s %8s %8s" corner instance "setup" "" "" "hold" "" ""] \
+    [format "%-6s %-8s %8s %8s %8s  %8s %8s %8s" "" "" flat alone diff flat alone diff]
+  puts "  worst slack by instance, flat against alone (ps), from [file tail $sdc_file] ($mode):"
+  puts [format "  %-6s %-8s %11s %11s %8s %11s %11s %8s" corner instance "setup flat" "setup alone" diff \
+    "hold flat" "hold alone" diff]
+  set worst_paths {}
+  foreach corner $corners {
+    set flat [read_worst $work_dir/${corner}_flat_worst.tsv]
+    set by_instance [read_worst $work_dir/${corner}_flat_instances.tsv 1]
+    foreach check {setup hold} {
+      if {![dict exists $flat $check]} {
+        lappend failures "no worst $check slack of the whole pair at $corner"
+        continue
+      }
+      lassign [dict get $flat $check] flat_slack start end
+      lappend worst_paths [format "  %-6s %-5s %7.1f ps  %s -> %s" $corner $check $flat_slack $start $end]
+      if {$flat_slack < 0.0} {
+        lappend failures [format "%s slack of the flat pair at %s: %.1f ps" $check $corner $flat_slack]
+      }
+    }
+    foreach instance $instances {
+      set alone [read_worst $work_dir/${corner}_alone_${instance}_worst.tsv]
       set row {}
-      break
-    }
-    lassign [dict get $flat $check] flat_slack start end
-    set alone_slack [lindex [dict get $alone $check] 0]
-    lappend row $flat_slack $alone_slack [expr {$flat_slack - $alone_slack}]
-    lappend worst_paths [format "  %-6s %-5s %7.1f ps  %s -> %s" $corner $check $flat_slack $start $end]
-    if {$flat_slack < 0.0} {
-      lappend failures [format "%s slack of the flat pair at %s: %.1f ps" $check $corner $flat_slack]
+      foreach check {setup hold} {
+        if {![dict exists $by_instance $instance $check] || ![dict exists $alone $check]} {
+          lappend failures "no worst $check slack of $instance, flat or alone, at $corner"
+          set row {}
+          break
+        }
+        set flat_slack [lindex [dict get $by_instance $instance $check] 0]
+        set alone_slack [lindex [dict get $alone $check] 0]
+        lappend row $flat_slack $alone_slack [expr {$flat_slack - $alone_slack}]
+      }
+      if {[llength $row] == 6} {
+        lappend report [format "%-6s %-8s %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f" $corner $instance {*}$row]
+        puts [format "  %-6s %-8s %11.1f %11.1f %8.1f %11.1f %11.1f %8.1f" $corner $instance {*}$row]
+      }
     }
   }
-  if {[llength $row] == 6} {
-    lappend report [format "%-6s %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f" $corner {*}$row]
-    puts [format "  %-6s %11.1f %11.1f %8.1f %11.1f %11.1f %8.1f" $corner {*}$row]
+  lappend report "" "Worst paths of the flat pair:" {*}$worst_paths
+} else {
+  lappend report "" "WHOLE PAIR" \
+    "Worst slack over every timed path of both instances flat, and of one instance alone in its own session," \
+    "from the same netlist, SPEF and constraints ($mode). diff is flat less alone. Ports other than" \
+    "clk_core, clk_cfg and scan_en carry no delays, so paths from and to them are not timed in either." \
+    [format "%-6s %8s %8s %8s  %8s %8s %8s" corner "setup" "" "" "hold" "" ""] \
+    [format "%-6s %8s %8s %8s  %8s %8s %8s" "" flat alone diff flat alone diff]
+  puts "  worst slack over both instances flat, against one alone (ps), from [file tail $sdc_file] ($mode):"
+  puts [format "  %-6s %11s %11s %8s %11s %11s %8s" corner "setup flat" "setup alone" diff "hold flat" "hold alone" diff]
+  set worst_paths {}
+  foreach corner $corners {
+    set flat [read_worst $work_dir/${corner}_flat_worst.tsv]
+    set alone [read_worst $work_dir/${corner}_alone_worst.tsv]
+    set row {}
+    foreach check {setup hold} {
+      if {![dict exists $flat $check] || ![dict exists $alone $check]} {
+        lappend failures "no worst $check slack of the whole pair or of one instance at $corner"
+        set row {}
+        break
+      }
+      lassign [dict get $flat $check] flat_slack start end
+      set alone_slack [lindex [dict get $alone $check] 0]
+      lappend row $flat_slack $alone_slack [expr {$flat_slack - $alone_slack}]
+      lappend worst_paths [format "  %-6s %-5s %7.1f ps  %s -> %s" $corner $check $flat_slack $start $end]
+      if {$flat_slack < 0.0} {
+        lappend failures [format "%s slack of the flat pair at %s: %.1f ps" $check $corner $flat_slack]
+      }
+    }
+    if {[llength $row] == 6} {
+      lappend report [format "%-6s %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f" $corner {*}$row]
+      puts [format "  %-6s %11.1f %11.1f %8.1f %11.1f %11.1f %8.1f" $corner {*}$row]
+    }
   }
+  lappend report "" "Worst paths of the flat pair:" {*}$worst_paths
 }
-lappend report "" "Worst paths of the flat pair:" {*}$worst_paths
 
 # VERDICT
 foreach failure $failures {
