@@ -192,6 +192,36 @@ The pair and the single instance read the same worst slack at every corner. The 
 The worst hold is a scan input (SI) of a register in u_pred_b0, which func mode still checks.
 These slacks leave out the block's extra uncertainty between clk_core and clk_cfg and its port budgets, so they are not the sign-off figures.
 
+Columns that mix grades
+-----------------------
+
+A column may hold instances of both grades of release 1.3 in any order, and then runs at 1.125 GHz.
+The 1.25 GHz grade clocks its chain registers about 24 ps later than the 1.125 GHz grade at SS, so at a boundary between the grades the receiving south chain registers trail the sending north ones by 10.9 to 12.9 ps (1.125 GHz instance south) or lead them by 36.4 to 38.8 ps (1.25 GHz instance south), outside the 0 to 25 ps lead of a column of one grade.
+``make mixed-column`` times such a pair flat in both orders at 888.9 ps with the constraints of ``make abutment`` (run r29).
+Every chain path keeps at least 341.9 ps of setup and 103.3 ps of hold, views and flat agree within 1.1 ps, and each instance reads the same worst slack as alone, so the mixed column is allowed at 1.125 GHz.
+A top that clocks two neighbours apart moves the chain slacks below by that difference.
+
+.. list-table:: Worst of the 66 chain paths between two abutted instances, flat at 888.9 ps (ps, run r29)
+   :header-rows: 1
+
+   * - South / north
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - 1.125 / 1.125 GHz
+     - 368.1 / 535.1 / 624.3
+     - 268.6 / 173.4 / 118.0
+   * - 1.25 / 1.25 GHz
+     - 362.1 / 530.8 / 621.2
+     - 265.4 / 171.4 / 116.3
+   * - 1.125 / 1.25 GHz
+     - 354.4 / 528.3 / 623.5
+     - 242.7 / 157.9 / 109.0
+   * - 1.25 / 1.125 GHz
+     - 341.9 / 515.9 / 609.5
+     - 243.6 / 154.6 / 103.3
+
+Columns that mix release 1.3 with 1.1 or 1.2 were not timed.
+
 Hand-off package
 ----------------
 

@@ -350,3 +350,14 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - not recorded
      - 54,766
      - :doc:`r29_skew`
+   * - r29
+     - a43f0eb
+     - the two grades of 1.3 (layouts of r28) abutted in both orders, flat at 888.9 ps, make mixed-column: PASS, chain paths at least 341.9 ps of setup (SS) and 103.3 ps of hold (FF)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r29_mixed_column`
