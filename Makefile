@@ -198,6 +198,25 @@ abutment: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE)
 	ABUTMENT_FINAL=$(CHECK_FINAL) ABUTMENT_VIEWS=$(CHECK_VIEWS) ABUTMENT_TIMER="$(PNR)" \
 	  ABUTMENT_WORK=$(OWN_DIR)/abutment ABUTMENT_PERIOD=$(CLOCK_PERIOD_PS) tclsh scripts/abutment_check.tcl
 
+# MIXED COLUMN
+# Two abutted instances of different layouts, each of them south once, flat and
+# on the views. MIXED_LAYOUTS names two kept build folders with final/ and
+# views/, which are not built here; by default both grades' ECO layouts. The column runs at the slower grade's clock.
+MIXED_LAYOUTS ?= build/eco/$(DESIGN_NAME) build/eco/$(DESIGN_NAME)_1g25
+MIXED_PERIOD ?= 888.9
+
+mixed-column:
+	$(if $(filter 2,$(words $(MIXED_LAYOUTS))),,$(error MIXED_LAYOUTS names two build folders))
+	@failed=0; \
+	for pair in "$(word 1,$(MIXED_LAYOUTS)) $(word 2,$(MIXED_LAYOUTS))" "$(word 2,$(MIXED_LAYOUTS)) $(word 1,$(MIXED_LAYOUTS))"; do \
+	  set -- $$pair; \
+	  echo "$$(basename $$1) south of $$(basename $$2) at $(MIXED_PERIOD) ps"; \
+	  ABUTMENT_FINAL=$$1/final ABUTMENT_VIEWS=$$1/views ABUTMENT_NORTH_FINAL=$$2/final ABUTMENT_NORTH_VIEWS=$$2/views \
+	    ABUTMENT_WORK=build/own_checks/mixed/$$(basename $$1)_south_of_$$(basename $$2) ABUTMENT_TIMER="$(PNR)" \
+	    ABUTMENT_PERIOD=$(MIXED_PERIOD) tclsh scripts/abutment_check.tcl || failed=1; \
+	done; \
+	exit $$failed
+
 scan-shift: $(CHECK_FINAL_STAGE)
 	SCAN_WORK=$(OWN_DIR)/scan SIM_GATES="$(SIM_GATES)" scripts/scan_shift.sh $(CHECK_FINAL)/$(DESIGN_NAME).v
 
@@ -387,7 +406,7 @@ ir-offsets:
 	done; done; \
 	exit $$failed
 
-.PHONY: leakage slvt-share clock-report abutment scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff signoff-grade layouts eco-layouts ir-offsets
+.PHONY: leakage slvt-share clock-report abutment scan-shift reset-x sram-gate-check own-checks gate-activity buffer-report buffer-stages feed-points feed-points-update signoff signoff-grade layouts eco-layouts ir-offsets mixed-column
 
 # HAND-OFF PACKAGE
 # The SDC of each mode is written again from the final database, because the
