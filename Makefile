@@ -86,7 +86,7 @@ ci-flow: place
 # CHECKS
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
-SIGNOFF_CORES := 8
+SIGNOFF_CORES := 7
 
 equiv: place
 	$(EQUIV) $(PLACE_DIR)/$(DESIGN_NAME).v $(SYNTH_DIR)/stages $(BUILD_DIR)/equiv/place
@@ -363,10 +363,12 @@ ir-offsets-grade: $(CHECK_FINAL_STAGE)
 .PHONY: ir-offsets-grade
 
 # SIGN-OFF
-# Both grades' base layouts side by side, and for each grade the whole
-# sign-off run, its power breakdown and own measurements; then the patched
-# sources, both grades' ECO layouts side by side, and the same for each ECO;
-# then the checks that belong to no layout. A miss in any of them fails.
+# Both grades' base layouts side by side, and for each grade, side by side,
+# the whole sign-off run, its power breakdown and own measurements; then the
+# patched sources, both grades' ECO layouts side by side, and the same for
+# each ECO;
+# then the two ECO layouts abutted in both orders, and the checks that belong
+# to no layout. A miss in any of them fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed, and
 # SIGNOFF_FLAGS=--release applies the release bars.
 layouts:
@@ -390,10 +392,22 @@ signoff-grade: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE) feed-points
 	$(MAKE) GRADE=$(GRADE) ECO=$(ECO) power-breakdown
 	$(MAKE) GRADE=$(GRADE) ECO=$(ECO) own-checks
 
+# The grades' runs go side by side, each on SIGNOFF_CORES threads, with a log
+# of their own; a failing run prints its end.
+signoff-grades:
+	@mkdir -p build
+	$(MAKE) -j 2 $(addprefix signoff-grade-,$(GRADES))
+
+signoff-grade-%:
+	$(MAKE) GRADE=$* ECO=$(ECO) signoff-grade > build/signoff_$*$(if $(filter 1,$(ECO)),_eco).log 2>&1 \
+	  || { tail -n 60 build/signoff_$*$(if $(filter 1,$(ECO)),_eco).log; exit 1; }
+	@grep -h "^SIGNOFF" build/signoff_$*$(if $(filter 1,$(ECO)),_eco).log
+
 signoff: layouts
-	@failed=0; for grade in $(GRADES); do $(MAKE) GRADE=$$grade ECO=0 signoff-grade || failed=1; done; \
+	@failed=0; $(MAKE) ECO=0 signoff-grades || failed=1; \
 	$(MAKE) eco-layouts || failed=1; \
-	for grade in $(GRADES); do $(MAKE) GRADE=$$grade ECO=1 signoff-grade || failed=1; done; \
+	$(MAKE) ECO=1 signoff-grades || failed=1; \
+	$(if $(filter 2,$(words $(GRADES))),$(MAKE) mixed-column || failed=1;) \
 	$(MAKE) macro-idle-check || failed=1; \
 	$(MAKE) proof || failed=1; \
 	exit $$failed
