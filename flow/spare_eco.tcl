@@ -19,7 +19,7 @@ proc spare_kind {inst} {
 proc spare_free {inst} {
   set flop [regexp {^SDFH} [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
-    if {[$iterm isSupply]} continue
+    if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     # A spare flop's clock, scan pins and QN are in use from the start.
     if {$flop && [[$iterm getMTerm] getName] ne "D"} continue
@@ -77,12 +77,24 @@ proc eco_connect {inst_name pin net_name} {
   if {$iterm eq "NULL" || $net eq "NULL"} {
     error "no pin $inst_name/$pin or no net $net_name"
   }
+  # Spares, their tie nets and the chain cells are dont_touch, which also
+  # stops odb's edits: the flags are lifted for the edit and set again.
+  set kept {}
   set old [$iterm getNet]
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend kept $object
+    }
+  }
   if {$old ne "NULL"} {
     dict set touched [$old getName] 1
     $iterm disconnect
   }
   $iterm connect $net
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
   dict set touched $net_name 1
   lappend plan [list connect $inst_name $pin $net_name]
 }
@@ -193,6 +205,52 @@ proc eco_spare {kind regions point} {
   }
   dict set used [$best getName] [format "%s %.1f um from the centre of its nets" $kind $best_distance]
   return [$best getName]
+}
+
+# The cluster of a region (spare_<region>_<n>_...) nearest to the point that
+# still has a free spare of each kind listed, a kind once for each spare
+# needed. Its name, such as regs_2, serves as the region of eco_gate.
+proc eco_cluster {region kinds point} {
+  global spares used
+  lassign $point x y
+  set clusters {}
+  foreach inst $spares {
+    if {![regexp "^spare_(${region}_\\d+)_" [$inst getName] -> cluster]} continue
+    dict lappend clusters $cluster $inst
+  }
+  set best ""
+  set best_distance 0
+  dict for {cluster members} $clusters {
+    set free {}
+    set xs 0.0
+    set ys 0.0
+    foreach inst $members {
+      lassign [inst_point $inst] sx sy
+      set xs [expr {$xs + $sx}]
+      set ys [expr {$ys + $sy}]
+      if {![dict exists $used [$inst getName]] && [spare_free $inst]} {
+        dict incr free [spare_kind $inst]
+      }
+    }
+    set enough 1
+    foreach kind $kinds {
+      if {![dict exists $free $kind] || [dict get $free $kind] == 0} {
+        set enough 0
+        break
+      }
+      dict incr free $kind -1
+    }
+    if {!$enough} continue
+    set distance [expr {abs($xs / [llength $members] - $x) + abs($ys / [llength $members] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cluster
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no cluster of region $region has free spares of kinds $kinds"
+  }
+  return $best
 }
 
 # A gate on a spare: the inputs are pin-net pairs, the output goes on a new net.

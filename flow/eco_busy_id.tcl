@@ -1,0 +1,68 @@
+# STATUS BIT 1 (BUSY) AND ID 0x47504D03 ON SPARE CELLS
+# The read-data register of u_regs takes its next value through the logic in
+# front of D, which also holds a pending response. Each new term is therefore
+# qualified with the AR handshake, and is ORed in behind that logic:
+#   read_data[0] <= old | (handshake & araddr[11:2] == 0x000)
+#   read_data[1] <= old | (handshake & araddr[11:2] == 0x001 & busy)
+#   busy = slot_busy[run_slot] | (north_valid & north_local)
+# The address decode and bit 0 take one cluster of u_regs, bit 1 a second,
+# and BUSY's terms the clusters nearest to their registers, each term with a
+# BUFx2 for its wire to u_regs.
+set read_data_0 "u_regs/read_data\[0\]\$_DFFE_PP_"
+set read_data_1 "u_regs/read_data\[1\]\$_DFFE_PP_"
+set eco_endpoints [list $read_data_0/D $read_data_1/D]
+
+# AR HANDSHAKE AND ADDRESS
+set arvalid [eco_port_net s_axi_arvalid]
+set arready [eco_output_net s_axi_arready]
+for {set bit 2} {$bit <= 11} {incr bit} {
+  set address($bit) [eco_port_net "s_axi_araddr\[$bit\]"]
+}
+set old_0 [eco_pin_net $read_data_0 D]
+set old_1 [eco_pin_net $read_data_1 D]
+
+set decode [eco_cluster regs {NAND2xp5 NAND2xp5 NOR3xp33 NOR3xp33 NOR2xp33 NOR2xp33 INVx1 INVx1 NAND3xp33 OAI21xp5} \
+  [eco_centre [list $old_0 $address(3) $address(11)]]]
+set handshake_n [eco_gate eco_read_handshake_n NAND2xp5 $decode [list A $arvalid B $arready] Y]
+set low_a [eco_gate eco_read_address_low_a NOR3xp33 $decode [list A $address(3) B $address(4) C $address(5)] Y]
+set low_b [eco_gate eco_read_address_low_b NOR3xp33 $decode [list A $address(6) B $address(7) C $address(8)] Y]
+set low_c [eco_gate eco_read_address_low_c NOR2xp33 $decode [list A $address(9) B $address(10)] Y]
+set low_d [eco_gate eco_read_address_low_d NOR2xp33 $decode [list A $address(11) B $handshake_n] Y]
+set low_cd_n [eco_gate eco_read_address_low_cd_n NAND2xp5 $decode [list A $low_c B $low_d] Y]
+set low_cd [eco_gate eco_read_address_low_cd INVx1 $decode [list A $low_cd_n] Y]
+
+# Low for a read of word 0x000 or 0x001 at the handshake
+set word_n [eco_gate eco_read_word_n NAND3xp33 $decode [list A $low_a B $low_b C $low_cd] Y]
+
+# ID BIT 0
+set old_0_n [eco_gate eco_read_data_0_old_n INVx1 $decode [list A $old_0] Y]
+set new_0 [eco_gate eco_read_data_0 OAI21xp5 $decode [list A1 $word_n A2 $address(2) B $old_0_n] Y]
+eco_connect $read_data_0 D $new_0
+
+# BUSY
+# The registers give only QN. North_valid's QN is a fixed chain net, so its
+# tap's buffered copy is taken instead.
+set slot_0_n [eco_pin_net "u_intake/slot_busy\[0\]\$_DFFE_PP_" QN]
+set slot_1_n [eco_pin_net "u_intake/slot_busy\[1\]\$_DFFE_PP_" QN]
+set run_slot_n [eco_pin_net "u_sequencer/slot\$_DFFE_PP_" QN]
+set north_valid_n [eco_pin_net chain_n_valid_tap Y]
+set north_local_n [eco_pin_net "u_chain/north_local\$_DFFE_PP_" QN]
+
+set slot_cluster [eco_cluster {[a-z_]+} {INVx1 AOI22xp5 BUFx2} [eco_centre [list $slot_0_n $slot_1_n $run_slot_n]]]
+set run_slot [eco_gate eco_busy_run_slot INVx1 $slot_cluster [list A $run_slot_n] Y]
+set slot_held [eco_gate eco_busy_slot_held AOI22xp5 $slot_cluster \
+  [list A1 $run_slot A2 $slot_1_n B1 $run_slot_n B2 $slot_0_n] Y]
+set slot_held_buffered [eco_gate eco_busy_slot_held_buffered BUFx2 $slot_cluster [list A $slot_held] Y]
+
+set record_cluster [eco_cluster {[a-z_]+} {NOR2xp33 BUFx2} [eco_centre [list $north_valid_n $north_local_n]]]
+set record_sent [eco_gate eco_busy_record_sent NOR2xp33 $record_cluster [list A $north_valid_n B $north_local_n] Y]
+set record_sent_buffered [eco_gate eco_busy_record_sent_buffered BUFx2 $record_cluster [list A $record_sent] Y]
+
+# STATUS BIT 1
+# status_n is low when bit 2 of the address and BUSY are both high.
+set status [eco_cluster regs {AOI22xp5 INVx1 OAI21xp5} [eco_centre [list $old_1 $word_n]]]
+set status_n [eco_gate eco_read_status_n AOI22xp5 $status \
+  [list A1 $address(2) A2 $slot_held_buffered B1 $address(2) B2 $record_sent_buffered] Y]
+set old_1_n [eco_gate eco_read_data_1_old_n INVx1 $status [list A $old_1] Y]
+set new_1 [eco_gate eco_read_data_1 OAI21xp5 $status [list A1 $word_n A2 $status_n B $old_1_n] Y]
+eco_connect $read_data_1 D $new_1
