@@ -60,7 +60,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/inputs.sha
 # GLOBAL PLACEMENT AND SCAN STITCHING
 PLACE_DIR    = $(LAYOUT_DIR)/place
 PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk flow/load.tcl flow/setup_vts.tcl flow/place.tcl \
-               flow/scan_stitch.tcl flow/picture.py
+               flow/spares.tcl flow/scan_stitch.tcl flow/picture.py
 
 place: $(PLACE_DIR)/$(DESIGN_NAME).odb
 
@@ -87,5 +87,5 @@ $(DETAIL_PLACE_DIR)/$(DESIGN_NAME).odb: $(DETAIL_PLACE_DIR)/inputs.sha
 
 # Each stage writes its DEF, and the placed stages their netlist, beside the database.
 $(FLOORPLAN_DIR)/$(DESIGN_NAME).def: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb ;
-$(PLACE_DIR)/$(DESIGN_NAME).def $(PLACE_DIR)/$(DESIGN_NAME).v: $(PLACE_DIR)/$(DESIGN_NAME).odb ;
+$(PLACE_DIR)/$(DESIGN_NAME).def $(PLACE_DIR)/$(DESIGN_NAME).v $(PLACE_DIR)/spare_cells.tsv: $(PLACE_DIR)/$(DESIGN_NAME).odb ;
 $(DETAIL_PLACE_DIR)/$(DESIGN_NAME).def $(DETAIL_PLACE_DIR)/$(DESIGN_NAME).v: $(DETAIL_PLACE_DIR)/$(DESIGN_NAME).odb ;

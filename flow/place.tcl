@@ -10,6 +10,10 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 # paths that miss.
 global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY] -keep_resize_below_overflow 0
 
+# SPARE CELLS
+# Ahead of the chains, so that stitching takes the spare flops
+source flow/spares.tcl
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
@@ -20,6 +24,7 @@ global_placement -incremental -timing_driven -routability_driven -density [setti
 # Legalize here, so that this checkpoint keeps its cells out of the macro halos
 # and within reach of their taps when it is checked.
 detailed_placement
+check_placement
 
 # SUPPLY
 global_connect
