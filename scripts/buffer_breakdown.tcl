@@ -302,6 +302,11 @@ set groups {
     {buffers and inverters}
     {rebuilt logic}
   }
+  {spare cells} {
+    {gates, buffers and inverters}
+    {flip-flops}
+    {tie cells}
+  }
 }
 set count {}
 set area {}
@@ -320,6 +325,17 @@ foreach inst $added {
   set section ""
   set row ""
   switch -regexp -- $leaf {
+    {^spare_} {
+      set section {spare cells}
+      set master [[$inst getMaster] getName]
+      if {[regexp {^TIE} $master]} {
+        set row {tie cells}
+      } elseif {[regexp {^SDFH} $master]} {
+        set row {flip-flops}
+      } else {
+        set row {gates, buffers and inverters}
+      }
+    }
     {^(clk_core_root|clk_cfg_root|clk_core_repeater|clk_core_gates|clk_core_tree)\d+$} {
       lassign {{clock tree} {trunk: roots, repeaters and the split at its end}} section row
     }
@@ -419,7 +435,11 @@ dict for {section rows} $groups {
   set total_area [expr {$total_area + $section_area}]
 }
 set placed [expr {$kept - $macros + $total}]
-lappend lines "" [format "%-58s %7d %12.2f" "added in all" $total $total_area] "" \
+# The spares are planned cells, not a cost of repair or the tree, so the
+# ceiling on added cells leaves them out.
+set spares [dict get $section_totals {spare cells}]
+lappend lines "" [format "%-58s %7d %12.2f" "added in all" $total $total_area] \
+  [format "%-58s %7d" "  added by repair, tree and ports (spare cells aside)" [expr {$total - $spares}]] "" \
   [format "%-58s %7d" "synthesized cells, SRAM macros included" [dict size $synth_cells]] \
   [format "%-58s %7d" "  taken out by the flow" $removed] \
   [format "%-58s %7d" "    of which buffers and inverters" $removed_buffers] \
@@ -437,7 +457,7 @@ if {[llength $unplaced] > 0} {
 
 # CEILINGS
 # BUFFER_CEILINGS holds pairs of a figure (added, placed, hold, scan_hold) and its most.
-set figures [dict create added $total placed $placed \
+set figures [dict create added [expr {$total - $spares}] placed $placed \
   hold [dict get $section_totals {hold buffers, by the source of the path}] \
   scan_hold [dict get $count {hold buffers, by the source of the path} {scan shift paths}]]
 set over 0
