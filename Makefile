@@ -196,6 +196,19 @@ leakage: final
 	  $(PNR) scripts/leakage.tcl > $(OWN_DIR)/leakage/leakage.log 2>&1 || { tail -n 20 $(OWN_DIR)/leakage/leakage.log; exit 1; }
 	@cat $(OWN_DIR)/leakage/leakage.txt
 
+# SPARE CELLS
+# Each spare cell of the place stage's list in its place, fixed and kept from
+# repair, marked used or left. SPARE_DB can name another layout's database
+# (an ECO's), and SPARE_RECORD the list of the base it was built on.
+SPARE_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
+SPARE_RECORD ?= $(PLACE_DIR)/spare_cells.tsv
+
+spare-report: $(if $(filter $(FINAL_DIR)/$(DESIGN_NAME).odb,$(SPARE_DB)),final)
+	SPARE_DB=$(SPARE_DB) SPARE_RECORD=$(SPARE_RECORD) SPARE_OUT=$(OWN_DIR)/spares/spare_report.txt \
+	  $(PNR) scripts/spare_report.tcl
+
+.PHONY: spare-report
+
 # The idle-edge bench runs the 1.1 RTL and belongs to no grade: signoff runs it once.
 own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report sram-gate-check leakage
 
