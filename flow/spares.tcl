@@ -48,10 +48,15 @@ set spare_regions {
 # TARGET POINTS
 # A region of several clusters splits its registers by position (k-means,
 # started from equal slices along x), and the groups are numbered west to east.
-proc register_points {patterns} {
+proc register_points {patterns clock} {
   global block
+  set clocked {}
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set clocked [get_full_name $cell] 1
+  }
   set points {}
   foreach cell [get_cells -filter "ref_name =~ SDFH*" $patterns] {
+    if {![dict exists $clocked [get_full_name $cell]]} continue
     set box [[$block findInst [get_full_name $cell]] getBBox]
     lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
   }
@@ -78,7 +83,7 @@ proc group_centres {points count} {
   }
   set assignment {}
   for {set round 0} {$round < 100} {incr round} {
-    set groups [lrepeat $count {}]
+    set groups {}
     set next {}
     foreach point $points {
       lassign $point x y
@@ -92,10 +97,14 @@ proc group_centres {points count} {
           set best_distance $distance
         }
       }
-      lset groups $best [concat [lindex $groups $best] [list $point]]
+      dict lappend groups $best $point
       lappend next $best
     }
-    set centres [lmap group $groups centre $centres { expr {[llength $group] ? [mean_point $group] : $centre} }]
+    for {set k 0} {$k < $count} {incr k} {
+      if {[dict exists $groups $k]} {
+        lset centres $k [mean_point [dict get $groups $k]]
+      }
+    }
     if {$next eq $assignment} break
     set assignment $next
   }
@@ -104,9 +113,9 @@ proc group_centres {points count} {
 
 set targets {}
 foreach {region patterns clock count} $spare_regions {
-  set points [register_points $patterns]
+  set points [register_points $patterns $clock]
   if {[llength $points] < $count} {
-    error "spare region $region: [llength $points] registers match $patterns"
+    error "spare region $region: [llength $points] registers on $clock match $patterns"
   }
   set number 1
   foreach centre [group_centres $points $count] {
