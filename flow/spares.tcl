@@ -15,12 +15,12 @@ set spare_cluster {
   nand2 NAND2xp5_ASAP7_75t_R  2
   nor2  NOR2xp33_ASAP7_75t_R  2
   nand3 NAND3xp33_ASAP7_75t_R 1
-  nor3  NOR3xp33_ASAP7_75t_R  1
+  nor3  NOR3xp33_ASAP7_75t_R  2
   aoi21 AOI21xp5_ASAP7_75t_R  1
   oai21 OAI21xp5_ASAP7_75t_R  1
   aoi22 AOI22xp5_ASAP7_75t_R  1
   inv   INVx1_ASAP7_75t_R     2
-  buf   BUFx2_ASAP7_75t_R     1
+  buf   BUFx2_ASAP7_75t_R     2
   xor2  XOR2xp5_ASAP7_75t_R   1
   ao22  AO22x1_ASAP7_75t_R    1
   hb1   HB1xp67_ASAP7_75t_R   1
@@ -43,6 +43,8 @@ set spare_regions {
   lanes       {g_lane*}                                  clk_core 1
   split_rank  {u_split_rank/*}                           clk_core 1
   blend_satd  {u_blend_satd/*}                           clk_core 1
+  sram_west   {u_pred_a0/* u_pred_a1/*}                  clk_core 1
+  sram_east   {u_pred_b0/* u_pred_b1/*}                  clk_core 1
 }
 
 # TARGET POINTS
