@@ -262,13 +262,13 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
    * - DR-49
      - BUSY as an OR of a few register outputs cannot fall at the edge that the note defines if a slot stays held for one cycle after its record is loaded, and misses a waiting error record that only a slot holds.
      - medium
-     - BUSY is written in the RTL patch from named base registers, with the slot-release edge that the function relies on stated, and the gate count taken from that function.
-     - The patched bench's BUSY reads at every clk_cfg edge around each record load, both clk_cfg phases, with an error CU waiting behind a CU in refinement.
+     - BUSY is written in the RTL patch from named base registers: the sequencer's slot flag (slot_busy[run_slot], which covers both slots because they are taken and freed in turn) or the north register holding the local record (north_valid and north_local). It falls at the edge that ends the cycle in which chain_n_valid carries the local record, the transfer edge at which RECORDS counts it (:doc:`interface`).
+     - The patched bench's BUSY reads at every clk_cfg edge around each record transfer, both clk_cfg phases, with an error CU waiting behind a CU in refinement; equivalence of each ECO's final netlist with the synthesized patched RTL.
    * - DR-50
      - If an illegal CU's error record leaves before its job_last, BUSY falls while the rest of the CU is still being accepted, and a host that waits for BUSY at 0 stops the stream in mid-CU.
      - medium
-     - BUSY stays high until both the faulty CU's job_last has been accepted and its error record has been loaded (:doc:`interface`).
-     - The patched bench: an illegal 16x16 CU, an illegal 2-beat CU and a late job_last with a long tail into an idle block, STATUS read at every clk_cfg edge.
+     - BUSY follows the definition of the change, which ends a CU's hold at its own record's transfer, and :doc:`interface` states the early fall: the remaining beats are consumed and discarded with BUSY low, and the beat after job_last is the first beat of the next CU.
+     - The patched bench: an illegal CU whose error record leaves before its job_last, STATUS read at every clk_cfg edge through its tail.
    * - DR-51
      - The reach rule took delay only: a NOR2xp33 or NOR3xp33 reaches the 320 ps slew limit at about 40 um of wire at SS, so spares within 50 um break the slew limit, and an address decode built from the NOR3s of three u_regs clusters needs them within 40 um of one another.
      - medium
