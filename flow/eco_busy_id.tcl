@@ -5,9 +5,9 @@
 #   read_data[0] <= old | (handshake & araddr[11:2] == 0x000)
 #   read_data[1] <= old | (handshake & araddr[11:2] == 0x001 & busy)
 #   busy = slot_busy[run_slot] | (north_valid & north_local)
-# The address decode and bit 0 take one cluster of u_regs, bit 1 a second,
-# and BUSY's terms the clusters nearest to their registers, each term with a
-# BUFx2 for its wire to u_regs.
+# The decode is split over the two clusters at the read-data registers,
+# and BUSY's terms take the clusters nearest to their registers, each term
+# with a BUFx2 for its wire to u_regs.
 set read_data_0 "u_regs/read_data\[0\]\$_DFFE_PP_"
 set read_data_1 "u_regs/read_data\[1\]\$_DFFE_PP_"
 set eco_endpoints [list $read_data_0/D $read_data_1/D]
@@ -21,22 +21,24 @@ for {set bit 2} {$bit <= 11} {incr bit} {
 set old_0 [eco_pin_net $read_data_0 D]
 set old_1 [eco_pin_net $read_data_1 D]
 
-set decode [eco_cluster regs {NAND2xp5 NAND2xp5 NOR3xp33 NOR3xp33 NOR2xp33 NOR2xp33 INVx1 INVx1 NAND3xp33 OAI21xp5} \
+# The two clusters at u_regs' read-data registers. The old input of
+# each register passes one AO22x1 (both of its A inputs on the old net), and
+# the new term enters on its B inputs.
+set decode [eco_cluster regs_read {NOR3xp33 NOR3xp33 NOR2xp33 NOR2xp33 NAND2xp5 NAND2xp5 AO22x1} \
   [eco_centre [list $old_0 $address(3) $address(11)]]]
 set handshake_n [eco_gate eco_read_handshake_n NAND2xp5 $decode [list A $arvalid B $arready] Y]
 set low_a [eco_gate eco_read_address_low_a NOR3xp33 $decode [list A $address(3) B $address(4) C $address(5)] Y]
 set low_b [eco_gate eco_read_address_low_b NOR3xp33 $decode [list A $address(6) B $address(7) C $address(8)] Y]
 set low_c [eco_gate eco_read_address_low_c NOR2xp33 $decode [list A $address(9) B $address(10)] Y]
 set low_d [eco_gate eco_read_address_low_d NOR2xp33 $decode [list A $address(11) B $handshake_n] Y]
-set low_cd_n [eco_gate eco_read_address_low_cd_n NAND2xp5 $decode [list A $low_c B $low_d] Y]
-set low_cd [eco_gate eco_read_address_low_cd INVx1 $decode [list A $low_cd_n] Y]
+set low_ab_n [eco_gate eco_read_address_low_ab_n NAND2xp5 $decode [list A $low_a B $low_b] Y]
 
-# Low for a read of word 0x000 or 0x001 at the handshake
-set word_n [eco_gate eco_read_word_n NAND3xp33 $decode [list A $low_a B $low_b C $low_cd] Y]
+set status [eco_cluster regs_read {NAND2xp5 NOR3xp33 NOR3xp33 AOI22xp5 AO22x1} [eco_centre [list $old_1 $low_ab_n]]]
+set low_cd_n [eco_gate eco_read_address_low_cd_n NAND2xp5 $status [list A $low_c B $low_d] Y]
 
 # ID BIT 0
-set old_0_n [eco_gate eco_read_data_0_old_n INVx1 $decode [list A $old_0] Y]
-set new_0 [eco_gate eco_read_data_0 OAI21xp5 $decode [list A1 $word_n A2 $address(2) B $old_0_n] Y]
+set id_term [eco_gate eco_read_id NOR3xp33 $status [list A $low_ab_n B $low_cd_n C $address(2)] Y]
+set new_0 [eco_gate eco_read_data_0 AO22x1 $decode [list A1 $old_0 A2 $old_0 B1 $id_term B2 $id_term] Y]
 eco_connect $read_data_0 D $new_0
 
 # BUSY
@@ -60,9 +62,8 @@ set record_sent_buffered [eco_gate eco_busy_record_sent_buffered BUFx2 $record_c
 
 # STATUS BIT 1
 # status_n is low when bit 2 of the address and BUSY are both high.
-set status [eco_cluster regs {AOI22xp5 INVx1 OAI21xp5} [eco_centre [list $old_1 $word_n]]]
 set status_n [eco_gate eco_read_status_n AOI22xp5 $status \
   [list A1 $address(2) A2 $slot_held_buffered B1 $address(2) B2 $record_sent_buffered] Y]
-set old_1_n [eco_gate eco_read_data_1_old_n INVx1 $status [list A $old_1] Y]
-set new_1 [eco_gate eco_read_data_1 OAI21xp5 $status [list A1 $word_n A2 $status_n B $old_1_n] Y]
+set status_term [eco_gate eco_read_status NOR3xp33 $status [list A $low_ab_n B $low_cd_n C $status_n] Y]
+set new_1 [eco_gate eco_read_data_1 AO22x1 $status [list A1 $old_1 A2 $old_1 B1 $status_term B2 $status_term] Y]
 eco_connect $read_data_1 D $new_1

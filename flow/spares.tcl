@@ -32,7 +32,8 @@ set spare_cluster {
 # Region, the registers that set its place, their clock and the clusters
 # among them
 set spare_regions {
-  regs        {u_regs/*}                                 clk_cfg  3
+  regs_read   {u_regs/read_data*}                        clk_cfg  2
+  regs        {u_regs/*}                                 clk_cfg  2
   counters    {u_counters/*}                             clk_core 1
   intake      {u_intake/*}                               clk_core 2
   sequencer   {u_sequencer/*}                            clk_core 1
