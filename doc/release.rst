@@ -1070,9 +1070,9 @@ A spare cell is RVT because RVT leaks least of the two flavours that fill, repai
      - Clock of the spare flops
      - Placed at
    * - u_regs
-     - 3
+     - 4
      - clk_cfg
-     - the centres of three groups of its registers by position
+     - the centres of two groups of its read-data registers, and of two groups of all its registers, by position
    * - u_counters
      - 1
      - clk_core
@@ -1098,7 +1098,8 @@ A spare cell is RVT because RVT leaks least of the two flavours that fill, repai
      - clk_core
      - the centres of the read registers of side A (west pin channel) and of side B (east pin channel)
 
-That is 16 clusters and 336 cells, 32 of them flops (6 on clk_cfg).
+That is 17 clusters and 357 cells, 34 of them flops (8 on clk_cfg).
+The first base with spares (run r30) had three clusters at the centres of all 580 registers of u_regs, which spread over 77 x 110 um, and they stood 31 to 50 um from the read-data registers. The map stage put the ECO's address decode over two of them and read -560 ps at SS at 1.25 GHz on placement estimates, because a NOR2xp33 then drove 75 um of wire. Two clusters now stand at the read-data registers, where a read-data or decode change lands.
 A script places them after the first global placement, from the units' registers that it finds by query, and before the scan chains are stitched.
 The clusters are legalized with the rest and are not moved by any later stage.
 
@@ -1138,36 +1139,36 @@ Control and register-file terms keep hundreds of ps, so a spare within reach ser
 The chain's input paths keep less (the worst had 132 ps at 800 ps), so a chain term takes at most two spare gates.
 The spare report gives each unit's registers' distance to their nearest cluster after placement.
 
-.. list-table:: Cost of the spares (OpenSTA at TT on the kit's Liberty, one cluster times 16)
+.. list-table:: Cost of the spares (OpenSTA at TT on the kit's Liberty, one cluster times 17)
    :header-rows: 1
 
    * - Figure
      - One cluster
-     - 16 clusters
+     - 17 clusters
      - 1.125 GHz grade (1.3, limit or goal)
      - 1.25 GHz grade (1.3, limit or goal)
    * - cell area (um2)
      - 2.06
-     - 32.9
-     - 8,151.6 + 32.9 = 8,184.5 (8,300)
-     - 8,155.9 + 32.9 = 8,188.8 (8,600)
+     - 35.0
+     - 8,151.6 + 35.0 = 8,186.6 (8,300)
+     - 8,155.9 + 35.0 = 8,190.9 (8,600)
    * - placed cells
      - 21
-     - 336
-     - 54,753 + 336 = 55,089 (56,000)
-     - 55,450 + 336 = 55,786 (60,000)
+     - 357
+     - 54,753 + 357 = 55,110 (56,000)
+     - 55,450 + 357 = 55,807 (60,000)
    * - leakage at TT / SS (uW)
      - 0.0017 / 0.020
-     - 0.027 / 0.32
+     - 0.029 / 0.35
      - 0.797 mW at TT, unchanged to three places
      - 0.886 mW at TT, unchanged to three places
    * - power at TT (mW)
      - 0.0026 in the two flops' clock pins at 1.125 GHz, and about 0.0018 in the tree's wire to them
-     - 0.070 at 1.125 GHz, 0.078 at 1.25 GHz
+     - 0.074 at 1.125 GHz, 0.082 at 1.25 GHz
      - 43.61 + 0.07 = 43.68 (48.5)
      - 48.46 + 0.08 = 48.54 (51.5)
 
-The tree gains 32 sinks, two at each cluster's place, which its leaf clustering takes without a new level.
+The tree gains 34 sinks, two at each cluster's place, which its leaf clustering takes without a new level.
 The energy per 16x16 CU of the fast grade grows by 0.17%, from 88.8 to about 89.0 nJ (95).
 
 The ECO on the spares
@@ -1177,7 +1178,7 @@ BUSY is formed from registers that the base already has in the clk_core domain, 
 ID's bit 0 becomes 1, which adds a term for address 0 into read data bit 0.
 Both are read on clk_cfg like FRAME_ERR and the record counters, as timed paths between the related clocks, so no synchronizer is needed.
 
-- Logic. BUSY is written in the RTL patch from named base registers, and its gate count comes from that function. The read-data register of u_regs has no enable pin, so it holds its value through logic in front of D. Each new term is therefore qualified with the AR handshake (s_axi_arvalid and arready), or it would change the read data of a pending response. The two address decodes share a NOR of bits 11:3 and the handshake, and then take bit 2 each. Each read-data bit takes an AOI21xp5 and an INVx1 behind its present logic. In all about 20 cells from four to six clusters, and no new register.
+- Logic. BUSY is slot_busy[run_slot] | (north_valid & north_local) in the RTL patch, from registers of u_intake, u_sequencer and u_chain. The read-data register of u_regs has no enable pin, so it holds its value through logic in front of D. Each new term is therefore qualified with the AR handshake (s_axi_arvalid and arready), or it would change the read data of a pending response. The two address decodes share a NOR of bits 11:3 and the handshake, and then take bit 2 each. Each read-data bit passes one AO22x1, with both A inputs on its present input and the new term on both B inputs, so the present path gains one gate. In all 17 cells from four clusters, and no new register.
 - Timing. BUSY's path runs from clk_core registers to the read-data register of u_regs on clk_cfg, one clk_core period at most, about 120 um of wire on a BUFx2 and four gates: about 350 ps at SS against 888.9 and 800 ps. The address decode runs from the s_axi_araddr port, whose budget of 978 ps leaves 800 ps of clk_cfg's 1,778 ps in the 1.125 GHz grade and 622 ps of 1,600 ps in the fast grade, against about 300 ps for the decode. Hold at FF on these short paths is read after the ECO and closed on a cluster's HB1xp67 where it misses.
 - Masks. The changed nets are routed on M2 to M5 with vias V1 to V4, so those eight masks change. M1, M6 to M9 and V5 to V8 stay as in the base, and the ECO's sign-off configuration holds their wires and vias in its frozen table, with base_layers, ports, pins, pin_order, outline and clock_tree. The router may still move a neighbour's wires on the changed layers. The route stage lists every net whose routed shapes differ from the base's and fails if a clock net is among them, and sign-off's count of rerouted nets has a ceiling.
 - Estimate for the goals. Cells added, removed, resized and moved: 0. Nets rerouted: the spare inputs' nets, their sources (ten address bits, the handshake, the BUSY terms), the two read-data inputs, the new nets and the tie nets of the clusters used, about 40, with a ceiling of 60.
