@@ -191,15 +191,15 @@ A write updates only the bytes whose wstrb bit is set.
    * - 0x000
      - ID
      - RO
-     - 0x47504D02
-     - block identifier, 0x47504D01 in release 1.0
-     - 0x47504D02
+     - fixed
+     - block identifier, 0x47504D03 from the ECO of release 1.4 on, 0x47504D02 from release 1.1 to the 1.4 base, 0x47504D01 in release 1.0
+     - the identifier
    * - 0x004
      - STATUS
-     - W1C
+     - W1C, RO
      - 0
-     - bit 0 FRAME_ERR, set when an error record is produced, cleared by writing 1
-     - FRAME_ERR in bit 0, 0 in the other bits
+     - bit 0 FRAME_ERR (W1C), set when an error record is produced, cleared by writing 1; bit 1 BUSY (RO), high while the block holds a CU
+     - FRAME_ERR in bit 0, BUSY in bit 1, 0 in the other bits
    * - 0x008
      - LAMBDA
      - RW
@@ -242,6 +242,9 @@ FRAME_ERR is set after the beat that shows the fault has been accepted and befor
 RECORDS and ERRORS exist from release 1.1 on, which ID 0x47504D02 tells apart from release 1.0 (0x47504D01), where 0x030 and 0x034 are unmapped and read 0.
 Writes to them are ignored.
 
+BUSY and ID 0x47504D03 exist from the ECO of release 1.4 on.
+The 1.4 base reads ID 0x47504D02 and 0 in bit 1 of STATUS, as 1.3 does.
+
 Record counters
 ~~~~~~~~~~~~~~~
 
@@ -256,6 +259,38 @@ Counting restarts at the next clk_core edge.
 
 After power-up or a scan test, rst_core_n must be asserted no later than rst_cfg_n is released, so that no record of a core in an unknown state is counted.
 Until a release of rst_cfg_n after that, RECORDS, ERRORS and FRAME_ERR are undefined.
+
+Busy status
+~~~~~~~~~~~
+
+BUSY tells the host whether the block still holds work that it has not finished.
+The block holds a CU from the clk_core edge that accepts the CU's first beat to the transfer edge of the CU's own record, result or error.
+BUSY is high while it holds at least one CU.
+The transfer edge is the one defined under Record counters, the edge that ends a cycle in which chain_n_valid is high with the record, so BUSY falls at the edge at which RECORDS counts the last record.
+Records from the south never affect BUSY, whether they wait in the FIFO or are on chain_n.
+
+At the ports, the number of CUs held changes at these clk_core edges:
+
+- It goes up by one at an edge at which job_valid and job_ready are high and the beat is a first beat, which is the first beat accepted after rst_core_n or after a beat accepted with job_last high.
+- It goes down by one at an edge that ends a cycle in which chain_n_valid is high with a local record.
+
+Both can happen at one edge, and BUSY then stays high.
+An error CU is held like any other.
+A CU with an illegal size or a late job_last can send its error record before its job_last is accepted.
+It is no longer held from that record's transfer edge, while its remaining beats are consumed and discarded, and the beat after its job_last is the first beat of the next CU.
+
+BUSY is taken from registers of the core domain without a synchronizer, as FRAME_ERR and the counters are, because every clk_cfg edge is also a clk_core edge.
+A read returns BUSY as it was in the clk_core cycle that ends at the read's AR handshake edge.
+A read whose handshake is at the edge at which BUSY rises therefore returns 0, one at the edge at which BUSY falls returns 1, and a read at the next clk_cfg edge after either returns the new value.
+
+BUSY is read-only.
+A write to STATUS acts only on FRAME_ERR, so a 1 in bit 1 is ignored whatever the other bits hold.
+
+The resets act on BUSY as follows:
+
+- rst_core_n drops every CU that the block holds, with no record. The fourth clk_core edge that samples rst_core_n low, which also takes job_ready low, clears BUSY, and it stays 0 until the first beat accepted after the reset. A beat accepted before that edge raises BUSY and is dropped with the rest.
+- rst_cfg_n leaves BUSY and the CUs untouched. The first read that the slave accepts after rst_cfg_n returns the core's BUSY, as any other read does.
+- After power-up or a scan test, BUSY is undefined until rst_core_n has cleared it.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -334,3 +369,13 @@ Where requests meet
      - bits 15:0 stay at 65,535, bits 31:16 take the record's tag, and RECORDS counts it
    * - write to RECORDS or ERRORS at the edge of a read of it
      - the write is ignored and the read returns the count
+   * - AR handshake of STATUS at the edge that accepts the first beat of a CU while none is held
+     - the read returns BUSY at 0; a read at the next clk_cfg edge returns 1
+   * - AR handshake of STATUS at the transfer edge of the record of the only CU held
+     - the read returns BUSY at 1; a read at the next clk_cfg edge returns 0
+   * - first beat of a CU accepted at the transfer edge of the record of the only CU held
+     - BUSY stays high
+   * - passing records on chain_n while no CU is held
+     - BUSY stays low
+   * - write of 1 to bit 1 of STATUS
+     - BUSY is unchanged, and FRAME_ERR is cleared only if bit 0 is also 1
