@@ -76,6 +76,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # LAYOUT
 include flow/flow.mk
 include flow/back_end.mk
+include flow/eco_source.mk
 # The grade's own settings override those of flow/config.mk and flow/back_end.mk.
 -include flow/grade_$(GRADE).mk
 
