@@ -27,9 +27,18 @@ eco-model: eco-source
 	python3 $(ECO_SOURCE)/model/test_model.py
 
 # BENCH
-# CI runs the patched bench; coverage and mutants of the patched RTL run in eco-bench.
+# CI runs the patched bench under each grade's ECO configuration, side by
+# side; coverage and mutants of the patched RTL run in eco-bench.
 eco-ci: eco-model
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_ci
+	@pids=""; for config in $(foreach grade,$(GRADES),$(DESIGN_NAME)$(if $(filter-out 1g125,$(grade)),_$(grade))_eco); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_ci_$$config \
+	    > build/eco/ci_$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(foreach grade,$(GRADES),$(DESIGN_NAME)$(if $(filter-out 1g125,$(grade)),_$(grade))_eco); do \
+	  grep -h "^FAIL\|^SIGNOFF" build/eco/ci_$$config.log || echo "$$config: no verdict"; \
+	done; \
+	exit $$failed
 
 eco-bench: eco-model
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/eco_bench
