@@ -23,6 +23,9 @@ export ECO_TOP_LAYER    = M5
 eco-synth: eco-source
 	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCE)/design.json
 
+# The stages below exist only where the base is the grade's own build, and
+# not in the make that synthesizes the patched copy into the ECO's folder.
+ifeq ($(BUILD_DIR),build/$(CONFIG_NAME))
 # MAPPING ONTO SPARES
 # The change is written as gates on spare cells of named kinds and regions,
 # with its inputs and outputs found by query in the base. The stage chooses
@@ -105,5 +108,7 @@ $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef: $(ECO_VIEWS_DIR)/inputs.sha
 	    $(PNR) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -n 40 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON_EXE) flow/check_m7_tracks.py --lef $@ > $(@D)/m7_tracks.rpt || { cat $(@D)/m7_tracks.rpt; exit 1; }
+
+endif
 
 eco-layout: eco-synth eco-views
