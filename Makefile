@@ -247,17 +247,17 @@ leakage: $(CHECK_FINAL_STAGE)
 # Each spare cell of the place stage's list in its place, fixed and kept from
 # repair, marked used or left. SPARE_DB can name another layout's database
 # (an ECO's), and SPARE_RECORD the list of the base it was built on.
-SPARE_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
+SPARE_DB ?= $(CHECK_FINAL)/$(DESIGN_NAME).odb
 SPARE_RECORD ?= $(PLACE_DIR)/spare_cells.tsv
 
-spare-report: $(if $(filter $(FINAL_DIR)/$(DESIGN_NAME).odb,$(SPARE_DB)),final)
+spare-report: $(if $(filter $(CHECK_FINAL)/$(DESIGN_NAME).odb,$(SPARE_DB)),$(CHECK_FINAL_STAGE))
 	SPARE_DB=$(SPARE_DB) SPARE_RECORD=$(SPARE_RECORD) SPARE_OUT=$(OWN_DIR)/spares/spare_report.txt \
 	  $(PNR) scripts/spare_report.tcl
 
 .PHONY: spare-report
 
 # The idle-edge bench runs the 1.1 RTL and belongs to no grade: signoff runs it once.
-own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report sram-gate-check leakage
+own-checks: slvt-share clock-report abutment scan-shift reset-x buffer-report sram-gate-check leakage spare-report
 
 # CLOCK GATE ACTIVITY
 # The share of the workload's cycles in which each clock gate is enabled, on

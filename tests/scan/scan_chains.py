@@ -173,6 +173,9 @@ def main():
         print(f"scan_chains: chain {index}: {len(flops)} flops, output {'inverted' if parity else 'true'}", file=sys.stderr)
 
     print(f"scan_chains: {len(chained)} of {len(scan_flops)} scan flops are on a chain", file=sys.stderr)
+    off_chain = sorted(scan_flops - chained)
+    if off_chain and not failures:
+        failures.append(f"{len(off_chain)} scan flops on no chain, the first {off_chain[0]}")
     if arguments.order:
         with open(arguments.order, "w") as handle:
             for index, flops in order:
