@@ -313,8 +313,9 @@ if {$step eq "map"} {
 
 # ROUTE
 # The plan's edits go into the base database inside an incremental global
-# route. Each touched net loses its wires and is routed again between the
-# ECO's layers; nothing else is ripped up.
+# route, whose guides for the touched nets stay between the ECO's layers.
+# Each touched net loses its wires and is routed again; nothing else is
+# ripped up.
 if {$step ne "route"} {
   error "ECO_STEP is map or route, not $step"
 }
@@ -342,9 +343,12 @@ dict for {name flag} $touched {
 }
 write_lines $out_dir/touched_nets.txt [dict keys $touched]
 global_route -end_incremental
+# The router keeps the base's layers: with a lower top layer it would route
+# anew every net that has wire above it (3,286 nets in run r31). The touched
+# nets' guides already stop at ECO_TOP_LAYER.
 detailed_route -output_drc $out_dir/drc.rpt \
-  -bottom_routing_layer [setting ECO_BOTTOM_LAYER] \
-  -top_routing_layer [setting ECO_TOP_LAYER] \
+  -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+  -top_routing_layer [setting MAX_ROUTING_LAYER] \
   -verbose 1
 
 # ANTENNAS
