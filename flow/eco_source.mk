@@ -13,14 +13,16 @@ eco-source: $(ECO_SOURCE)/inputs.sha
 
 # The copy is made again only when the content of a copied file, a patch or
 # the script changes. A failed patch leaves no stamp, so the next run retries.
+# The hash goes to a file of the shell's own, because both grades' ECO
+# layouts compare it at once.
 $(ECO_SOURCE)/inputs.sha: FORCE
 	@mkdir -p $(ECO_ROOT)
 	@{ find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum; \
-	   sha256sum $(ECO_PATCHES) flow/eco_sources.py; } | sha256sum > $(ECO_ROOT)/source_inputs.new
-	@if cmp -s $(ECO_ROOT)/source_inputs.new $@; then rm $(ECO_ROOT)/source_inputs.new; else \
+	   sha256sum $(ECO_PATCHES) flow/eco_sources.py; } | sha256sum > $(ECO_ROOT)/source_inputs.$$$$.new; \
+	if cmp -s $(ECO_ROOT)/source_inputs.$$$$.new $@; then rm $(ECO_ROOT)/source_inputs.$$$$.new; else \
 	  echo "patched sources"; \
 	  python3 flow/eco_sources.py --copy $(ECO_COPIED) --out $(ECO_SOURCE) $(ECO_PATCHES) && \
-	  mv $(ECO_ROOT)/source_inputs.new $@; fi
+	  mv $(ECO_ROOT)/source_inputs.$$$$.new $@; fi
 
 # MODEL
 eco-model: eco-source
