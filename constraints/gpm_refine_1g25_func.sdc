@@ -3,3 +3,12 @@
 # them, is the 1.125 GHz grade's.
 set ::clk_core_period 800.0
 source [file join [file dirname [info script]] gpm_refine_func.sdc]
+
+# READ ADDRESS MARGIN
+# The layout flow repairs the AXI read path 100 ps inside its budget, so that
+# a metal-only ECO can put a spare gate in front of the read-data registers
+# at this period, where one AO22x1 cost 116 ps in run r31. Sign-off and the
+# timing views read the budget itself.
+if {[info exists ::scan_free] && $::scan_free} {
+    set_input_delay {*}$cfg_arrival -max [expr {978 + 100}] [get_ports {s_axi_arvalid s_axi_araddr[*]}]
+}
