@@ -42,6 +42,7 @@ Clocks
 - clk_core runs at 1.125 GHz (888.9 ps) in functional mode, or at 1.25 GHz (800 ps) in the fast grade, and at 200 MHz in scan shift. Each grade has its own hand-off package (build/handoff/gpm_refine and build/handoff/gpm_refine_1g25), and the two drop into the same slot.
 - clk_cfg is clk_core's source divided by two at the top (562.5 MHz, or 625 MHz in the fast grade), and 200 MHz in scan shift. There are no asynchronous clocks.
 - The top must deliver the rising edge of clk_cfg within 50 ps of that of clk_core at the block's pins, at every corner and in both modes. The block's paths between the two clocks are timed single-cycle with 50 ps of extra setup and hold uncertainty for this window, and carry no synchronizer. A divider flop at the top gives about 40 ps of clock-to-output at FF (an estimate of the design review), so the top must balance its own clk_core branch against it.
+- In a zero-delay simulation of the top, clk_cfg must rise in the same time step as clk_core and before any register of that edge updates, as it does when both come from one process. A divider flop that is clocked by clk_core's source raises clk_cfg after the clk_core registers have taken their new values, and a read of STATUS, RECORDS or ERRORS then returns the value one clk_core cycle later than :doc:`interface` states. The block's testbench makes both clocks in one process.
 - Both clocks enter on the west edge. The block's internal insertion delay of clk_core is at most 350 ps at SS, and the same at every instance, so that every column position times alike. The own clock report measures 298.0 ps at SS without derates, with 48.1 ps of skew (run r09, and the same in release 1.1, run r14), and 307.5 ps with 43.0 ps in release 1.2 (run r19). In release 1.3 (run r28) it is 320.0 ps with 66.0 ps of skew at 1.125 GHz and 335.2 ps with 49.5 ps at 1.25 GHz, so a top that takes either grade must balance to that grade's views.
 
 For the top's balancing, the clock arrival at the block's registers from an ideal edge at the pin is as below (final stage report of run r09, midway between early and late, so without derates).
