@@ -288,7 +288,7 @@ A write to STATUS acts only on FRAME_ERR, so a 1 in bit 1 is ignored whatever th
 
 The resets act on BUSY as follows:
 
-- rst_core_n drops every CU that the block holds, with no record. The fourth clk_core edge that samples rst_core_n low, which also takes job_ready low, clears BUSY, and it stays 0 until the first beat accepted after the reset. A beat accepted before that edge raises BUSY and is dropped with the rest.
+- rst_core_n drops every CU that the block holds, with no record. The fourth clk_core edge that samples rst_core_n low, which also takes job_ready low, clears BUSY, and it stays 0 until the first beat accepted after the reset. A beat accepted in the cycles before that edge raises BUSY until then, and one accepted at that edge leaves BUSY at 0. Both are dropped with the rest.
 - rst_cfg_n leaves BUSY and the CUs untouched. The first read that the slave accepts after rst_cfg_n returns the core's BUSY, as any other read does.
 - After power-up or a scan test, BUSY is undefined until rst_core_n has cleared it.
 
