@@ -16,7 +16,7 @@ index 5f8d5da..e286972 100644
        "+test=counters",
        "+test=counters_saturate",
 diff --git a/tb/gpm_refine_tb.sv b/tb/gpm_refine_tb.sv
-index 5ff8dd1..6e44fa8 100644
+index 5ff8dd1..11f564b 100644
 --- a/tb/gpm_refine_tb.sv
 +++ b/tb/gpm_refine_tb.sv
 @@ -9,7 +9,7 @@ module gpm_refine_tb;
@@ -192,7 +192,7 @@ index 5ff8dd1..6e44fa8 100644
        register_checks++;
      end
      write_busy = 1'b0;
-@@ -2412,6 +2530,260 @@ module gpm_refine_tb;
+@@ -2412,6 +2530,298 @@ module gpm_refine_tb;
      if (local_dropped == 0) fail("no CU was in flight at a reset");
    endtask
  
@@ -415,6 +415,42 @@ index 5ff8dd1..6e44fa8 100644
 +    wait_traffic("traffic after rst_core_n");
 +  endtask
 +
++  // Beat 0 of the CU offered to an idle block after rst_core_n has fallen, taken offset edges after the
++  // edge at which it fell. Taken before the reset acts, it raises BUSY until then; taken at that edge, it
++  // leaves BUSY low. STATUS is read at the edge at which the reset acts and at the next read after it.
++  task automatic busy_beat_in_reset(input int cu, input int offset);
++    longint mark, fall_edge, reset_edge;
++    logic [31:0] data;
++    bit          done;
++    wait_traffic("traffic before a beat in rst_core_n");
++    while (read_busy) @(cfg_drive);
++    read_busy = 1'b1;
++    mark = core_edge;
++    do @(core_control); while (cfg_edge_now && core_edge - mark < 10);
++    fall_edge = core_edge + 1;
++    reset_edge = fall_edge + RESET_LATENCY;
++    fork
++      reset_core(CORE_RESET_CYCLES, 0, 0, 1'b1);
++      begin
++        while (core_edge < fall_edge + offset - 1) @(core_drive);
++        job_data = beat_data[cu_first[cu]];
++        job_last = 1'b0;
++        job_valid = 1'b1;
++        @(core_drive);
++        if (!job_fire) fail($sformatf("beat %0d edges after rst_core_n fell not taken", offset));
++        job_valid = 1'b0;
++      end
++      begin
++        status_at_edge(reset_edge, offset < RESET_LATENCY,
++                       $sformatf("at the edge at which rst_core_n acts, with a beat taken %0d edges after it fell", offset));
++        read_busy = 1'b0;
++        axi_read(STATUS_ADDRESS, data, done);
++        expect_equal("BUSY after rst_core_n acts", 64'(data[1]), 64'h0);
++      end
++    join
++    wait_chain_ready();
++  endtask
++
 +  task automatic test_busy_reset();
 +    int first, count;
 +    load_case("sizes", first, count);
@@ -430,6 +466,8 @@ index 5ff8dd1..6e44fa8 100644
 +
 +    // rst_core_n alone
 +    for (int distance = 0; distance < 3; distance++) busy_through_core_reset(first + distance, distance);
++    busy_beat_in_reset(first, 2);
++    busy_beat_in_reset(first, RESET_LATENCY);
 +
 +    // rst_cfg_n alone, with records waiting for credits, so that the core stays busy across it
 +    traffic_for_reset(first + 3, 60);
@@ -453,7 +491,7 @@ index 5ff8dd1..6e44fa8 100644
    // Returns the bench's settings to their defaults and both resets to their start.
    task automatic next_test();
      wait_traffic("end of the test");
-@@ -2426,6 +2798,8 @@ module gpm_refine_tb;
+@@ -2426,6 +2836,8 @@ module gpm_refine_tb;
      snapshot_hold = 1'b0;
      snapshot_owned = 1'b0;
      record_by_set = 1'b0;
@@ -462,7 +500,7 @@ index 5ff8dd1..6e44fa8 100644
      feeder_enable = 1'b0;
      start_up();
    endtask
-@@ -2470,6 +2844,8 @@ module gpm_refine_tb;
+@@ -2470,6 +2882,8 @@ module gpm_refine_tb;
          "counters_saturate":   test_counters_saturate();
          "counters_reset_cfg":  test_counters_reset_cfg();
          "counters_reset_core": test_counters_reset_core();
