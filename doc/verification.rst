@@ -211,6 +211,28 @@ Two own checks came with the grades:
 - scripts/chain_cells.py, in the final stage, checks every fixed chain port cell's master, name and place, the exact pins of every protected net, and that each output inverter and tap stands on its register's QN. It fails on a DEF with one delay cell moved one site, on one with a delay cell's pin taken off its net, and on one with a scan input moved back onto a register's QN.
 - ``make power-breakdown`` fails over the grade's power ceilings by group; it fails on release 1.2's run with a 13.0 mW ceiling on the SRAM macros.
 
+Release 1.4: BUSY and ID on spare cells
+---------------------------------------
+
+The base of release 1.4 keeps 1.3's RTL and bench, and its bench runs unchanged on it.
+BUSY and ID 0x47504D03 are a patch of the RTL, the model and the bench in eco/, which ``make eco-source`` applies to a copy in build/eco/source; signoff/gpm_refine_eco.toml and signoff/gpm_refine_1g25_eco.toml run that copy's bench.
+
+The patched bench keeps a reference of BUSY that follows the ports: it counts a CU in at the edge that accepts its first beat and out at the transfer edge of its own record on chain_n, and drops every CU at the edge at which the core reset acts.
+Every read of STATUS anywhere in the bench is checked against that reference as it stood before the read's AR edge, and outside core resets also against the CUs that the case still has outstanding.
+The busy test reads STATUS at the edge at which BUSY rises and falls and one and two edges after, between jobs while records pass from the south, around error CUs (one of them an illegal CU whose error record leaves before its job_last), and after writes of 0x2, 0xFFFFFFFE and 0x3 to STATUS.
+The busy_reset test asserts rst_core_n alone three times in mid-traffic, with reads where the reset acts, during it and in the first cycle after it, a beat accepted two edges before the reset acts and one at that edge, and rst_cfg_n alone with the core busy and idle, and reads ID after each reset.
+Sign-off allows twelve runs, so busy runs with framing and busy_reset with reset_core.
+The model gains the new ID and STATUS fields and a reference of BUSY over a stream, with unit tests that ``make eco-model`` runs before the bench.
+
+We checked that the new tests fail on changed copies of the patched RTL: BUSY one edge late (through sign-off's bench, "BUSY, 1 edges after the first beat of CU 15: got 0x0, expected 0x1"), BUSY falling at the edge that loads the north register, passing records counted, BUSY not cleared by the core reset, a write of 1 setting bit 1, and the old ID (each in the simulator over the twelve runs).
+The patched four-state reset bench fails on the base RTL, which reads ID 0x47504D02.
+
+In ``make eco-bench`` the patched bench reached 99.67% of the patched RTL's lines (905 of 908) and 98.86% of its branches (522 of 528), and caught 29 of 30 mutants over all modules and 18 of 20 in control logic, with the three unreachable survivors of 1.0 left.
+The mutant drawn on the new line of gpm_refine.v is caught.
+
+The model's reference of BUSY is exercised by its own tests only. The bench cannot call the model, so the check against the model is the case files' CU boundaries and records.
+BUSY = slot_busy[run_slot] | record_sent rests on the slots being taken and freed in turn, so that the sequencer's slot is the older one whenever either is held. In every state that the bench reached it equals the OR of both slot flags and record_sent, which a scratch copy compared in all twelve runs, but that is not proved.
+
 Own checks
 ----------
 
