@@ -61,3 +61,8 @@ export UTILIZATION_BAND   = 50 62      # placed cells, taps and macros over the 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export CLOCK_WIRE_LAYER   = M5
+
+# SPARE CELLS
+# Bits of u_regs' read data that take an AO22x1 hook in front of their
+# register (flow/spares.tcl); a grade's settings may name them.
+export SPARE_HOOK_BITS ?=

@@ -8,6 +8,23 @@
 # The decode is split over the two clusters at the read-data registers,
 # and BUSY's terms take the clusters nearest to their registers, each term
 # with a BUFx2 for its wire to u_regs.
+# A bit with a hook in the base (spare_hook_read_data_<bit>, the fast grade)
+# takes the term on the hook's B inputs; any other bit on a spare AO22x1 of
+# the cluster given, with both A inputs on the register's present input.
+proc eco_or_into {register present term cluster name} {
+  global block
+  regexp {\[(\d+)\]} $register -> bit
+  set hook spare_hook_read_data_$bit
+  if {[$block findInst $hook] ne "NULL"} {
+    eco_connect $hook B1 $term
+    eco_connect $hook B2 $term
+    dict set ::used $hook "AO22x1 hook in front of $register"
+    return
+  }
+  set output [eco_gate $name AO22x1 $cluster [list A1 $present A2 $present B1 $term B2 $term] Y]
+  eco_connect $register D $output
+}
+
 set read_data_0 "u_regs/read_data\[0\]\$_DFFE_PP_"
 set read_data_1 "u_regs/read_data\[1\]\$_DFFE_PP_"
 set eco_endpoints [list $read_data_0/D $read_data_1/D]
@@ -38,8 +55,7 @@ set low_cd_n [eco_gate eco_read_address_low_cd_n NAND2xp5 $status [list A $low_c
 
 # ID BIT 0
 set id_term [eco_gate eco_read_id NOR3xp33 $status [list A $low_ab_n B $low_cd_n C $address(2)] Y]
-set new_0 [eco_gate eco_read_data_0 AO22x1 $decode [list A1 $old_0 A2 $old_0 B1 $id_term B2 $id_term] Y]
-eco_connect $read_data_0 D $new_0
+eco_or_into $read_data_0 $old_0 $id_term $decode eco_read_data_0
 
 # BUSY
 # The registers give only QN. North_valid's QN is a fixed chain net, so its
@@ -65,5 +81,4 @@ set record_sent_buffered [eco_gate eco_busy_record_sent_buffered BUFx2 $record_c
 set status_n [eco_gate eco_read_status_n AOI22xp5 $status \
   [list A1 $address(2) A2 $slot_held_buffered B1 $address(2) B2 $record_sent_buffered] Y]
 set status_term [eco_gate eco_read_status NOR3xp33 $status [list A $low_ab_n B $low_cd_n C $status_n] Y]
-set new_1 [eco_gate eco_read_data_1 AO22x1 $status [list A1 $old_1 A2 $old_1 B1 $status_term B2 $status_term] Y]
-eco_connect $read_data_1 D $new_1
+eco_or_into $read_data_1 $old_1 $status_term $status eco_read_data_1

@@ -19,3 +19,7 @@ FILL_VTS = L R SL
 # 1.25 GHz grade): make buffer-report and make power-breakdown fail over them.
 BUFFER_CEILINGS = added 9000 placed 60000 hold 2500 scan_hold 500
 POWER_CEILINGS = SRAM macros=15.0; flip-flops=14.5; clock tree and gates=5.8; combinational logic=6.3; hold cells + repair and port buffers=1.0
+
+# The read path into the low read-data bits leaves no room for a spare gate
+# at this period (run r32), so those bits take a hook in the base.
+export SPARE_HOOK_BITS = 0 1 2 3

@@ -54,6 +54,7 @@ puts "spare cells other than ties: [llength $spares]"
 # apply the same edits inside its incremental global route.
 set plan {}
 set touched {}
+set shortened {}
 set used {}
 
 proc eco_net {name} {
@@ -67,7 +68,7 @@ proc eco_net {name} {
 }
 
 proc eco_connect {inst_name pin net_name} {
-  global block plan touched
+  global block plan touched shortened
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "no instance $inst_name"
@@ -89,6 +90,7 @@ proc eco_connect {inst_name pin net_name} {
   }
   if {$old ne "NULL"} {
     dict set touched [$old getName] 1
+    dict set shortened [$old getName] 1
     $iterm disconnect
   }
   $iterm connect $net
@@ -314,13 +316,22 @@ if {$step eq "map"} {
 # ROUTE
 # The plan's edits go into the base database inside an incremental global
 # route, whose guides for the touched nets stay between the ECO's layers.
-# Each touched net loses its wires and is routed again; nothing else is
-# ripped up.
+# Nothing but the touched nets is ripped up.
 if {$step ne "route"} {
   error "ECO_STEP is map or route, not $step"
 }
+# The routing layers alone did not keep the new guides off M6 and M7 in run
+# r33, so those layers above ECO_TOP_LAYER also get no capacity for them.
 set_routing_layers -signal [setting ECO_BOTTOM_LAYER]-[setting ECO_TOP_LAYER] \
   -clock [setting CLOCK_TRUNK_LAYERS]
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer [setting ECO_TOP_LAYER]] getRoutingLevel]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level
+      && [$layer getRoutingLevel] <= [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]} {
+    set_global_routing_layer_adjustment [$layer getName] 1.0
+  }
+}
 read_guides [setting ROUTE_GUIDES]
 global_route -start_incremental
 
@@ -335,7 +346,10 @@ foreach line $edits {
     default { error "unknown edit in the plan: $line" }
   }
 }
-dict for {name flag} $touched {
+# A net that only gained a pin keeps its wires, and the router adds the
+# branch to the new pin, so that a long net of the base (the read address
+# runs on M6 and M7) keeps its route. A net that lost a pin is routed anew.
+dict for {name flag} $shortened {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

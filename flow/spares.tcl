@@ -303,6 +303,62 @@ foreach target $targets {
     {*}[lmap value $centre { expr {$value / [$block getDefUnits]} }]]
 }
 
+# READ-DATA HOOKS
+# In the fast grade the read path into the low bits of u_regs' read data has
+# no room for a spare gate in front of the register (run r32), so an AO22x1
+# stands there in the base with both A inputs on the present input and both
+# B inputs tied low. An ECO that ORs a term into one of these bits moves only
+# the B inputs, and the present path keeps the delay that the base was
+# repaired with.
+foreach bit [setting SPARE_HOOK_BITS] {
+  set register [get_cells "u_regs/read_data\\\[$bit\\\]*"]
+  if {[llength $register] != 1} {
+    error "read-data hook $bit: [llength $register] registers match"
+  }
+  set d_pin [get_pins -of_objects $register -filter "lib_pin_name == D"]
+  set present [get_nets -of_objects $d_pin]
+  set hook [make_instance spare_hook_read_data_$bit AO22x1_ASAP7_75t_R]
+  set output [make_net spare_hook_read_data_${bit}_y]
+  set inst [$block findInst [get_full_name $register]]
+  lassign [$inst getLocation] x y
+  set tie_low ""
+  set tie_distance 0
+  foreach net $spare_ties {
+    if {![string match "spare_regs_read_*" [get_full_name $net]]} continue
+    set driver [$block findInst [string map {_tie_low _tielo_0} [get_full_name $net]]]
+    lassign [$driver getLocation] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$tie_low eq "" || $distance < $tie_distance} {
+      set tie_low $net
+      set tie_distance $distance
+    }
+  }
+  if {$tie_low eq ""} {
+    error "read-data hook $bit: no cluster at the read-data registers"
+  }
+  disconnect_pin $present $d_pin
+  connect_pin $output $d_pin
+  foreach pin [get_pins -of_objects $hook -filter "direction == input"] {
+    switch [get_property $pin lib_pin_name] {
+      A1 - A2 { connect_pin $present $pin }
+      B1 - B2 { connect_pin $tie_low $pin }
+    }
+  }
+  connect_pin $output [get_pins -of_objects $hook -filter "direction == output"]
+  set hook_inst [$block findInst [get_full_name $hook]]
+  set sites [expr {[[$hook_inst getMaster] getWidth] / $site_width}]
+  lassign [nearest_run [list $x $y] $sites] index site
+  for {set step 0} {$step < $sites} {incr step} {
+    set taken($index,[expr {$site + $step}]) 1
+  }
+  $hook_inst setOrient [lindex [segment_of $index $site [expr {$site + $sites - 1}]] 2]
+  $hook_inst setLocation [expr {[$core xMin] + $site * $site_width}] [expr {[$core yMin] + $index * $row_height}]
+  $hook_inst setPlacementStatus FIRM
+  lappend spare_cells $hook
+  lappend spare_ties $output
+  puts "read-data hook $bit: [get_full_name $register], B inputs on [get_full_name $tie_low]"
+}
+
 # DONT TOUCH
 # Repair must neither size, buffer nor remove a spare gate or tie, nor split a
 # tie net. The flops stay free, because a dont_touch flop stops the clock
