@@ -11,8 +11,10 @@ ECO_BASE_GUIDES    = $(ROUTE_DIR)/$(DESIGN_NAME).guide
 ECO_SOURCE        ?= build/eco/source
 ECO_CHANGE        := flow/eco_busy_id.tcl
 
-# Masks that the ECO may change: the routing layers below and the vias
-# between them. The sign-off configuration of each ECO holds the others.
+# Layers of the touched nets' new global guides. The detailed router still
+# takes M6 and M7 where a touched net of the base runs there (the read
+# address, from the east edge), and the pins' vias add M1 shapes, so the
+# masks that change are M1 to M7 and V1 to V6 (release notes, release 1.4).
 export ECO_BOTTOM_LAYER = M2
 export ECO_TOP_LAYER    = M5
 
@@ -47,8 +49,8 @@ $(ECO_MAP_DIR)/plan.tsv: $(ECO_MAP_DIR)/$(DESIGN_NAME).odb ;
 
 # INCREMENTAL ROUTE
 # The base database again, with the plan applied inside an incremental global
-# route, so that only the changed nets get new guides; detailed routing then
-# stays between ECO_BOTTOM_LAYER and ECO_TOP_LAYER. No cell moves, so the fill
+# route, so that only the changed nets get new guides, between
+# ECO_BOTTOM_LAYER and ECO_TOP_LAYER. No cell moves, so the fill
 # of the base stays, and the stage checks that no gap is left to fill. It
 # lists every net whose routing differs from the base's, and fails if a
 # clock net or a supply net is among them.

@@ -320,18 +320,8 @@ if {$step eq "map"} {
 if {$step ne "route"} {
   error "ECO_STEP is map or route, not $step"
 }
-# The routing layers alone did not keep the new guides off M6 and M7 in run
-# r33, so those layers above ECO_TOP_LAYER also get no capacity for them.
 set_routing_layers -signal [setting ECO_BOTTOM_LAYER]-[setting ECO_TOP_LAYER] \
   -clock [setting CLOCK_TRUNK_LAYERS]
-set tech [ord::get_db_tech]
-set top_level [[$tech findLayer [setting ECO_TOP_LAYER]] getRoutingLevel]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level
-      && [$layer getRoutingLevel] <= [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]} {
-    set_global_routing_layer_adjustment [$layer getName] 1.0
-  }
-}
 read_guides [setting ROUTE_GUIDES]
 global_route -start_incremental
 
