@@ -257,7 +257,7 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
    * - DR-48
      - The plan held M1, M6 and M7 but gave no way to see what the router moves: a neighbour or a clock net rerouted on M4 or M6 to make room for the ECO's long nets would go uncounted, and the estimate of rerouted nets was not enforced.
      - high
-     - Only the touched nets are ripped up, with global guides on M2 to M5; the route stage lists every net whose routed shapes differ from the base's and fails on a clock or supply net; nets_rerouted has a ceiling of 60. Run r33 showed that the pins' vias put shapes on M1 and that the router takes M6 and M7 again for touched nets that run there in the base, so the changed masks are M1 to M7 and V1 to V6, and the frozen table holds M8, M9, V7 and V8.
+     - Only the touched nets are ripped up, with global guides on M2 to M5; the route stage lists every net whose routed shapes differ from the base's and fails on a clock or supply net; nets_rerouted has a ceiling of 60. Run r32 showed that the pins' vias put shapes on M1 and that the router takes M6 and M7 again for touched nets that run there in the base, so the changed masks are M1 to M7 and V1 to V6, and the frozen table holds M8, M9, V7 and V8.
      - The frozen check and goals of signoff/gpm_refine_eco.toml and signoff/gpm_refine_1g25_eco.toml; the route stage's list of changed nets (runs r33 and r34).
    * - DR-49
      - BUSY as an OR of a few register outputs cannot fall at the edge that the note defines if a slot stays held for one cycle after its record is loaded, and misses a waiting error record that only a slot holds.

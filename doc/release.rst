@@ -1181,7 +1181,7 @@ Both are read on clk_cfg like FRAME_ERR and the record counters, as timed paths 
 - Logic. BUSY is slot_busy[run_slot] | (north_valid & north_local) in the RTL patch, from registers of u_intake, u_sequencer and u_chain. The read-data register of u_regs has no enable pin, so it holds its value through logic in front of D. Each new term is therefore qualified with the AR handshake (s_axi_arvalid and arready), or it would change the read data of a pending response. The two address decodes share a NOR of bits 11:3 and the handshake, and then take bit 2 each. Each read-data bit passes one AO22x1, with both A inputs on its present input and the new term on both B inputs, so the present path gains one gate. In all 17 cells from four clusters, and no new register.
 - Read-path margin. The read-data registers' present path from s_axi_araddr is among the worst clk_cfg paths of the fast grade, and the ECO puts one AO22x1 in front of two of them. In run r31 that cost 116 ps and left -67.5 ps at SS at 1.25 GHz (+13.9 ps at 1.125 GHz), so the fast grade's layout flow repairs the read address and valid 100 ps inside their port budget (constraints/gpm_refine_1g25_func.sdc, in the flow's repair stages only). Sign-off and the views read the budget itself.
 - Timing. BUSY's path runs from clk_core registers to the read-data register of u_regs on clk_cfg, one clk_core period at most, about 120 um of wire on a BUFx2 and four gates: about 350 ps at SS against 888.9 and 800 ps. The address decode runs from the s_axi_araddr port, whose budget of 978 ps leaves 800 ps of clk_cfg's 1,778 ps in the 1.125 GHz grade and 622 ps of 1,600 ps in the fast grade, against about 300 ps for the decode. Hold at FF on these short paths is read after the ECO and closed on a cluster's HB1xp67 where it misses.
-- Masks. The changed nets get global guides on M2 to M5 only, and no other net is ripped up. The plan held M1, M6 and M7 as well, but run r33 showed two things: every via onto a spare's pin puts a shape on M1, and the detailed router takes M6 and M7 again for the touched nets that run there in the base (the read address from the east edge, whose route it redoes once a pin joins it), even with their new guides below M6. A lower top layer for the router made it route anew every net with wire above that layer (run r31). So the masks of M1 to M7 and V1 to V6 change, only by the touched nets' shapes, and the ECO's sign-off configuration holds the wires and vias of M8, M9, V7 and V8 in its frozen table, with base_layers, ports, pins, pin_order, outline and clock_tree. The route stage lists every net whose routed shapes differ from the base's and fails if a clock or supply net is among them, and sign-off's count of rerouted nets has a ceiling.
+- Masks. The changed nets get global guides on M2 to M5 only, and no other net is ripped up. The plan held M1, M6 and M7 as well, but run r32 showed two things: every via onto a spare's pin puts a shape on M1, and the detailed router takes M6 and M7 again for the touched nets that run there in the base (the read address from the east edge, whose route it redoes once a pin joins it), even with their new guides below M6. A lower top layer for the router made it route anew every net with wire above that layer (run r31). So the masks of M1 to M7 and V1 to V6 change, only by the touched nets' shapes, and the ECO's sign-off configuration holds the wires and vias of M8, M9, V7 and V8 in its frozen table, with base_layers, ports, pins, pin_order, outline and clock_tree. The route stage lists every net whose routed shapes differ from the base's and fails if a clock or supply net is among them, and sign-off's count of rerouted nets has a ceiling.
 - Estimate for the goals. Cells added, removed, resized and moved: 0. Nets rerouted: the spare inputs' nets, their sources (ten address bits, the handshake, the BUSY terms), the two read-data inputs, the new nets and the tie nets of the clusters used, about 40, with a ceiling of 60.
 
 After the ECO, the record lists the spares used and left, by kind and region.
