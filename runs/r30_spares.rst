@@ -1,9 +1,10 @@
-Runs r30 and r31: spare cells in the base, and the first metal-only ECO on them
-================================================================================
+Runs r30 to r32: spare cells in the base, and the first metal-only ECO on them
+==============================================================================
 
 Run r30 put the reviewed spare plan into the base layout of both grades and tried the ECO's map stage on it.
 Run r31 moved two of u_regs' clusters to its read-data registers, rebuilt both bases, and ran the ECO's stages to the final stage.
-The sign-off runs that followed are in :doc:`r32_signoff`.
+Run r32 signed off the 1.125 GHz base and ECO of r31 and tried two read-path margins in the fast grade.
+The runs that closed both grades are in :doc:`r33_signoff`.
 
 Trial in a separate checkout
 ----------------------------
@@ -125,4 +126,26 @@ No spare in front of that register can be faster than one gate, so the fix is ag
      - 0
      - 44 nets differ from the base
 
-Not checked in these runs: sign-off of the r30 and r31 layouts, the own measurements other than the clock report, and the ECO's equivalence.
+Run r32: sign-off of the 1.125 GHz grade, and the fast grade's read path
+------------------------------------------------------------------------
+
+The 1.125 GHz base of r31 gave SIGNOFF PASS (29 checks, --record).
+Its ECO passed equivalence with the synthesized patched RTL (6 of 6 items), slack, electrical, crossings and power, and failed the frozen check on the masks that the plan held:
+
+::
+
+    fail layer/M1: 36 changes: _4013_ (VIA12 new at 110.673 109.467), ...
+    fail layer/M6: 19 changes: chain_n_valid_tapped (VIA56 new at 113.484 118.608), ...
+    fail layer/M7: 14 changes: eco_busy_slot_held_buffered (VIA67 new at 129.744 111.12), ...
+
+Every via onto a spare's pin puts a shape on M1, and the router took M6 and M7 for 19 of the 39 touched nets, the read address among them, which run there in the base, although their new global guides stopped at M5 ("Layer M6 lies over the highest routing layer", GRT-9700).
+Keeping the wires of the nets that only gain a pin cut the changed M6 shapes from 204 to 124 and M7 from 55 to 32, but did not remove them.
+The plan now names M1 to M7 and V1 to V6 as the changed masks, and the frozen table holds M8, M9, V7 and V8; the list of changed nets shows that only the touched nets differ.
+
+In the fast grade the flow repaired the read address and valid 100 ps inside their budget, which raised the base's clk_cfg slack at SS from +48.7 to +93.6 ps, but the ECO still missed by 67.8 ps.
+Hold repair had put an HB3xp67 on read_data[0]'s input, where the spare AO22x1 ten microns away then loaded it: the HB3xp67 took 93.5 ps and the AO22x1 87.9 ps.
+Giving the hold ECO the margin too left the same cells (they come from the tree and global-route stages) and -69.7 ps.
+A spare gate that stands off the register and adds a gate and two wires to the present path costs about 160 ps there, against 622 ps of budget for the whole read path.
+The fix is a hook in the base: in the fast grade an AO22x1 stands in front of read-data bits 0 to 3 with both A inputs on the present input and both B inputs tied low, so the base is repaired with its delay, and the ECO moves only its B inputs.
+
+Not checked in these runs: sign-off of the r30 and r31 layouts other than the 1.125 GHz base, the own measurements other than the clock report.
