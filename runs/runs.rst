@@ -361,3 +361,47 @@ Cell area is the standard cells' area without the macros, as the figures line of
      -
      -
      - :doc:`r29_mixed_column`
+   * - r30 (trial)
+     - f5dce86
+     - both grades to sign-off with 14 clusters of 19 spare cells, in a checkout of its own: SIGNOFF PASS each, no spare moved after placement; the fast grade's SLVT share rose to 22.15%
+     - +19.8 (1.25 GHz) / +26.0 (1.125 GHz)
+     - 0
+     - +5.9 / +2.6 (FF)
+     - 0
+     - 0 (router, after fill)
+     - 8,183 / 8,191
+     - 55,548 / 54,797
+     - :doc:`r30_spares`
+   * - r30
+     - 37309d3
+     - both grades to final with the reviewed plan (16 clusters), then the ECO's map stage: the decode spread over u_regs clusters 31 to 50 um from the read-data registers, -560.2 ps at SS on placement estimates (1.25 GHz)
+     - +12.3 / +24.6 (flow)
+     - 0
+     - +5.6 / +8.1 (FF, flow)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - :doc:`r30_spares`
+   * - r31
+     - 261f00b
+     - bases with two clusters at the read-data registers (17 clusters), ECO stages to final: the router's top layer at M5 rerouted 3,286 nets (stopped), then 1.125 GHz ECO +13.9 ps on clk_cfg with 39 nets changed, 1.25 GHz ECO -67.5 ps
+     - +11.0 / +25.8 (flow)
+     - 0
+     - +5.7 / +9.1 (FF, flow)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - :doc:`r30_spares`
+   * - r32
+     - 025cf2a
+     - 1.125 GHz base signed off (PASS, --record); its ECO passed equivalence and failed the frozen masks M1, M6, M7; the fast grade's read margin (+93.6 ps base) still left the ECO at -67.8 and -69.7 ps
+     - +25.8 (1.125 GHz base, flow)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 8,182.5 (1.125 GHz base)
+     - not recorded
+     - :doc:`r30_spares`
