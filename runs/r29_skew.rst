@@ -157,3 +157,10 @@ Not checked
 - The 1.25 GHz grade was run to the tree stage only. Its DEF there equals release 1.3's byte for byte, so its later stages were not rerun.
 - Cells added are 124 under the ceiling of 7,000, against 184 in 1.3.
 - The release notes put the rise on the chain taps. This run does not bear that out, and the notes were left as they are.
+
+Withdrawn in release 1.4
+------------------------
+
+With the spare cells of 1.4 the 1.125 GHz base took 7,154 added cells without the skew on purpose, over the 7,000 ceiling of the buffer report (run r33), where the fix had left 124 to spare on 1.3's layout.
+The skew serves the setup paths from u_eval_front into the lanes' gated branches, which this run measured: with it, 51 endpoints miss setup at the tree stage before repair, and without it 97, for 372 more setup cells.
+Release 1.4 therefore builds the tree as 1.3 did, and keeps the skew within its 80 ps limit for that gain.
