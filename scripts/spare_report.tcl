@@ -46,7 +46,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Names are spare_<region>_<cluster>_<kind>_<index>, tie nets spare_<region>_<cluster>_tie_low.
+# A read-data hook, spare_hook_read_data_<bit>, is region hook, cluster <bit>.
 proc name_parts {name} {
+  if {[regexp {^spare_hook_read_data_(\d+)$} $name -> bit]} {
+    return [list hook $bit hook]
+  }
   if {![regexp {^spare_([a-z_]+)_(\d+)_([a-z0-9]+)_(\d+)$} $name -> region cluster kind index]} {
     return {}
   }
@@ -119,7 +123,7 @@ dict for {name entry} $record {
 set clusters {}
 dict for {name entry} $record {
   lassign [name_parts $name] region cluster
-  if {$region ne ""} {
+  if {$region ni {"" hook}} {
     dict set clusters spare_${region}_$cluster 1
   }
 }
@@ -183,6 +187,10 @@ proc beyond_scan {net} {
 }
 
 proc is_used {inst kind tie} {
+  # A hook is in use once its B inputs leave the tie net of a cluster.
+  if {$kind eq "hook"} {
+    return [expr {![string match spare_*_tie_low [[[$inst findITerm B1] getNet] getName]]}]
+  }
   if {$tie eq "NULL"} {
     return 1
   }
