@@ -158,9 +158,9 @@ Not checked
 - Cells added are 124 under the ceiling of 7,000, against 184 in 1.3.
 - The release notes put the rise on the chain taps. This run does not bear that out, and the notes were left as they are.
 
-Withdrawn in release 1.4
-------------------------
+Release 1.4
+-----------
 
-With the spare cells of 1.4 the 1.125 GHz base took 7,154 added cells without the skew on purpose, over the 7,000 ceiling of the buffer report (run r33), where the fix had left 124 to spare on 1.3's layout.
-The skew serves the setup paths from u_eval_front into the lanes' gated branches, which this run measured: with it, 51 endpoints miss setup at the tree stage before repair, and without it 97, for 372 more setup cells.
-Release 1.4 therefore builds the tree as 1.3 did, and keeps the skew within its 80 ps limit for that gain.
+With the spare cells of 1.4 the option made no difference: the 1.125 GHz base came out byte for byte the same with and without it (run r33, the same final DEF), with 47.2 ps of skew at SS in the flow's report and the builder planning no skew on purpose.
+Before that was seen, the option was taken out again on the belief that it cost the 1.125 GHz base its ceiling of added cells (7,154 against 7,000 in run r33). It did not, and release 1.4 builds its trees with 1.3's settings.
+The skew of 1.3 (66.0 ps) served the setup paths from u_eval_front into the lanes' gated branches: with it, 51 endpoints miss setup at the tree stage before repair, and without it 97, for 372 more setup cells on 1.3's placement.
