@@ -272,11 +272,13 @@ gate-activity:
 # netlist is then read from the synth folder beside it. The report fails over
 # the ceilings of release 1.2 (doc/release.rst).
 BUFFER_LAYOUT ?= $(CHECK_FINAL)
+# An ECO's layout holds the cells of its base's synthesis, not of the patched one.
+BUFFER_SYNTH ?= $(if $(filter 1,$(ECO)),$(SYNTH_NETLIST),$(BUFFER_LAYOUT)/../synth/$(DESIGN_NAME).v)
 BUFFER_CEILINGS ?= added 7000 placed 56000 hold 2500 scan_hold 500
 
 buffer-report: $(if $(filter $(CHECK_FINAL),$(BUFFER_LAYOUT)),$(CHECK_FINAL_STAGE))
 	BUFFER_DB=$(BUFFER_LAYOUT)/$(DESIGN_NAME).odb BUFFER_SPEF=$(BUFFER_LAYOUT)/$(DESIGN_NAME)_ss.spef \
-	  BUFFER_SYNTH=$(BUFFER_LAYOUT)/../synth/$(DESIGN_NAME).v BUFFER_OUT=$(OWN_DIR)/buffers/buffer_breakdown.txt \
+	  BUFFER_SYNTH=$(BUFFER_SYNTH) BUFFER_OUT=$(OWN_DIR)/buffers/buffer_breakdown.txt \
 	  BUFFER_CEILINGS="$(BUFFER_CEILINGS)" BUFFER_SDC=$(FUNC_SDC) $(PNR) scripts/buffer_breakdown.tcl
 
 # The same sort at the placed, tree and global-route stages, on placement
