@@ -26,16 +26,43 @@ gpm_refine-eco,synth_cells,49692
 gpm_refine-eco,timed_endpoints,49432
 gpm_refine-eco,wire_length_um,439518
 gpm_refine_1g25,bench_cu_cycles,2291
-gpm_refine_1g25,cell_area_um2,8155.95
+gpm_refine_1g25,cell_area_um2,8243.01
 gpm_refine_1g25,core_area_um2,30934.8
-gpm_refine_1g25,cu_energy_nj,88.8113
+gpm_refine_1g25,cu_energy_nj,89.8133
 gpm_refine_1g25,die_area_um2,32517.4
 gpm_refine_1g25,excepted_endpoints,0
 gpm_refine_1g25,exceptions,1
-gpm_refine_1g25,hold_slack_ns,0.006528
+gpm_refine_1g25,hold_slack_ns,0.005503
 gpm_refine_1g25,period_ns,0.8
-gpm_refine_1g25,power_mw,48.4566
-gpm_refine_1g25,setup_slack_ns,0.0183
+gpm_refine_1g25,power_mw,49.0033
+gpm_refine_1g25,setup_slack_ns,0.017687
 gpm_refine_1g25,synth_cells,50177
-gpm_refine_1g25,timed_endpoints,49450
-gpm_refine_1g25,wire_length_um,425451
+gpm_refine_1g25,timed_endpoints,49552
+gpm_refine_1g25,wire_length_um,429676
+gpm_refine_1g25_eco,bench_cu_cycles,2291
+gpm_refine_1g25_eco,cell_area_um2,8243.01
+gpm_refine_1g25_eco,core_area_um2,30934.8
+gpm_refine_1g25_eco,cu_energy_nj,89.8167
+gpm_refine_1g25_eco,die_area_um2,32517.4
+gpm_refine_1g25_eco,excepted_endpoints,0
+gpm_refine_1g25_eco,exceptions,1
+gpm_refine_1g25_eco,hold_slack_ns,0.005503
+gpm_refine_1g25_eco,period_ns,0.8
+gpm_refine_1g25_eco,power_mw,49.0052
+gpm_refine_1g25_eco,setup_slack_ns,0.017304
+gpm_refine_1g25_eco,synth_cells,50219
+gpm_refine_1g25_eco,timed_endpoints,49552
+gpm_refine_1g25_eco,wire_length_um,431356
+gpm_refine_eco,bench_cu_cycles,2291
+gpm_refine_eco,cell_area_um2,8182.54
+gpm_refine_eco,core_area_um2,30934.8
+gpm_refine_eco,die_area_um2,32517.4
+gpm_refine_eco,excepted_endpoints,0
+gpm_refine_eco,exceptions,1
+gpm_refine_eco,hold_slack_ns,0.008666
+gpm_refine_eco,period_ns,0.8889
+gpm_refine_eco,power_mw,43.4644
+gpm_refine_eco,setup_slack_ns,0.033355
+gpm_refine_eco,synth_cells,50194
+gpm_refine_eco,timed_endpoints,49552
+gpm_refine_eco,wire_length_um,430824
