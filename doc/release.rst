@@ -1185,3 +1185,239 @@ Both are read on clk_cfg like FRAME_ERR and the record counters, as timed paths 
 - Estimate for the goals. Cells added, removed, resized and moved: 0. Nets rerouted: the spare inputs' nets, their sources (ten address bits, the handshake, the BUSY terms), the two read-data inputs, the new nets and the tie nets of the clusters used, about 40, with a ceiling of 60.
 
 After the ECO, the record lists the spares used and left, by kind and region.
+
+How it was built and signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan above was committed (71f3c1f) and reviewed (DR-47 to DR-57 in :doc:`design_review`) before the first layout run with spares, and fixed after runs r30 to r32 (runs/r30_spares.rst) in three steps, each in the base:
+
+- two of u_regs' four clusters stand at its read-data registers (run r30),
+- the fast grade's flow repairs the AXI read path 100 ps inside its budget (run r31),
+- and the fast grade has an AO22x1 hook in front of read-data bits 0 to 3 (run r32).
+
+Run r33 (commit 1d45688, runs/r33_signoff.rst) signed off all four configurations in the working checkout with --record: SIGNOFF PASS, 29 checks each.
+The 1.125 GHz base's record is run r32's, on a layout that r33 rebuilt byte for byte (the same final DEF).
+Every own measurement passes on the four layouts but the 1.125 GHz grade's buffer-report ceiling (tb/pending).
+RELEASE_RUN_PARAGRAPH
+
+Figures of the bases
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures of run r33, against 1.3's of run r27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz base
+     - 1.25 GHz base
+     - 1.125 GHz, 1.3
+     - 1.25 GHz, 1.3
+   * - setup slack SS / TT / FF (ps)
+     - +33.4 / +190.3 / +266.9
+     - +17.7 / +147.6 / +215.4
+     - +23.9 / +217.6 / +286.1
+     - +18.3 / +152.0 / +214.1
+   * - hold slack SS / TT / FF (ps)
+     - +27.4 / +16.3 / +8.8
+     - +18.4 / +10.7 / +5.5
+     - +25.8 / +13.4 / +7.8
+     - +21.0 / +11.4 / +6.5
+   * - cell area (um2), of which spares
+     - 8,182.5, 35.0
+     - 8,243.0, 35.5
+     - 8,151.6
+     - 8,155.9
+   * - placed cells, of which spares
+     - 54,889, 357
+     - 55,948, 361
+     - 54,753
+     - 55,450
+   * - cells added by the flow, spares aside; hold cells
+     - 7,154 (ceiling 7,000); 1,712
+     - 7,218 (ceiling 9,000); 1,769
+     - 6,816; 1,799
+     - 6,933; 1,843
+   * - power at TT (mW); energy per CU (nJ)
+     - 43.46; 88.5
+     - 49.00; 89.8
+     - 43.61; 88.8
+     - 48.46; 88.8
+   * - SLVT share
+     - 0%
+     - 19.84%
+     - 0%
+     - 19.76%
+   * - leakage TT / SS, standard cells (mW)
+     - 0.025 / 0.257
+     - 0.118 / 0.797
+     - 0.024 / 0.237
+     - 0.113 / 0.767
+   * - clk_core insertion, skew at SS (ps)
+     - 309.4, 47.2
+     - 310.5, 39.8
+     - 320.0, 66.0
+     - 335.2, 49.5
+   * - IR drop, worse rail
+     - 1.43%
+     - 1.80%
+     - 1.36%
+     - 1.77%
+
+The spares cost about what the plan estimated in area (35.0 um2 against 35.0) and power, but they moved global placement, and repair with it: the 1.125 GHz grade took 338 more added cells than 1.3, and its base misses the 7,000 ceiling by 154.
+The fast grade's hooks and read margin cost 0.4 points of SLVT share and 52 um2 more than the spares alone, against 1.3.
+The 1.125 GHz grade's clk_core skew came back to 47.2 ps (1.2: 43.0, 1.3: 66.0) with the tree settings of 1.3: on the new placement the tree builder planned no skew on purpose, and the option that forbids it made no difference (runs/r29_skew.rst).
+
+The ECO
+~~~~~~~
+
+The ECO of each grade starts from its base's final database and changes nothing but connections and wires (signoff/gpm_refine_eco.toml, signoff/gpm_refine_1g25_eco.toml, frozen table against the base's final DEF).
+
+.. list-table:: ECO figures (sign-off's frozen check and the route stage's list, run r33)
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz
+     - 1.25 GHz
+     - Goal
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+     - 0
+   * - nets rerouted (new)
+     - 39 (17)
+     - 44 (15)
+     - 60 at most
+   * - clock and supply nets rerouted
+     - 0
+     - 0
+     - 0
+   * - masks changed
+     - M1 to M7, V1 to V6
+     - M1 to M7, V1 to V6
+     - metal and vias only
+   * - base_layers, ports, pins, pin order, outline, clock tree, M8, M9, V7, V8
+     - unchanged
+     - unchanged
+     - unchanged
+   * - setup SS / hold FF (ps)
+     - +33.4 / +8.7
+     - +17.3 / +5.5
+     - 0
+
+The paths of the change, from the flow's timing of each ECO's final database with the same extraction (sign-off's slack check passed on both):
+
+.. list-table:: New and changed paths into u_regs' read data (ps)
+   :header-rows: 1
+
+   * - Path
+     - 1.125 GHz setup SS
+     - 1.125 GHz hold FF
+     - 1.25 GHz setup SS
+     - 1.25 GHz hold FF
+   * - u_sequencer/slot to read_data[1] (BUSY)
+     - +364.3
+     - +27.3
+     - +228.4
+     - +38.1
+   * - u_intake/slot_busy[0] to read_data[1] (BUSY)
+     - +312.4
+     - +59.4
+     - +164.4
+     - +70.9
+   * - u_chain/north_valid, north_local to read_data[1] (BUSY)
+     - +277.6, +341.1
+     - +81.6, +47.9
+     - +172.9, +210.2
+     - +77.8, +54.8
+   * - s_axi_araddr to read_data[0] (ID and present path)
+     - +120.0
+     - +92.3
+     - +88.9
+     - +56.7
+   * - s_axi_araddr to read_data[1] (STATUS and present path)
+     - +19.4
+     - +69.0
+     - +107.7
+     - +51.7
+
+In the 1.125 GHz grade the worst of them is the present read path into read_data[1] through the spare AO22x1 (+19.4 ps, +147.8 before the ECO). In the fast grade that path goes through the hook, whose delay the base was repaired with.
+
+Spares used, by region (make spare-report on each ECO layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - 1.125 GHz used of 21
+     - 1.25 GHz used of 21
+   * - regs_read_1
+     - 5 (AO22x1, AOI22xp5, NAND2xp5, NOR3xp33 x2)
+     - 4 (AOI22xp5, NAND2xp5, NOR3xp33 x2)
+   * - regs_read_2
+     - 7 (AO22x1, NAND2xp5 x2, NOR2xp33 x2, NOR3xp33 x2)
+     - 7 (NAND2xp5 x2, NOR2xp33 x2, NOR3xp33 x2, and its TIELOx1, which ties the hooks)
+   * - decision_1
+     - 5 (INVx1, AOI22xp5, BUFx2 x2, NOR2xp33)
+     - 3 (INVx1, AOI22xp5, BUFx2)
+   * - chain_north_1
+     - 0
+     - 2 (NOR2xp33, BUFx2)
+   * - hooks
+     -
+     - 2 of 4 (bits 0 and 1)
+   * - all
+     - 17 used, 340 left
+     - 18 used, 343 left
+
+By kind, the 1.125 GHz grade has left NAND2xp5 31, NOR2xp33 31, NAND3xp33 17, NOR3xp33 30, AOI21xp5 17, OAI21xp5 17, AOI22xp5 15, INVx1 33, BUFx2 32, XOR2xp5 17, AO22x1 15, HB1xp67 17, SDFHx1 34, TIELOx1 17 and TIEHIx1 17; the fast grade the same but AO22x1 17, TIELOx1 16 and two hooks.
+Every region keeps a whole cluster but regs_read_1 and regs_read_2, which keep 14 to 17 cells each.
+
+Estimate against result
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - 1.125 GHz
+     - 1.25 GHz
+   * - spare area (um2)
+     - 35.0
+     - 35.0
+     - 35.5 (with the hooks)
+   * - power at TT (mW)
+     - 43.68, 48.54
+     - 43.46
+     - 49.00
+   * - spares used by the ECO
+     - 17 from four clusters
+     - 17 from three
+     - 16 and two hooks from four
+   * - nets rerouted
+     - about 40, at most 60
+     - 39
+     - 44
+   * - BUSY path at SS
+     - about 350 ps of path, +500 ps of slack
+     - +277.6 ps worst
+     - +164.4 ps worst
+   * - masks changed
+     - M2 to M5, V1 to V4
+     - M1 to M7, V1 to V6
+     - M1 to M7, V1 to V6
+
+What rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+As before, the SRAM views are typical-only, so paths through the macros, power, energy and IR drop are estimates, and DRC and LVS see the SRAMs as LEF black boxes.
+The paths of the change in the table above are the flow's timing on the final database, not sign-off's report; sign-off passed its slack check on both ECOs.
+
+Open
+~~~~
+
+- The 1.125 GHz base's added cells, 7,154 against the ceiling of 7,000 (tb/pending).
+- The ECO's masks are M1 to M7 and V1 to V6. Keeping M6 and M7 would need the touched nets of the base that run there left as they are, which the router does not do once a pin joins a net, or a route spliced in from a session in which every other net is special.
+- BUSY = slot_busy[run_slot] | record_sent rests on the slots being taken and freed in turn, which the bench reaches but nothing proves.
+- The fast grade's hooks stand only at read-data bits 0 to 3. A change to another bit of its read data would miss timing on a spare.
