@@ -1341,7 +1341,7 @@ The paths of the change, from the flow's timing of each ECO's final database wit
      - +107.7
      - +51.7
 
-In the 1.125 GHz grade the worst of them is the present read path into read_data[1] through the spare AO22x1 (+19.4 ps, +147.8 before the ECO). In the fast grade that path goes through the hook, whose delay the base was repaired with.
+In the 1.125 GHz grade the worst of them is the present read path into read_data[1] through the spare AO22x1 (+19.4 ps, +228.2 in the base: the AO22x1 and its wires cost 209 ps). In the fast grade that path goes through the hook, whose delay the base was repaired with, and the worst path is the new decode into the hook (+88.9 ps; the base had +141.3 on read_data[0]).
 
 Spares used, by region (make spare-report on each ECO layout):
 
