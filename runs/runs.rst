@@ -405,3 +405,14 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,182.5 (1.125 GHz base)
      - not recorded
      - :doc:`r30_spares`
+   * - r33
+     - 1d45688
+     - both bases and both ECOs signed off with --record (the 1.125 GHz base's r32 record, same DEF): SIGNOFF PASS on four configurations; ECOs with 0 cells changed, 39 and 44 nets rerouted; every own measurement passes but the 1.125 GHz buffer ceiling (7,154 of 7,000)
+     - +33.4 (1.125 GHz) / +17.3 (1.25 GHz ECO)
+     - 0
+     - +8.7 / +5.5 (FF)
+     - 0
+     - 0 and 0
+     - 8,182.5 / 8,243.0
+     - 54,889 / 55,948
+     - :doc:`r33_signoff`
