@@ -31,7 +31,7 @@ Every own measurement passed on the four layouts but one:
     buffer_breakdown: FAIL: a figure is over its ceiling
 
 in the 1.125 GHz base and, with the same cells, its ECO (tb/pending).
-The first buffer report of the fast grade's ECO failed too ("11953 added cells fit no group"), because it read the patched synthesis, whose cell names the layout does not hold; the report of an ECO layout now reads its base's synthesis (commit after 1d45688's parent), and then passed (7,218 against 9,000).
+The first buffer report of the fast grade's ECO failed too ("11953 added cells fit no group"), because it read the patched synthesis, whose cell names the layout does not hold; the report of an ECO layout now reads its base's synthesis (commit 0e85bcb), and then passed (7,218 against 9,000).
 Where a failing measurement stopped make before the rest of the list, the rest was run again with ``make -k`` and passed: SLVT share, clock report, abutment, scan shift, four-state reset on the RTL, the synthesized and the final netlist (the patched ones for the ECOs), the SRAM gate check, leakage and the spare report.
 
 .. list-table::
