@@ -227,7 +227,7 @@ The model gains the new ID and STATUS fields and a reference of BUSY over a stre
 We checked that the new tests fail on changed copies of the patched RTL: BUSY one edge late (through sign-off's bench, "BUSY, 1 edges after the first beat of CU 15: got 0x0, expected 0x1"), BUSY falling at the edge that loads the north register, passing records counted, BUSY not cleared by the core reset, a write of 1 setting bit 1, and the old ID (each in the simulator over the twelve runs).
 The patched four-state reset bench fails on the base RTL, which reads ID 0x47504D02.
 
-In ``make eco-bench`` the patched bench reached 99.67% of the patched RTL's lines (905 of 908) and 98.86% of its branches (522 of 528), and caught 29 of 30 mutants over all modules and 18 of 20 in control logic, with the three unreachable survivors of 1.0 left.
+In ``make eco-bench`` the patched bench reached 99.67% of the patched RTL's lines (905 of 908) and 98.86% of its branches (522 of 528), and caught 29 of 30 mutants over all modules and 18 of 20 in control logic, with the three unreachable survivors of 1.0 left. The sign-off of both ECO configurations in run r33 gave the same figures, and ran the patched bench on both ECOs' final netlists as well.
 The mutant drawn on the new line of gpm_refine.v is caught.
 
 The model's reference of BUSY is exercised by its own tests only. The bench cannot call the model, so the check against the model is the case files' CU boundaries and records.
