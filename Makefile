@@ -406,10 +406,11 @@ eco-layout-grade-%:
 signoff-grade: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE) feed-points
 	$(SIGNOFF) run $(CHECK_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) GRADE=$(GRADE) ECO=$(ECO) power-breakdown
-	$(MAKE) GRADE=$(GRADE) ECO=$(ECO) own-checks
+	$(MAKE) -k GRADE=$(GRADE) ECO=$(ECO) own-checks
 
 # The grades' runs go side by side, each on SIGNOFF_CORES threads, with a log
-# of their own; a failing run prints its end.
+# of their own; a failing run prints its end. Every own measurement runs even
+# when one of them fails.
 signoff-grades:
 	@mkdir -p build
 	$(MAKE) -j 2 $(addprefix signoff-grade-,$(GRADES))
