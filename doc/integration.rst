@@ -196,37 +196,32 @@ These slacks leave out the block's extra uncertainty between clk_core and clk_cf
 Columns that mix grades
 -----------------------
 
-A column may hold instances of both grades of release 1.3 in any order, and then runs at 1.125 GHz.
-The 1.25 GHz grade clocks its chain registers about 24 ps later than the 1.125 GHz grade at SS, so at a boundary between the grades the receiving south chain registers trail the sending north ones by 10.9 to 12.9 ps (1.125 GHz instance south) or lead them by 36.4 to 38.8 ps (1.25 GHz instance south), outside the 0 to 25 ps lead of a column of one grade.
-``make mixed-column`` times such a pair flat in both orders at 888.9 ps with the constraints of ``make abutment`` (run r29).
-Every chain path keeps at least 341.9 ps of setup and 103.3 ps of hold, views and flat agree within 1.1 ps, and each instance reads the same worst slack as alone, so the mixed column is allowed at 1.125 GHz.
+A column may hold instances of both grades of release 1.4 in any order, and then runs at 1.125 GHz.
+In 1.4 the two grades clock their chain registers within about 1 ps of each other at SS (insertion 309.4 and 310.5 ps), so a boundary between the grades sees the same lead of the south chain registers as a column of one grade.
+``make mixed-column``, part of ``make signoff``, times the two grades' ECO layouts abutted flat in both orders at 888.9 ps with the constraints of ``make abutment``.
+In the release run r34 every chain path kept at least 368.1 ps of setup and 118.4 ps of hold, views and flat agreed within 1.0 ps, and each instance read the same worst slack as alone, so the mixed column is allowed at 1.125 GHz.
 A top that clocks two neighbours apart moves the chain slacks below by that difference.
 
-.. list-table:: Worst of the 66 chain paths between two abutted instances, flat at 888.9 ps (ps, run r29)
+.. list-table:: Worst chain path between two abutted ECO layouts of release 1.4, flat at 888.9 ps (ps, run r34)
    :header-rows: 1
 
    * - South / north
      - Setup SS / TT / FF
      - Hold SS / TT / FF
-   * - 1.125 / 1.125 GHz
-     - 368.1 / 535.1 / 624.3
-     - 268.6 / 173.4 / 118.0
-   * - 1.25 / 1.25 GHz
-     - 362.1 / 530.8 / 621.2
-     - 265.4 / 171.4 / 116.3
    * - 1.125 / 1.25 GHz
-     - 354.4 / 528.3 / 623.5
-     - 242.7 / 157.9 / 109.0
+     - 368.1 / 535.4 / 624.8
+     - 267.6 / 175.5 / 120.0
    * - 1.25 / 1.125 GHz
-     - 341.9 / 515.9 / 609.5
-     - 243.6 / 154.6 / 103.3
+     - 369.0 / 535.4 / 624.8
+     - 268.0 / 173.8 / 118.4
 
-Columns that mix release 1.3 with 1.1 or 1.2 were not timed.
+Release 1.3's grades differed by about 24 ps at their chain leaves, and its mixed column kept at least 341.9 ps of setup and 103.3 ps of hold (run r29).
+Columns that mix release 1.4 with earlier releases were not timed.
 
 Hand-off package
 ----------------
 
-``make handoff`` builds the package of release 1.2 from a clean checkout into build/handoff/, running the layout, the views and the abutment check first. The packages of 1.0 and 1.1 are built from their tags.
+``make handoff`` builds the packages of release 1.4, one from each grade's ECO layout, from a clean checkout into build/handoff/gpm_refine and build/handoff/gpm_refine_1g25, running the bases, the ECOs, the views and the abutment check first. Earlier releases' packages are built from their tags.
 It stops if the abutment check fails.
 The SDC of each mode is written afresh with write_sdc from the final database, its SPEF and the mode's constraints, because the constraints in the repository source a Tcl file of the sign-off install, which the top lacks.
 Its port budgets count from the register whose clock arrival is nearest the mean at all three corners (a -reference_pin inside the block), where sign-off chooses one for each corner.
