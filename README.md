@@ -4,10 +4,10 @@ gpm_refine is the offset refinement engine for geometric partitioning (GPM) in a
 For each luma CU of 8x8 to 16x16 samples it takes a descriptor, the source block and 13 predictions per side from a 128-bit job stream, scores the 16 shortlisted splits with weighted SADs, refines the best eight with blended SATD and a rate term, and sends a 64-bit record up a credit-based result chain.
 The accelerator places eight of these in each column, abutted north to south. Both grades take the same slot, with the same ports, pins, outline, power grid and function.
 
-![routed layout of the 1.125 GHz grade's ECO of release 1.4, cells coloured by unit, spare cells marked](runs/routed_r34_1g125_small.png)
+![routed layout of the 1.125 GHz grade's ECO of release 1.4, cells coloured by unit, spare cells marked](runs/routed_r33_1g125_small.png)
 
-The picture is the routed layout of the 1.125 GHz grade's ECO of release 1.4 from the release run r34, drawn by flow/unit_picture.py (`make readme-picture`): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, the logic in the centre coloured by unit, the chain strips at the middle of the south and north edges, and the spare cells as squares, red where the ECO used them and blue where they are left.
-runs/units_r34_1g125.png and runs/units_r34_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`).
+The picture is the routed layout of the 1.125 GHz grade's ECO of release 1.4 from run r33, which the release run r34 rebuilt byte for byte, drawn by flow/unit_picture.py (`make readme-picture`): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, the logic in the centre coloured by unit, the chain strips at the middle of the south and north edges, and the spare cells as squares, red where the ECO used them and light blue where they are left.
+runs/units_r33_1g125.png and runs/units_r33_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`).
 
 Release 1.4 has 357 spare cells in 17 clusters in the base layout of both grades (361 in the fast grade, with four read-data hooks), and a metal-only ECO on that base that adds STATUS bit 1 (BUSY) and changes ID to 0x47504D03 (doc/interface.rst). The ECO adds, removes, moves and resizes no cell, and routes only the nets that it touches.
 
