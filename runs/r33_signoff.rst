@@ -5,6 +5,7 @@ Run r33 rebuilt both bases with the read-data hooks of the fast grade (commit b6
 The runs went two or three side by side on 4 to 7 threads each.
 
 The 1.125 GHz base came out byte for byte the same as in run r31 (the same final DEF, md5 76850c28...), so its sign-off of run r32, with ``--record``, stands for it, and only its own measurements ran again.
+The fast grade's base and ECO were built and signed off with the tree option of run r29 (no skew on purpose). The option was taken out at commit b603f77, before the release commit, and the release run r34 rebuilt the fast grade without it; its figures there differ (runs/r34_release.rst), within the record's 2%.
 
 ::
 
