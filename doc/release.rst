@@ -1198,12 +1198,19 @@ The plan above was committed (71f3c1f) and reviewed (DR-47 to DR-57 in :doc:`des
 Run r33 (commit 1d45688, runs/r33_signoff.rst) signed off all four configurations in the working checkout with --record: SIGNOFF PASS, 29 checks each.
 The 1.125 GHz base's record is run r32's, on a layout that r33 rebuilt byte for byte (the same final DEF).
 Every own measurement passes on the four layouts but the 1.125 GHz grade's buffer-report ceiling (tb/pending).
-RELEASE_RUN_PARAGRAPH
+The fast grade's base and ECO of run r33 were built with the tree option of run r29, which commit b603f77 took out before the release commit, so the release run rebuilt them differently; the figures below are the release run's.
+
+The release run r34 cloned 1d45688 into a new folder with no build folder and ran, in order:
+
+- ``make signoff SIGNOFF_FLAGS=--release``, which built both bases side by side, signed them off side by side with --release, built both ECOs, signed them off with --release, ran the own measurements, timed the mixed column and ran the idle-edge bench and the proof. SIGNOFF PASS on all four configurations, 30 checks each with the record. It exited with a failure because of the two listed misses (the 1.125 GHz buffer ceiling and the fast grade's clock-tree power ceiling), each of which stopped the own measurements after it in its grade; those were run again in the same clone with ``make -k`` and passed (runs/r34_release.rst).
+- ``make ir-offsets`` on all four layouts, and ``make handoff``, which built the packages of both grades' ECO layouts (12 files and a manifest each).
+
+The 1.125 GHz layouts of r34 equal r33's byte for byte, and the fast grade's those of the working checkout after b603f77.
 
 Figures of the bases
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off figures of run r33, against 1.3's of run r27.
+Sign-off figures of the release run r34 (the 1.125 GHz base's equal run r32's and r33's), against 1.3's of run r27.
 
 .. list-table::
    :header-rows: 1
@@ -1215,22 +1222,22 @@ Sign-off figures of run r33, against 1.3's of run r27.
      - 1.25 GHz, 1.3
    * - setup slack SS / TT / FF (ps)
      - +33.4 / +190.3 / +266.9
-     - +17.7 / +147.6 / +215.4
+     - +18.5 / +163.1 / +223.8
      - +23.9 / +217.6 / +286.1
      - +18.3 / +152.0 / +214.1
    * - hold slack SS / TT / FF (ps)
      - +27.4 / +16.3 / +8.8
-     - +18.4 / +10.7 / +5.5
+     - +20.6 / +11.7 / +6.5
      - +25.8 / +13.4 / +7.8
      - +21.0 / +11.4 / +6.5
    * - cell area (um2), of which spares
      - 8,182.5, 35.0
-     - 8,243.0, 35.5
+     - 8,231.8, 35.5
      - 8,151.6
      - 8,155.9
    * - placed cells, of which spares
      - 54,889, 357
-     - 55,948, 361
+     - 56,032, 361
      - 54,753
      - 55,450
    * - cells added by the flow, spares aside; hold cells
@@ -1240,7 +1247,7 @@ Sign-off figures of run r33, against 1.3's of run r27.
      - 6,933; 1,843
    * - power at TT (mW); energy per CU (nJ)
      - 43.46; 88.5
-     - 49.00; 89.8
+     - 49.02; 89.8
      - 43.61; 88.8
      - 48.46; 88.8
    * - SLVT share
@@ -1260,12 +1267,12 @@ Sign-off figures of run r33, against 1.3's of run r27.
      - 335.2, 49.5
    * - IR drop, worse rail
      - 1.43%
-     - 1.80%
+     - 1.81%
      - 1.36%
      - 1.77%
 
 The spares cost about what the plan estimated in area (35.0 um2 against 35.0) and power, but they moved global placement, and repair with it: the 1.125 GHz grade took 338 more added cells than 1.3, and its base misses the 7,000 ceiling by 154.
-The fast grade's hooks and read margin cost 0.4 points of SLVT share and 52 um2 more than the spares alone, against 1.3.
+The fast grade's hooks and read margin cost 0.1 points of SLVT share and 40 um2 more than the spares alone, against 1.3, and its clock tree and gates drew 5.90 mW at TT, over the 5.8 mW ceiling of 1.3's power breakdown; with the tree option of run r29 (run r33's layouts) they drew 5.52 mW.
 The 1.125 GHz grade's clk_core skew came back to 47.2 ps (1.2: 43.0, 1.3: 66.0) with the tree settings of 1.3: on the new placement the tree builder planned no skew on purpose, and the option that forbids it made no difference (runs/r29_skew.rst).
 
 The ECO
@@ -1273,7 +1280,7 @@ The ECO
 
 The ECO of each grade starts from its base's final database and changes nothing but connections and wires (signoff/gpm_refine_eco.toml, signoff/gpm_refine_1g25_eco.toml, frozen table against the base's final DEF).
 
-.. list-table:: ECO figures (sign-off's frozen check and the route stage's list, run r33)
+.. list-table:: ECO figures (sign-off's frozen check and the route stage's list, runs r33 and r34)
    :header-rows: 1
 
    * - Figure
@@ -1286,7 +1293,7 @@ The ECO of each grade starts from its base's final database and changes nothing 
      - 0
    * - nets rerouted (new)
      - 39 (17)
-     - 44 (15)
+     - 43
      - 60 at most
    * - clock and supply nets rerouted
      - 0
@@ -1302,7 +1309,7 @@ The ECO of each grade starts from its base's final database and changes nothing 
      - unchanged
    * - setup SS / hold FF (ps)
      - +33.4 / +8.7
-     - +17.3 / +5.5
+     - +18.5 / +6.5
      - 0
 
 The paths of the change, from the flow's timing of each ECO's final database with the same extraction (sign-off's slack check passed on both):
@@ -1390,7 +1397,7 @@ Estimate against result
    * - power at TT (mW)
      - 43.68, 48.54
      - 43.46
-     - 49.00
+     - 49.02
    * - spares used by the ECO
      - 17 from four clusters
      - 17 from three
@@ -1398,7 +1405,7 @@ Estimate against result
    * - nets rerouted
      - about 40, at most 60
      - 39
-     - 44
+     - 43
    * - BUSY path at SS
      - about 350 ps of path, +500 ps of slack
      - +277.6 ps worst
@@ -1418,6 +1425,7 @@ Open
 ~~~~
 
 - The 1.125 GHz base's added cells, 7,154 against the ceiling of 7,000 (tb/pending).
+- The fast grade's clock tree and gates, 5.90 mW against the 5.8 mW ceiling (tb/pending). Putting the tree option of run r29 back is the fix.
 - The ECO's masks are M1 to M7 and V1 to V6. Keeping M6 and M7 would need the touched nets of the base that run there left as they are, which the router does not do once a pin joins a net, or a route spliced in from a session in which every other net is special.
 - BUSY = slot_busy[run_slot] | record_sent rests on the slots being taken and freed in turn, which the bench reaches but nothing proves.
 - The fast grade's hooks stand only at read-data bits 0 to 3. A change to another bit of its read data would miss timing on a spare.
