@@ -1293,7 +1293,7 @@ The ECO of each grade starts from its base's final database and changes nothing 
      - 0
    * - nets rerouted (new)
      - 39 (17)
-     - 43
+     - 43 (15)
      - 60 at most
    * - clock and supply nets rerouted
      - 0
