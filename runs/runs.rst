@@ -416,3 +416,14 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,182.5 / 8,243.0
      - 54,889 / 55,948
      - :doc:`r33_signoff`
+   * - r34
+     - 1d45688
+     - release run from a clean clone with no build folder: make signoff SIGNOFF_FLAGS=--release (SIGNOFF PASS with the release bars on both bases and both ECOs, mixed column, idle bench, proof), make ir-offsets, make handoff; two own-measurement ceilings missed (tb/pending)
+     - +33.4 (1.125 GHz) / +18.5 (1.25 GHz)
+     - 0
+     - +8.7 / +6.5 (FF)
+     - 0
+     - 0 and 0
+     - 8,182.5 / 8,231.8
+     - 54,889 / 56,032
+     - :doc:`r34_release`
