@@ -1203,7 +1203,7 @@ The fast grade's base and ECO of run r33 were built with the tree option of run 
 The release run r34 cloned 1d45688 into a new folder with no build folder and ran, in order:
 
 - ``make signoff SIGNOFF_FLAGS=--release``, which built both bases side by side, signed them off side by side with --release, built both ECOs, signed them off with --release, ran the own measurements, timed the mixed column and ran the idle-edge bench and the proof. SIGNOFF PASS on all four configurations, 30 checks each with the record. It exited with a failure because of the two listed misses (the 1.125 GHz buffer ceiling and the fast grade's clock-tree power ceiling), each of which stopped the own measurements after it in its grade; those were run again in the same clone with ``make -k`` and passed (runs/r34_release.rst).
-- ``make ir-offsets`` on all four layouts, and ``make handoff``, which built the packages of both grades' ECO layouts (12 files and a manifest each).
+- ``make ir-offsets`` on all four layouts (every offset within 2%, the worst 1.46% at 1.125 GHz and 1.75% at 1.25 GHz), and ``make handoff``, which built the packages of both grades' ECO layouts (12 files and a manifest each).
 
 The 1.125 GHz layouts of r34 equal r33's byte for byte, and the fast grade's those of the working checkout after b603f77.
 

@@ -57,8 +57,8 @@ The mixed column, the idle-edge bench and the proof passed:
    * - IR drop, worse rail; worst of the seven other offsets
      - 1.43%; 1.46%
      - 1.43%; 1.46%
-     - 1.81%; IR_1G25_BASE
-     - 1.81%; IR_1G25_ECO
+     - 1.81%; 1.75%
+     - 1.81%; 1.75%
    * - cells added, removed, resized, moved; nets rerouted
      -
      - 0, 0, 0, 0; 39
@@ -68,7 +68,16 @@ The mixed column, the idle-edge bench and the proof passed:
 The 1.125 GHz layouts equal run r33's byte for byte (final DEFs of base and ECO).
 The fast grade's equal the working checkout's after commit b603f77 took the tree option of run r29 out; run r33 had signed them off with the option, so its fast-grade figures differ (area 8,243.0 against 8,231.8 um2, power 49.00 against 49.02 mW, clock-tree power 5.52 against 5.90 mW).
 
-``make handoff`` built both packages from the ECO layouts, each with 12 files and a manifest (build/handoff/gpm_refine and build/handoff/gpm_refine_1g25). The pin table written from the 1.125 GHz ECO's abstract equals release 1.3's but for its run line (doc/pins.rst), so the pins and the outline are 1.3's.
+``make ir-offsets`` passed at all 28 offsets (seven for each layout), the worst 1.46% at 1.125 GHz and 1.75% at 1.25 GHz (limit 2%).
+``make handoff`` built both packages from the ECO layouts, each with 12 files and a manifest (build/handoff/gpm_refine and build/handoff/gpm_refine_1g25), and the script's own ``make handoff`` after ``make ir-offsets`` repacked them (rc=0), as did the pictures of both grades.
+
+::
+
+    make ir-offsets rc=0 at 7915 s
+    make handoff rc=0 at 7984 s
+    pictures 1g125 rc=0 at 8000 s
+    pictures 1g25 rc=0 at 8016 s
+    r34 end Sat Dec 26 11:39:59 UTC 2026 The pin table written from the 1.125 GHz ECO's abstract equals release 1.3's but for its run line (doc/pins.rst), so the pins and the outline are 1.3's.
 It was started beside ``make ir-offsets`` in the same clone, to finish within the session, rather than after it.
 
 CI (.ci/run, which runs ``make ci``) passed on a clean clone of 1d45688 with an empty HOME in 929 s while this run used the machine.

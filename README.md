@@ -37,7 +37,7 @@ Release 1.4 has 357 spare cells in 17 clusters in the base layout of both grades
 | clk_core skew at SS, SRAM clock pins included | 80 ps | 47.2 ps | 39.8 ps | 66.0 ps | 49.5 ps |
 | south chain registers against north | 0 to -25 ps | -10.7 to -12.9 ps | -10.9 to -12.8 ps | -12.0 to -14.1 ps | -11.8 to -13.8 ps |
 | clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.6 ps | 48.7 ps | 46.6 ps | 46.2 ps |
-| static IR drop, worse rail, fed at the top's M8 straps | 2% | 1.43% | 1.81% | 1.36% | 1.77% |
+| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.43%; 1.46% (r34) | 1.81%; 1.75% (r34) | 1.36% | 1.77% |
 | abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.5 / 0.6 ps | 1.0 / 0.5 / 0.7 ps | 1.0 / 0.4 / 0.6 ps | 1.1 / 0.5 / 0.6 ps |
 | chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 31.2 ps | 29.6 ps | 31.6 ps | 31.1 ps |
 | worst hold of two abutted instances flat at FF, against one alone | | 9.1 ps, the same | 6.6 ps, the same | 8.0 ps, the same | 6.6 ps, the same |
@@ -48,7 +48,7 @@ The bases' figures, the ECO's paths and the spares by kind and region are in doc
 ## Status
 
 Release 1.4 is commit 1d45688 (tag v1.4).
-The release run r34 cloned 1d45688 into a new folder with no build folder and ran `make signoff SIGNOFF_FLAGS=--release`, which builds both bases and both ECOs and runs `signoff run` with --release on all four configurations: SIGNOFF PASS on each, 30 checks with the record (runs/r34_release.rst). It then ran `make ir-offsets` and `make handoff`.
+The release run r34 cloned 1d45688 into a new folder with no build folder and ran `make signoff SIGNOFF_FLAGS=--release`, which builds both bases and both ECOs and runs `signoff run` with --release on all four configurations: SIGNOFF PASS on each, 30 checks with the record (runs/r34_release.rst). It then ran `make ir-offsets` (28 offsets, worst 1.46% and 1.75%, limit 2%) and `make handoff` (12 files and a manifest for each grade's ECO layout).
 Run r33 had signed off all four in the working checkout and recorded their figures (runs/r33_signoff.rst).
 Every own measurement passes on the four layouts but two, which tb/pending lists:
 
