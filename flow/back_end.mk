@@ -23,7 +23,7 @@ export SETUP_MARGIN         = 0
 export HOLD_MARGIN          = 5          # ps; the global-route estimate read FF hold 3.3 ps above extraction at the 95th percentile of endpoints (r15)
 CTS_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_SINK_SLEW) \
                $(CTS_BRANCH_TOLERANCE) $(CTS_CHAIN_LEAD) $(CTS_CHAIN_LEAVES) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_CELL) \
-               $(CLOCK_TRUNK_LAYERS) $(CLOCK_TRUNK_SEGMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)
+               $(CLOCK_TRUNK_LAYERS) $(CLOCK_TRUNK_SEGMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PNR_CTS_OPTIONS)
 
 # ROUTING SETTINGS
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.15

@@ -185,9 +185,12 @@ set gate_net [get_full_name [get_nets -of_objects [get_pins -of_objects $gate_ro
 # No tree waits for a later one to spare hold cells. At 800 ps the builder made
 # every tree up to 53 ps later for that, which took clk_core's insertion past
 # 350 ps; hold repair mends those paths instead.
+# PNR_CTS_OPTIONS keeps the builder from spending skew on purpose. At 888.9 ps
+# it had delayed parts of the lanes' gated branches by up to 37 ps against
+# their siblings, which took clk_core's skew to 66 ps.
 clock_tree_synthesis -clk_nets [concat $tree_net $gate_net $gated_nets $cfg_net $cfg_gated_nets] \
   -buf_list $buffers -root_buf $root_cell -max_skew [setting CTS_MAX_SKEW] -max_sink_slew [setting CTS_SINK_SLEW] \
-  -no_tree_balance
+  -no_tree_balance {*}[setting PNR_CTS_OPTIONS]
 set_propagated_clock [all_clocks]
 foreach cell $trunk_cells { unset_dont_touch $cell }
 
