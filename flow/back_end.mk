@@ -20,10 +20,16 @@ export SRAM_CLOCK_CELL      = BUFx12f_ASAP7_75t  # drives each macro's clock pin
 export CLOCK_TRUNK_LAYERS   = M5-M6
 export CLOCK_TRUNK_SEGMENT  = 45         # um at most between trunk repeaters
 export SETUP_MARGIN         = 0
+# Setup repair after the tree on placement estimates (1), or only on the global
+# routes (0). On the 1.125 GHz placement of 1.4 the same misses (-65 ps at the
+# tree, -63 ps on the global routes) took 784 buffers and 269 rebuilt cones at
+# the tree, and 376 buffers and none on the global routes. Left to the global
+# routes, the 1.125 GHz base took 796 cells fewer and the 1.25 GHz base 298 (run r35).
+export CTS_SETUP_REPAIR     = 0
 export HOLD_MARGIN          = 5          # ps; the global-route estimate read FF hold 3.3 ps above extraction at the 95th percentile of endpoints (r15)
 CTS_SETTINGS = $(PNR) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_SINK_SLEW) \
                $(CTS_BRANCH_TOLERANCE) $(CTS_CHAIN_LEAD) $(CTS_CHAIN_LEAVES) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_CELL) \
-               $(CLOCK_TRUNK_LAYERS) $(CLOCK_TRUNK_SEGMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PNR_CTS_OPTIONS)
+               $(CLOCK_TRUNK_LAYERS) $(CLOCK_TRUNK_SEGMENT) $(SETUP_MARGIN) $(CTS_SETUP_REPAIR) $(HOLD_MARGIN) $(PNR_CTS_OPTIONS)
 
 # ROUTING SETTINGS
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.15

@@ -550,7 +550,9 @@ foreach net $trunk_nets { [$block findNet $net] setDoNotTouch 1 }
 foreach pin [concat $south_pins $north_pins] { set_dont_touch [get_property $pin instance] }
 detailed_placement
 estimate_parasitics -placement
-repair_setup -setup_margin [setting SETUP_MARGIN]
+if {[setting CTS_SETUP_REPAIR]} {
+  repair_setup -setup_margin [setting SETUP_MARGIN]
+}
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 detailed_placement
 check_placement
