@@ -1424,8 +1424,83 @@ The paths of the change in the table above are the flow's timing on the final da
 Open
 ~~~~
 
-- The 1.125 GHz base's added cells, 7,154 against the ceiling of 7,000 (tb/pending).
-- The fast grade's clock tree and gates, 5.90 mW against the 5.8 mW ceiling (tb/pending). Putting the tree option of run r29 back is the fix.
+- The 1.125 GHz base's added cells, 7,154 against the ceiling of 7,000 (tb/pending of 1.4; closed in 1.4.1).
+- The fast grade's clock tree and gates, 5.90 mW against the 5.8 mW ceiling (tb/pending of 1.4; closed in 1.4.1). Putting the tree option of run r29 back is the fix.
 - The ECO's masks are M1 to M7 and V1 to V6. Keeping M6 and M7 would need the touched nets of the base that run there left as they are, which the router does not do once a pin joins a net, or a route spliced in from a session in which every other net is special.
 - BUSY = slot_busy[run_slot] | record_sent rests on the slots being taken and freed in turn, which the bench reaches but nothing proves.
 - The fast grade's hooks stand only at read-data bits 0 to 3. A change to another bit of its read data would miss timing on a spare.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4 (the same RTL, spare plan, ECO patch and sign-off configurations) with the two own measurements that 1.4 missed brought under their ceilings, by two changes of the layout flow's tree stage:
+
+- The tree option of run r29 is back (``PNR_CTS_OPTIONS`` in tools/tools.mk, passed on by flow/cts.tcl; commits 7495fc8 and dbf5cbc): the tree builder spends no skew on purpose. It had been taken out before the 1.4 release commit on a wrong diagnosis (runs/r29_skew.rst). The fast grade's clock tree and gates draw 5.498 mW at TT against the 5.8 mW ceiling (5.903 in 1.4).
+- Setup repair after the tree is left to the global-route stage (``CTS_SETUP_REPAIR = 0`` in flow/back_end.mk; commit 516f616). On 1.4's placements the tree stage's repair, on placement estimates, took 784 buffers and 269 rebuilt cones for misses of 65 ps at 61 endpoints, and the global-route stage's repair of the same misses (63 ps at 51 endpoints) took 376 buffers and none (run r35). The 1.125 GHz base's layout flow adds 6,358 cells, spares aside, against the 7,000 ceiling (7,154 in 1.4), and the 1.25 GHz base's 6,920 (7,218).
+
+The placed databases (synthesis, floorplan, placement with the spares, scan) are 1.4's; every stage from the tree on is new, so both bases and both ECOs were built again and signed off.
+Run r36 (runs/r36_signoff.rst) signed off all four configurations in the working checkout with --record: SIGNOFF PASS, 29 checks each, and every own measurement passes on the four layouts, with the mixed column, the idle-edge bench and the proof.
+
+.. list-table:: Figures of 1.4.1 against 1.4 (run r36; 1.4 from the release run r34)
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz, 1.4.1
+     - 1.125 GHz, 1.4
+     - 1.25 GHz, 1.4.1
+     - 1.25 GHz, 1.4
+   * - setup slack SS / TT / FF (ps), ECO
+     - +20.6 / +211.6 / +283.0
+     - +33.4 / +190.0 / +267.1
+     - +14.2 / +150.6 / +219.9
+     - +18.5 / +163.0 / +223.8
+   * - hold slack SS / TT / FF (ps), ECO
+     - +27.7 / +14.2 / +7.9
+     - +27.4 / +16.3 / +8.7
+     - +18.7 / +11.3 / +5.6
+     - +20.6 / +11.7 / +6.5
+   * - cell area (um2); placed cells
+     - 8,168.4; 54,430
+     - 8,182.5; 54,889
+     - 8,202.5; 55,780
+     - 8,231.8; 56,032
+   * - cells added by the flow, spares aside (ceiling)
+     - 6,358 (7,000)
+     - 7,154
+     - 6,920 (9,000)
+     - 7,218
+   * - power at TT (mW); clock tree and gates (ceiling 5.8 mW at 1.25 GHz)
+     - 43.41; 4.98
+     - 43.46; 4.99
+     - 48.44; 5.50
+     - 49.02; 5.90
+   * - energy per CU at TT (nJ)
+     - 88.4
+     - 88.5
+     - 88.8
+     - 89.8
+   * - SLVT share
+     - 0%
+     - 0%
+     - 17.93%
+     - 19.84%
+   * - clk_core insertion, skew at SS (ps)
+     - 310.5, 48.0
+     - 309.4, 47.2
+     - 334.6, 44.3
+     - 310.5, 39.8
+   * - IR drop, worse rail
+     - 1.41%
+     - 1.43%
+     - 1.76%
+     - 1.81%
+   * - ECO: cells changed; nets rerouted; spares used, left
+     - 0; 39; 17, 340
+     - 0; 39; 17, 340
+     - 0; 45; 18, 343
+     - 0; 43; 18, 343
+
+The 1.125 GHz grade gives up 12.8 ps of setup slack at SS for 796 fewer added cells. The fast grade's clk_core insertion rose to 334.6 ps (limit 350), as in 1.3 (335.2 ps), whose tree at that grade also had no skew on purpose; it gains 0.58 mW and 1.9 points of SLVT share.
+The ECO maps onto the same spares as in 1.4, and its new paths close: the flow's final timing of the ECOs has clk_cfg setup at SS of +76.7 ps at 1.125 GHz and +48.9 ps at 1.25 GHz.
+
+Open in 1.4.1, as in 1.4: the ECO's masks (M1 to M7, V1 to V6), BUSY's reliance on the slots being taken and freed in turn, the fast grade's hooks at read-data bits 0 to 3 only, and the estimates listed for 1.4.

@@ -164,4 +164,5 @@ Release 1.4
 With the spare cells of 1.4 the option made no difference to the 1.125 GHz base, which came out byte for byte the same with and without it (run r33, the same final DEF), with 47.2 ps of skew at SS.
 It was taken out again (commit b603f77) on the belief that it cost that grade its ceiling of added cells (7,154 against 7,000), which it did not.
 It did change the fast grade's tree: the release layouts built without it (run r34) put 5.903 mW into the clock tree and gates, over the 5.8 mW ceiling of 1.3, where run r33's layouts with it had 5.521 mW (tb/pending). Putting the option back is the fix for the next release.
+It came back in release 1.4.1 (commits 7495fc8 and dbf5cbc), and the fast grade's clock tree and gates then drew 5.498 mW (run r36).
 The skew of 1.3's 1.125 GHz grade (66.0 ps) served the setup paths from u_eval_front into the lanes' gated branches: with it, 51 endpoints miss setup at the tree stage before repair, and without it 97, for 372 more setup cells on 1.3's placement.

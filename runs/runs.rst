@@ -427,3 +427,25 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,182.5 / 8,231.8
      - 54,889 / 56,032
      - :doc:`r34_release`
+   * - r35
+     - dbf5cbc, 516f616
+     - the tree option of r29 back; three trials of setup repair after the tree on 1.4's placed databases (laypnr's few-cells and no-downsizing options judged at the tree and global-route stages, dropped; no tree-stage setup repair carried to the final stage in both grades and kept): added cells 6,358 at 1.125 GHz and 6,920 at 1.25 GHz
+     - +15.6 (1.125 GHz, flow) / +7.0 (1.25 GHz, flow)
+     - 0
+     - +9.8 / +5.7 (FF, flow)
+     - 0
+     - 0
+     - not recorded
+     - 54,430 / 55,780
+     - :doc:`r35_tree_repair`
+   * - r36
+     - 516f616
+     - both bases and both ECOs signed off with --record: SIGNOFF PASS on four configurations; ECOs with 0 cells changed, 39 and 45 nets rerouted; every own measurement passes on the four layouts, the mixed column, idle bench and proof pass
+     - +20.6 (1.125 GHz) / +14.2 (1.25 GHz)
+     - 0
+     - +7.9 / +5.6 (FF)
+     - 0
+     - 0 and 0
+     - 8,168.4 / 8,202.5
+     - 54,430 / 55,780
+     - :doc:`r36_signoff`

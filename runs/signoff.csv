@@ -1,17 +1,17 @@
 name,figure,value
 gpm_refine,bench_cu_cycles,2291
-gpm_refine,cell_area_um2,8182.54
+gpm_refine,cell_area_um2,8168.42
 gpm_refine,core_area_um2,30934.8
 gpm_refine,die_area_um2,32517.4
 gpm_refine,excepted_endpoints,0
 gpm_refine,exceptions,1
-gpm_refine,hold_slack_ns,0.008765
+gpm_refine,hold_slack_ns,0.007885
 gpm_refine,period_ns,0.8889
-gpm_refine,power_mw,43.4631
-gpm_refine,setup_slack_ns,0.033355
+gpm_refine,power_mw,43.4064
+gpm_refine,setup_slack_ns,0.02062
 gpm_refine,synth_cells,49572
 gpm_refine,timed_endpoints,49552
-gpm_refine,wire_length_um,429141
+gpm_refine,wire_length_um,429286
 gpm_refine-eco,bench_cu_cycles,2291
 gpm_refine-eco,cell_area_um2,8599.9
 gpm_refine-eco,core_area_um2,30934.8
@@ -26,43 +26,43 @@ gpm_refine-eco,synth_cells,49692
 gpm_refine-eco,timed_endpoints,49432
 gpm_refine-eco,wire_length_um,439518
 gpm_refine_1g25,bench_cu_cycles,2291
-gpm_refine_1g25,cell_area_um2,8243.01
+gpm_refine_1g25,cell_area_um2,8202.5
 gpm_refine_1g25,core_area_um2,30934.8
-gpm_refine_1g25,cu_energy_nj,89.8133
+gpm_refine_1g25,cu_energy_nj,88.7815
 gpm_refine_1g25,die_area_um2,32517.4
 gpm_refine_1g25,excepted_endpoints,0
 gpm_refine_1g25,exceptions,1
-gpm_refine_1g25,hold_slack_ns,0.005503
+gpm_refine_1g25,hold_slack_ns,0.005642
 gpm_refine_1g25,period_ns,0.8
-gpm_refine_1g25,power_mw,49.0033
-gpm_refine_1g25,setup_slack_ns,0.017687
+gpm_refine_1g25,power_mw,48.4404
+gpm_refine_1g25,setup_slack_ns,0.014249
 gpm_refine_1g25,synth_cells,50177
 gpm_refine_1g25,timed_endpoints,49552
-gpm_refine_1g25,wire_length_um,429676
+gpm_refine_1g25,wire_length_um,429744
 gpm_refine_1g25_eco,bench_cu_cycles,2291
-gpm_refine_1g25_eco,cell_area_um2,8243.01
+gpm_refine_1g25_eco,cell_area_um2,8202.5
 gpm_refine_1g25_eco,core_area_um2,30934.8
-gpm_refine_1g25_eco,cu_energy_nj,89.8167
+gpm_refine_1g25_eco,cu_energy_nj,88.786
 gpm_refine_1g25_eco,die_area_um2,32517.4
 gpm_refine_1g25_eco,excepted_endpoints,0
 gpm_refine_1g25_eco,exceptions,1
-gpm_refine_1g25_eco,hold_slack_ns,0.005503
+gpm_refine_1g25_eco,hold_slack_ns,0.005642
 gpm_refine_1g25_eco,period_ns,0.8
-gpm_refine_1g25_eco,power_mw,49.0052
-gpm_refine_1g25_eco,setup_slack_ns,0.017304
+gpm_refine_1g25_eco,power_mw,48.4428
+gpm_refine_1g25_eco,setup_slack_ns,0.014249
 gpm_refine_1g25_eco,synth_cells,50219
 gpm_refine_1g25_eco,timed_endpoints,49552
-gpm_refine_1g25_eco,wire_length_um,431356
+gpm_refine_1g25_eco,wire_length_um,431432
 gpm_refine_eco,bench_cu_cycles,2291
-gpm_refine_eco,cell_area_um2,8182.54
+gpm_refine_eco,cell_area_um2,8168.42
 gpm_refine_eco,core_area_um2,30934.8
 gpm_refine_eco,die_area_um2,32517.4
 gpm_refine_eco,excepted_endpoints,0
 gpm_refine_eco,exceptions,1
-gpm_refine_eco,hold_slack_ns,0.008666
+gpm_refine_eco,hold_slack_ns,0.007864
 gpm_refine_eco,period_ns,0.8889
-gpm_refine_eco,power_mw,43.4644
-gpm_refine_eco,setup_slack_ns,0.033355
+gpm_refine_eco,power_mw,43.4074
+gpm_refine_eco,setup_slack_ns,0.020599
 gpm_refine_eco,synth_cells,50194
 gpm_refine_eco,timed_endpoints,49552
-gpm_refine_eco,wire_length_um,430824
+gpm_refine_eco,wire_length_um,430901

@@ -10,60 +10,55 @@ The picture is the routed layout of the 1.125 GHz grade's ECO of release 1.4 fro
 runs/units_r33_1g125.png and runs/units_r33_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`).
 
 Release 1.4 has 357 spare cells in 17 clusters in the base layout of both grades (361 in the fast grade, with four read-data hooks), and a metal-only ECO on that base that adds STATUS bit 1 (BUSY) and changes ID to 0x47504D03 (doc/interface.rst). The ECO adds, removes, moves and resizes no cell, and routes only the nets that it touches.
+Release 1.4.1 is release 1.4 with two changes of the layout flow's tree stage that bring the two own measurements that 1.4 missed under their ceilings (doc/release.rst, Release 1.4.1).
 
-| Target | Limit or goal | 1.4 ECO at 1.125 GHz (r33, r34) | 1.4 ECO at 1.25 GHz (r34) | 1.3 at 1.125 GHz (r27, r28) | 1.3 at 1.25 GHz (r27, r28) |
+| Target | Limit or goal | 1.4.1 ECO at 1.125 GHz (r36) | 1.4.1 ECO at 1.25 GHz (r36) | 1.3 at 1.125 GHz (r27, r28) | 1.3 at 1.25 GHz (r27, r28) |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS, and PASS with --release | PASS, and PASS with --release |
 | clk_core period | | 888.9 ps | 800 ps | 888.9 ps | 800 ps |
 | cells added, removed, resized and moved by the ECO | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | | |
-| nets rerouted by the ECO | 60 | 39 | 43 | | |
+| nets rerouted by the ECO | 60 | 39 | 45 | | |
 | masks changed by the ECO | metal and vias only | M1 to M7, V1 to V6 | M1 to M7, V1 to V6 | | |
 | spare cells used by the ECO, left | | 17, 340 | 17 and the tie of the hooks, 343 | | |
-| cells added by the layout flow, spares aside (make buffer-report) | 7,000 at 1.125 GHz, 9,000 at 1.25 GHz | 7,154 (over, tb/pending) | 7,218 | 6,816 | 6,933 |
-| placed cells | 56,000 at 1.125 GHz, 60,000 at 1.25 GHz | 54,889 | 56,032 | 54,753 | 55,450 |
-| hold cells, of which on scan shift paths | 2,500, 500 | 1,712, 67 | 1,769, 122 | 1,799, 94 | 1,843, 92 |
-| cell area | 8,300 um2 at 1.125 GHz, 8,600 um2 at 1.25 GHz | 8,182.5 um2 | 8,231.8 um2 | 8,151.6 um2 | 8,155.9 um2 |
-| power at TT on the workload (estimate, SRAM views typical-only) | 48.5 mW at 1.125 GHz, 51.5 mW at 1.25 GHz | 43.46 mW | 49.02 mW | 43.61 mW | 48.46 mW |
-| energy per 16x16 CU at TT | 95 nJ at 1.25 GHz | 88.5 nJ | 89.8 nJ | 88.8 nJ | 88.8 nJ |
-| power of the clock tree and gates at TT (make power-breakdown) | 5.8 mW at 1.25 GHz | 4.99 mW | 5.90 mW (over, tb/pending) | | |
+| cells added by the layout flow, spares aside (make buffer-report) | 7,000 at 1.125 GHz, 9,000 at 1.25 GHz | 6,358 | 6,920 | 6,816 | 6,933 |
+| placed cells | 56,000 at 1.125 GHz, 60,000 at 1.25 GHz | 54,430 | 55,780 | 54,753 | 55,450 |
+| hold cells, of which on scan shift paths | 2,500, 500 | 1,674, 64 | 1,688, 94 | 1,799, 94 | 1,843, 92 |
+| cell area | 8,300 um2 at 1.125 GHz, 8,600 um2 at 1.25 GHz | 8,168.4 um2 | 8,202.5 um2 | 8,151.6 um2 | 8,155.9 um2 |
+| power at TT on the workload (estimate, SRAM views typical-only) | 48.5 mW at 1.125 GHz, 51.5 mW at 1.25 GHz | 43.41 mW | 48.44 mW | 43.61 mW | 48.46 mW |
+| energy per 16x16 CU at TT | 95 nJ at 1.25 GHz | 88.4 nJ | 88.8 nJ | 88.8 nJ | 88.8 nJ |
+| power of the clock tree and gates at TT (make power-breakdown) | 5.8 mW at 1.25 GHz | 4.98 mW | 5.50 mW | | |
 | cycles between 16x16 records | 2,400 | 2,291 | 2,291 | 2,291 | 2,291 |
-| setup slack, func, SS / TT / FF | 0 | +33.4 / +190.0 / +267.1 ps | +18.5 / +163.0 / +223.8 ps | +23.9 / +217.6 / +286.1 ps | +18.3 / +152.0 / +214.1 ps |
-| hold slack, func and shift, SS / TT / FF | 0 | +27.4 / +16.3 / +8.7 ps | +20.6 / +11.7 / +6.5 ps | +25.8 / +13.4 / +7.8 ps | +21.0 / +11.4 / +6.5 ps |
-| BUSY and ID paths into the read data, setup at SS / hold at FF (flow's final timing) | 0 | +19.4 / +27.3 ps | +88.9 / +38.1 ps | | |
+| setup slack, func, SS / TT / FF | 0 | +20.6 / +211.6 / +283.0 ps | +14.2 / +150.6 / +219.9 ps | +23.9 / +217.6 / +286.1 ps | +18.3 / +152.0 / +214.1 ps |
+| hold slack, func and shift, SS / TT / FF | 0 | +27.7 / +14.2 / +7.9 ps | +18.7 / +11.3 / +5.6 ps | +25.8 / +13.4 / +7.8 ps | +21.0 / +11.4 / +6.5 ps |
+| clk_cfg paths of the ECO, BUSY and ID into the read data included, setup at SS / hold at FF (flow's final timing) | 0 | +76.7 / +10.1 ps | +48.9 / +10.9 ps | | |
 | die, 1.6:1 outline frozen at RTL freeze | 32,518 um2 | 228.096 x 142.560 um, the base's ports, pins and outline ([frozen]) | the same | the same as 1.1 | the same |
-| SLVT share of cells | 25% | 0% | 19.84% | 0% | 19.76% |
-| leakage at TT and SS, standard cells | | 0.025 and 0.257 mW | 0.118 and 0.797 mW | 0.024 and 0.237 mW | 0.113 and 0.767 mW |
-| clk_core insertion at SS, without derates | 350 ps | 309.4 ps | 310.5 ps | 320.0 ps | 335.2 ps |
-| clk_core skew at SS, SRAM clock pins included | 80 ps | 47.2 ps | 39.8 ps | 66.0 ps | 49.5 ps |
-| south chain registers against north | 0 to -25 ps | -10.7 to -12.9 ps | -10.9 to -12.8 ps | -12.0 to -14.1 ps | -11.8 to -13.8 ps |
-| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.6 ps | 48.7 ps | 46.6 ps | 46.2 ps |
-| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.43%; 1.46% (r34) | 1.81%; 1.75% (r34) | 1.36% | 1.77% |
-| abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.5 / 0.6 ps | 1.0 / 0.5 / 0.7 ps | 1.0 / 0.4 / 0.6 ps | 1.1 / 0.5 / 0.6 ps |
-| chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 31.2 ps | 29.6 ps | 31.6 ps | 31.1 ps |
-| worst hold of two abutted instances flat at FF, against one alone | | 9.1 ps, the same | 6.6 ps, the same | 8.0 ps, the same | 6.6 ps, the same |
+| SLVT share of cells | 25% | 0% | 17.93% | 0% | 19.76% |
+| leakage at TT and SS, standard cells | | 0.026 and 0.257 mW | 0.105 and 0.727 mW | 0.024 and 0.237 mW | 0.113 and 0.767 mW |
+| clk_core insertion at SS, without derates | 350 ps | 310.5 ps | 334.6 ps | 320.0 ps | 335.2 ps |
+| clk_core skew at SS, SRAM clock pins included | 80 ps | 48.0 ps | 44.3 ps | 66.0 ps | 49.5 ps |
+| south chain registers against north | 0 to -25 ps | -11.6 to -13.9 ps | -10.9 to -12.9 ps | -12.0 to -14.1 ps | -11.8 to -13.8 ps |
+| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.3 ps | 51.1 ps | 46.6 ps | 46.2 ps |
+| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; to follow from the release run | 1.76%; to follow from the release run | 1.36% | 1.77% |
+| abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.4 / 0.5 ps | 1.1 / 0.7 / 0.6 ps | 1.0 / 0.4 / 0.6 ps | 1.1 / 0.5 / 0.6 ps |
+| chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 30.0 ps | 31.5 ps | 31.6 ps | 31.1 ps |
+| worst hold of two abutted instances flat at FF, against one alone | | 9.8 ps, the same | 5.7 ps, the same | 8.0 ps, the same | 6.6 ps, the same |
 | router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 
 The bases' figures, the ECO's paths and the spares by kind and region are in doc/release.rst, and the figures of 1.2 and earlier releases there too.
 
 ## Status
 
-Release 1.4 is commit 1d45688 (tag v1.4).
-The release run r34 cloned 1d45688 into a new folder with no build folder and ran `make signoff SIGNOFF_FLAGS=--release`, which builds both bases and both ECOs and runs `signoff run` with --release on all four configurations: SIGNOFF PASS on each, 30 checks with the record (runs/r34_release.rst). It then ran `make ir-offsets` (28 offsets, worst 1.46% and 1.75%, limit 2%) and `make handoff` (12 files and a manifest for each grade's ECO layout).
-Run r33 had signed off all four in the working checkout and recorded their figures (runs/r33_signoff.rst).
-Every own measurement passes on the four layouts but two, which tb/pending lists:
+Release 1.4.1 is the commit tagged v1.4.1. It is release 1.4 with two changes of the tree stage: the tree builder spends no skew on purpose (the option of run r29, back), and setup repair after the tree is left to the global-route stage (run r35).
+Run r36 (commit 516f616, runs/r36_signoff.rst) built both bases and both ECOs in the working checkout and signed off all four configurations with --record: SIGNOFF PASS on each, 29 checks. Every own measurement passes on the four layouts, among them the two that 1.4 missed: the 1.125 GHz grade's layout flow adds 6,358 cells, spares aside, against the 7,000 ceiling (7,154 in 1.4), and the fast grade's clock tree and gates draw 5.50 mW at TT against 5.8 mW (5.90 in 1.4). The mixed column, the idle-edge bench and the proof pass. tb/pending is empty.
+The table's figures are run r36's. The release run of 1.4.1 (a clean clone with no build folder: `make signoff SIGNOFF_FLAGS=--release`, `make ir-offsets`, `make handoff`) is to follow; until then the IR drop at the other strap offsets and the hand-off packages of 1.4.1 are not built.
 
-- the 1.125 GHz grade's layout flow added 7,154 cells, spares aside, against the 7,000 ceiling of the buffer report, in its base and so in its ECO;
-- the fast grade's clock tree and gates draw 5.90 mW at TT against the 5.8 mW ceiling of its power breakdown, in its base and ECO. Run r33's layouts, built with the tree option that forbids skew on purpose, drew 5.52 mW; the option was taken out before the release commit on a wrong diagnosis (runs/r29_skew.rst).
-
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 1d45688 with an empty HOME in 929 s, while the release run used the machine.
-The commits after 1d45688 add the records, pictures and notes, and one change of make: `make signoff` now runs every own measurement even when one fails. None changes a layout or a sign-off figure.
+Release 1.4 is commit 1d45688 (tag v1.4), signed off by the release run r34 (runs/r34_release.rst) with the two own-measurement misses above listed.
 
 Earlier releases are rebuilt from their tags in a clean clone with an empty build folder: `git checkout v1.3` (1916cae), `v1.2` (eab8988), `v1.1` (79f19b7) or `v1.0` (210bb71), then `make signoff` and `make handoff`.
 
 Open:
 
-- The 1.125 GHz base's added cells, 7,154 against the 7,000 ceiling (tb/pending). The spares move global placement, and with it repair.
-- The fast grade's clock tree and gates, 5.90 mW against the 5.8 mW ceiling (tb/pending). Putting the tree option of run r29 back is the fix.
+- The 1.125 GHz grade's setup slack at SS is 20.6 ps, 12.8 ps less than in 1.4, the price of leaving setup repair to the global routes (796 fewer added cells); the fast grade's clk_core insertion is 334.6 ps against the 350 ps limit, as in 1.3.
 - The ECO changes the masks of M1 to M7 and V1 to V6, not M2 to M5 as planned: every via onto a spare's pin puts a shape on M1, and the router takes M6 and M7 again for the touched nets that run there in the base (the read address). Only the touched nets differ from the base (the route stage's list), and the frozen table holds M8, M9, V7 and V8.
 - BUSY = slot_busy[run_slot] | record_sent rests on the two slots being taken and freed in turn, which the bench reaches in every run but nothing proves.
 - Power, energy and the IR drop rest on the SRAM views, which charge every clock edge and nothing for an access.
