@@ -196,32 +196,32 @@ These slacks leave out the block's extra uncertainty between clk_core and clk_cf
 Columns that mix grades
 -----------------------
 
-A column may hold instances of both grades of release 1.4 in any order, and then runs at 1.125 GHz.
-In 1.4 the two grades clock their chain registers within about 1 ps of each other at SS (insertion 309.4 and 310.5 ps), so a boundary between the grades sees the same lead of the south chain registers as a column of one grade.
+A column may hold instances of both grades of release 1.4.1 in any order, and then runs at 1.125 GHz.
+In 1.4.1 the fast grade clocks its chain registers about 24 ps after the 1.125 GHz grade at SS (insertion 334.6 against 310.5 ps), as in 1.3, so at a boundary between the grades every chain path that the later instance captures, chain data going north or credit going south, has up to 24 ps less hold than in a column of one grade, and every path that it launches up to 24 ps less setup.
 ``make mixed-column``, part of ``make signoff``, times the two grades' ECO layouts abutted flat in both orders at 888.9 ps with the constraints of ``make abutment``.
-In the release run r34 every chain path kept at least 368.1 ps of setup and 118.4 ps of hold, views and flat agreed within 1.0 ps, and each instance read the same worst slack as alone, so the mixed column is allowed at 1.125 GHz.
+In the release run r37 every chain path kept at least 341.5 ps of setup and 102.7 ps of hold, views and flat agreed within 1.1 ps, and each instance read the same worst slack as alone, so the mixed column is allowed at 1.125 GHz.
 A top that clocks two neighbours apart moves the chain slacks below by that difference.
 
-.. list-table:: Worst chain path between two abutted ECO layouts of release 1.4, flat at 888.9 ps (ps, run r34)
+.. list-table:: Worst chain path between two abutted ECO layouts of release 1.4.1, flat at 888.9 ps (ps, run r37)
    :header-rows: 1
 
    * - South / north
      - Setup SS / TT / FF
      - Hold SS / TT / FF
    * - 1.125 / 1.25 GHz
-     - 368.1 / 535.4 / 624.8
-     - 267.6 / 175.5 / 120.0
+     - 354.7 / 527.8 / 622.6
+     - 242.7 / 157.1 / 107.3
    * - 1.25 / 1.125 GHz
-     - 369.0 / 535.4 / 624.8
-     - 268.0 / 173.8 / 118.4
+     - 342.5 / 515.8 / 609.2
+     - 243.3 / 154.2 / 102.7
 
-Release 1.3's grades differed by about 24 ps at their chain leaves, and its mixed column kept at least 341.9 ps of setup and 103.3 ps of hold (run r29).
-Columns that mix release 1.4 with earlier releases were not timed.
+Release 1.4's grades clocked their chain registers within about 1 ps of each other, and its mixed column kept at least 368.1 ps of setup and 118.4 ps of hold (run r34); release 1.3's differed by about 24 ps, and kept at least 341.9 ps and 103.3 ps (run r29).
+Columns that mix release 1.4.1 with earlier releases were not timed.
 
 Hand-off package
 ----------------
 
-``make handoff`` builds the packages of release 1.4, one from each grade's ECO layout, from a clean checkout into build/handoff/gpm_refine and build/handoff/gpm_refine_1g25, running the bases, the ECOs, the views and the abutment check first. Earlier releases' packages are built from their tags.
+``make handoff`` builds the packages of release 1.4.1, one from each grade's ECO layout, from a clean checkout into build/handoff/gpm_refine and build/handoff/gpm_refine_1g25, running the bases, the ECOs, the views and the abutment check first. Earlier releases' packages are built from their tags.
 It stops if the abutment check fails.
 The SDC of each mode is written afresh with write_sdc from the final database, its SPEF and the mode's constraints, because the constraints in the repository source a Tcl file of the sign-off install, which the top lacks.
 Its port budgets count from the register whose clock arrival is nearest the mean at all three corners (a -reference_pin inside the block), where sign-off chooses one for each corner.

@@ -1440,8 +1440,12 @@ Release 1.4.1 is release 1.4 (the same RTL, spare plan, ECO patch and sign-off c
 
 The placed databases (synthesis, floorplan, placement with the spares, scan) are 1.4's; every stage from the tree on is new, so both bases and both ECOs were built again and signed off.
 Run r36 (runs/r36_signoff.rst) signed off all four configurations in the working checkout with --record: SIGNOFF PASS, 29 checks each, and every own measurement passes on the four layouts, with the mixed column, the idle-edge bench and the proof.
+Release 1.4.1 is commit 14af614 (tag v1.4.1).
+The release run r37 (runs/r37_release.rst) cloned it into a new folder with no build folder and ran ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars and the record on all four configurations (30 checks each), every own measurement passing on the four layouts, the mixed column in both orders, the idle-edge bench and the proof; ``make signoff`` exited 0.
+It then ran ``make ir-offsets`` (all 28 offsets within 2%, the worst 1.47% at 1.125 GHz and 1.70% at 1.25 GHz) and ``make handoff`` (12 files and a manifest for each grade's ECO layout; the pin table from the 1.125 GHz ECO's abstract equals 1.4's but for its run line).
+Its four final DEFs equal run r36's byte for byte, so the figures below are both runs'.
 
-.. list-table:: Figures of 1.4.1 against 1.4 (run r36; 1.4 from the release run r34)
+.. list-table:: Figures of 1.4.1 against 1.4 (runs r36 and r37; 1.4 from the release run r34)
    :header-rows: 1
 
    * - Figure
@@ -1489,11 +1493,11 @@ Run r36 (runs/r36_signoff.rst) signed off all four configurations in the working
      - 309.4, 47.2
      - 334.6, 44.3
      - 310.5, 39.8
-   * - IR drop, worse rail
-     - 1.41%
-     - 1.43%
-     - 1.76%
-     - 1.81%
+   * - IR drop, worse rail; worst of the seven other offsets
+     - 1.41%; 1.47%
+     - 1.43%; 1.46%
+     - 1.76%; 1.70%
+     - 1.81%; 1.75%
    * - ECO: cells changed; nets rerouted; spares used, left
      - 0; 39; 17, 340
      - 0; 39; 17, 340
@@ -1501,6 +1505,7 @@ Run r36 (runs/r36_signoff.rst) signed off all four configurations in the working
      - 0; 43; 18, 343
 
 The 1.125 GHz grade gives up 12.8 ps of setup slack at SS for 796 fewer added cells. The fast grade's clk_core insertion rose to 334.6 ps (limit 350), as in 1.3 (335.2 ps), whose tree at that grade also had no skew on purpose; it gains 0.58 mW and 1.9 points of SLVT share.
+The mixed column of the two grades' ECO layouts, timed flat at 888.9 ps in both orders, kept at least 341.5 ps of setup and 102.7 ps of hold on the chain paths (1.4: 368.1 and 118.4 ps), since the fast grade's chain registers are again about 24 ps later than the 1.125 GHz grade's, as in 1.3 (:doc:`integration`).
 The ECO maps onto the same spares as in 1.4, and its new paths close: the flow's final timing of the ECOs has clk_cfg setup at SS of +76.7 ps at 1.125 GHz and +48.9 ps at 1.25 GHz.
 
 Open in 1.4.1, as in 1.4: the ECO's masks (M1 to M7, V1 to V6), BUSY's reliance on the slots being taken and freed in turn, the fast grade's hooks at read-data bits 0 to 3 only, and the estimates listed for 1.4.

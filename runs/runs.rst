@@ -449,3 +449,14 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,168.4 / 8,202.5
      - 54,430 / 55,780
      - :doc:`r36_signoff`
+   * - r37
+     - 14af614
+     - release run of 1.4.1 from a clean clone with no build folder: make signoff SIGNOFF_FLAGS=--release (SIGNOFF PASS with the release bars on both bases and both ECOs, every own measurement, mixed column, idle bench, proof; exit 0), make ir-offsets (28 offsets, worst 1.47% and 1.70%), make handoff
+     - +20.6 (1.125 GHz) / +14.2 (1.25 GHz)
+     - 0
+     - +7.9 / +5.6 (FF)
+     - 0
+     - 0 and 0
+     - 8,168.4 / 8,202.5
+     - 54,430 / 55,780
+     - :doc:`r37_release`

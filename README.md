@@ -4,15 +4,15 @@ gpm_refine is the offset refinement engine for geometric partitioning (GPM) in a
 For each luma CU of 8x8 to 16x16 samples it takes a descriptor, the source block and 13 predictions per side from a 128-bit job stream, scores the 16 shortlisted splits with weighted SADs, refines the best eight with blended SATD and a rate term, and sends a 64-bit record up a credit-based result chain.
 The accelerator places eight of these in each column, abutted north to south. Both grades take the same slot, with the same ports, pins, outline, power grid and function.
 
-![routed layout of the 1.125 GHz grade's ECO of release 1.4, cells coloured by unit, spare cells marked](runs/routed_r33_1g125_small.png)
+![routed layout of the 1.125 GHz grade's ECO of release 1.4.1, cells coloured by unit, spare cells marked](runs/routed_r37_1g125_small.png)
 
-The picture is the routed layout of the 1.125 GHz grade's ECO of release 1.4 from run r33, which the release run r34 rebuilt byte for byte, drawn by flow/unit_picture.py (`make readme-picture`): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, the logic in the centre coloured by unit, the chain strips at the middle of the south and north edges, and the spare cells as squares, red where the ECO used them and light blue where they are left.
-runs/units_r33_1g125.png and runs/units_r33_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`).
+The picture is the routed layout of the 1.125 GHz grade's ECO of release 1.4.1 from the release run r37 (the same DEF as run r36's), drawn by flow/unit_picture.py (`make readme-picture`): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, the logic in the centre coloured by unit, the chain strips at the middle of the south and north edges, and the spare cells as squares, red where the ECO used them and light blue where they are left.
+runs/units_r37_1g125.png and runs/units_r37_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`).
 
 Release 1.4 has 357 spare cells in 17 clusters in the base layout of both grades (361 in the fast grade, with four read-data hooks), and a metal-only ECO on that base that adds STATUS bit 1 (BUSY) and changes ID to 0x47504D03 (doc/interface.rst). The ECO adds, removes, moves and resizes no cell, and routes only the nets that it touches.
 Release 1.4.1 is release 1.4 with two changes of the layout flow's tree stage that bring the two own measurements that 1.4 missed under their ceilings (doc/release.rst, Release 1.4.1).
 
-| Target | Limit or goal | 1.4.1 ECO at 1.125 GHz (r36) | 1.4.1 ECO at 1.25 GHz (r36) | 1.3 at 1.125 GHz (r27, r28) | 1.3 at 1.25 GHz (r27, r28) |
+| Target | Limit or goal | 1.4.1 ECO at 1.125 GHz (r36, r37) | 1.4.1 ECO at 1.25 GHz (r36, r37) | 1.3 at 1.125 GHz (r27, r28) | 1.3 at 1.25 GHz (r27, r28) |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS, and PASS with --release | PASS, and PASS with --release |
 | clk_core period | | 888.9 ps | 800 ps | 888.9 ps | 800 ps |
@@ -38,7 +38,7 @@ Release 1.4.1 is release 1.4 with two changes of the layout flow's tree stage th
 | clk_core skew at SS, SRAM clock pins included | 80 ps | 48.0 ps | 44.3 ps | 66.0 ps | 49.5 ps |
 | south chain registers against north | 0 to -25 ps | -11.6 to -13.9 ps | -10.9 to -12.9 ps | -12.0 to -14.1 ps | -11.8 to -13.8 ps |
 | clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.3 ps | 51.1 ps | 46.6 ps | 46.2 ps |
-| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; to follow from the release run | 1.76%; to follow from the release run | 1.36% | 1.77% |
+| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; 1.47% (r37) | 1.76%; 1.70% (r37) | 1.36% | 1.77% |
 | abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.4 / 0.5 ps | 1.1 / 0.7 / 0.6 ps | 1.0 / 0.4 / 0.6 ps | 1.1 / 0.5 / 0.6 ps |
 | chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 30.0 ps | 31.5 ps | 31.6 ps | 31.1 ps |
 | worst hold of two abutted instances flat at FF, against one alone | | 9.8 ps, the same | 5.7 ps, the same | 8.0 ps, the same | 6.6 ps, the same |
@@ -48,13 +48,16 @@ The bases' figures, the ECO's paths and the spares by kind and region are in doc
 
 ## Status
 
-Release 1.4.1 is the commit tagged v1.4.1. It is release 1.4 with two changes of the tree stage: the tree builder spends no skew on purpose (the option of run r29, back), and setup repair after the tree is left to the global-route stage (run r35).
-Run r36 (commit 516f616, runs/r36_signoff.rst) built both bases and both ECOs in the working checkout and signed off all four configurations with --record: SIGNOFF PASS on each, 29 checks. Every own measurement passes on the four layouts, among them the two that 1.4 missed: the 1.125 GHz grade's layout flow adds 6,358 cells, spares aside, against the 7,000 ceiling (7,154 in 1.4), and the fast grade's clock tree and gates draw 5.50 mW at TT against 5.8 mW (5.90 in 1.4). The mixed column, the idle-edge bench and the proof pass. tb/pending is empty.
-The table's figures are run r36's. The release run of 1.4.1 (a clean clone with no build folder: `make signoff SIGNOFF_FLAGS=--release`, `make ir-offsets`, `make handoff`) is to follow; until then the IR drop at the other strap offsets and the hand-off packages of 1.4.1 are not built.
+Release 1.4.1 is commit 14af614 (tag v1.4.1). It is release 1.4 with two changes of the tree stage: the tree builder spends no skew on purpose (the option of run r29, back), and setup repair after the tree is left to the global-route stage (run r35).
+The release run r37 cloned 14af614 into a new folder with no build folder and ran `make signoff SIGNOFF_FLAGS=--release`, which builds both bases and both ECOs and runs `signoff run` with --release on all four configurations: SIGNOFF PASS on each, 30 checks with the record, and `make signoff` exited 0, with every own measurement passing on the four layouts, the mixed column, the idle-edge bench and the proof (runs/r37_release.rst). It then ran `make ir-offsets` (28 offsets, worst 1.47% and 1.70%, limit 2%) and `make handoff` (12 files and a manifest for each grade's ECO layout).
+Run r36 had signed off all four in the working checkout and recorded their figures (runs/r36_signoff.rst); the release run's four final DEFs equal r36's byte for byte, so the table's figures are both runs'.
+The two own measurements that 1.4 missed pass: the 1.125 GHz grade's layout flow adds 6,358 cells, spares aside, against the 7,000 ceiling (7,154 in 1.4), and the fast grade's clock tree and gates draw 5.50 mW at TT against 5.8 mW (5.90 in 1.4). tb/pending is empty.
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 14af614 with an empty HOME in 752 s, while the release run used the machine.
+The commits after 14af614 add the release run's records, pictures and the pin table (equal to 1.4's but for its run line); none changes a layout or a sign-off figure.
 
 Release 1.4 is commit 1d45688 (tag v1.4), signed off by the release run r34 (runs/r34_release.rst) with the two own-measurement misses above listed.
 
-Earlier releases are rebuilt from their tags in a clean clone with an empty build folder: `git checkout v1.3` (1916cae), `v1.2` (eab8988), `v1.1` (79f19b7) or `v1.0` (210bb71), then `make signoff` and `make handoff`.
+Earlier releases are rebuilt from their tags in a clean clone with an empty build folder: `git checkout v1.4` (1d45688), `v1.3` (1916cae), `v1.2` (eab8988), `v1.1` (79f19b7) or `v1.0` (210bb71), then `make signoff` and `make handoff`.
 
 Open:
 
