@@ -542,3 +542,178 @@ Power and clock
 - Static IR drop must stay within 2% per rail, with 1.4 mW per 256x128 SRAM and 1.1 mW per 64x256. Feed points are where the top's M8 straps cross the block's M7 pins, at the pitch that :doc:`integration` states.
 - clk_core enters in the west corridor. A root buffer drives a trunk with repeaters (double spacing on M5 and M6) to the centre of the sinks, then a balanced tree reaches the registers, with the clock gates fed from the trunk's end. The six SRAM clock gates hang on the register tree one level above the leaf of the nearest ungated register, not on a separate macro tree, with a driver beside each macro's clock pin. The two chain strips get branches of their own from the trunk's end. Insertion is at most 350 ps and skew at most 80 ps at SS.
 - The south chain registers are clocked no later than the north ones and at most 25 ps earlier, because a later south register eats the hold margin of the abutted path. clk_cfg is balanced to clk_core's insertion.
+
+Square derivative
+-----------------
+
+gpm_refine_square is the same block for encoder cores whose motion-compensation engines leave columns only 181 um wide.
+Its function is release 1.4's ECO function (STATUS.BUSY, ID 0x47504D03), synthesized from the patched copy of the sources that the ECO already uses, so rtl/ and the layouts of both grades stay as they are.
+It runs at 1.125 GHz with the clocks, modes, port budgets, macros, supply and routing layers of the 1.125 GHz grade, and has its own 1:1 outline of at most 181 x 181 um and 32,518 um2.
+We lay it out anew with the same scripts, and flow/grade_square.mk holds the settings that differ.
+
+.. list-table:: Settings of the derivative against the 1.125 GHz grade
+   :header-rows: 1
+
+   * - Setting
+     - 1.125 GHz grade
+     - Derivative
+     - Reason
+   * - DIE_ASPECT_RATIO
+     - 1.6
+     - 1.0
+     - the column is 181 um wide
+   * - CORE_ROWS, CORE_SITES
+     - 512, 4144
+     - 648, 3248
+     - the outline below, frozen with the patched RTL
+   * - FEED_POINTS
+     - signoff/gpm_refine.power.toml
+     - signoff/gpm_refine_square.power.toml
+     - its own M7 straps
+   * - IR_OFFSETS
+     - 2.56 to 17.92 um in steps of 2.56
+     - 19.28 to 14.96 um in steps of 0.72
+     - its own die height
+   * - constraints
+     - gpm_refine_func.sdc
+     - gpm_refine_square_func.sdc, which reads the 1.125 GHz file unchanged
+     - a file of its own configuration's name
+
+Everything else (halos, pin channel, strips, pin layers, grid, tree, repair margins, spare clusters and the buffer report's ceilings) is the 1.125 GHz grade's.
+
+Outline
+~~~~~~~
+
+- The patched netlist has 7,009 um2 of cells and 8,730 um2 of macros (15,739 um2, synthesis of the patched copy). At 52% starting utilization that asks for a core of 30,268 um2, 174.0 um on a side.
+- Rows come in groups of 8 (2.16 um, 45 M4 pitches), so the core is 648 rows (174.960 um) and the die 179.280 um tall with the 2.16 um margins. The next group, 656 rows, would make a die 181.44 um tall, over the 181 um limit.
+- The die's width is the width nearest to the height on the 1.728 um step (whole sites and whole groups of three M7 tracks): 104 steps, 179.712 um, so a core of 175.392 um (3,248 sites). Width and height differ by 0.432 um, a quarter of the width step.
+- The die is 32,219 um2, 99.1% of the 1.6:1 part's, and the synthesized area fills 51.3% of the core.
+- The die's width is 936 groups of three M7 tracks, so the top's reserved tracks (0.016 + 0.192 n um from the west edge) stay free wherever an instance is placed on the top's grid.
+
+Macros
+~~~~~~
+
+The data flow is the main part's: side A's tiles come from the west pair, side B's from the east pair, the source tile from the north-west corner and the weights from the north-east corner, and all of them meet in the lanes and the evaluator front end in the centre.
+The 1:1 outline keeps that arrangement and gains height rather than width, so the same placement script places the macros at the same edges and corners.
+
+.. list-table:: Macro places (um, from the die's south-west corner, before the M4 pin snap)
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - 1.125 GHz grade
+     - Derivative
+   * - u_pred_a0, u_pred_a1
+     - MY, R0
+     - x 2.16 and 38.88, y 2.16 to 86.16
+     - the same
+   * - u_pred_b1, u_pred_b0
+     - MY, R0
+     - x 172.50 and 209.22
+     - x 124.11 and 160.83
+   * - u_source
+     - MY
+     - x 2.16, y 93.60 to 140.40
+     - x 2.16, y 130.32 to 177.12
+   * - u_weight
+     - R0
+     - x 192.69, y 93.60 to 140.40
+     - x 144.30, y 130.32 to 177.12
+
+- Each side's stack is 84 + 46.8 = 130.8 um in a core 174.96 um tall, so the corridor between the prediction pair and the corner macro is 44.2 um (7.4 um in the main part), about 39.8 um inside the halos. The west corridor holds the clock entry and the intake, and the east corridor the register file.
+- Each pair with its 20 um pin channel is 53.44 um wide. The centre between the pairs' halos is 64.2 um wide (112.6 um in the main part) and 175 um tall, and holds the lanes, the evaluator front end, blend-and-SATD, ranking, decision, the sequencer and the chain.
+- The read-register strips stay in the pin channels and along the corner macros' pin edges, as in the main part.
+- The chain strips sit on the die's vertical centre line (x = 89.856 um) at the south and north core edges, at the same x, so that the south strip of one instance meets the north strip of the instance below it.
+- clk_core enters on M4 in the west corridor, near its foot (about y = 91 um, the first of seven corridor pins).
+
+Buses over the macros
+~~~~~~~~~~~~~~~~~~~~~
+
+The fakeram obstructions cover M1 to M4, so buses cross a macro on M5 and M6, and the horizontal crossing of a prediction macro is on M6 alone.
+Side A's registered tile data (256 bits) leaves the pin channel eastward over u_pred_a1 on M6, on about 1,200 of the M6 tracks over the macro's 84 um that the straps leave free (21%). About 68 of the 144 west M6 pins lie over the pair, and their wires cross u_pred_a0 to the channel and then turn north to the intake. Side B is the same.
+The source and weight read strips face the centre, so their 256-bit buses leave westward and eastward from the corner macros' pin edges into the north band without crossing a macro.
+M7 runs north-south and only two of every three tracks are the block's, so the vertical links (the chain, the lanes' short links) use M5 and the block's M7 tracks, as in the main part.
+
+The tile buses are shorter. In the 1.125 GHz grade's layout of release 1.4.1 (run r37) the 389 nets from side A's read registers were routed with 19,217 um of wire (49.4 um per net) and side B's 385 nets with 18,177 um, because the channels lie 85 um from the die's centre line. In the derivative they lie 61 um from it, and we expect 15 to 25% less wire on these nets.
+
+Pins
+~~~~
+
+Pins stay grouped by interface: the job stream, scan and both clocks on the west edge, the AXI slave and rst_cfg_n on the east edge, and the chain on the south and north edges.
+
+- West, 151 pins: clk_core, clk_cfg, rst_core_n, job_valid, job_ready, job_last and scan_en on M4 in the corridor (7 pins in about 39.8 um), and the job data with the scan pairs on M6 along the whole edge. The edge is 179.28 um, about 2,800 M6 tracks, of which the M6 straps take a few hundred.
+- East, 107 pins: rst_cfg_n and the AXI valid and ready handshakes on M4 in the corridor, addresses and data on M6 along the whole edge.
+- South and north, 66 pins each on M5 at three tracks (0.144 um) apart, a strip of about 9.5 um around the centre line. Each chain output sits at the x of its input twin.
+- Supply pins are the M7 straps, 31 a rail.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the main part's: M1 rails, M5 and M6 straps every 5.4 um, and single-track M7 straps every 5.76 um that are the supply pins, on the tracks that the top leaves to the block.
+We assume the same top grid (an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the south edge), which gives 279 VDD and 248 VSS feed points on the derivative's 31 straps a rail.
+Instances of a column follow each other at 179.28 um, which is 0.72 um short of a whole number of strap pitches, so the top's grid meets the instances of a column of eight at offsets 0, 19.28, 18.56, 17.84, 17.12, 16.40, 15.68 and 14.96 um, and ``make ir-offsets`` checks each of them.
+The block draws about the same power from about the same area through the same density of feed points, so we expect the drop to match the main part's (1.41% at the assumed grid and 1.47% at the worst offset, run r37), at about 1.5%.
+
+Clock
+~~~~~
+
+The trunk runs from the root at the west corridor pin to the centre of the sinks, about 90 um against 122 um in the main part, so it needs one BUFx24 repeater instead of two.
+The farthest macro clock pin is u_weight's, at the macro's north-west corner, about 230 um of Manhattan distance from the clock pin (243 um in the main part).
+We expect the insertion at SS to fall from 310.5 ps (run r37) to about 295 ps, and the skew to stay near 48 ps, within 350 ps and 80 ps.
+
+Spares
+~~~~~~
+
+The spare plan of release 1.4 (release notes, spare plan) carries over with its cluster mix (21 cells, all RVT), its 17 clusters in the same units, and the same rule for reach at 888.9 ps (a NOR spare drives at most 30 um of wire, any other gate 50 um, and a longer leg goes through a BUFx2).
+The taller corridors make the register file and the intake more compact than in the main part, where u_regs spread over 77 x 110 um, so the two read-data clusters and the two register clusters should each lie within 30 um of their registers. The spare report gives the distances after placement.
+
+The ECO of release 1.4 changed M1 to M7 and V1 to V6 in the 1.125 GHz grade (release notes, release 1.4). M1 and V1 change whenever a spare gate's input is taken off its tie, because the tie's wire reaches the pin on M1. M6 and M7 changed because the detailed router rerouted, whole, touched nets of the base that ran there (the read address from the east edge).
+In the derivative a change of that size should take M1 to M5 and V1 to V4:
+
+- the read-data clusters sit in the east corridor beside u_regs, within 30 um of the read-data and address-decode registers, so every new branch fits on M2 to M5;
+- a touched net keeps its route, and only the new branch gets a guide on M2 to M5, so the M6 pin wires of the AXI address stay as they are.
+
+This is a plan and not a measured figure, because the derivative has no ECO layout in this release.
+
+Estimate
+~~~~~~~~
+
+.. list-table:: Derivative against the 1.125 GHz grade (release 1.4.1 ECO, run r37)
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz grade
+     - Derivative, estimate
+     - Basis
+   * - die (um)
+     - 228.096 x 142.560
+     - 179.712 x 179.280
+     - outline above
+   * - cell area (um2)
+     - 8,168.4
+     - 8,150 to 8,250 (goal 8,300)
+     - 7,009 of synthesis plus the main part's 1,160 of layout cells, fewer where wires are shorter
+   * - placed cells
+     - 54,430
+     - about 55,000 (goal 56,000)
+     - 622 more from synthesis of the patched copy, about 400 more taps and end caps on 136 more rows, fewer repair buffers
+   * - cells added by the layout
+     - 6,358
+     - about 6,300 (ceiling 7,000)
+     - shorter tile buses and trunk
+   * - clk_core insertion and skew at SS (ps)
+     - 310.5, 48.0
+     - about 295, about 48 (350, 80)
+     - one repeater less, shorter branches
+   * - tile-bus wire (um)
+     - 19,217 + 18,177
+     - 15 to 25% less
+     - channels 61 um from the centre line against 85 um
+   * - power at TT (mW)
+     - 43.41
+     - 42.5 to 43.5 (goal 48.5)
+     - the same logic, less clock and bus wire
+   * - IR drop, worst offset
+     - 1.47%
+     - about 1.5% (limit 2%)
+     - the same grid and power density
