@@ -5,15 +5,21 @@ SHELL := bash
 
 DESIGN_NAME := gpm_refine
 
-# SPEED GRADES
+# SPEED GRADES AND DERIVATIVES
 # Two grades come from one RTL and one flow: 1g125 (1.125 GHz, the main
-# product) and 1g25 (1.25 GHz). A stage target builds the grade that GRADE
-# names, each in a build folder, with constraints and a sign-off configuration
-# of its own; signoff, handoff, ir-offsets and ci go through every grade in GRADES.
+# product) and 1g25 (1.25 GHz). The derivative square is release 1.4's ECO
+# function at 1.125 GHz in a 1:1 outline, synthesized from the patched copy of
+# the sources (flow/eco_source.mk) and laid out anew, with no ECO of its own.
+# A stage target builds the configuration that GRADE names, each in a build
+# folder, with constraints and a sign-off configuration of its own; signoff,
+# handoff, ir-offsets and ci go through every grade in GRADES and every
+# derivative in DERIVATIVES, and the ECO targets through GRADES.
 GRADES ?= 1g125 1g25
+DERIVATIVES ?= square
+BASES = $(GRADES) $(DERIVATIVES)
 GRADE ?= 1g125
-ifeq ($(filter $(GRADE),1g125 1g25),)
-$(error GRADE is 1g125 or 1g25, not '$(GRADE)')
+ifeq ($(filter $(GRADE),1g125 1g25 square),)
+$(error GRADE is 1g125, 1g25 or square, not '$(GRADE)')
 endif
 CONFIG_NAME := $(DESIGN_NAME)$(if $(filter-out 1g125,$(GRADE)),_$(GRADE))
 BUILD_DIR := build/$(CONFIG_NAME)
@@ -31,9 +37,11 @@ SLOW_LIBS = $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 
 # SOURCES
-DESIGN_JSON := design.json
+DESIGN_JSON := $(if $(filter square,$(GRADE)),build/eco/source/design.json,design.json)
 # The macros' simulation models stay out: synthesis takes the macros from Liberty.
-RTL_FILES := $(shell python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); print(" ".join(f for f in design["files"] if os.path.basename(f).split(".")[0] not in design["macros"]))' $(DESIGN_JSON))
+# The list is read when it is used, because the patched copy may not exist yet
+# when make starts.
+RTL_FILES = $(shell python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])) if os.path.exists(sys.argv[1]) else {"files": [], "macros": []}; print(" ".join(f for f in design["files"] if os.path.basename(f).split(".")[0] not in design["macros"]))' $(DESIGN_JSON))
 # The 1.25 GHz grade's functional constraints set its period and read the
 # 1.125 GHz grade's file, so a stage reads both.
 FUNC_SDC := constraints/$(CONFIG_NAME)_func.sdc
@@ -61,7 +69,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: $(if $(filter square,$(GRADE)),eco-source) FORCE
 	$(if $(RTL_FILES),,$(error $(DESIGN_JSON) lists no RTL files))
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC_INPUTS) tools/synth.tcl,$(SYNTH) $(SLOW_LIBS) $(MACRO_LIBS))
 
@@ -112,17 +120,17 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACE_DIR)/$(DESIGN_NAME).def
 
 check-floorplan: place
-	PLACE_DEF=$(PLACE_DIR)/$(DESIGN_NAME).def $(PNR) scripts/check_floorplan.tcl
+	FLOW_CONFIG="flow/config.mk flow/grade_$(GRADE).mk" PLACE_DEF=$(PLACE_DIR)/$(DESIGN_NAME).def $(PNR) scripts/check_floorplan.tcl
 
 # Coverage runs from RTL freeze on, and the mutants once the bench passes.
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/bench
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
-# Each grade through global placement, its equivalence, early sign-off and
-# floorplan check; the two grades run side by side.
+# Each grade and derivative through global placement, its equivalence, early
+# sign-off and floorplan check, side by side.
 ci: bench eco-ci proof macro-idle-check
-	$(MAKE) -j 2 $(addprefix ci-grade-,$(GRADES))
+	$(MAKE) -j $(words $(BASES)) $(addprefix ci-grade-,$(BASES))
 
 ci-grade-%:
 	@mkdir -p build
@@ -132,17 +140,22 @@ ci-grade-%:
 
 # RELEASED LAYOUT
 # The hand-off package, the pin table and the pictures take the grade's ECO
-# layout, which is release 1.4. HANDOFF_FROM can name a kept build folder with
-# final/ and views/ of a routed layout instead, and the layout stages are not run.
+# layout, which is release 1.4, and the derivative's own layout. HANDOFF_FROM
+# can name a kept build folder with final/ and views/ of a routed layout
+# instead, and the layout stages are not run.
 HANDOFF_FROM ?=
-ifeq ($(HANDOFF_FROM),)
-ROUTED_FINAL = $(ECO_FINAL_DIR)
-ROUTED_VIEWS = $(ECO_VIEWS_DIR)
-ROUTED_STAGES = eco-final eco-views
-else
+ifneq ($(HANDOFF_FROM),)
 ROUTED_FINAL = $(HANDOFF_FROM)/final
 ROUTED_VIEWS = $(HANDOFF_FROM)/views
 ROUTED_STAGES =
+else ifeq ($(GRADE),square)
+ROUTED_FINAL = $(FINAL_DIR)
+ROUTED_VIEWS = $(VIEWS_DIR)
+ROUTED_STAGES = final views
+else
+ROUTED_FINAL = $(ECO_FINAL_DIR)
+ROUTED_VIEWS = $(ECO_VIEWS_DIR)
+ROUTED_STAGES = eco-final eco-views
 endif
 
 # FORMAL PROOF OF THE RECORD COUNTERS
@@ -162,6 +175,9 @@ proof:
 # ECO=1 points the sign-off run, the own measurements, the IR offsets and the
 # pictures at the grade's ECO layout, ECO=0 at its base.
 ECO ?= 0
+ifeq ($(ECO)$(GRADE),1square)
+$(error the derivative square has no ECO layout)
+endif
 ifeq ($(ECO),1)
 CHECK_NAME        := $(CONFIG_NAME)_eco
 CHECK_FINAL        = $(ECO_FINAL_DIR)
@@ -179,7 +195,7 @@ CHECK_FINAL_STAGE := final
 CHECK_VIEWS_STAGE := views
 CHECK_SYNTH        = $(SYNTH_NETLIST)
 CHECK_SYNTH_STAGE := synth
-CHECK_RESET        =
+CHECK_RESET        = $(if $(filter square,$(GRADE)),RESET_RTL=$(ECO_SOURCE)/rtl RESET_TB=$(ECO_SOURCE)/tests/reset/reset_x_tb.sv)
 endif
 CHECK_CONFIG := signoff/$(CHECK_NAME).toml
 OWN_DIR      := build/own_checks/$(CHECK_NAME)
@@ -341,7 +357,7 @@ power-breakdown:
 # The sign-off configuration includes the feed points of the top's M8 straps
 # on the block's M7 pins. They follow the grid, so a changed grid must be
 # written again with feed-points-update and committed.
-FEED_POINTS := signoff/$(DESIGN_NAME).power.toml
+FEED_POINTS ?= signoff/$(DESIGN_NAME).power.toml
 
 feed-points: $(CHECK_FINAL_STAGE)
 	python3 scripts/feed_points.py $(CHECK_FINAL)/$(DESIGN_NAME).def $(CHECK_FINAL)/feed_points.toml
@@ -354,9 +370,10 @@ feed-points-update: final
 # IR DROP ALONG A COLUMN
 # The die is 142.560 um tall, so a top grid of M8 straps every 20 um meets the
 # instances of a column 2.56 um further north each time, at eight offsets in
-# all. For each of the other seven the sign-off configuration is copied with
-# its own feed points, and only its IR check runs, in an output folder of its own.
-IR_OFFSETS := 2.56 5.12 7.68 10.24 12.80 15.36 17.92
+# all (the derivative's settings hold its own). For each of the other seven
+# the sign-off configuration is copied with its own feed points, and only its
+# IR check runs, in an output folder of its own.
+IR_OFFSETS ?= 2.56 5.12 7.68 10.24 12.80 15.36 17.92
 IR_OFFSET_DIR := build/ir_offsets/$(CHECK_NAME)
 
 ir-offsets-grade: $(CHECK_FINAL_STAGE)
@@ -364,7 +381,7 @@ ir-offsets-grade: $(CHECK_FINAL_STAGE)
 	@for offset in $(IR_OFFSETS); do \
 	  python3 scripts/feed_points.py --offset $$offset $(CHECK_FINAL)/$(DESIGN_NAME).def \
 	    $(IR_OFFSET_DIR)/power_$$offset.toml > /dev/null; \
-	  sed 's#signoff/$(DESIGN_NAME).power.toml#$(IR_OFFSET_DIR)/power_'$$offset'.toml#' $(CHECK_CONFIG) \
+	  sed 's#$(FEED_POINTS)#$(IR_OFFSET_DIR)/power_'$$offset'.toml#' $(CHECK_CONFIG) \
 	    > $(IR_OFFSET_DIR)/$(DESIGN_NAME)_ir_$$offset.toml; \
 	done
 	@pids=""; \
@@ -388,9 +405,9 @@ ir-offsets-grade: $(CHECK_FINAL_STAGE)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed, and
 # SIGNOFF_FLAGS=--release applies the release bars.
 layouts:
-	$(MAKE) -j 2 $(addprefix layout-grade-,$(GRADES))
+	$(MAKE) -j $(words $(BASES)) $(addprefix layout-grade-,$(BASES))
 
-layout-grade-%:
+layout-grade-%: $(if $(DERIVATIVES),eco-source)
 	@mkdir -p build
 	$(MAKE) GRADE=$* final views > build/layout_$*.log 2>&1 || { tail -n 40 build/layout_$*.log; exit 1; }
 	@echo "grade $*: layout done"
@@ -413,7 +430,7 @@ signoff-grade: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE) feed-points
 # when one of them fails.
 signoff-grades:
 	@mkdir -p build
-	$(MAKE) -j 2 $(addprefix signoff-grade-,$(GRADES))
+	$(MAKE) -j $(words $(if $(filter 1,$(ECO)),$(GRADES),$(BASES))) $(addprefix signoff-grade-,$(if $(filter 1,$(ECO)),$(GRADES),$(BASES)))
 
 signoff-grade-%:
 	$(MAKE) GRADE=$* ECO=$(ECO) signoff-grade > build/signoff_$*$(if $(filter 1,$(ECO)),_eco).log 2>&1 \
@@ -429,10 +446,12 @@ signoff: layouts
 	$(MAKE) proof || failed=1; \
 	exit $$failed
 
-# IR drop at the seven other strap offsets, for each grade's base and ECO.
+# IR drop at the other strap offsets, for each grade's base and ECO and for
+# each derivative.
 ir-offsets:
-	@failed=0; for grade in $(GRADES); do for eco in 0 1; do \
-	  echo "grade $$grade, $$([ $$eco = 1 ] && echo ECO || echo base)"; \
+	@failed=0; for grade in $(BASES); do for eco in 0 $(if $(GRADES),1); do \
+	  case " $(DERIVATIVES) " in *" $$grade "*) [ $$eco = 1 ] && continue;; esac; \
+	  echo "$$grade, $$([ $$eco = 1 ] && echo ECO || echo base)"; \
 	  $(MAKE) GRADE=$$grade ECO=$$eco ir-offsets-grade || failed=1; \
 	done; done; \
 	exit $$failed
@@ -482,21 +501,25 @@ handoff-grade: $(ROUTED_STAGES) released-abutment handoff-sdc
 	  || { echo "HANDOFF_FROM $(HANDOFF_FROM) is not a build of $(CONFIG_NAME)"; exit 1; })
 	python3 flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)
 
-# One package for each grade, each with its own manifest. HANDOFF_FROM names
-# one grade's kept build, so it goes with a GRADES of one grade.
+# One package for each grade and derivative, each with its own manifest.
+# HANDOFF_FROM names one configuration's kept build, so it goes with GRADES
+# set to that one and DERIVATIVES empty, or the reverse.
 handoff:
-	$(if $(and $(HANDOFF_FROM),$(filter-out 1,$(words $(GRADES)))),$(error HANDOFF_FROM needs GRADES set to one grade))
-	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff-grade || exit 1; done
+	$(if $(and $(HANDOFF_FROM),$(filter-out 1,$(words $(BASES)))),$(error HANDOFF_FROM needs one configuration in GRADES and DERIVATIVES))
+	for grade in $(BASES); do $(MAKE) GRADE=$$grade handoff-grade || exit 1; done
 
 .PHONY: handoff handoff-grade handoff-sdc released-abutment
 
 # PIN TABLE
-# doc/pins.rst is written from the abstract and committed. PIN_TABLE_RUN names
-# the run whose abstract it was.
+# The pin table is written from the abstract and committed: doc/pins.rst for
+# both grades, which share their pins, and a file of its own for a derivative.
+# PIN_TABLE_RUN names the run whose abstract it was.
 PIN_TABLE_RUN ?= RUN?
+PIN_TABLE ?= doc/pins.rst
 
 pin-table: $(filter views,$(ROUTED_STAGES))
-	python3 scripts/pin_table.py --lef $(ROUTED_VIEWS)/$(DESIGN_NAME).lef --run "$(PIN_TABLE_RUN)" --out doc/pins.rst
+	python3 scripts/pin_table.py --lef $(ROUTED_VIEWS)/$(DESIGN_NAME).lef --run "$(PIN_TABLE_RUN)" \
+	  --config flow/config.mk --title $(if $(filter square,$(GRADE)),$(CONFIG_NAME),$(DESIGN_NAME)) --out $(PIN_TABLE)
 
 .PHONY: pin-table
 
@@ -509,7 +532,7 @@ PICTURE_DIR := build/pictures/$(CONFIG_NAME)
 define unit_picture
 	@mkdir -p $(PICTURE_DIR)
 	@$(PYTHON_EXE) flow/unit_picture.py --def $(ROUTED_FINAL)/$(DESIGN_NAME).def --width $(1) --out $(PICTURE_DIR)/$(2) \
-	  $(if $(HANDOFF_FROM),,--spares-used $(ECO_MAP_DIR)/spares_used.txt) \
+	  $(if $(HANDOFF_FROM)$(filter square,$(GRADE)),,--spares-used $(ECO_MAP_DIR)/spares_used.txt) \
 	  > $(PICTURE_DIR)/$(basename $(2)).log 2>&1 || { tail -n 20 $(PICTURE_DIR)/$(basename $(2)).log; exit 1; }
 	@tail -n 1 $(PICTURE_DIR)/$(basename $(2)).log
 endef

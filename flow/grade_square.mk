@@ -15,3 +15,6 @@ export CORE_SITES         = 3248
 # meets each one 0.72 um further south: eight offsets in a column of eight.
 FEED_POINTS = signoff/gpm_refine_square.power.toml
 IR_OFFSETS  = 19.28 18.56 17.84 17.12 16.40 15.68 14.96
+
+# HAND-OFF
+PIN_TABLE = doc/pins_square.rst

@@ -6,18 +6,21 @@ proc miss {message} {
 }
 
 # SETTINGS
-set config_file flow/config.mk
+# A grade's or derivative's settings file follows flow/config.mk and overrides it.
+set config_files flow/config.mk
 if {[info exists ::env(FLOW_CONFIG)]} {
-  set config_file $::env(FLOW_CONFIG)
+  set config_files $::env(FLOW_CONFIG)
 }
-set channel [open $config_file]
-while {[gets $channel line] >= 0} {
-  regsub {#.*} $line {} line
-  if {[regexp {^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    set config($name) $value
+foreach config_file $config_files {
+  set channel [open $config_file]
+  while {[gets $channel line] >= 0} {
+    regsub {#.*} $line {} line
+    if {[regexp {^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      set config($name) $value
+    }
   }
+  close $channel
 }
-close $channel
 
 # DESIGN
 if {[info exists ::env(PLACE_DB)]} {
@@ -44,11 +47,19 @@ proc um {value} {
 # OUTLINE
 # The top places the die, so the ratio is the die's, and its width steps by
 # whole M7 track groups so that an instance on the top's grid keeps them.
+# The width is the one nearest to the ratio on its step, the smallest that is
+# whole sites and whole M7 track groups.
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
-if {abs($die_ratio / $config(DIE_ASPECT_RATIO) - 1.0) > 0.001} {
-  miss "die [um [$die dx]] x [um [$die dy]] um is [format %.4f $die_ratio]:1, not $config(DIE_ASPECT_RATIO):1"
-}
 set m7_group [expr {[[$tech findLayer M7] getPitch] * $config(M7_RESERVED_EVERY)}]
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set width_step $site_step
+while {$width_step % $m7_group != 0} {
+  incr width_step $site_step
+}
+set width_off [expr {abs([$die dx] - [$die dy] * $config(DIE_ASPECT_RATIO))}]
+if {2 * $width_off > $width_step} {
+  miss "die [um [$die dx]] x [um [$die dy]] um is [format %.4f $die_ratio]:1, more than half a [um $width_step] um step from $config(DIE_ASPECT_RATIO):1"
+}
 if {[$die dx] % $m7_group != 0} {
   miss "die width [um [$die dx]] um is not a whole number of [um $m7_group] um M7 track groups"
 }
