@@ -43,6 +43,7 @@ SPARE_MARKER = 1.6  # um, the half side of a marker
 # these names (hold and repair buffers, port buffers, the tree's own cells).
 BUFFER_NAME = re.compile(r"(hold|rebuffer|input|output|clkbuf|clock_|chain_delay|chain_(south|north)_leaf|load_slew)[^/]*$")
 MACRO_HEIGHT = 5.0  # um; every standard cell is far lower
+CHARACTER_WIDTH = 8  # px in the view's font, as measured; labels keep their pixel size at any scale
 
 
 def unit_of(name):
@@ -114,8 +115,7 @@ def main():
         sys.exit(f"unit_picture: FAIL: no cells of {', '.join(empty) or 'any macro'} in {args.def_file}")
 
     # MACROS AND OUTLINE
-    # Labels keep their pixel size at any scale, about 7 pixels a character,
-    # so a macro too narrow for its name goes without it.
+    # A macro too narrow for its name goes without it.
     margin = 4.0
     scale = args.width / (die.width() + 2 * margin)
     outline_layer = picture.layer(100, 0)
@@ -123,26 +123,31 @@ def main():
     top.shapes(outline_layer).insert(die)
     for name, box in macros:
         top.shapes(outline_layer).insert(box)
-        if len(name) * 7 / scale < box.width():
+        if len(name) * CHARACTER_WIDTH / scale < box.width():
             label = kdb.DText(name, box.center().x, box.center().y)
             label.halign = kdb.HAlign.HAlignCenter
             label.valign = kdb.VAlign.VAlignCenter
             top.shapes(text_layer).insert(label)
 
     # LEGEND
-    # Below the die, in columns of a fixed pixel width.
+    # Below the die, in columns as wide as the longest entry, so that no label
+    # runs under the next column's swatch. Sizes are in pixels.
     layers["SRAM macros"] = outline_layer
     counts["SRAM macros"] = len(macros)
     entries = [(unit, color) for unit, color in groups if counts[unit] > 0] + [("SRAM macros", 0x000000)]
-    columns = max(1, int(args.width // 250))
+    labels = [f"{unit} ({counts[unit]:,})" for unit, color in entries]
+    swatch = 10
+    gap = 5
+    spacing = 16
+    column = swatch + gap + CHARACTER_WIDTH * max(len(label) for label in labels) + spacing
+    columns = max(1, int((args.width - 2 * margin * scale + spacing) // column))
     rows = -(-len(entries) // columns)
     pitch = 18 / scale
-    swatch = 10 / scale
-    for number, (unit, color) in enumerate(entries):
-        x = die.left + (number // rows) * 250 / scale
+    for number, ((unit, color), text) in enumerate(zip(entries, labels)):
+        x = die.left + (number // rows) * column / scale
         y = die.bottom - 2 * margin - (number % rows) * pitch
-        top.shapes(layers[unit]).insert(kdb.DBox(x, y - swatch, x + swatch, y))
-        label = kdb.DText(f"{unit} ({counts[unit]:,})", x + swatch + 5 / scale, y - swatch / 2)
+        top.shapes(layers[unit]).insert(kdb.DBox(x, y - swatch / scale, x + swatch / scale, y))
+        label = kdb.DText(text, x + (swatch + gap) / scale, y - swatch / scale / 2)
         label.valign = kdb.VAlign.VAlignCenter
         top.shapes(text_layer).insert(label)
     legend_bottom = die.bottom - 2 * margin - rows * pitch
