@@ -549,3 +549,4 @@ clean:
 	rm -rf $(BUILD_DIR) build/signoff/$(CONFIG_NAME) $(OWN_DIR) $(HANDOFF_DIR)
 
 .PHONY: equiv equiv-synth equiv-1v1 reference-1v1 macro-idle-check early check-floorplan bench ci clean
+include scripts/release.mk

@@ -1,7 +1,8 @@
 Run r34: release run of 1.4
 ===========================
 
-The release run cloned commit 1d45688 into a new folder with no build folder (/var/cache/r34_run.sh, outside the repository, ran the steps below with the machine's tools) and ran, in order, ``make signoff SIGNOFF_FLAGS=--release``, ``make ir-offsets`` and ``make handoff``.
+The release run cloned commit 1d45688 into a new folder with no build folder and ran, in order, ``make signoff SIGNOFF_FLAGS=--release``, ``make ir-offsets`` and ``make handoff``.
+A script kept outside the repository ran these steps with the machine's tools.
 ``make signoff`` created build/ itself, so a fresh clone runs it as it stands.
 
 ::

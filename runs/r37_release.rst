@@ -1,7 +1,8 @@
 Run r37: release run of 1.4.1
 =============================
 
-The release run cloned commit 14af614 (tag v1.4.1) into a new folder with no build folder (/var/cache/r37_run.sh, outside the repository, ran the steps below with the machine's tools) and ran, in order, ``make signoff SIGNOFF_FLAGS=--release``, ``make ir-offsets``, ``make handoff`` and the pictures of both grades.
+The release run cloned commit 14af614 (tag v1.4.1) into a new folder with no build folder and ran, in order, ``make signoff SIGNOFF_FLAGS=--release``, ``make ir-offsets``, ``make handoff`` and the pictures of both grades.
+A script kept outside the repository ran these steps with the machine's tools. ``make release-run`` (scripts/release_run.sh) now runs the same steps from the repository.
 ``make signoff`` created build/ itself.
 
 ::
