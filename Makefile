@@ -129,7 +129,7 @@ bench:
 
 # Each grade and derivative through global placement, its equivalence, early
 # sign-off and floorplan check, side by side.
-ci: bench eco-ci proof macro-idle-check
+ci: bench eco-ci proof proof-slots proof-slots-mutant macro-idle-check
 	$(MAKE) -j $(words $(BASES)) $(addprefix ci-grade-,$(BASES))
 
 ci-grade-%:
@@ -170,6 +170,8 @@ proof:
 	@grep -h "DONE\|PASS\|FAIL" $(PROOF_DIR)/proof.log | tail -n 3
 
 .PHONY: proof
+
+include tests/formal/slot_order.mk
 
 # LAYOUT UNDER CHECK
 # ECO=1 points the sign-off run, the own measurements, the IR offsets and the
@@ -444,6 +446,8 @@ signoff: layouts
 	$(if $(filter 2,$(words $(GRADES))),$(MAKE) mixed-column || failed=1;) \
 	$(MAKE) macro-idle-check || failed=1; \
 	$(MAKE) proof || failed=1; \
+	$(MAKE) proof-slots || failed=1; \
+	$(MAKE) proof-slots-mutant || failed=1; \
 	exit $$failed
 
 # IR drop at the other strap offsets, for each grade's base and ECO and for

@@ -231,7 +231,63 @@ In ``make eco-bench`` the patched bench reached 99.67% of the patched RTL's line
 The mutant drawn on the new line of gpm_refine.v is caught.
 
 The model's reference of BUSY is exercised by its own tests only. The bench cannot call the model, so the check against the model is the case files' CU boundaries and records.
-BUSY = slot_busy[run_slot] | record_sent rests on the slots being taken and freed in turn, so that the sequencer's slot is the older one whenever either is held. In every state that the bench reached it equals the OR of both slot flags and record_sent, which a scratch copy compared in all twelve runs, but that is not proved.
+BUSY = slot_busy[run_slot] | record_sent rests on the slots being taken and freed in turn, so that the sequencer's slot is the older one whenever either is held. In every state that the bench reached it equals the OR of both slot flags and record_sent, which a scratch copy compared in all twelve runs. Since release 1.5 the order is proved (below), and ``make signoff`` runs the proof and its mutant beside the proof of the counters.
+
+Proof of the slot order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+BUSY in the ECO is run_busy | record_sent, that is slot_busy[run_slot] of u_intake or the own record in the north register of u_chain.
+That covers both descriptor slots only if they are taken and freed in turn, so that the sequencer's slot is the older one whenever either is held.
+``make proof-slots`` proves this with SymbiYosys by k-induction on the patched RTL, which it copies from build/eco/source after ``make eco-source`` (tests/formal/slot_order.sby and slot_order_check.sv).
+
+The checker instantiates the patched gpm_refine and keeps u_core_reset, u_intake, u_sequencer and u_chain.
+Every other unit but the register reset pipe is cut, so its outputs are free in every cycle.
+clk_cfg runs with clk_core, because only the cut units and that reset pipe, which drives nothing else, are on it.
+There are no assumptions, so the ports and the cut outputs take any value.
+The checker counts the CUs held from the ports as :doc:`interface` defines them under Busy status.
+A CU comes in at an accepted first beat and goes out at a transfer edge of chain_n with a local record, and the count is cleared at the fourth edge that samples rst_core_n low.
+Every property is asserted from the first core reset on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Signals
+   * - the core reset acts at the fourth edge that samples rst_core_n low
+     - u_core_reset, rst_core
+   * - a take sets only the slot after the last one taken, and that slot was free
+     - slot_busy, next_slot
+   * - a hand-off to the chain clears only the oldest slot, and that slot was busy
+     - slot_busy, run_slot, record_taken
+   * - no slot changes at any other edge, and a reset clears both
+     - slot_busy
+   * - the older slot is run_slot, so slot_busy[run_slot] is set whenever either slot is
+     - slot_busy, run_slot, next_slot
+   * - the CUs held are the busy slots plus record_sent, never more than two
+     - slot_busy, record_sent
+   * - BUSY is high exactly while a CU is held, and equals the OR of both slots and record_sent
+     - busy
+   * - supporting: first beats as at the ports, job_ready only for a free slot, the sequencer away from idle only on a busy slot, record_valid only in the record state, every hand-off releases the slot
+     - beat_first, job_ready, state, record_valid, slot_release
+
+Induction closes at depth 1.
+The base case and the covers run to depth 45, because the south input takes records only 32 edges after the core reset and a passing record first reaches chain_n at step 40.
+Six covers are reached between steps 10 and 40: both slots busy, one slot busy with a record on chain_n, a take and a transfer at one edge with BUSY staying high, BUSY falling at a transfer edge, an error record that frees slot 1 before its CU's job_last, and a passing record with BUSY low.
+
+``make proof-slots`` passed both tasks in 10 to 11 s, and in 13 s when the patched copy was made again.
+The target fails on a failed assertion, an unreached cover, an error, a timeout (600 s) or an undecided induction.
+``make proof-slots-mutant`` runs the same proof on a copy whose release clears slot_busy[~run_slot] in gpm_intake.
+It fails in the base case at step 12, one edge after the first hand-off, on the slot update, the order of the two slots, slot_busy[run_slot] covering both and the CU count. The target passes only on such a failure (3.1 s).
+We also saw the proof fail in the base case on copies that never toggle next_slot, never toggle the sequencer's slot, check the wrong slot for the CU after a one-beat CU, or drop record_sent from BUSY.
+Two changes on the chain side (north_local always set in u_chain, and BUSY from chain_n_valid) fail only at step 40 and stay undecided at depth 20, which is why the depth is 45.
+
+What the proof does not cover:
+
+- STATUS itself. The read multiplexer and read-data register of u_regs on clk_cfg are cut, so the read path and its timing rest on the testbench and sign-off.
+- Which record on chain_n is the block's own. The count takes it from the north_local flag of u_chain, and the testbench checks the records by their tags.
+- The time before the first core reset, in which BUSY is undefined.
+- The cut units, which the proof replaces by free outputs. A result that holds for any outputs of theirs holds for the real units, but the covers may use outputs that those units never give.
+- The netlists of the ECO on the spares, which equivalence checking and the patched testbench cover.
 
 Own checks
 ----------
