@@ -550,6 +550,8 @@ gpm_refine_square is the same block for encoder cores whose motion-compensation 
 Its function is release 1.4's ECO function (STATUS.BUSY, ID 0x47504D03), synthesized from the patched copy of the sources that the ECO already uses, so rtl/ and the layouts of both grades stay as they are.
 It runs at 1.125 GHz with the clocks, modes, port budgets, macros, supply and routing layers of the 1.125 GHz grade, and has its own 1:1 outline of at most 181 x 181 um and 32,518 um2.
 We lay it out anew with the same scripts, and flow/grade_square.mk holds the settings that differ.
+Inside the flow and sign-off its top cell stays gpm_refine, the patched RTL's, and the hand-off package names it gpm_refine_square in every view, so that a top holding both column widths never reads two cells of one name.
+It forms columns of its own at a pitch of 179.280 um and never shares one with either grade of the 1.6:1 part (integration notes, square derivative).
 
 .. list-table:: Settings of the derivative against the 1.125 GHz grade
    :header-rows: 1
@@ -574,6 +576,10 @@ We lay it out anew with the same scripts, and flow/grade_square.mk holds the set
      - 2.56 to 17.92 um in steps of 2.56
      - 19.28 to 14.96 um in steps of 0.72
      - its own die height
+   * - PIN_SIDE_BAND, PIN_CORRIDOR_EXTRA
+     - edge, none
+     - corridor, s_axi_araddr* and s_axi_awaddr*
+     - pins below
    * - constraints
      - gpm_refine_func.sdc
      - gpm_refine_square_func.sdc, which reads the 1.125 GHz file unchanged
@@ -584,10 +590,11 @@ Everything else (halos, pin channel, strips, pin layers, grid, tree, repair marg
 Outline
 ~~~~~~~
 
-- The patched netlist has 7,009 um2 of cells and 8,730 um2 of macros (15,739 um2, synthesis of the patched copy). At 52% starting utilization that asks for a core of 30,268 um2, 174.0 um on a side.
+- Synthesis of the patched copy gives 7,009 um2 of cells and 8,730 um2 of macros (15,739 um2). At 52% starting utilization that asks for a core of 30,268 um2, 174.0 um on a side.
 - Rows come in groups of 8 (2.16 um, 45 M4 pitches), so the core is 648 rows (174.960 um) and the die 179.280 um tall with the 2.16 um margins. The next group, 656 rows, would make a die 181.44 um tall, over the 181 um limit.
+- The floorplan measures the cells by their LEF area, about 1% above synthesis (15,897 against 15,706 um2 for the base of release 1.4), and with that figure its own rule would pick 656 rows. The 181 um limit therefore sets the outline at 648 rows, and the starting utilization is about 51.9% on the floorplan's measure.
 - The die's width is the width nearest to the height on the 1.728 um step (whole sites and whole groups of three M7 tracks): 104 steps, 179.712 um, so a core of 175.392 um (3,248 sites). Width and height differ by 0.432 um, a quarter of the width step.
-- The die is 32,219 um2, 99.1% of the 1.6:1 part's, and the synthesized area fills 51.3% of the core.
+- The die is 32,219 um2, 99.1% of the 1.6:1 part's, and synthesis fills 51.3% of the core.
 - The die's width is 936 groups of three M7 tracks, so the top's reserved tracks (0.016 + 0.192 n um from the west edge) stay free wherever an instance is placed on the top's grid.
 
 Macros
@@ -634,15 +641,17 @@ Side A's registered tile data (256 bits) leaves the pin channel eastward over u_
 The source and weight read strips face the centre, so their 256-bit buses leave westward and eastward from the corner macros' pin edges into the north band without crossing a macro.
 M7 runs north-south and only two of every three tracks are the block's, so the vertical links (the chain, the lanes' short links) use M5 and the block's M7 tracks, as in the main part.
 
-The tile buses are shorter. In the 1.125 GHz grade's layout of release 1.4.1 (run r37) the 389 nets from side A's read registers were routed with 19,217 um of wire (49.4 um per net) and side B's 385 nets with 18,177 um, because the channels lie 85 um from the die's centre line. In the derivative they lie 61 um from it, and we expect 15 to 25% less wire on these nets.
+In the 1.125 GHz grade's layout of release 1.4.1 (run r37) the 389 nets from side A's read registers were routed with 19,217 um of wire (49.4 um per net) and side B's 385 nets with 18,177 um.
+In the derivative the pin channels lie 61 um from the die's centre line instead of 85 um, but the source and weight read registers, whose data meet the tiles in the front end and the lanes, move about 37 um north. The sum of distances from the centre of the logic to the four register groups is only about 5% shorter (453 against 476 um), so we expect the tile-bus wire to fall by 5 to 20%, and the source and weight buses to grow.
 
 Pins
 ~~~~
 
 Pins stay grouped by interface: the job stream, scan and both clocks on the west edge, the AXI slave and rst_cfg_n on the east edge, and the chain on the south and north edges.
+The corridors are 39.8 um tall inside the halos, and hold the logic that the side pins serve (the intake in the west, the register file in the east). The side pins therefore go in a band on the corridor rather than along the whole edge, where they would pull u_regs over 173 um of edge (96 east M6 pins, 72 of them over u_pred_b0 or u_weight).
 
-- West, 151 pins: clk_core, clk_cfg, rst_core_n, job_valid, job_ready, job_last and scan_en on M4 in the corridor (7 pins in about 39.8 um), and the job data with the scan pairs on M6 along the whole edge. The edge is 179.28 um, about 2,800 M6 tracks, of which the M6 straps take a few hundred.
-- East, 107 pins: rst_cfg_n and the AXI valid and ready handshakes on M4 in the corridor, addresses and data on M6 along the whole edge.
+- West, 151 pins: clk_core, clk_cfg, rst_core_n, job_valid, job_ready, job_last and scan_en on M4 (7 pins on about 830 M4 tracks), and the job data with the scan pairs on M6 (144 pins on about 575 free M6 tracks), all in the corridor band.
+- East, 107 pins: rst_cfg_n, the AXI valid and ready handshakes and both 12-bit addresses on M4, and the other AXI data on M6, all in the corridor band. The addresses feed the register file's decode, which a late register change touches, so they come in beside u_regs on a low layer.
 - South and north, 66 pins each on M5 at three tracks (0.144 um) apart, a strip of about 9.5 um around the centre line. Each chain output sits at the x of its input twin.
 - Supply pins are the M7 straps, 31 a rail.
 
@@ -652,7 +661,7 @@ Power grid and IR drop
 The grid is the main part's: M1 rails, M5 and M6 straps every 5.4 um, and single-track M7 straps every 5.76 um that are the supply pins, on the tracks that the top leaves to the block.
 We assume the same top grid (an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the south edge), which gives 279 VDD and 248 VSS feed points on the derivative's 31 straps a rail.
 Instances of a column follow each other at 179.28 um, which is 0.72 um short of a whole number of strap pitches, so the top's grid meets the instances of a column of eight at offsets 0, 19.28, 18.56, 17.84, 17.12, 16.40, 15.68 and 14.96 um, and ``make ir-offsets`` checks each of them.
-The block draws about the same power from about the same area through the same density of feed points, so we expect the drop to match the main part's (1.41% at the assumed grid and 1.47% at the worst offset, run r37), at about 1.5%.
+The block draws about the same power from about the same area, but VSS has fewer feed points for its area than in the main part (248 against 273, 7.7 against 8.4 per 1,000 um2) and unfed ends of 17.85 um at the south edge and 17.13 um at the north edge, under the prediction pairs and the corner macros. VSS was the worse rail of the main part, so we expect the drop to exceed the main part's (1.41% at the assumed grid and 1.47% at the worst offset, run r37), at 1.6 to 1.8%.
 
 Clock
 ~~~~~
@@ -665,15 +674,11 @@ Spares
 ~~~~~~
 
 The spare plan of release 1.4 (release notes, spare plan) carries over with its cluster mix (21 cells, all RVT), its 17 clusters in the same units, and the same rule for reach at 888.9 ps (a NOR spare drives at most 30 um of wire, any other gate 50 um, and a longer leg goes through a BUFx2).
-The taller corridors make the register file and the intake more compact than in the main part, where u_regs spread over 77 x 110 um, so the two read-data clusters and the two register clusters should each lie within 30 um of their registers. The spare report gives the distances after placement.
+With the AXI pins in the east corridor band, u_regs should stay in the corridor (about 55.6 x 39.8 um) instead of spreading over 77 x 110 um as in the main part. A cluster at the centre of half of its registers can still lie up to 34 um from the far corner of its half, over the 30 um reach of a NOR spare, so the spare report's distances on the first layout decide whether u_regs needs another cluster.
 
-The ECO of release 1.4 changed M1 to M7 and V1 to V6 in the 1.125 GHz grade (release notes, release 1.4). M1 and V1 change whenever a spare gate's input is taken off its tie, because the tie's wire reaches the pin on M1. M6 and M7 changed because the detailed router rerouted, whole, touched nets of the base that ran there (the read address from the east edge).
-In the derivative a change of that size should take M1 to M5 and V1 to V4:
-
-- the read-data clusters sit in the east corridor beside u_regs, within 30 um of the read-data and address-decode registers, so every new branch fits on M2 to M5;
-- a touched net keeps its route, and only the new branch gets a guide on M2 to M5, so the M6 pin wires of the AXI address stay as they are.
-
-This is a plan and not a measured figure, because the derivative has no ECO layout in this release.
+The ECO of release 1.4 changed M1 to M7 and V1 to V6 in the 1.125 GHz grade (release notes, release 1.4). M1 and V1 change whenever a spare gate's input is taken off its tie, because the tie's wire reaches the pin on M1. M6 and M7 changed because the detailed router redoes the whole of a net once a pin joins it, and the touched read-address nets ran from M6 pins low on the east edge, over u_pred_b0, up to u_regs.
+In the derivative the addresses enter on M4 in the east corridor beside u_regs, and the read-data clusters sit there too, so a redone decode net is short and needs no layer above M5. A change of 1.4's size should then take M1 to M5 and V1 to V4, two masks fewer.
+That is an estimate and not a measured figure: the derivative has no ECO layout in this release, and release 1.4's mask set stands for it until an ECO trial on its layout shows fewer.
 
 Estimate
 ~~~~~~~~
@@ -692,28 +697,28 @@ Estimate
    * - cell area (um2)
      - 8,168.4
      - 8,150 to 8,250 (goal 8,300)
-     - 7,009 of synthesis plus the main part's 1,160 of layout cells, fewer where wires are shorter
+     - the main part's 8,168.4 plus 33 for the patched synthesis, within the spread of the layout's cells
    * - placed cells
      - 54,430
-     - about 55,000 (goal 56,000)
-     - 622 more from synthesis of the patched copy, about 400 more taps and end caps on 136 more rows, fewer repair buffers
+     - 55,000 to 55,900 (goal 56,000)
+     - 622 more from synthesis of the patched copy and about 300 to 400 more taps and end caps on 136 more rows, with the 459-cell spread that the tree stage alone made between 1.4 and 1.4.1
    * - cells added by the layout
      - 6,358
-     - about 6,300 (ceiling 7,000)
-     - shorter tile buses and trunk
+     - 6,000 to 6,800 (ceiling 7,000)
+     - the same logic, shorter trunk, longer source and weight buses
    * - clk_core insertion and skew at SS (ps)
      - 310.5, 48.0
      - about 295, about 48 (350, 80)
      - one repeater less, shorter branches
    * - tile-bus wire (um)
      - 19,217 + 18,177
-     - 15 to 25% less
-     - channels 61 um from the centre line against 85 um
+     - 5 to 20% less
+     - channels 61 um from the centre line against 85 um, source and weight 37 um further north
    * - power at TT (mW)
      - 43.41
      - 42.5 to 43.5 (goal 48.5)
      - the same logic, less clock and bus wire
    * - IR drop, worst offset
      - 1.47%
-     - about 1.5% (limit 2%)
-     - the same grid and power density
+     - 1.6 to 1.8% (limit 2%)
+     - fewer VSS feed points and longer unfed ends

@@ -298,18 +298,40 @@ foreach in_pin $scan_in out_pin $scan_out {
 }
 lappend west_side {*}$job_data
 
+# Side pins spread along the whole edge, or in a band on the corridor where
+# the corridor is tall enough to hold them (PIN_SIDE_BAND = corridor). East
+# ports named by PIN_CORRIDOR_EXTRA join the handshakes on the corridor layer.
+set side_band edge
+if {[info exists ::env(PIN_SIDE_BAND)]} {
+  set side_band [setting PIN_SIDE_BAND]
+}
+set corridor_extra {}
+if {[info exists ::env(PIN_CORRIDOR_EXTRA)]} {
+  set corridor_extra [setting PIN_CORRIDOR_EXTRA]
+}
 set corridor_bottom [expr {max([[$macro(u_pred_a0) getBBox] yMax], [[$macro(u_pred_a1) getBBox] yMax]) + round($halo * $dbu)}]
 set corridor_top [expr {[[$macro(u_source) getBBox] yMin] - round($halo * $dbu)}]
 set slots [free_tracks [setting PIN_LAYER_CORRIDOR] y $corridor_bottom $corridor_top]
 place_edge_pins $west_corridor [setting PIN_LAYER_CORRIDOR] west [pick_evenly $slots [llength $west_corridor]]
-set slots [free_tracks [setting PIN_LAYER_SIDE] y $core_bottom $core_top]
+if {$side_band eq "corridor"} {
+  set slots [free_tracks [setting PIN_LAYER_SIDE] y $corridor_bottom $corridor_top]
+} else {
+  set slots [free_tracks [setting PIN_LAYER_SIDE] y $core_bottom $core_top]
+}
 place_edge_pins $west_side [setting PIN_LAYER_SIDE] west [pick_evenly $slots [llength $west_side]]
 
-# East: handshakes and reset on M4 in the corridor, addresses and data on M6
+# East: handshakes, reset and the extra ports on M4 in the corridor, the other
+# addresses and data on M6
 set east_corridor {rst_cfg_n}
 set east_side {}
 foreach name [lsearch -all -inline -glob $port_names {s_axi_*}] {
-  if {[regexp {(valid|ready)$} $name]} {
+  set extra 0
+  foreach pattern $corridor_extra {
+    if {[string match $pattern $name]} {
+      set extra 1
+    }
+  }
+  if {[regexp {(valid|ready)$} $name] || $extra} {
     lappend east_corridor $name
   } else {
     lappend east_side $name
@@ -320,7 +342,11 @@ set corridor_bottom [expr {max([[$macro(u_pred_b0) getBBox] yMax], [[$macro(u_pr
 set corridor_top [expr {[[$macro(u_weight) getBBox] yMin] - round($halo * $dbu)}]
 set slots [free_tracks [setting PIN_LAYER_CORRIDOR] y $corridor_bottom $corridor_top]
 place_edge_pins $east_corridor [setting PIN_LAYER_CORRIDOR] east [pick_evenly $slots [llength $east_corridor]]
-set slots [free_tracks [setting PIN_LAYER_SIDE] y $core_bottom $core_top]
+if {$side_band eq "corridor"} {
+  set slots [free_tracks [setting PIN_LAYER_SIDE] y $corridor_bottom $corridor_top]
+} else {
+  set slots [free_tracks [setting PIN_LAYER_SIDE] y $core_bottom $core_top]
+}
 place_edge_pins $east_side [setting PIN_LAYER_SIDE] east [pick_evenly $slots [llength $east_side]]
 
 # South and north: each chain output directly above its input twin

@@ -286,15 +286,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Side pins spread along the whole edge, not bunched at the logic.
+# Side pins spread along the whole edge, not bunched at the logic, or fill
+# the band of the corridor when the settings put them there.
 foreach side {west east} {
   if {[llength $side_extent($side)] == 0} {
     miss "no $config(PIN_LAYER_SIDE) pins on the $side edge"
     continue
   }
-  set span [expr {[tcl::mathfunc::max {*}$side_extent($side)] - [tcl::mathfunc::min {*}$side_extent($side)]}]
-  if {$span < 0.8 * [$core dy]} {
-    miss "$side pins on $config(PIN_LAYER_SIDE) span [um $span] um of a [um [$core dy]] um edge"
+  set low [tcl::mathfunc::min {*}$side_extent($side)]
+  set high [tcl::mathfunc::max {*}$side_extent($side)]
+  if {[info exists config(PIN_SIDE_BAND)] && $config(PIN_SIDE_BAND) eq "corridor"} {
+    set band_low [$core yMin]
+    set band_high [$core yMax]
+    foreach {blocked_low blocked_high} $blocked($side) {
+      if {$blocked_high < ([$core yMin] + [$core yMax]) / 2} {
+        set band_low [expr {max($band_low, $blocked_high)}]
+      } else {
+        set band_high [expr {min($band_high, $blocked_low)}]
+      }
+    }
+    if {$low < $band_low || $high > $band_high} {
+      miss "$side pins on $config(PIN_LAYER_SIDE) run from [um $low] to [um $high] um, outside the corridor band [um $band_low] to [um $band_high] um"
+    } elseif {$high - $low < 0.8 * ($band_high - $band_low)} {
+      miss "$side pins on $config(PIN_LAYER_SIDE) span [um [expr {$high - $low}]] um of a [um [expr {$band_high - $band_low}]] um corridor band"
+    }
+  } elseif {$high - $low < 0.8 * [$core dy]} {
+    miss "$side pins on $config(PIN_LAYER_SIDE) span [um [expr {$high - $low}]] um of a [um [$core dy]] um edge"
   }
 }
 
