@@ -503,7 +503,7 @@ released-abutment: $(ROUTED_STAGES)
 handoff-grade: $(ROUTED_STAGES) released-abutment handoff-sdc
 	$(if $(HANDOFF_FROM),@[ "$$(basename $(abspath $(HANDOFF_FROM)))" = $(CONFIG_NAME) ] \
 	  || { echo "HANDOFF_FROM $(HANDOFF_FROM) is not a build of $(CONFIG_NAME)"; exit 1; })
-	python3 flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)
+	$(PYTHON_EXE) flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)$(if $(filter square,$(GRADE)), --cell $(CONFIG_NAME))
 
 # One package for each grade and derivative, each with its own manifest.
 # HANDOFF_FROM names one configuration's kept build, so it goes with GRADES
