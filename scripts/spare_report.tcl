@@ -264,6 +264,74 @@ foreach row [lsort -index 3 $rows] {
   lassign $row region cluster kind name master state
   lappend lines [format "%-34s %-22s %s" $name $master $state]
 }
+
+# REACH
+# Manhattan distance from each register of a region (its patterns in
+# flow/spares.tcl) to the centre of the nearest cluster of that region
+set handle [open [setting SPARE_PLAN flow/spares.tcl]]
+set plan_text [read $handle]
+close $handle
+if {![regexp {\nset spare_regions \{(.*?)\n\}} $plan_text -> region_text]} {
+  fail "no spare_regions in [setting SPARE_PLAN flow/spares.tcl]"
+}
+set centres {}
+foreach cluster [dict keys $clusters] {
+  set x 0.0
+  set y 0.0
+  set count 0
+  dict for {name inst} $spares {
+    if {[string match ${cluster}_* $name]} {
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    regexp {^spare_([a-z_]+)_\d+$} $cluster -> region
+    dict lappend centres $region [list [expr {$x / $count}] [expr {$y / $count}]]
+  }
+}
+set reach_lines [list [format "%-18s %9s %9s %9s %9s" "reach (um)" registers median "95%" max]]
+foreach {region patterns clock count} $region_text {
+  if {![dict exists $centres $region]} {
+    lappend faults "region $region has no cluster in the layout"
+    continue
+  }
+  set distances {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e30
+    foreach centre [dict get $centres $region] {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+    }
+    lappend distances [expr {$nearest / $dbu}]
+  }
+  if {[llength $distances] == 0} {
+    lappend faults "region $region: no register matches $patterns"
+    continue
+  }
+  set distances [lsort -real $distances]
+  set last [expr {[llength $distances] - 1}]
+  lappend reach_lines [format "  %-16s %9d %9.1f %9.1f %9.1f" $region [llength $distances] \
+    [lindex $distances [expr {$last / 2}]] [lindex $distances [expr {int(0.95 * $last)}]] [lindex $distances end]]
+}
+lappend reach_lines ""
+set table [lsearch -exact $lines [format "%-34s %-22s %s" cell master state]]
+set lines [linsert $lines $table {*}$reach_lines]
+
 if {[llength $faults] > 0} {
   lappend lines "" "FAIL: [llength $faults] faults:" {*}[lmap fault $faults { string cat "  " $fault }]
 }
