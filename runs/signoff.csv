@@ -66,3 +66,16 @@ gpm_refine_eco,setup_slack_ns,0.020599
 gpm_refine_eco,synth_cells,50194
 gpm_refine_eco,timed_endpoints,49552
 gpm_refine_eco,wire_length_um,430901
+gpm_refine_square,bench_cu_cycles,2291
+gpm_refine_square,cell_area_um2,8153.44
+gpm_refine_square,core_area_um2,30686.6
+gpm_refine_square,die_area_um2,32218.8
+gpm_refine_square,excepted_endpoints,0
+gpm_refine_square,exceptions,1
+gpm_refine_square,hold_slack_ns,0.008835
+gpm_refine_square,period_ns,0.8889
+gpm_refine_square,power_mw,43.3824
+gpm_refine_square,setup_slack_ns,0.023288
+gpm_refine_square,synth_cells,50194
+gpm_refine_square,timed_endpoints,49552
+gpm_refine_square,wire_length_um,429866
