@@ -309,34 +309,34 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - The derivative keeps DESIGN_NAME at gpm_refine, so its abstract, Liberty views, netlist and GDS top cell take the name of the 228.096 x 142.560 um part. The two grades share that name on purpose, because they drop into one slot. The derivative does not. Its outline is 179.712 x 179.280 um, its chain pins lie 84.960 to 94.680 um from the west edge (109.152 to 118.872 um in the 1.6:1 part), and it has 31 supply straps a rail (39). A top that holds encoder cores of both column widths reads two LEF macros and two Liberty cells named gpm_refine, and its GDS merge either stops on two structures of one name or keeps one layout for both.
      - high
      - The hand-off package names the derivative's cell gpm_refine_square, the name of its limits and sign-off configuration, in the abstract, the Liberty views, the netlist, the GDS and the parasitics. Inside the flow and sign-off the top stays gpm_refine, the patched RTL's, so the bench, the equivalence check and the ECO patch read it unchanged. The integration notes get a section for the derivative with its outline, pin ranges, straps and feed points.
-     - make handoff for the derivative (cell name in the abstract, the Liberty views, the netlist and the GDS) and signoff sign-off checks of its configuration, not yet run.
+     - make handoff for the derivative, whose script checks the cell name in every view (run on the layout of run r38), and the sign-off of its configuration (run r38).
    * - DR-59
      - No document keeps the derivative out of a column of the 1.6:1 part, and the integration notes allow columns that mix grades in any order. No placement lets the two chains abut. With the west edges aligned, the derivative's chain pins lie 24.192 um west of the 1.6:1 part's. Centred, the shift of 24.192 um is 126 M7 groups and keeps the reserved tracks, but the M5 straps step 5.4 um from each core's west edge and sit at -1.056 and +4.320 um from the derivative's centre line against -3.648 and +1.728 um in the 1.6:1 part. The chain pins skip the strap tracks, so 38 of the 66 pins land at another x. The plan also names no abutment run of two derivatives, which the specification asks for with the hand-off.
      - medium
      - The plan and the integration notes state that the derivative forms columns of its own at a pitch of 179.280 um, never mixed with either grade of the 1.6:1 part, and give its chain pin range. make abutment times two abutted derivatives on their views and flat, and its report goes into the derivative's hand-off package.
-     - make abutment on two derivatives, not yet run; make check-floorplan (each chain output at the x of its input twin).
+     - make abutment on two derivatives (run r38, views against flat within 0.7 ps, at least 367.7 ps of setup and 119.9 ps of hold); make check-floorplan (each chain output at the x of its input twin).
    * - DR-60
      - The outline rests on 7,009 um2 of standard cells from synthesis of the patched copy, which has 622 more cells than the 1.125 GHz netlist of the base RTL. That netlist had 7,167 um2 for 49,578 cells (release notes, release 1.3, plan and estimate of the 1.25 GHz grade), and at its 0.145 um2 a cell about 50,200 cells come to about 7,260 um2. The frozen 648 rows hold 52% only up to 7,227 um2 of cells, and the floorplan's own rule picks 648 rows only up to 7,188 um2. Above that it picks 656 rows and a die 181.44 um tall, over the 181 um limit. The estimate's 1,160 um2 of layout cells is 8,168.4 less the derivative's 7,009, while the 1.6:1 part's layout added 8,168.4 - 7,167 = 1,001 um2.
      - medium
      - The 181 um limit, not utilization, sets the outline at 648 rows. The plan gives the floorplan's own measure of the cells (LEF area, about 1% above synthesis), with which its rule would pick 656 rows, and the starting utilization of about 51.9% that 648 rows give. The cell-area estimate becomes the 1.6:1 part's layout plus the 33 um2 that the patched synthesis adds.
-     - The floorplan report of the derivative's first layout (synthesized area and utilization at the frozen 648 rows) and make check-floorplan, not yet run.
+     - The floorplan report of run r38 (15,930.6 um2, 51.9% at the frozen 648 rows, 656 rows from utilization) and make check-floorplan.
    * - DR-61
      - The plan expects an ECO of release 1.4's size to change only M1 to M5 and V1 to V4, because a touched net keeps its route. Release 1.4 found that the detailed router redoes the whole of a net once a pin joins it, whatever its new guides (release notes, release 1.4, the ECO on the spares and Open). In the derivative the ten address bits that the decode taps (s_axi_araddr[11:2]) enter on M6 pins 3.4 to 23.1 um above the south edge, over u_pred_b0, because the east M6 pins are spread along the whole edge in name order. Each of these nets crosses the 16.72 um macro on M6 and climbs 65 to 125 um to u_regs in the corridor, so a reroute redraws M6 and V5 at least, and its long vertical leg most likely M7 and V6.
      - medium
      - Both AXI addresses enter on M4 pins in the east corridor beside u_regs (PIN_CORRIDOR_EXTRA, 35 corridor pins on about 830 M4 tracks), so a redone decode net needs no layer above M5. The plan gives M1 to M5 and V1 to V4 as an estimate only, and release 1.4's mask set (M1 to M7, V1 to V6) stands for the derivative until an ECO trial on its layout shows fewer.
-     - make check-floorplan and the pin table (address pins on M4 in the corridor); an ECO trial on the derivative's layout (the route stage's list of changed nets and the masks they touch), not run in release 1.5.
+     - make check-floorplan and the pin table of run r38 (35 east pins on M4 in the corridor); an ECO trial on the derivative's layout (the route stage's list of changed nets and the masks they touch), not run in release 1.5.
    * - DR-62
      - The plan expects u_regs to stay compact in the east corridor, so that its read-data and register clusters lie within 30 um of their registers. Of the 96 east M6 pins, 46 lie over u_pred_b0 (araddr, awaddr, bresp and rdata[19:0], y = 3.4 to 85.2 um) and 26 over u_weight (wdata[31:10] and wstrb, y = 130.6 to 176.3 um), and only 22 face the corridor (y = 88.3 to 128.2 um). The pins therefore pull u_regs along 173 um of edge, against 137 um in the 1.6:1 part, where it spread over 77 x 110 um. Even held in the corridor (55.6 x 39.8 um), a cluster at the centre of half of the registers lies 33.8 um from the far corner of its half, over the 30 um reach of a NOR spare.
      - medium
      - The side pins of both edges are placed in a band on their corridor (PIN_SIDE_BAND), the east M6 pins beside u_regs and the west job data and scan pins beside the intake. 72 east M6 pins need 144 free tracks and 144 west pins need 288, and each corridor band alone has about 575. The spare report's distances on the first layout decide whether u_regs needs another read-data cluster, with the 30 um NOR reach as the bar.
-     - make spare-report on the derivative's layout (distance of u_regs' registers to their nearest cluster), not yet run; make check-floorplan (pin sides and layers).
+     - make spare-report on the layout of run r38 (u_regs' farthest register 29.0 um from a cluster); make check-floorplan (pin sides, layers and the corridor bands).
    * - DR-63
      - The plan expects the drop of the 1.6:1 part (1.47% at its worst offset) because the feed points have the same density. On VSS they do not. With M8 VSS straps at 20 + 20n um, the core (2.16 to 177.12 um) meets eight of them, at 20 to 160 um, which gives 8 x 31 = 248 feed points against 273 (7.70 against 8.40 per 1,000 um2) and leaves unfed ends of 17.85 um at the south edge and 17.13 um at the north edge, under u_source and u_weight. VSS was the worse rail of the 1.6:1 part (runs r09 and r14) with the south end alone. At the offsets 19.28, 18.56 and 17.84 um VSS also keeps eight straps, with one end up to 19.29 um.
      - low
      - The estimate is given from the VSS rail, above the 1.6:1 part's figure rather than equal to it. The grid stays as planned, and make ir-offsets decides.
-     - make ir-offsets on the derivative's layout (the assumed grid and the seven offsets), not yet run.
+     - The sign-off of run r38 at the assumed grid (VDD 1.34%, VSS 1.66%) and make ir-offsets on the derivative at the seven other offsets.
    * - DR-64
      - The estimate takes 15 to 25% off the tile-bus wire because the pin channels lie 61 um from the centre line instead of 85 um. The tile read registers sit at the rd_out pins, 2.2 to 38.8 um above the south edge, while the source and weight read registers, whose data meet the tiles in the evaluator front end and the lanes, move from y = 93.6 to 105.9 um up to y = 130.4 to 142.6 um. The sum of Manhattan distances from the best meeting point to the four register groups is 453 um against 476 um in the 1.6:1 part, 5% less, so what the tile buses gain in x they or the source and weight buses give back in y. The added and placed cells count on that saving. 54,430 + 622 + about 400 taps and end caps already make 55,452 placed cells, 548 under the 56,000 goal and less than the 459 cells by which the new tree stage alone moved the count from 1.4 to 1.4.1.
      - low
      - The bus wire is estimated from the four register groups and the height of the centre, and the added and placed cells are given without the saving and with the spread seen between 1.4 and 1.4.1. No design change.
-     - make buffer-report on the derivative's layout (added and placed cells against the ceilings) and the routed wire of the tile-bus nets, not yet run.
+     - make buffer-report on run r38 (6,028 added, 55,120 placed) and the routed wire of the read-register nets (runs/r38_square.rst).

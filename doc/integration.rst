@@ -3,7 +3,7 @@ gpm_refine integration notes
 
 gpm_refine is placed eight times per encoder core, in north-south columns beside the motion-compensation engines, with the north edge of one instance abutting the south edge of the next.
 This note lists what the top must provide and what it may assume.
-Port behaviour is in :doc:`interface`, the floorplan and clocking in :doc:`plan`, and every pin's layer and rectangle in :doc:`pins`.
+Port behaviour is in :doc:`interface`, the floorplan and clocking in :doc:`plan`, and every pin's layer and rectangle in :doc:`pins` (:doc:`pins_square` for the square derivative).
 
 Every measured figure below names the run that made it, as recorded in runs/.
 Run r09 closed the design of release 1.0, and the release run r10 repeated it from a clean checkout with the same figures.
@@ -217,6 +217,33 @@ A top that clocks two neighbours apart moves the chain slacks below by that diff
 
 Release 1.4's grades clocked their chain registers within about 1 ps of each other, and its mixed column kept at least 368.1 ps of setup and 118.4 ps of hold (run r34); release 1.3's differed by about 24 ps, and kept at least 341.9 ps and 103.3 ps (run r29).
 Columns that mix release 1.4.1 with earlier releases were not timed.
+
+Square derivative
+-----------------
+
+gpm_refine_square is the same block, with release 1.4's ECO function (STATUS.BUSY, ID 0x47504D03) at 1.125 GHz, in a 1:1 outline for encoder cores whose columns are 181 um wide.
+Its ports, their behaviour and its timing budgets are the 1.125 GHz grade's, and everything above holds for it except what this section says.
+Its figures come from run r38 (:doc:`release`, Release 1.5).
+
+- The die is 179.712 x 179.280 um (32,219 um2), 936 groups of three M7 tracks wide, so it too must be placed at an x that is a multiple of 0.192 um.
+- Its instances form columns of their own, eight to a column at a pitch of 179.280 um, north edge to south edge with no gap, in R0.
+- The chain pins are on M5 from 84.960 to 94.680 um from the west edge, each north pin at the x of its south twin. Two derivatives abutted flat keep at least 367.7 ps of setup and 119.9 ps of hold on every chain path, and views and flat agree within 0.7 ps (``make abutment``, run r38).
+- The side pins lie in a band on each corridor, from 88.384 to 128.064 um above the south edge on the west and from 88.512 to 127.936 um on the east. clk_core is at 91.152 um. The job data and scan pairs are on M6, the west control pins on M4, and on the east the AXI handshakes, both addresses and rst_cfg_n on M4 (35 pins) and the rest on M6. doc/pins_square.rst lists every pin (``make pin-table`` on the derivative's abstract).
+- The supply pins are 31 M7 straps of each rail, VSS and VDD 0.192 um apart (the first pair at 2.176 and 2.368 um), from 2.151 to 177.129 um.
+- clk_core's insertion at SS is 274.6 ps without derates and its skew 30.5 ps (run r38), against 310.5 ps in the 1.125 GHz grade's release 1.4.1, so a top that holds both parts must balance each to its own views.
+
+The derivative cannot share a column with the 1.6:1 part.
+The 1.6:1 part is 228.096 um wide and does not fit a 181 um column, and in a wider column the chains do not meet: with the west edges aligned the derivative's chain pins lie 24.192 um west of the 1.6:1 part's (109.152 to 118.872 um), and with the centre lines aligned the M5 straps stand elsewhere against the centre line, so that 38 of the 66 chain pins land at another x (from both pin tables).
+Its die height of 179.280 um also differs from 142.560 um, so the top's strap grid meets the two parts at different offsets.
+
+The top's M8 straps every 20 um meet the instances of a column of eight derivatives 0.72 um further south each time, at 0, 19.28, 18.56, 17.84, 17.12, 16.40, 15.68 and 14.96 um north of the assumed grid.
+With the assumed grid (279 VDD and 248 VSS feed points) the drop is 1.34% on VDD and 1.66% on VSS (run r38), and ``make ir-offsets`` computes the drop at the other seven.
+VSS has fewer feed points than in the 1.6:1 part (248 against 273) and unfed ends of 17.85 um at the south edge and 17.13 um at the north edge, which makes it the worse rail.
+
+The derivative's package in build/handoff/gpm_refine_square holds the same parts as a grade's.
+Its cell is gpm_refine_square in every view (the GDS top structure, the LEF macro, the Liberty cell and library, the netlist's top module, the SPEF design and the SDC's current_design), and its files take that name, so a top can hold it beside either grade.
+Inside the flow the top stays gpm_refine, so the sign-off reports, the build folder and the abutment report in the package name gpm_refine.
+The first line of the manifest gives the cell name and the name it was renamed from.
 
 Hand-off package
 ----------------

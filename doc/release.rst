@@ -1509,3 +1509,88 @@ The mixed column of the two grades' ECO layouts, timed flat at 888.9 ps in both 
 The ECO maps onto the same spares as in 1.4, and its new paths close: the flow's final timing of the ECOs has clk_cfg setup at SS of +76.7 ps at 1.125 GHz and +48.9 ps at 1.25 GHz.
 
 Open in 1.4.1, as in 1.4: the ECO's masks (M1 to M7, V1 to V6), BUSY's reliance on the slots being taken and freed in turn, the fast grade's hooks at read-data bits 0 to 3 only, and the estimates listed for 1.4.
+
+Release 1.5
+-----------
+
+Release 1.5 adds gpm_refine_square, a derivative for encoder cores whose motion-compensation engines leave columns only 181 um wide.
+It has release 1.4's ECO function (STATUS.BUSY, ID 0x47504D03) at 1.125 GHz, synthesized from the patched copy of the sources that ``make eco-source`` builds, so rtl/ stays as it is, and it is laid out anew by the same scripts in a 1:1 outline of 179.712 x 179.280 um (:doc:`plan`, square derivative).
+The four configurations of release 1.4.1 are unchanged: their RTL, settings and layouts are 1.4.1's, and ``make signoff`` builds and signs them off beside the derivative.
+
+Changes
+~~~~~~~
+
+- The derivative (``GRADE=square``, in ``DERIVATIVES``): flow/grade_square.mk holds the settings that differ from the 1.125 GHz grade's (outline, side pins in a band on the corridors, both AXI addresses on M4, feed points, IR offsets, pin table), constraints/gpm_refine_square_func.sdc reads the 1.125 GHz grade's file unchanged, and signoff/gpm_refine_square.toml includes its locked limits with the goals of the estimate. ``make signoff``, ``make handoff``, ``make ir-offsets`` and ``make ci`` take it with the grades.
+- The plan of the derivative and its review (DR-58 to DR-64, :doc:`design_review`) landed before its first layout run. The review moved the side pins into the corridor bands and the addresses onto M4 beside u_regs, renamed the cell in the hand-off package, and corrected the outline's derivation and the estimates of IR drop, bus wire and cells.
+- The hand-off package of the derivative names its cell gpm_refine_square in every view, and flow/handoff.py checks it, while the flow and sign-off keep gpm_refine, the RTL's top.
+- ``make proof-slots`` proves on the patched RTL that the two descriptor slots are taken and freed in turn and that BUSY is high exactly while a CU is held, and ``make proof-slots-mutant`` shows the proof failing on a copy that frees the newer slot (:doc:`verification`). Both run in ``make signoff`` and ``make ci``, so BUSY = slot_busy[run_slot] | record_sent no longer rests on the bench alone.
+- ``make release-run`` (scripts/release_run.sh) clones a commit into a new folder with no build folder and runs the release's steps there with a log and a summary, so the release run is repeatable from the repository.
+- The spare report gives the reach of each region's registers to their nearest cluster.
+- The unit picture's legend sizes its columns from the longest label, so the SRAM macros' entry is no longer overprinted.
+
+The derivative
+~~~~~~~~~~~~~~
+
+Its first layout run, r38 (runs/r38_square.rst), met every limit, goal and own measurement, so no second layout run was made.
+
+.. list-table:: The derivative against the 1.125 GHz grade's ECO of release 1.4.1 (runs r37 and r38)
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz grade, 1.4.1
+     - Derivative, estimate
+     - Derivative, r38
+   * - setup slack SS / TT / FF (ps)
+     - +20.6 / +211.6 / +283.0
+     - 
+     - +23.3 / +209.9 / +286.3
+   * - hold slack SS / TT / FF (ps)
+     - +27.7 / +14.2 / +7.9
+     - 
+     - +28.9 / +16.9 / +8.8
+   * - cell area (um2); placed cells
+     - 8,168.4; 54,430
+     - 8,150 to 8,250; 55,000 to 55,900
+     - 8,153.4; 55,120
+   * - cells added by the flow, spares aside (ceiling 7,000); hold cells
+     - 6,358; 1,674
+     - 6,000 to 6,800
+     - 6,028; 1,673
+   * - power at TT (mW); clock tree and gates (mW)
+     - 43.41; 4.98
+     - 42.5 to 43.5
+     - 43.38; 4.94
+   * - clk_core insertion, skew at SS (ps)
+     - 310.5, 48.0
+     - about 295, about 48
+     - 274.6, 30.5
+   * - wire of the tile read registers' nets (um)
+     - 37,394
+     - 5 to 20% less
+     - 32,066 (14% less)
+   * - IR drop, VDD / VSS at the assumed grid
+     - 1.41% (worse rail)
+     - 1.6 to 1.8% at the worst offset
+     - 1.34% / 1.66%
+   * - reach of u_regs' registers to a cluster, farthest (um)
+     - 101.5
+     - within 30
+     - 29.0
+
+The insertion fell further than the estimate because the trunk is shorter and the sinks lie closer together, and the skew fell with it.
+The source and weight read nets came out shorter, not longer as the review expected, because the logic that reads them moved north with them.
+VSS is the worse rail, as estimated, because it has fewer feed points for its area and unfed ends at both edges.
+
+What rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The derivative's power, IR drop and SRAM paths rest on the SRAM views, which are typical-only and charge every clock edge, as for the grades.
+- Its IR drop rests on the assumed M8 strap grid and on a column of eight at a pitch of 179.280 um.
+- The masks that a change of release 1.4's size would take in the derivative (M1 to M5 and V1 to V4) are the plan's estimate. No ECO was tried on it, so release 1.4's mask set (M1 to M7, V1 to V6) stands until a trial shows fewer.
+
+Open
+~~~~
+
+- No ECO layout of the derivative exists, so its spares and the estimate of its masks are untried.
+- The derivative cannot share a column with the 1.6:1 part (:doc:`integration`), so an encoder core takes one or the other.
+- Unchanged from 1.4.1: the fast grade's hooks serve read-data bits 0 to 3 only, the SRAM views are typical-only, three unreachable mutant survivors, and ``make equiv-1v1`` is a diagnosis that fails by design on the six SRAM clock pins.

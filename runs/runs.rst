@@ -460,3 +460,14 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,168.4 / 8,202.5
      - 54,430 / 55,780
      - :doc:`r37_release`
+   * - r38
+     - 5efd9cc
+     - first layout and sign-off of the square derivative: make GRADE=square final views (about five minutes), then signoff-grade with --record (SIGNOFF PASS, 28 checks, every own measurement, exit 0)
+     - +23.3
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 8,153.4
+     - 55,120
+     - :doc:`r38_square`

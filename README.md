@@ -3,57 +3,59 @@
 gpm_refine is the offset refinement engine for geometric partitioning (GPM) in a video encoder, hardened as an ASAP7 macro in two speed grades: 1.125 GHz, the main product, and 1.25 GHz for the faster product.
 For each luma CU of 8x8 to 16x16 samples it takes a descriptor, the source block and 13 predictions per side from a 128-bit job stream, scores the 16 shortlisted splits with weighted SADs, refines the best eight with blended SATD and a rate term, and sends a 64-bit record up a credit-based result chain.
 The accelerator places eight of these in each column, abutted north to south. Both grades take the same slot, with the same ports, pins, outline, power grid and function.
+Release 1.5 adds gpm_refine_square, a derivative with release 1.4's ECO function at 1.125 GHz in a 1:1 outline of 179.712 x 179.280 um for columns 181 um wide, which forms columns of its own (doc/integration.rst, Square derivative).
 
 ![routed layout of the 1.125 GHz grade's ECO of release 1.4.1, cells coloured by unit, spare cells marked](runs/routed_r37_1g125_small.png)
 
 The picture is the routed layout of the 1.125 GHz grade's ECO of release 1.4.1 from the release run r37 (the same DEF as run r36's), drawn by flow/unit_picture.py (`make readme-picture`): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, the logic in the centre coloured by unit, the chain strips at the middle of the south and north edges, and the spare cells as squares, red where the ECO used them and light blue where they are left.
-runs/units_r37_1g125.png and runs/units_r37_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`).
+runs/units_r37_1g125.png and runs/units_r37_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`), and runs/units_r38_square.png is the derivative's layout.
 
 Release 1.4 has 357 spare cells in 17 clusters in the base layout of both grades (361 in the fast grade, with four read-data hooks), and a metal-only ECO on that base that adds STATUS bit 1 (BUSY) and changes ID to 0x47504D03 (doc/interface.rst). The ECO adds, removes, moves and resizes no cell, and routes only the nets that it touches.
 Release 1.4.1 is release 1.4 with two changes of the layout flow's tree stage that bring the two own measurements that 1.4 missed under their ceilings (doc/release.rst, Release 1.4.1).
 
-| Target | Limit or goal | 1.4.1 ECO at 1.125 GHz (r36, r37) | 1.4.1 ECO at 1.25 GHz (r36, r37) | 1.3 at 1.125 GHz (r27, r28) | 1.3 at 1.25 GHz (r27, r28) |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS, and PASS with --release | PASS, and PASS with --release |
-| clk_core period | | 888.9 ps | 800 ps | 888.9 ps | 800 ps |
-| cells added, removed, resized and moved by the ECO | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | | |
-| nets rerouted by the ECO | 60 | 39 | 45 | | |
-| masks changed by the ECO | metal and vias only | M1 to M7, V1 to V6 | M1 to M7, V1 to V6 | | |
-| spare cells used by the ECO, left | | 17, 340 | 17 and the tie of the hooks, 343 | | |
-| cells added by the layout flow, spares aside (make buffer-report) | 7,000 at 1.125 GHz, 9,000 at 1.25 GHz | 6,358 | 6,920 | 6,816 | 6,933 |
-| placed cells | 56,000 at 1.125 GHz, 60,000 at 1.25 GHz | 54,430 | 55,780 | 54,753 | 55,450 |
-| hold cells, of which on scan shift paths | 2,500, 500 | 1,674, 64 | 1,688, 94 | 1,799, 94 | 1,843, 92 |
-| cell area | 8,300 um2 at 1.125 GHz, 8,600 um2 at 1.25 GHz | 8,168.4 um2 | 8,202.5 um2 | 8,151.6 um2 | 8,155.9 um2 |
-| power at TT on the workload (estimate, SRAM views typical-only) | 48.5 mW at 1.125 GHz, 51.5 mW at 1.25 GHz | 43.41 mW | 48.44 mW | 43.61 mW | 48.46 mW |
-| energy per 16x16 CU at TT | 95 nJ at 1.25 GHz | 88.4 nJ | 88.8 nJ | 88.8 nJ | 88.8 nJ |
-| power of the clock tree and gates at TT (make power-breakdown) | 5.8 mW at 1.25 GHz | 4.98 mW | 5.50 mW | | |
-| cycles between 16x16 records | 2,400 | 2,291 | 2,291 | 2,291 | 2,291 |
-| setup slack, func, SS / TT / FF | 0 | +20.6 / +211.6 / +283.0 ps | +14.2 / +150.6 / +219.9 ps | +23.9 / +217.6 / +286.1 ps | +18.3 / +152.0 / +214.1 ps |
-| hold slack, func and shift, SS / TT / FF | 0 | +27.7 / +14.2 / +7.9 ps | +18.7 / +11.3 / +5.6 ps | +25.8 / +13.4 / +7.8 ps | +21.0 / +11.4 / +6.5 ps |
-| clk_cfg paths of the ECO, BUSY and ID into the read data included, setup at SS / hold at FF (flow's final timing) | 0 | +76.7 / +10.1 ps | +48.9 / +10.9 ps | | |
-| die, 1.6:1 outline frozen at RTL freeze | 32,518 um2 | 228.096 x 142.560 um, the base's ports, pins and outline ([frozen]) | the same | the same as 1.1 | the same |
-| SLVT share of cells | 25% | 0% | 17.93% | 0% | 19.76% |
-| leakage at TT and SS, standard cells | | 0.026 and 0.257 mW | 0.105 and 0.727 mW | 0.024 and 0.237 mW | 0.113 and 0.767 mW |
-| clk_core insertion at SS, without derates | 350 ps | 310.5 ps | 334.6 ps | 320.0 ps | 335.2 ps |
-| clk_core skew at SS, SRAM clock pins included | 80 ps | 48.0 ps | 44.3 ps | 66.0 ps | 49.5 ps |
-| south chain registers against north | 0 to -25 ps | -11.6 to -13.9 ps | -10.9 to -12.9 ps | -12.0 to -14.1 ps | -11.8 to -13.8 ps |
-| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.3 ps | 51.1 ps | 46.6 ps | 46.2 ps |
-| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; 1.47% (r37) | 1.76%; 1.70% (r37) | 1.36% | 1.77% |
-| abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.4 / 0.5 ps | 1.1 / 0.7 / 0.6 ps | 1.0 / 0.4 / 0.6 ps | 1.1 / 0.5 / 0.6 ps |
-| chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 30.0 ps | 31.5 ps | 31.6 ps | 31.1 ps |
-| worst hold of two abutted instances flat at FF, against one alone | | 9.8 ps, the same | 5.7 ps, the same | 8.0 ps, the same | 6.6 ps, the same |
-| router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Target | Limit or goal | 1.4.1 ECO at 1.125 GHz (r36, r37) | 1.4.1 ECO at 1.25 GHz (r36, r37) | 1.5 square derivative at 1.125 GHz (r38) | 1.3 at 1.125 GHz (r27, r28) | 1.3 at 1.25 GHz (r27, r28) |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS, and PASS with --release | PASS, and PASS with --release |
+| clk_core period |  | 888.9 ps | 800 ps | 888.9 ps | 888.9 ps | 800 ps |
+| cells added, removed, resized and moved by the ECO | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | no ECO |  |  |
+| nets rerouted by the ECO | 60 | 39 | 45 | |  |  |
+| masks changed by the ECO | metal and vias only | M1 to M7, V1 to V6 | M1 to M7, V1 to V6 | estimate M1 to M5, V1 to V4 (no trial) |  |  |
+| spare cells used by the ECO, left |  | 17, 340 | 17 and the tie of the hooks, 343 | 0, 357 |  |  |
+| cells added by the layout flow, spares aside (make buffer-report) | 7,000 at 1.125 GHz, 9,000 at 1.25 GHz | 6,358 | 6,920 | 6,028 | 6,816 | 6,933 |
+| placed cells | 56,000 at 1.125 GHz, 60,000 at 1.25 GHz | 54,430 | 55,780 | 55,120 | 54,753 | 55,450 |
+| hold cells, of which on scan shift paths | 2,500, 500 | 1,674, 64 | 1,688, 94 | 1,673, 80 | 1,799, 94 | 1,843, 92 |
+| cell area | 8,300 um2 at 1.125 GHz, 8,600 um2 at 1.25 GHz | 8,168.4 um2 | 8,202.5 um2 | 8,153.4 um2 | 8,151.6 um2 | 8,155.9 um2 |
+| power at TT on the workload (estimate, SRAM views typical-only) | 48.5 mW at 1.125 GHz, 51.5 mW at 1.25 GHz | 43.41 mW | 48.44 mW | 43.38 mW | 43.61 mW | 48.46 mW |
+| energy per 16x16 CU at TT | 95 nJ at 1.25 GHz | 88.4 nJ | 88.8 nJ | 88.3 nJ | 88.8 nJ | 88.8 nJ |
+| power of the clock tree and gates at TT (make power-breakdown) | 5.8 mW at 1.25 GHz | 4.98 mW | 5.50 mW | 4.94 mW |  |  |
+| cycles between 16x16 records | 2,400 | 2,291 | 2,291 | 2,291 | 2,291 | 2,291 |
+| setup slack, func, SS / TT / FF | 0 | +20.6 / +211.6 / +283.0 ps | +14.2 / +150.6 / +219.9 ps | +23.3 / +209.9 / +286.3 ps | +23.9 / +217.6 / +286.1 ps | +18.3 / +152.0 / +214.1 ps |
+| hold slack, func and shift, SS / TT / FF | 0 | +27.7 / +14.2 / +7.9 ps | +18.7 / +11.3 / +5.6 ps | +28.9 / +16.9 / +8.8 ps | +25.8 / +13.4 / +7.8 ps | +21.0 / +11.4 / +6.5 ps |
+| clk_cfg paths of the ECO, BUSY and ID into the read data included, setup at SS / hold at FF (flow's final timing) | 0 | +76.7 / +10.1 ps | +48.9 / +10.9 ps | +155.7 / +11.9 ps |  |  |
+| die, 1.6:1 outline frozen at RTL freeze | 32,518 um2 | 228.096 x 142.560 um, the base's ports, pins and outline ([frozen]) | the same | 179.712 x 179.280 um, 32,219 um2, 1:1 (limits 181 x 181 um) | the same as 1.1 | the same |
+| SLVT share of cells | 25% | 0% | 17.93% | 0% | 0% | 19.76% |
+| leakage at TT and SS, standard cells |  | 0.026 and 0.257 mW | 0.105 and 0.727 mW | 0.025 and 0.257 mW | 0.024 and 0.237 mW | 0.113 and 0.767 mW |
+| clk_core insertion at SS, without derates | 350 ps | 310.5 ps | 334.6 ps | 274.6 ps | 320.0 ps | 335.2 ps |
+| clk_core skew at SS, SRAM clock pins included | 80 ps | 48.0 ps | 44.3 ps | 30.5 ps | 66.0 ps | 49.5 ps |
+| south chain registers against north | 0 to -25 ps | -11.6 to -13.9 ps | -10.9 to -12.9 ps | -10.1 to -12.4 ps | -12.0 to -14.1 ps | -11.8 to -13.8 ps |
+| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.3 ps | 51.1 ps | 47.4 ps | 46.6 ps | 46.2 ps |
+| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; 1.47% (r37) | 1.76%; 1.70% (r37) | 1.66%; see `make ir-offsets` | 1.36% | 1.77% |
+| abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.4 / 0.5 ps | 1.1 / 0.7 / 0.6 ps | 0.7 / 0.4 / 0.5 ps | 1.0 / 0.4 / 0.6 ps | 1.1 / 0.5 / 0.6 ps |
+| chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 30.0 ps | 31.5 ps | 27.4 ps | 31.6 ps | 31.1 ps |
+| worst hold of two abutted instances flat at FF, against one alone |  | 9.8 ps, the same | 5.7 ps, the same | 8.9 ps, the same | 8.0 ps, the same | 6.6 ps, the same |
+| router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 
 The bases' figures, the ECO's paths and the spares by kind and region are in doc/release.rst, and the figures of 1.2 and earlier releases there too.
 
 ## Status
 
+Release 1.5 adds the square derivative gpm_refine_square beside the two grades of release 1.4.1, whose RTL, settings and layouts it leaves as they are (doc/release.rst, Release 1.5).
+The derivative's plan and its review (DR-58 to DR-64) landed before its first layout run, r38, which met every limit, goal and own measurement: SIGNOFF PASS with 28 checks and --record, every own measurement passing (runs/r38_square.rst).
+``make proof-slots`` now proves that the two descriptor slots are taken and freed in turn, so BUSY no longer rests on the bench alone, and ``make release-run`` runs the release from the repository.
+The release run of release 1.5 runs `make release-run` on the release commit; its record goes to runs/ with the commit that follows it.
+
 Release 1.4.1 is commit 14af614 (tag v1.4.1). It is release 1.4 with two changes of the tree stage: the tree builder spends no skew on purpose (the option of run r29, back), and setup repair after the tree is left to the global-route stage (run r35).
-The release run r37 cloned 14af614 into a new folder with no build folder and ran `make signoff SIGNOFF_FLAGS=--release`, which builds both bases and both ECOs and runs `signoff run` with --release on all four configurations: SIGNOFF PASS on each, 30 checks with the record, and `make signoff` exited 0, with every own measurement passing on the four layouts, the mixed column, the idle-edge bench and the proof (runs/r37_release.rst). It then ran `make ir-offsets` (28 offsets, worst 1.47% and 1.70%, limit 2%) and `make handoff` (12 files and a manifest for each grade's ECO layout).
-Run r36 had signed off all four in the working checkout and recorded their figures (runs/r36_signoff.rst); the release run's four final DEFs equal r36's byte for byte, so the table's figures are both runs'.
-The two own measurements that 1.4 missed pass: the 1.125 GHz grade's layout flow adds 6,358 cells, spares aside, against the 7,000 ceiling (7,154 in 1.4), and the fast grade's clock tree and gates draw 5.50 mW at TT against 5.8 mW (5.90 in 1.4). tb/pending is empty.
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 14af614 with an empty HOME in 752 s, while the release run used the machine.
-The commits after 14af614 add the release run's records, pictures and the pin table (equal to 1.4's but for its run line); none changes a layout or a sign-off figure.
+The release run r37 cloned 14af614 into a new folder with no build folder and signed off all four configurations with --release, with every own measurement passing, 28 IR offsets within 2% and both hand-off packages (runs/r37_release.rst).
 
 Release 1.4 is commit 1d45688 (tag v1.4), signed off by the release run r34 (runs/r34_release.rst) with the two own-measurement misses above listed.
 
@@ -62,8 +64,9 @@ Earlier releases are rebuilt from their tags in a clean clone with an empty buil
 Open:
 
 - The 1.125 GHz grade's setup slack at SS is 20.6 ps, 12.8 ps less than in 1.4, the price of leaving setup repair to the global routes (796 fewer added cells); the fast grade's clk_core insertion is 334.6 ps against the 350 ps limit, as in 1.3.
-- The ECO changes the masks of M1 to M7 and V1 to V6, not M2 to M5 as planned: every via onto a spare's pin puts a shape on M1, and the router takes M6 and M7 again for the touched nets that run there in the base (the read address). Only the touched nets differ from the base (the route stage's list), and the frozen table holds M8, M9, V7 and V8.
-- BUSY = slot_busy[run_slot] | record_sent rests on the two slots being taken and freed in turn, which the bench reaches in every run but nothing proves.
+- The grades' ECO changes the masks of M1 to M7 and V1 to V6, not M2 to M5 as planned: every via onto a spare's pin puts a shape on M1, and the router takes M6 and M7 again for the touched nets that run there in the base (the read address). Only the touched nets differ from the base (the route stage's list), and the frozen table holds M8, M9, V7 and V8.
+- No ECO was tried on the derivative, so its spares and the plan's estimate of the masks that a change of release 1.4's size would take in it (M1 to M5, V1 to V4) are untried.
+- The derivative cannot share a column with the 1.6:1 part, whose chain pins lie elsewhere.
 - Power, energy and the IR drop rest on the SRAM views, which charge every clock edge and nothing for an access.
 - `make equiv-1v1` finds exactly the six SRAM clock pins different from 1.1, by design, and exits with a failure; the SRAM gate check and the idle-edge bench stand in for it.
 - Three mutants survive because they change no output in any reachable state (doc/verification.rst), although the mutant bars pass.
@@ -80,10 +83,10 @@ Open:
 | tb/ | the self-checking top-level testbench |
 | tests/ | test cases and the benches of the own scan and reset checks |
 | constraints/ | SDC for the func and shift modes; the 1.25 GHz grade's functional SDC sets its period and reads the 1.125 GHz one |
-| flow/ | the layout scripts, one per stage, their settings in flow/config.mk and flow/back_end.mk, and each grade's own settings in flow/grade_1g125.mk and flow/grade_1g25.mk |
+| flow/ | the layout scripts, one per stage, their settings in flow/config.mk and flow/back_end.mk, each grade's own settings in flow/grade_1g125.mk and flow/grade_1g25.mk, and the square derivative's in flow/grade_square.mk |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | scripts/ | the project's own measurements |
-| signoff/ | the sign-off configuration of each grade's base and ECO and what they share, the locked limits, the IR feed points and the frame of 1.1's layout for the drop-in check |
+| signoff/ | the sign-off configuration of each grade's base and ECO, of the square derivative, and what they share, the locked limits, the IR feed points and the frame of 1.1's layout for the drop-in check |
 | runs/ | the table of runs and their records |
 
 ## Building and testing
@@ -94,18 +97,20 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench, coverage and mutants through `signoff`, the patched bench of the ECO under both ECO configurations, the proof of the record counters and the bench on the 1.1 RTL with SRAM models that flip rd_out after an idle edge (`make macro-idle-check`), and then, for both grades side by side, synthesis, the layout flow through placement (the spare cells included), equivalence of the placed netlist with the RTL, `signoff --early` on the placed design and the floorplan check.
+It runs the testbench, coverage and mutants through `signoff`, the patched bench of the ECO under both ECO configurations, the proof of the record counters, the proof of the slot order on the patched RTL with its mutant, and the bench on the 1.1 RTL with SRAM models that flip rd_out after an idle edge (`make macro-idle-check`), and then, for both grades and the square derivative side by side, synthesis, the layout flow through placement (the spare cells included), equivalence of the placed netlist with the RTL (the patched RTL for the derivative), `signoff --early` on the placed design and the floorplan check.
 
-A stage target (`synth`, `place`, ... `final`, `views`) builds the base of the grade that `GRADE` names: `GRADE=1g125` (the default, build/gpm_refine) or `GRADE=1g25` (build/gpm_refine_1g25).
+A stage target (`synth`, `place`, ... `final`, `views`) builds the base of the grade that `GRADE` names: `GRADE=1g125` (the default, build/gpm_refine) or `GRADE=1g25` (build/gpm_refine_1g25), or the square derivative with `GRADE=square` (build/gpm_refine_square), which synthesizes the patched copy of the sources.
 The ECO's stages (`eco-source`, `eco-synth`, `eco-map`, `eco-route`, `eco-final`, `eco-views`) apply the patches in eco/ to a copy of the sources in build/eco/source, synthesize it, put the change onto the base's spare cells (flow/eco_busy_id.tcl), route the touched nets again and extract, in build/eco/gpm_refine and build/eco/gpm_refine_1g25.
 `make signoff` builds both grades' bases side by side to GDS and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), and for both grades side by side runs the whole sign-off (signoff/gpm_refine.toml, signoff/gpm_refine_1g25.toml), sorts the power by group against the grade's ceilings (`make power-breakdown`) and runs the own measurements (`make own-checks`: SLVT share, clock report, abutment, scan shift, four-state reset, the buffer report with its ceilings, the SRAM gate check, leakage at SS and TT, and the spare report).
-It then builds both ECOs and does the same with their configurations (signoff/gpm_refine_eco.toml, signoff/gpm_refine_1g25_eco.toml), times the two ECO layouts abutted in both orders (`make mixed-column`), and runs the idle-edge bench and the proof of the counters.
-`ECO=1` points a sign-off or own-measurement target at the grade's ECO layout, `SIGNOFF_FLAGS=--release` applies the release bars, and `GRADES=1g25` limits `signoff`, `handoff` and `ir-offsets` to one grade.
+The square derivative is built and signed off beside them (signoff/gpm_refine_square.toml) with the same own measurements.
+It then builds both ECOs and does the same with their configurations (signoff/gpm_refine_eco.toml, signoff/gpm_refine_1g25_eco.toml), times the two ECO layouts abutted in both orders (`make mixed-column`), and runs the idle-edge bench, the proof of the counters and the proof of the slot order (`make proof-slots`, with `make proof-slots-mutant`).
+`ECO=1` points a sign-off or own-measurement target at the grade's ECO layout, `SIGNOFF_FLAGS=--release` applies the release bars, and `GRADES=1g25 DERIVATIVES=` limits `signoff`, `handoff` and `ir-offsets` to one grade.
+`make release-run RELEASE_DIR=DIR` clones a commit (`RELEASE_COMMIT`, HEAD by default) into the new folder DIR and runs there, with a log and a summary, `make signoff SIGNOFF_FLAGS=--release`, `make ir-offsets`, `make handoff` and the pictures of every configuration (scripts/release_run.sh).
 
-`make handoff` collects what the top needs from each grade's ECO layout in build/handoff/gpm_refine and build/handoff/gpm_refine_1g25, each with its own manifest of checksums, as the integration notes describe.
+`make handoff` collects what the top needs from each grade's ECO layout in build/handoff/gpm_refine and build/handoff/gpm_refine_1g25, and from the derivative's layout in build/handoff/gpm_refine_square with its cell renamed gpm_refine_square, each with its own manifest of checksums, as the integration notes describe.
 `make spare-report` lists the spare cells of a layout by kind and region, used or left, and fails on one that is missing, moved or not kept from repair.
 `make buffer-report` counts the cells that the layout flow added after synthesis, by cause, and fails over the grade's ceilings (`BUFFER_LAYOUT=DIR` reads the final folder of a kept build), and `make buffer-stages` does the same on the placed, tree and global-route databases.
 `make path-classes` sorts the setup endpoints under a threshold by the units of their worst paths, at a stage that `CLASSES_STAGE` names.
 `make hold-correlation` compares FF hold on global routes with extraction by path class, and `make gate-activity` gives each clock gate's share of enabled cycles on the workload.
-`make ir-offsets` repeats the sign-off's IR check of both grades' bases and ECOs at the seven other offsets at which a top grid of M8 straps every 20 um meets the instances of a column.
+`make ir-offsets` repeats the sign-off's IR check of both grades' bases and ECOs and of the derivative at the seven other offsets at which a top grid of M8 straps every 20 um meets the instances of a column.
 `make pin-table` writes the pin table in doc/ from the abstract, and `make unit-picture` and `make readme-picture` draw a grade's layout coloured by unit into build/pictures.
