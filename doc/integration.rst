@@ -237,7 +237,7 @@ The 1.6:1 part is 228.096 um wide and does not fit a 181 um column, and in a wid
 Its die height of 179.280 um also differs from 142.560 um, so the top's strap grid meets the two parts at different offsets.
 
 The top's M8 straps every 20 um meet the instances of a column of eight derivatives 0.72 um further south each time, at 0, 19.28, 18.56, 17.84, 17.12, 16.40, 15.68 and 14.96 um north of the assumed grid.
-With the assumed grid (279 VDD and 248 VSS feed points) the drop is 1.34% on VDD and 1.66% on VSS (run r38), and ``make ir-offsets`` computes the drop at the other seven.
+With the assumed grid (279 VDD and 248 VSS feed points) the drop is 1.34% on VDD and 1.66% on VSS (run r38), and ``make ir-offsets`` computes the drop at the other seven on the same layout: every offset stays within 2%, the worst 1.78% on VSS with the straps 15.68 um north of the assumed grid, and 1.35% on VDD at 17.12 um.
 VSS has fewer feed points than in the 1.6:1 part (248 against 273) and unfed ends of 17.85 um at the south edge and 17.13 um at the north edge, which makes it the worse rail.
 
 The derivative's package in build/handoff/gpm_refine_square holds the same parts as a grade's.

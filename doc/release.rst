@@ -1568,10 +1568,10 @@ Its first layout run, r38 (runs/r38_square.rst), met every limit, goal and own m
      - 37,394
      - 5 to 20% less
      - 32,066 (14% less)
-   * - IR drop, VDD / VSS at the assumed grid
-     - 1.41% (worse rail)
+   * - IR drop, VDD / VSS at the assumed grid; worst of the seven other offsets
+     - 1.41% (worse rail); 1.47%
      - 1.6 to 1.8% at the worst offset
-     - 1.34% / 1.66%
+     - 1.34% / 1.66%; 1.78% (VSS, 15.68 um)
    * - reach of u_regs' registers to a cluster, farthest (um)
      - 101.5
      - within 30

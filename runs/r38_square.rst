@@ -103,4 +103,17 @@ The source and weight read nets came out shorter than the review feared (DR-64),
 The wire figures sum the routed length of every net driven by a register in the read-register strips of the macros (a short script on the final databases, not committed), so they count the nets that repair left on each strip, which differ between the layouts.
 The global-route congestion stayed at the main part's level, with the tightest gcell at 121% in the west pin channel and 1.6% of the die above 100%, and detailed routing left no violation.
 
-Not checked in this run: ``make ir-offsets`` (the other seven offsets) and ``make handoff`` ran afterwards on this layout (see the release notes), and no ECO was tried on the derivative, so the masks that a change of release 1.4's size would take in it rest on the plan's estimate.
+After the sign-off, ``make GRADE=square ir-offsets-grade`` ran the IR check at the seven other offsets of a column of eight on this layout, and all passed:
+
+::
+
+    straps 19.28 um north:  drop/VDD 1.2991 %, drop/VSS 1.651 %
+    straps 18.56 um north:  drop/VDD 1.2866 %, drop/VSS 1.5796 %
+    straps 17.84 um north:  drop/VDD 1.2821 %, drop/VSS 1.5993 %
+    straps 17.12 um north:  drop/VDD 1.3523 %, drop/VSS 1.6734 %
+    straps 16.40 um north:  drop/VDD 1.3473 %, drop/VSS 1.7474 %
+    straps 15.68 um north:  drop/VDD 1.3436 %, drop/VSS 1.7833 %  (at load_slew26879, 143.262 82.62 um)
+    straps 14.96 um north:  drop/VDD 1.3319 %, drop/VSS 1.7184 %
+
+``make GRADE=square handoff-grade`` built the derivative's package (12 files and the manifest, cell gpm_refine_square), and ``make GRADE=square synth equiv early check-floorplan``, the derivative's part of ``make ci``, passed in 3 minutes.
+No ECO was tried on the derivative, so the masks that a change of release 1.4's size would take in it rest on the plan's estimate.

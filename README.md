@@ -39,7 +39,7 @@ Release 1.4.1 is release 1.4 with two changes of the layout flow's tree stage th
 | clk_core skew at SS, SRAM clock pins included | 80 ps | 48.0 ps | 44.3 ps | 30.5 ps | 66.0 ps | 49.5 ps |
 | south chain registers against north | 0 to -25 ps | -11.6 to -13.9 ps | -10.9 to -12.9 ps | -10.1 to -12.4 ps | -12.0 to -14.1 ps | -11.8 to -13.8 ps |
 | clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.3 ps | 51.1 ps | 47.4 ps | 46.6 ps | 46.2 ps |
-| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; 1.47% (r37) | 1.76%; 1.70% (r37) | 1.66%; see `make ir-offsets` | 1.36% | 1.77% |
+| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; 1.47% (r37) | 1.76%; 1.70% (r37) | 1.66%; 1.78% (r38) | 1.36% | 1.77% |
 | abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.4 / 0.5 ps | 1.1 / 0.7 / 0.6 ps | 0.7 / 0.4 / 0.5 ps | 1.0 / 0.4 / 0.6 ps | 1.1 / 0.5 / 0.6 ps |
 | chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 30.0 ps | 31.5 ps | 27.4 ps | 31.6 ps | 31.1 ps |
 | worst hold of two abutted instances flat at FF, against one alone |  | 9.8 ps, the same | 5.7 ps, the same | 8.9 ps, the same | 8.0 ps, the same | 6.6 ps, the same |
