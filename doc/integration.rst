@@ -240,7 +240,7 @@ The top's M8 straps every 20 um meet the instances of a column of eight derivati
 With the assumed grid (279 VDD and 248 VSS feed points) the drop is 1.34% on VDD and 1.66% on VSS (run r38), and ``make ir-offsets`` computes the drop at the other seven on the same layout: every offset stays within 2%, the worst 1.78% on VSS with the straps 15.68 um north of the assumed grid, and 1.35% on VDD at 17.12 um.
 VSS has fewer feed points than in the 1.6:1 part (248 against 273) and unfed ends of 17.85 um at the south edge and 17.13 um at the north edge, which makes it the worse rail.
 
-The derivative's package in build/handoff/gpm_refine_square holds the same parts as a grade's.
+The derivative's package in build/handoff/gpm_refine_square holds the same parts as a grade's (release run r39).
 Its cell is gpm_refine_square in every view (the GDS top structure, the LEF macro, the Liberty cell and library, the netlist's top module, the SPEF design and the SDC's current_design), and its files take that name, so a top can hold it beside either grade.
 Inside the flow the top stays gpm_refine, so the sign-off reports, the build folder and the abutment report in the package name gpm_refine.
 The first line of the manifest gives the cell name and the name it was renamed from.
@@ -248,7 +248,7 @@ The first line of the manifest gives the cell name and the name it was renamed f
 Hand-off package
 ----------------
 
-``make handoff`` builds the packages of release 1.4.1, one from each grade's ECO layout, from a clean checkout into build/handoff/gpm_refine and build/handoff/gpm_refine_1g25, running the bases, the ECOs, the views and the abutment check first. Earlier releases' packages are built from their tags.
+``make handoff`` builds the packages of release 1.5, one from each grade's ECO layout of release 1.4.1 and one from the square derivative's layout, from a clean checkout into build/handoff/gpm_refine, build/handoff/gpm_refine_1g25 and build/handoff/gpm_refine_square, running the bases, the ECOs, the views and the abutment check first (release run r39). Earlier releases' packages are built from their tags.
 It stops if the abutment check fails.
 The SDC of each mode is written afresh with write_sdc from the final database, its SPEF and the mode's constraints, because the constraints in the repository source a Tcl file of the sign-off install, which the top lacks.
 Its port budgets count from the register whose clock arrival is nearest the mean at all three corners (a -reference_pin inside the block), where sign-off chooses one for each corner.

@@ -1532,6 +1532,10 @@ The derivative
 ~~~~~~~~~~~~~~
 
 Its first layout run, r38 (runs/r38_square.rst), met every limit, goal and own measurement, so no second layout run was made.
+Release 1.5 is commit abed5aa (tag v1.5).
+The release run r39 (runs/r39_release.rst, ``make release-run``) cloned it into a new folder with no build folder and ran ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars and the record on all five configurations, every own measurement passing on the five layouts, the mixed column, the idle-edge bench and both proofs, and ``make signoff`` exited 0. ``make ir-offsets`` passed at all 35 offsets (the derivative's worst 1.78%) and ``make handoff`` built the three packages.
+Every final DEF of r39 equals run r36's for the grades and run r38's for the derivative, so the figures below are those runs'.
+The lock check was not applicable in the release clone, which lies outside the tree of the locked files, and passed on all five configurations in the working checkout.
 
 .. list-table:: The derivative against the 1.125 GHz grade's ECO of release 1.4.1 (runs r37 and r38)
    :header-rows: 1
@@ -1571,7 +1575,7 @@ Its first layout run, r38 (runs/r38_square.rst), met every limit, goal and own m
    * - IR drop, VDD / VSS at the assumed grid; worst of the seven other offsets
      - 1.41% (worse rail); 1.47%
      - 1.6 to 1.8% at the worst offset
-     - 1.34% / 1.66%; 1.78% (VSS, 15.68 um)
+     - 1.34% / 1.66%; 1.78% (VSS, 15.68 um, runs r38 and r39)
    * - reach of u_regs' registers to a cluster, farthest (um)
      - 101.5
      - within 30

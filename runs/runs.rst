@@ -471,3 +471,14 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,153.4
      - 55,120
      - :doc:`r38_square`
+   * - r39
+     - abed5aa
+     - release run of 1.5 from a clean clone with no build folder (make release-run): make signoff SIGNOFF_FLAGS=--release (SIGNOFF PASS with the release bars on both grades' bases and ECOs and the derivative, every own measurement, mixed column, idle bench, both proofs; exit 0), make ir-offsets (35 offsets, worst 1.47%, 1.70% and 1.78%), make handoff (three packages)
+     - +20.6 (1.125 GHz) / +14.2 (1.25 GHz) / +23.3 (derivative)
+     - 0
+     - +7.9 / +5.6 / +8.8 (FF)
+     - 0
+     - 0 and 0
+     - 8,168.4 / 8,202.5 / 8,153.4
+     - 54,430 / 55,780 / 55,120
+     - :doc:`r39_release`

@@ -5,15 +5,15 @@ For each luma CU of 8x8 to 16x16 samples it takes a descriptor, the source block
 The accelerator places eight of these in each column, abutted north to south. Both grades take the same slot, with the same ports, pins, outline, power grid and function.
 Release 1.5 adds gpm_refine_square, a derivative with release 1.4's ECO function at 1.125 GHz in a 1:1 outline of 179.712 x 179.280 um for columns 181 um wide, which forms columns of its own (doc/integration.rst, Square derivative).
 
-![routed layout of the 1.125 GHz grade's ECO of release 1.4.1, cells coloured by unit, spare cells marked](runs/routed_r37_1g125_small.png)
+![routed layout of the 1.125 GHz grade's ECO of release 1.4.1, cells coloured by unit, spare cells marked](runs/routed_r39_1g125_small.png)
 
-The picture is the routed layout of the 1.125 GHz grade's ECO of release 1.4.1 from the release run r37 (the same DEF as run r36's), drawn by flow/unit_picture.py (`make readme-picture`): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, the logic in the centre coloured by unit, the chain strips at the middle of the south and north edges, and the spare cells as squares, red where the ECO used them and light blue where they are left.
-runs/units_r37_1g125.png and runs/units_r37_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`), and runs/units_r38_square.png is the derivative's layout.
+The picture is the routed layout of the 1.125 GHz grade's ECO of release 1.4.1 from the release run r39 of release 1.5 (the same DEF as runs r36 and r37), drawn by flow/unit_picture.py (`make readme-picture`): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, the logic in the centre coloured by unit, the chain strips at the middle of the south and north edges, and the spare cells as squares, red where the ECO used them and light blue where they are left.
+runs/units_r39_1g125.png and runs/units_r39_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`), and runs/units_r39_square.png is the derivative's layout (run r39).
 
 Release 1.4 has 357 spare cells in 17 clusters in the base layout of both grades (361 in the fast grade, with four read-data hooks), and a metal-only ECO on that base that adds STATUS bit 1 (BUSY) and changes ID to 0x47504D03 (doc/interface.rst). The ECO adds, removes, moves and resizes no cell, and routes only the nets that it touches.
 Release 1.4.1 is release 1.4 with two changes of the layout flow's tree stage that bring the two own measurements that 1.4 missed under their ceilings (doc/release.rst, Release 1.4.1).
 
-| Target | Limit or goal | 1.4.1 ECO at 1.125 GHz (r36, r37) | 1.4.1 ECO at 1.25 GHz (r36, r37) | 1.5 square derivative at 1.125 GHz (r38) | 1.3 at 1.125 GHz (r27, r28) | 1.3 at 1.25 GHz (r27, r28) |
+| Target | Limit or goal | 1.4.1 ECO at 1.125 GHz (r36, r37, r39) | 1.4.1 ECO at 1.25 GHz (r36, r37, r39) | 1.5 square derivative at 1.125 GHz (r38, r39) | 1.3 at 1.125 GHz (r27, r28) | 1.3 at 1.25 GHz (r27, r28) |
 |---|---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS, and PASS with --release | PASS, and PASS with --release |
 | clk_core period |  | 888.9 ps | 800 ps | 888.9 ps | 888.9 ps | 800 ps |
@@ -39,7 +39,7 @@ Release 1.4.1 is release 1.4 with two changes of the layout flow's tree stage th
 | clk_core skew at SS, SRAM clock pins included | 80 ps | 48.0 ps | 44.3 ps | 30.5 ps | 66.0 ps | 49.5 ps |
 | south chain registers against north | 0 to -25 ps | -11.6 to -13.9 ps | -10.9 to -12.9 ps | -10.1 to -12.4 ps | -12.0 to -14.1 ps | -11.8 to -13.8 ps |
 | clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.3 ps | 51.1 ps | 47.4 ps | 46.6 ps | 46.2 ps |
-| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; 1.47% (r37) | 1.76%; 1.70% (r37) | 1.66%; 1.78% (r38) | 1.36% | 1.77% |
+| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; 1.47% (r37) | 1.76%; 1.70% (r37) | 1.66%; 1.78% (r38, r39) | 1.36% | 1.77% |
 | abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.4 / 0.5 ps | 1.1 / 0.7 / 0.6 ps | 0.7 / 0.4 / 0.5 ps | 1.0 / 0.4 / 0.6 ps | 1.1 / 0.5 / 0.6 ps |
 | chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 30.0 ps | 31.5 ps | 27.4 ps | 31.6 ps | 31.1 ps |
 | worst hold of two abutted instances flat at FF, against one alone |  | 9.8 ps, the same | 5.7 ps, the same | 8.9 ps, the same | 8.0 ps, the same | 6.6 ps, the same |
@@ -49,17 +49,20 @@ The bases' figures, the ECO's paths and the spares by kind and region are in doc
 
 ## Status
 
-Release 1.5 adds the square derivative gpm_refine_square beside the two grades of release 1.4.1, whose RTL, settings and layouts it leaves as they are (doc/release.rst, Release 1.5).
-The derivative's plan and its review (DR-58 to DR-64) landed before its first layout run, r38, which met every limit, goal and own measurement: SIGNOFF PASS with 28 checks and --record, every own measurement passing (runs/r38_square.rst).
-``make proof-slots`` now proves that the two descriptor slots are taken and freed in turn, so BUSY no longer rests on the bench alone, and ``make release-run`` runs the release from the repository.
-The release run of release 1.5 runs `make release-run` on the release commit; its record goes to runs/ with the commit that follows it.
+Release 1.5 is commit abed5aa (tag v1.5). It adds the square derivative gpm_refine_square beside the two grades of release 1.4.1, whose RTL, settings and layouts it leaves as they are (doc/release.rst, Release 1.5).
+The derivative's plan and its review (DR-58 to DR-64) landed before its first layout run, r38, which met every limit, goal and own measurement with SIGNOFF PASS and recorded its figures (runs/r38_square.rst).
+The release run r39 (`make release-run`, runs/r39_release.rst) cloned abed5aa into a new folder with no build folder and ran `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS with the release bars and the record on all five configurations (both grades' bases and ECOs and the derivative), every own measurement passing on the five layouts, the mixed column, the idle-edge bench, the proof of the counters and the proof of the slot order with its mutant, and `make signoff` exited 0. It then ran `make ir-offsets` (35 offsets within 2%, the worst 1.47%, 1.70% and 1.78% in the derivative), `make handoff` (three packages, the derivative's cell named gpm_refine_square) and the pictures.
+The lock check was not applicable in that clone, which lies outside the tree of the locked files; `signoff run --only lock` passed on all five configurations in the working checkout. Every final DEF of r39 equals its working build's (r36 for the grades, r38 for the derivative), so the table's figures are those runs'.
+`make proof-slots` now proves that the two descriptor slots are taken and freed in turn, so BUSY no longer rests on the bench alone. tb/pending is empty.
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of abed5aa with an empty HOME in 1,222 s while the release run used the machine, and on a clean clone of 19c808c (the same build inputs) in 656 s on an idle machine, within the 20-minute aim.
+The commits after abed5aa add the release run's records, pictures and pin tables and the tools note; none changes a layout or a sign-off figure.
 
-Release 1.4.1 is commit 14af614 (tag v1.4.1). It is release 1.4 with two changes of the tree stage: the tree builder spends no skew on purpose (the option of run r29, back), and setup repair after the tree is left to the global-route stage (run r35).
+Release 1.4.1 is commit 14af614 (tag v1.4.1), rebuilt from its tag. It is release 1.4 with two changes of the tree stage: the tree builder spends no skew on purpose (the option of run r29, back), and setup repair after the tree is left to the global-route stage (run r35).
 The release run r37 cloned 14af614 into a new folder with no build folder and signed off all four configurations with --release, with every own measurement passing, 28 IR offsets within 2% and both hand-off packages (runs/r37_release.rst).
 
 Release 1.4 is commit 1d45688 (tag v1.4), signed off by the release run r34 (runs/r34_release.rst) with the two own-measurement misses above listed.
 
-Earlier releases are rebuilt from their tags in a clean clone with an empty build folder: `git checkout v1.4` (1d45688), `v1.3` (1916cae), `v1.2` (eab8988), `v1.1` (79f19b7) or `v1.0` (210bb71), then `make signoff` and `make handoff`.
+Earlier releases are rebuilt from their tags in a clean clone with an empty build folder: `git checkout v1.4.1` (14af614), `v1.4` (1d45688), `v1.3` (1916cae), `v1.2` (eab8988), `v1.1` (79f19b7) or `v1.0` (210bb71), then `make signoff` and `make handoff`.
 
 Open:
 
