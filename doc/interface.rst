@@ -379,3 +379,26 @@ Where requests meet
      - BUSY stays low
    * - write of 1 to bit 1 of STATUS
      - BUSY is unchanged, and FRAME_ERR is cleared only if bit 0 is also 1
+
+Wide derivative
+---------------
+
+gpm_refine_wide has the ports, registers, records and cycle counts of the 1.4 ECO, so everything above holds for it unchanged.
+Inside, each side's prediction tiles are in one 256x256 macro without a write mask, whose wrapper holds the first half of a tile and writes the whole word with the second.
+Nothing of this can be seen at the ports, and the cases below are given for verification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - half 0 and half 1 of a tile with idle cycles between them
+     - the macro is written once, with the whole tile, at half 1
+   * - read of a word whose half 0 is held
+     - never issued, because tile reads and prediction writes never overlap; the macro would return its old word in both halves
+   * - any access of a macro between a half-0 write and its half-1 write
+     - never issued (the testbench fails on one), and both halves always carry the same address
+   * - core reset between the two halves of a tile
+     - the held half is never written; the macro keeps its old word, and the next CU writes every tile in full before reading it, so its record equals the model's
+   * - framing error with a half held
+     - the same as a reset between the halves: the next CU overwrites the held half

@@ -539,7 +539,7 @@ Power and clock
 ---------------
 
 - The supply grid has M1 rails, M5 and M6 straps over the whole core and the macros, and narrow M7 straps that are the block's supply pins. M8 and M9 belong to the top, and the block has no metal above M7. Every third M7 track, counted from the block's west edge, carries no block metal.
-- Static IR drop must stay within 2% per rail, with 1.4 mW per 256x128 SRAM and 1.1 mW per 64x256. Feed points are where the top's M8 straps cross the block's M7 pins, at the pitch that :doc:`integration` states.
+- Static IR drop must stay within 2% per rail, with 1.4 mW per 256x128 SRAM, 2.8 mW per 256x256 (the wide derivative's, in place of two 256x128) and 1.1 mW per 64x256. Feed points are where the top's M8 straps cross the block's M7 pins, at the pitch that :doc:`integration` states.
 - clk_core enters in the west corridor. A root buffer drives a trunk with repeaters (double spacing on M5 and M6) to the centre of the sinks, then a balanced tree reaches the registers, with the clock gates fed from the trunk's end. The six SRAM clock gates hang on the register tree one level above the leaf of the nearest ungated register, not on a separate macro tree, with a driver beside each macro's clock pin. The two chain strips get branches of their own from the trunk's end. Insertion is at most 350 ps and skew at most 80 ps at SS.
 - The south chain registers are clocked no later than the north ones and at most 25 ps earlier, because a later south register eats the hold margin of the abutted path. clk_cfg is balanced to clk_core's insertion.
 
@@ -722,3 +722,185 @@ Estimate
      - 1.47%
      - 1.6 to 1.8% (limit 2%)
      - fewer VSS feed points and longer unfed ends
+
+Wide derivative
+---------------
+
+gpm_refine_wide holds each side's prediction tiles in one 256x256 macro (fakeram7_256x256, 33.25 x 84 um) instead of a pair of 256x128 macros, so it has four SRAM macros.
+It takes the slot of the 1.6:1 part: the same outline (228.096 x 142.560 um), the same pins at the same places, the same supply pins and grid, and the clocks, modes and port budgets of the 1.125 GHz grade.
+Its function is release 1.4's ECO function (STATUS.BUSY, ID 0x47504D03), and only the prediction memories differ.
+The sources are the patched copy that the ECO uses, with the derivative's change on top (flow/wide_source.mk): a new prediction wrapper in wide/overlay/rtl/gpm_sram_256x256.v and a patch of the top's macro instances and the design file in wide/. rtl/, eco/ and the released layouts stay as they are.
+The hand-off package names the cell gpm_refine_wide in every view, as for the square derivative, and the drop-in check holds its ports, pins, pin order and outline to 1.1's frame.
+
+.. list-table:: Settings of the derivative against the 1.125 GHz grade
+   :header-rows: 1
+
+   * - Setting
+     - 1.125 GHz grade
+     - Derivative
+     - Reason
+   * - MACROS
+     - fakeram_256x128, fakeram7_64x256
+     - fakeram7_256x256, fakeram7_64x256
+     - the macros of the netlist, for the views that the flow, the grid and the checks read
+   * - MACRO_PLAN
+     - pairs
+     - single
+     - one prediction macro a side, placed and checked as below
+   * - constraints
+     - gpm_refine_func.sdc
+     - gpm_refine_wide_func.sdc, which reads the 1.125 GHz file unchanged
+     - a file of its own configuration's name
+
+Everything else (outline, halos, strips, pin layers and places, grid, feed points, IR offsets, tree, repair margins, spare clusters and the buffer report's ceilings) is the 1.125 GHz grade's. MACRO_PIN_CHANNEL has no use, because no pair is left.
+
+Prediction wrapper
+~~~~~~~~~~~~~~~~~~
+
+The 256x256 macro has no write mask, and the intake writes each tile as two 128-bit beats at one address, half 0 (rows 0 and 1) and then half 1 (rows 2 and 3), with any number of idle cycles between them.
+The sequencer's ports stay as they are: a low and a high enable and write for each side, and one address.
+The wrapper keeps half 0 in a 128-bit hold register and writes the whole word with half 1.
+
+.. list-table:: Wrapper operations
+   :header-rows: 1
+
+   * - Sequencer request
+     - Hold register
+     - Macro
+   * - low enable and low write (half 0)
+     - loads the write data
+     - idle, clock gated
+   * - high enable and high write (half 1)
+     - holds
+     - writes {write data, hold register} at the address
+   * - both enables, no write (tile read)
+     - holds
+     - reads the word at the address
+   * - none
+     - holds
+     - idle, clock gated
+
+The macro's chip enable is the high enable, or the low enable without the low write, and its clock gate takes the same enable.
+The read register (256 flops) loads rd_out on every clk_core edge as in the 256x128 wrapper, so a read has the same latency.
+
+We worked the hazard through cycle by cycle with the intake and the sequencer as they are.
+
+- Cycle n: the intake accepts half 0 of tile j of offset k, and pred_write_request is high with select {side, 0}. At n + 1 the sequencer's low write and the address are registered, and at n + 2 the hold register holds the beat. The macro does nothing.
+- Cycles n + 1 to m - 1: the job stream may be idle, and nothing touches the side's macro, because tile reads never overlap prediction writes. The intake writes predictions only while it holds the prediction claim, which it takes at the first prediction beat of a CU and which the sequencer releases at the last tile read of refinement, and a CU is evaluated only once its intake is complete.
+- Cycle m: half 1 is accepted. At m + 1 the high write is registered with the same address ({k, j}), and at m + 2 the macro holds the whole tile.
+- A read of a word whose half 0 is held would return the macro's old word in both halves, because the hold register is not forwarded. The sequencer never issues one (above), and the bench asserts that no read and no other write of a macro comes between a half-0 write and its half-1 write, and that both halves carry the same address.
+- A core reset between the halves clears the intake's phase and the sequencer's enable and write registers, so a half-1 write registered at the reset edge is dropped. The hold register keeps its beat and the macro keeps its old word. The next CU writes half 0 of every tile before half 1, so the stale beat never reaches the macro, and no CU reads a tile that it has not written in full. The bench runs a core reset between two halves in mid-traffic and matches the next CU against the model.
+- A CU that ends in a framing error drops the claim with a half held. The next CU overwrites it in the same way.
+- In shift mode the hold registers are scan flops in the chains like the other data registers, and the macro clock gates are open. What shift leaves in a hold register or a macro is never read, because every functional CU starts from reset and writes each tile in full before it is read.
+
+At the ports the derivative cannot be told from the 1.4 ECO: the same beats give the same records, in the same cycles (FIGURE cu_cycles of the workload).
+
+Macros
+~~~~~~
+
+The data flow is the grades': side A's tiles from the west, side B's from the east, the source tile from the north-west corner and the weights from the north-east corner, all meeting in the lanes and the evaluator front end in the centre.
+The 256x256 macro is 33.25 um wide, as wide as the 64x256 corner macros, so each side becomes one straight stack of two macros flush with the core's edge.
+
+.. list-table:: Macro places (um, from the die's south-west corner, before the M4 pin snap)
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - 1.125 GHz grade
+     - Derivative
+   * - side A prediction
+     - MY, R0
+     - u_pred_a0 and u_pred_a1 at x 2.16 and 38.88, y 2.16 to 86.16
+     - u_pred_a (MY), x 2.16 to 35.41, y 2.16 to 86.16
+   * - side B prediction
+     - MY, R0
+     - u_pred_b1 and u_pred_b0 at x 172.50 and 209.22
+     - u_pred_b (R0), x 192.69 to 225.94
+   * - u_source
+     - MY
+     - x 2.16, y 93.60 to 140.40
+     - the same
+   * - u_weight
+     - R0
+     - x 192.69, y 93.60 to 140.40
+     - the same
+
+- The signal pins of every fakeram lie on one 84 um (or 46.8 um) edge on M4, and each macro's pin edge faces the centre: u_pred_a's and u_source's at x 35.41, u_pred_b's and u_weight's at x 192.69. The 256x256 macro has 523 signal pins, one every 0.144 um (three M4 tracks) from y 0.05 to 83.74 of the macro, against 267 at 0.288 um on a 256x128 macro. rd_out takes the lower 37 um, wd_in the next 37 um, and the address, enables and clock the top 8 um.
+- M4 runs east-west, so every pin leaves on its own track straight into its read strip, and the two tracks between pins stay free. The strip lies beyond the 2.16 um halo, and no pin has to turn on M4 inside it. In the grades two facing pin edges fed one 20 um channel with 534 pins; here one edge with 523 pins opens into the centre, so the densest region has the same number of pins and room to escape on one side.
+- The read strip of a prediction macro holds its 256 read registers and the 128 hold registers, which feed only that macro's wd_in pins, directly or through one inverter. The floorplan finds both kinds by the macro's nets. With READ_STRIP_FILL at 0.5 the flops ask for 3.3 um, so the strip takes READ_STRIP_MIN, 5.4 um, and is about 31% filled by flops. It leaves room for the hold buffers on the macro's inputs.
+- The halos stay at 2.16 um. The corridor between each prediction macro and the corner macro above it is 7.44 um (3.1 um inside the halos), as in the grades, and holds the clock entry and the intake's head in the west and the register file's foot in the east.
+- The centre between the macros' halos is 152.96 um wide (112.6 um in the grades), 142.2 um once the read strips are taken out. The 20 um channels and the crossing of a second macro are gone, so the logic gets the space of the channels.
+- The chain strips, the chain pins and the tap grid are the grades'.
+
+Buses
+~~~~~
+
+A tile bus (256 bits a side) now leaves its strip straight into the centre, where it crossed u_pred_a1 or u_pred_b1 on M6 in the grades. The strip's east edge (x 42.97 um) is 15 um west of the grades' pair edge (57.76 um), so the lanes lie about 20 um nearer on average, less the spread of a wider centre.
+The west and east M6 pins over the prediction macros cross 33.25 um of macro instead of 16.72 um and then turn north to the intake or u_regs, as in the grades.
+The intake's 128-bit pred_word feeds four groups of pins as before (the hold register and the high half of wd_in on each side) instead of the wd_in pins of four macros.
+``make read-bus-wire`` measures the routed wire of the nets that each group of read strips drives. On run r36's layout (the 1.125 GHz grade, whose final DEF equals r37's and r39's) it reads 19,217 um on 389 nets for side A, 18,177 um on 385 nets for side B, 7,996 um on 162 for the source and 13,726 um on 300 for the weights, the figures of the record of run r38. We expect the tile buses to fall by 20 to 35% and the source and weight buses to stay within 10%.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid, the supply pins, the feed points (signoff/gpm_refine.power.toml) and the eight strap offsets of a column are the grades'. The macro grid joins each macro's M4 bars to the M5 straps as before, with the 256x256 macro in its list.
+The IR check places 2.8 mW on each 256x256 macro, the same per side as two 256x128 macros at 1.4 mW and at the same density (1.0 mW per 1,000 um2 of macro). The instance power of the macros falls (below), so each side's macros draw about 5.0 mW in the check against 7.2 mW in the grades, over the same strip of core.
+The grades read 1.40% at the assumed grid and 1.47% at the worst offset (runs r36 and r37, VSS), so we expect 1.3 to 1.5% at the worst offset.
+
+Clock
+~~~~~
+
+The tree is the grades'. Four SRAM clock gates hang on the register tree instead of six, each with its driver beside the macro's clock pin at the top of the pin edge (about y 86 um for the prediction macros, y 140 um for the corner macros).
+The farthest macro clock pin is still u_weight's, about 243 um of Manhattan distance from the clock pin, and the farthest prediction clock pin (u_pred_b's) is about 230 um away, against u_pred_b0's 250 um in the grades.
+With 256 more flops in the strips and two fewer macro leaves we expect insertion near the grades' 310.5 ps (run r37) and skew near 48 ps at SS, within 350 ps and 80 ps.
+
+Scan
+~~~~
+
+The hold registers are 256 more flops for the chains (9,697 in all against 9,441), about 32 more a chain. They are stitched by place with the other flops of the strips, and the chains keep their ends, so the scan shift check flushes every chain as before.
+
+Spares
+~~~~~~
+
+The spare plan of release 1.4 carries over unchanged: the same 17 clusters, cell mix and reach rule. The SRAM clusters of each side now sit among the registers of one wrapper (u_pred_a*/* and u_pred_b*/* match both plans), and the other regions do not move.
+
+Estimate
+~~~~~~~~
+
+The macros' Liberty views give the same energy on every clock edge of either macro (1.345 pJ), so one 256x256 access costs what one 256x128 access costs and each side's macro power halves. This is a property of the kit's views, and the assumed 2.8 mW for the IR check keeps the real macro's share.
+
+.. list-table:: Derivative against the 1.125 GHz grade (runs r36 and r39, same DEF)
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz grade
+     - Derivative, estimate
+     - Basis
+   * - cell area (um2)
+     - 8,168.4
+     - 8,250 to 8,300 (goal 8,300)
+     - 256 hold flops as scan flops (93 um2) and two clock gates, and some more hold cells at the macro inputs
+   * - placed cells
+     - 54,430
+     - 54,800 to 55,300 (goal 56,000)
+     - 256 flops, 622 more from the patched synthesis, hold cells
+   * - cells added by the layout
+     - 6,358
+     - 6,200 to 6,900 (ceiling 7,000)
+     - shorter tile buses, more hold cells on the held halves' short wires
+   * - clk_core insertion and skew at SS (ps)
+     - 310.5, 48.0
+     - 300 to 320, about 48 (350, 80)
+     - the same trunk, two macro leaves fewer
+   * - tile-bus wire (um)
+     - 19,217 + 18,177
+     - 20 to 35% less
+     - no macro crossing, strips 15 um nearer the centre
+   * - power at TT (mW)
+     - 43.41
+     - 39 to 40.5 (goal 48.5)
+     - about 4.1 mW less in the prediction macros, 0.26 mW less macro leakage, up to 0.3 mW for the hold flops
+   * - IR drop, worst offset
+     - 1.47%
+     - 1.3 to 1.5% (limit 2%)
+     - the same assumed macro power per side, less instance power
