@@ -1017,6 +1017,111 @@ Figures of earlier releases
      - 20.2, the same
      - 19.9, the same
 
+Release 1.3 figures
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 was signed off by runs r27 and r28. Its figures were kept in the README until release 1.6 and are given here.
+
+.. list-table:: Release 1.3 against its limits and goals (runs r27 and r28)
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - 1.3 at 1.125 GHz (r27, r28)
+     - 1.3 at 1.25 GHz (r27, r28)
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS, and PASS with --release
+     - PASS, and PASS with --release
+   * - clk_core period
+     -
+     - 888.9 ps
+     - 800 ps
+   * - cells added by the layout flow, spares aside (make buffer-report)
+     - 7,000 at 1.125 GHz, 9,000 at 1.25 GHz
+     - 6,816
+     - 6,933
+   * - placed cells
+     - 56,000 at 1.125 GHz, 60,000 at 1.25 GHz
+     - 54,753
+     - 55,450
+   * - hold cells, of which on scan shift paths
+     - 2,500, 500
+     - 1,799, 94
+     - 1,843, 92
+   * - cell area
+     - 8,300 um2 at 1.125 GHz, 8,600 um2 at 1.25 GHz
+     - 8,151.6 um2
+     - 8,155.9 um2
+   * - power at TT on the workload (estimate, SRAM views typical-only)
+     - 48.5 mW at 1.125 GHz, 51.5 mW at 1.25 GHz
+     - 43.61 mW
+     - 48.46 mW
+   * - energy per 16x16 CU at TT
+     - 95 nJ at 1.25 GHz
+     - 88.8 nJ
+     - 88.8 nJ
+   * - cycles between 16x16 records
+     - 2,400
+     - 2,291
+     - 2,291
+   * - setup slack, func, SS / TT / FF
+     - 0
+     - +23.9 / +217.6 / +286.1 ps
+     - +18.3 / +152.0 / +214.1 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - 0
+     - +25.8 / +13.4 / +7.8 ps
+     - +21.0 / +11.4 / +6.5 ps
+   * - die, 1.6:1 outline frozen at RTL freeze
+     - 32,518 um2
+     - the same as 1.1
+     - the same
+   * - SLVT share of cells
+     - 25%
+     - 0%
+     - 19.76%
+   * - leakage at TT and SS, standard cells
+     -
+     - 0.024 and 0.237 mW
+     - 0.113 and 0.767 mW
+   * - clk_core insertion at SS, without derates
+     - 350 ps
+     - 320.0 ps
+     - 335.2 ps
+   * - clk_core skew at SS, SRAM clock pins included
+     - 80 ps
+     - 66.0 ps
+     - 49.5 ps
+   * - south chain registers against north
+     - 0 to -25 ps
+     - -12.0 to -14.1 ps
+     - -11.8 to -13.8 ps
+   * - clock-tree slew at SS (SDC clock-path limit)
+     - 60 ps
+     - 46.6 ps
+     - 46.2 ps
+   * - static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets
+     - 2%
+     - 1.36%
+     - 1.77%
+   * - abutment, views against flat timing, SS / TT / FF
+     - 10 ps
+     - 1.0 / 0.4 / 0.6 ps
+     - 1.1 / 0.5 / 0.6 ps
+   * - chain-net slew of two abutted instances at SS
+     - 319 ps (receiving pins)
+     - 31.6 ps
+     - 31.1 ps
+   * - worst hold of two abutted instances flat at FF, against one alone
+     -
+     - 8.0 ps, the same
+     - 6.6 ps, the same
+   * - router and DRC violations
+     - 0
+     - 0 and 0
+     - 0 and 0
+
 Release 1.4
 -----------
 

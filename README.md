@@ -13,37 +13,37 @@ runs/units_r39_1g125.png and runs/units_r39_1g25.png are the two grades' ECO lay
 Release 1.4 has 357 spare cells in 17 clusters in the base layout of both grades (361 in the fast grade, with four read-data hooks), and a metal-only ECO on that base that adds STATUS bit 1 (BUSY) and changes ID to 0x47504D03 (doc/interface.rst). The ECO adds, removes, moves and resizes no cell, and routes only the nets that it touches.
 Release 1.4.1 is release 1.4 with two changes of the layout flow's tree stage that bring the two own measurements that 1.4 missed under their ceilings (doc/release.rst, Release 1.4.1).
 
-| Target | Limit or goal | 1.4.1 ECO at 1.125 GHz (r36, r37, r39) | 1.4.1 ECO at 1.25 GHz (r36, r37, r39) | 1.5 square derivative at 1.125 GHz (r38, r39) | 1.3 at 1.125 GHz (r27, r28) | 1.3 at 1.25 GHz (r27, r28) |
-|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS, and PASS with --release | PASS, and PASS with --release |
-| clk_core period |  | 888.9 ps | 800 ps | 888.9 ps | 888.9 ps | 800 ps |
-| cells added, removed, resized and moved by the ECO | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | no ECO |  |  |
-| nets rerouted by the ECO | 60 | 39 | 45 | |  |  |
-| masks changed by the ECO | metal and vias only | M1 to M7, V1 to V6 | M1 to M7, V1 to V6 | estimate M1 to M5, V1 to V4 (no trial) |  |  |
-| spare cells used by the ECO, left |  | 17, 340 | 17 and the tie of the hooks, 343 | 0, 357 |  |  |
-| cells added by the layout flow, spares aside (make buffer-report) | 7,000 at 1.125 GHz, 9,000 at 1.25 GHz | 6,358 | 6,920 | 6,028 | 6,816 | 6,933 |
-| placed cells | 56,000 at 1.125 GHz, 60,000 at 1.25 GHz | 54,430 | 55,780 | 55,120 | 54,753 | 55,450 |
-| hold cells, of which on scan shift paths | 2,500, 500 | 1,674, 64 | 1,688, 94 | 1,673, 80 | 1,799, 94 | 1,843, 92 |
-| cell area | 8,300 um2 at 1.125 GHz, 8,600 um2 at 1.25 GHz | 8,168.4 um2 | 8,202.5 um2 | 8,153.4 um2 | 8,151.6 um2 | 8,155.9 um2 |
-| power at TT on the workload (estimate, SRAM views typical-only) | 48.5 mW at 1.125 GHz, 51.5 mW at 1.25 GHz | 43.41 mW | 48.44 mW | 43.38 mW | 43.61 mW | 48.46 mW |
-| energy per 16x16 CU at TT | 95 nJ at 1.25 GHz | 88.4 nJ | 88.8 nJ | 88.3 nJ | 88.8 nJ | 88.8 nJ |
-| power of the clock tree and gates at TT (make power-breakdown) | 5.8 mW at 1.25 GHz | 4.98 mW | 5.50 mW | 4.94 mW |  |  |
-| cycles between 16x16 records | 2,400 | 2,291 | 2,291 | 2,291 | 2,291 | 2,291 |
-| setup slack, func, SS / TT / FF | 0 | +20.6 / +211.6 / +283.0 ps | +14.2 / +150.6 / +219.9 ps | +23.3 / +209.9 / +286.3 ps | +23.9 / +217.6 / +286.1 ps | +18.3 / +152.0 / +214.1 ps |
-| hold slack, func and shift, SS / TT / FF | 0 | +27.7 / +14.2 / +7.9 ps | +18.7 / +11.3 / +5.6 ps | +28.9 / +16.9 / +8.8 ps | +25.8 / +13.4 / +7.8 ps | +21.0 / +11.4 / +6.5 ps |
-| clk_cfg paths of the ECO, BUSY and ID into the read data included, setup at SS / hold at FF (flow's final timing) | 0 | +76.7 / +10.1 ps | +48.9 / +10.9 ps | +155.7 / +11.9 ps |  |  |
-| die, 1.6:1 outline frozen at RTL freeze | 32,518 um2 | 228.096 x 142.560 um, the base's ports, pins and outline ([frozen]) | the same | 179.712 x 179.280 um, 32,219 um2, 1:1 (limits 181 x 181 um) | the same as 1.1 | the same |
-| SLVT share of cells | 25% | 0% | 17.93% | 0% | 0% | 19.76% |
-| leakage at TT and SS, standard cells |  | 0.026 and 0.257 mW | 0.105 and 0.727 mW | 0.025 and 0.257 mW | 0.024 and 0.237 mW | 0.113 and 0.767 mW |
-| clk_core insertion at SS, without derates | 350 ps | 310.5 ps | 334.6 ps | 274.6 ps | 320.0 ps | 335.2 ps |
-| clk_core skew at SS, SRAM clock pins included | 80 ps | 48.0 ps | 44.3 ps | 30.5 ps | 66.0 ps | 49.5 ps |
-| south chain registers against north | 0 to -25 ps | -11.6 to -13.9 ps | -10.9 to -12.9 ps | -10.1 to -12.4 ps | -12.0 to -14.1 ps | -11.8 to -13.8 ps |
-| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.3 ps | 51.1 ps | 47.4 ps | 46.6 ps | 46.2 ps |
-| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; 1.47% (r37) | 1.76%; 1.70% (r37) | 1.66%; 1.78% (r38, r39) | 1.36% | 1.77% |
-| abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.4 / 0.5 ps | 1.1 / 0.7 / 0.6 ps | 0.7 / 0.4 / 0.5 ps | 1.0 / 0.4 / 0.6 ps | 1.1 / 0.5 / 0.6 ps |
-| chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 30.0 ps | 31.5 ps | 27.4 ps | 31.6 ps | 31.1 ps |
-| worst hold of two abutted instances flat at FF, against one alone |  | 9.8 ps, the same | 5.7 ps, the same | 8.9 ps, the same | 8.0 ps, the same | 6.6 ps, the same |
-| router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Target | Limit or goal | 1.4.1 ECO at 1.125 GHz (r36, r37, r39) | 1.4.1 ECO at 1.25 GHz (r36, r37, r39) | 1.5 square derivative at 1.125 GHz (r38, r39) |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
+| clk_core period |  | 888.9 ps | 800 ps | 888.9 ps |
+| cells added, removed, resized and moved by the ECO | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | no ECO |
+| nets rerouted by the ECO | 60 | 39 | 45 | |
+| masks changed by the ECO | metal and vias only | M1 to M7, V1 to V6 | M1 to M7, V1 to V6 | estimate M1 to M5, V1 to V4 (no trial) |
+| spare cells used by the ECO, left |  | 17, 340 | 17 and the tie of the hooks, 343 | 0, 357 |
+| cells added by the layout flow, spares aside (make buffer-report) | 7,000 at 1.125 GHz, 9,000 at 1.25 GHz | 6,358 | 6,920 | 6,028 |
+| placed cells | 56,000 at 1.125 GHz, 60,000 at 1.25 GHz | 54,430 | 55,780 | 55,120 |
+| hold cells, of which on scan shift paths | 2,500, 500 | 1,674, 64 | 1,688, 94 | 1,673, 80 |
+| cell area | 8,300 um2 at 1.125 GHz, 8,600 um2 at 1.25 GHz | 8,168.4 um2 | 8,202.5 um2 | 8,153.4 um2 |
+| power at TT on the workload (estimate, SRAM views typical-only) | 48.5 mW at 1.125 GHz, 51.5 mW at 1.25 GHz | 43.41 mW | 48.44 mW | 43.38 mW |
+| energy per 16x16 CU at TT | 95 nJ at 1.25 GHz | 88.4 nJ | 88.8 nJ | 88.3 nJ |
+| power of the clock tree and gates at TT (make power-breakdown) | 5.8 mW at 1.25 GHz | 4.98 mW | 5.50 mW | 4.94 mW |
+| cycles between 16x16 records | 2,400 | 2,291 | 2,291 | 2,291 |
+| setup slack, func, SS / TT / FF | 0 | +20.6 / +211.6 / +283.0 ps | +14.2 / +150.6 / +219.9 ps | +23.3 / +209.9 / +286.3 ps |
+| hold slack, func and shift, SS / TT / FF | 0 | +27.7 / +14.2 / +7.9 ps | +18.7 / +11.3 / +5.6 ps | +28.9 / +16.9 / +8.8 ps |
+| clk_cfg paths of the ECO, BUSY and ID into the read data included, setup at SS / hold at FF (flow's final timing) | 0 | +76.7 / +10.1 ps | +48.9 / +10.9 ps | +155.7 / +11.9 ps |
+| die, 1.6:1 outline frozen at RTL freeze | 32,518 um2 | 228.096 x 142.560 um, the base's ports, pins and outline ([frozen]) | the same | 179.712 x 179.280 um, 32,219 um2, 1:1 (limits 181 x 181 um) |
+| SLVT share of cells | 25% | 0% | 17.93% | 0% |
+| leakage at TT and SS, standard cells |  | 0.026 and 0.257 mW | 0.105 and 0.727 mW | 0.025 and 0.257 mW |
+| clk_core insertion at SS, without derates | 350 ps | 310.5 ps | 334.6 ps | 274.6 ps |
+| clk_core skew at SS, SRAM clock pins included | 80 ps | 48.0 ps | 44.3 ps | 30.5 ps |
+| south chain registers against north | 0 to -25 ps | -11.6 to -13.9 ps | -10.9 to -12.9 ps | -10.1 to -12.4 ps |
+| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 46.3 ps | 51.1 ps | 47.4 ps |
+| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.41%; 1.47% (r37) | 1.76%; 1.70% (r37) | 1.66%; 1.78% (r38, r39) |
+| abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.4 / 0.5 ps | 1.1 / 0.7 / 0.6 ps | 0.7 / 0.4 / 0.5 ps |
+| chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 30.0 ps | 31.5 ps | 27.4 ps |
+| worst hold of two abutted instances flat at FF, against one alone |  | 9.8 ps, the same | 5.7 ps, the same | 8.9 ps, the same |
+| router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 
 The bases' figures, the ECO's paths and the spares by kind and region are in doc/release.rst, and the figures of 1.2 and earlier releases there too.
 
