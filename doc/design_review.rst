@@ -9,6 +9,7 @@ DR-20 to DR-30 review the recovery plan of release 1.2 (:doc:`release`) against 
 DR-38 to DR-46 review the plan of release 1.3's 1.25 GHz grade and the changes to constraints, configuration and flow for two grades, before the first layout run at 800 ps.
 DR-47 to DR-57 review the spare plan of release 1.4 and its metal-only ECO (BUSY and ID, as :doc:`interface` states them), from the requirements, the plan and the interface note, before the first layout run with spares.
 DR-58 to DR-64 review the plan of the square derivative (implementation plan, square derivative) from the requirements, the plan and the interface note, before its first layout run.
+DR-65 to DR-74 review the plan of the wide derivative (implementation plan, wide derivative) from the requirements, the plan, the interface note and the integration notes, with the derivative's wrapper and synthesized netlist, before its first layout run.
 The last column names the bench run (``test=NAME`` in design.json), sign-off check or run record that covers the case, and says so where it does not exist yet.
 
 .. list-table::
@@ -340,3 +341,53 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - low
      - The bus wire is estimated from the four register groups and the height of the centre, and the added and placed cells are given without the saving and with the spread seen between 1.4 and 1.4.1. No design change.
      - make buffer-report on run r38 (6,028 added, 55,120 placed) and the routed wire of the read-register nets (runs/r38_square.rst).
+   * - DR-65
+     - The floorplan puts a hold register into its macro's read strip only if it reaches nothing but that macro's wd_in pins within two cells. Synthesis builds each enabled hold register from a flop with only QN and a multiplexer in front of its own D: u_pred_a's held_q[5] drives INVx1 _0671_, whose output goes to wd_in[5] and to two inputs of the AO32x1 _0801_ in front of the same register. The search rejects all 256 hold registers, which are then placed freely between the intake and the pins (about 140 um apart for side B), and no check notices. The read-bus measurement would also count the holders' nets as tile-bus wire once they join the strip.
+     - medium
+     - A holder is a register whose output reaches the macro's wd_in directly or through one inverter, where every other load is a gate whose output returns to the register's own D. The floorplan stops when a prediction strip of MACRO_PLAN single holds other than 128 holders. The read-bus measurement counts only registers whose D a macro drives, and follows their nets through repair's buffers and inverters.
+     - The floorplan log of the first layout of the derivative (256 read flops and 128 holders a side), make check-floorplan and make read-bus-wire on that layout.
+   * - DR-66
+     - The plan and the interface note say that the testbench fails on any access of a macro between a half-0 write and its half-1 write. The only such check is three immediate assertions in the wrapper under ifndef SYNTHESIS, and the sign-off bench is built without assertions enabled, so none of them can fire. The netlist runs carry no check at all, and the bench may not reach inside the design.
+     - medium
+     - The three checks become plain procedural code, an if with $error for each, in the same region, and a bench run fails on any $error. A run with a copy of the sequencer that issues a tile read inside a held window shows that the check fires. The interface note says that the check sits in the wrapper and runs on the RTL.
+     - The derivative's bench with the checks as plain code, and the run of the altered sequencer recorded in runs/.
+   * - DR-67
+     - The planned test of a core reset between two halves cannot fail on the hazard that it covers. Whatever edge between n + 1 and m + 2 the reset first acts at, the next CU writes every tile that it reads, so no record differs, and none would differ if the wrapper wrote a stale half into the macro. The framing test has one early job_last on a half-0 beat, in side B, and none in side A's predictions.
+     - low
+     - With the checks of DR-66 armed, the bench sweeps the reset's first edge over every cycle from n + 1 to m + 3, with 0, 1 and 5 idle cycles between the halves, on both sides. Early job_last lands on a half-0 and on a half-1 beat of side A, each followed by a CU of another size.
+     - The derivative's held-half tests in its bench, with the wrapper checks armed.
+   * - DR-68
+     - The cell-area estimate adds 93 um2 for the hold flops to the grade's 8,168.4 um2, but each held bit also has an enable multiplexer (AO32x1) and an output inverter. Synthesis gives 133.3 um2 of cells in each wrapper against 74.8 um2 for a pair of 256x128 wrappers, and 7,277.9 um2 in all, 77.5 um2 above the patched copy. With the grade's layout increment (1,001.2 um2) and the scan swap of the 256 flops (18.7 um2) the derivative starts at about 8,298 um2 before any hold cell on the held bits, at the 8,300 um2 goal. The placed-cell range is below its own basis (54,430 + 256 + 622 = 55,308).
+     - medium
+     - Each side's 128 hold registers take their clock from a gate of their own (gpm_clock_gate) enabled by the low write, which removes the 256 AO32x1 multiplexers (29.9 um2) and the hold registers' idle clock power. The estimate is given from the measured synthesis and the grade's layout increment, and the placed cells from the measured synthesis.
+     - cell_area_um2 and placed_cells of the derivative's sign-off, and make buffer-report (hold cells into SRAM inputs) on its first layout.
+   * - DR-69
+     - Sign-off's IR check adds the assumed macro power of the limits to each macro's own power from its view, and the views charge the same 1.345 pJ per clock edge and 128.9 uW of leakage whatever the macro's width, about 2.2 mW per prediction macro on the workload. For the same traffic the derivative's check therefore carries about 5.0 mW a side (2.8 + 2.2) against 7.2 mW in the grades (2 x (1.4 + 2.2)), although a real 256x256 access costs about twice a 256x128's. The estimate of 1.3 to 1.5% follows from that property of the views, and the 4.1 mW of power saved is the views' and not the part's. The plan's "over the same strip of core" is wrong (33.25 um against the pair's 53.44 um).
+     - medium
+     - The plan gives the IR estimate at both currents and says that the lower one rests on the views. make ir-margin runs the IR check at all eight strap offsets on a copy of the configuration with 5.0 mW on each 256x256 macro, which puts the grades' 7.2 mW on each side, and its figure is reported beside sign-off's. The README, the release notes and the integration notes mark the derivative's power and IR as resting on the views and do not present the 4 mW as a saving of the part.
+     - make ir-offsets and make ir-margin on the derivative's layout.
+   * - DR-70
+     - The plan puts the derivative in the grades' slot, but no document says whether it may share their columns, and make times it only against the 1.125 GHz grade's ECO layout. The 1.25 GHz grade clocks its chain registers at 334.6 ps at SS against an estimated 300 to 320 ps for the derivative, so that boundary can differ by up to 35 ps, and it is not timed. The integration notes have no section for the derivative (cell name, insertion, IR).
+     - medium
+     - The plan and the integration notes state that the derivative may share a column with either grade at 1.125 GHz, in any order, and that a top times each instance on its own views. make signoff times the derivative against both grades' ECO layouts in both orders at 888.9 ps. The integration notes get a section for the derivative.
+     - make mixed-column of the derivative with each grade's ECO layout in both orders, and make abutment on two derivatives.
+   * - DR-71
+     - The plan says that the tap grid is the grades'. Taps are placed from the start of each row segment, and the rows beside the prediction macros start at x 37.57 um instead of 57.78 um, so the derivative's south chain strip (x 105.15 to 122.87 um) takes taps at x 117.50 um in alternate rows, which it has none of in the grades. The chain-port runs are laid out around them and the chain arcs differ from the grades'.
+     - low
+     - The plan states that the taps follow the new row segments and that the south strip takes taps as the north strip does. The chain arcs of the derivative are measured against the grades' by the abutment and mixed-column checks, and a top times each part on its own views.
+     - scripts/chain_cells.py in the final stage, make abutment and make mixed-column on the derivative's layout.
+   * - DR-72
+     - The clock section puts u_pred_b's clock pin about 230 um from clk_core and u_pred_b0's about 250 um in the grades. With clk_core at (0, 88.52) and the clock pin at y 83.72 of the macro, u_pred_b's is at (192.70, 85.88), 195.3 um away, and u_pred_b0's in the grades 211.9 um away. u_pred_a's is 38.0 um away, u_source's 87.1 um and u_weight's 244.4 um, the farthest in both parts.
+     - low
+     - The clock section gives these distances. The conclusion on insertion stands.
+     - The clock report of the derivative's first layout.
+   * - DR-73
+     - With the hold registers in the strip, u_pred_a's 384 registers span y 2.2 to 60.2 um in a 5.4 um strip, and the one cluster of each prediction region lies at their centre outside the strip, about 36 um from the farthest of them, over the 30 um reach of a NOR spare. Two clusters would not help as spares.tcl stands, because it splits a region's registers by slices along x.
+     - low
+     - The plan states that a NOR leg to the farthest wrapper registers goes through the cluster's BUFx2, as the reach rule allows, and the spare plan stays release 1.4's.
+     - make spare-report on the derivative's layout (reach of each region's registers).
+   * - DR-74
+     - The scan section puts the 256 hold registers at about 32 more a chain, but they are on clk_core and chain 0 is the only chain on clk_cfg, so they go into the seven clk_core chains, about 37 a chain.
+     - low
+     - The scan section gives about 37 more flops in each clk_core chain.
+     - The scan order report of the tree stage and make scan-shift on the derivative's final netlist.

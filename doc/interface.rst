@@ -397,7 +397,7 @@ Nothing of this can be seen at the ports, and the cases below are given for veri
    * - read of a word whose half 0 is held
      - never issued, because tile reads and prediction writes never overlap; the macro would return its old word in both halves
    * - any access of a macro between a half-0 write and its half-1 write
-     - never issued (the testbench fails on one), and both halves always carry the same address
+     - never issued, and both halves always carry the same address; a check in the wrapper fails an RTL simulation on either
    * - core reset between the two halves of a tile
      - the held half is never written; the macro keeps its old word, and the next CU writes every tile in full before reading it, so its record equals the model's
    * - framing error with a half held

@@ -641,7 +641,7 @@ Side A's registered tile data (256 bits) leaves the pin channel eastward over u_
 The source and weight read strips face the centre, so their 256-bit buses leave westward and eastward from the corner macros' pin edges into the north band without crossing a macro.
 M7 runs north-south and only two of every three tracks are the block's, so the vertical links (the chain, the lanes' short links) use M5 and the block's M7 tracks, as in the main part.
 
-In the 1.125 GHz grade's layout of release 1.4.1 (run r37) the 389 nets from side A's read registers were routed with 19,217 um of wire (49.4 um per net) and side B's 385 nets with 18,177 um.
+In the 1.125 GHz grade's layout of release 1.4.1 (run r37) the 389 nets driven from side A's read strips were routed with 19,217 um of wire (49.4 um per net) and side B's 385 nets with 18,177 um. ``make read-bus-wire``, which follows each read register's bus through repair's buffers and counts no other cell of the strips, reads 26,849 um and 25,425 um on the same layout (wide derivative, buses).
 In the derivative the pin channels lie 61 um from the die's centre line instead of 85 um, but the source and weight read registers, whose data meet the tiles in the front end and the lanes, move about 37 um north. The sum of distances from the centre of the logic to the four register groups is only about 5% shorter (453 against 476 um), so we expect the tile-bus wire to fall by 5 to 20%, and the source and weight buses to grow.
 
 Pins
@@ -731,6 +731,7 @@ It takes the slot of the 1.6:1 part: the same outline (228.096 x 142.560 um), th
 Its function is release 1.4's ECO function (STATUS.BUSY, ID 0x47504D03), and only the prediction memories differ.
 The sources are the patched copy that the ECO uses, with the derivative's change on top (flow/wide_source.mk): a new prediction wrapper in wide/overlay/rtl/gpm_sram_256x256.v and a patch of the top's macro instances and the design file in wide/. rtl/, eco/ and the released layouts stay as they are.
 The hand-off package names the cell gpm_refine_wide in every view, as for the square derivative, and the drop-in check holds its ports, pins, pin order and outline to 1.1's frame.
+It may share a column with either grade, in any order, at 1.125 GHz, and a top times each instance on its own views. make signoff times it abutted to each grade's ECO layout in both orders (DR-70).
 
 .. list-table:: Settings of the derivative against the 1.125 GHz grade
    :header-rows: 1
@@ -760,6 +761,7 @@ Prediction wrapper
 The 256x256 macro has no write mask, and the intake writes each tile as two 128-bit beats at one address, half 0 (rows 0 and 1) and then half 1 (rows 2 and 3), with any number of idle cycles between them.
 The sequencer's ports stay as they are: a low and a high enable and write for each side, and one address.
 The wrapper keeps half 0 in a 128-bit hold register and writes the whole word with half 1.
+The hold register takes its clock from a gate of its own (gpm_clock_gate) enabled by the low write, so it needs no enable multiplexer and draws no clock power between tiles (DR-68).
 
 .. list-table:: Wrapper operations
    :header-rows: 1
@@ -788,9 +790,9 @@ We worked the hazard through cycle by cycle with the intake and the sequencer as
 - Cycle n: the intake accepts half 0 of tile j of offset k, and pred_write_request is high with select {side, 0}. At n + 1 the sequencer's low write and the address are registered, and at n + 2 the hold register holds the beat. The macro does nothing.
 - Cycles n + 1 to m - 1: the job stream may be idle, and nothing touches the side's macro, because tile reads never overlap prediction writes. The intake writes predictions only while it holds the prediction claim, which it takes at the first prediction beat of a CU and which the sequencer releases at the last tile read of refinement, and a CU is evaluated only once its intake is complete.
 - Cycle m: half 1 is accepted. At m + 1 the high write is registered with the same address ({k, j}), and at m + 2 the macro holds the whole tile.
-- A read of a word whose half 0 is held would return the macro's old word in both halves, because the hold register is not forwarded. The sequencer never issues one (above), and the bench asserts that no read and no other write of a macro comes between a half-0 write and its half-1 write, and that both halves carry the same address.
-- A core reset between the halves clears the intake's phase and the sequencer's enable and write registers, so a half-1 write registered at the reset edge is dropped. The hold register keeps its beat and the macro keeps its old word. The next CU writes half 0 of every tile before half 1, so the stale beat never reaches the macro, and no CU reads a tile that it has not written in full. The bench runs a core reset between two halves in mid-traffic and matches the next CU against the model.
-- A CU that ends in a framing error drops the claim with a half held. The next CU overwrites it in the same way.
+- A read of a word whose half 0 is held would return the macro's old word in both halves, because the hold register is not forwarded. The sequencer never issues one (above). A check in the wrapper, plain procedural code outside synthesis, fails the simulation with an error when a read or a second half-0 write comes while a half is held, or when half 1 comes without a held half or at another address (DR-66). It runs in every bench run on the RTL.
+- A core reset between the halves clears the intake's phase and the sequencer's enable and write registers, so a half-1 write registered at the reset edge is dropped. The hold register keeps its beat and the macro keeps its old word. The next CU writes half 0 of every tile before half 1, so the stale beat never reaches the macro, and no CU reads a tile that it has not written in full. The records cannot show a stale half, so the bench sweeps the reset's first edge over every cycle from the half-0 request to three cycles after the half-1 request, with 0, 1 and 5 idle cycles between the halves, on both sides, with the wrapper's check armed, and matches the next CU against the model (DR-67).
+- A CU that ends in a framing error drops the claim with a half held. The next CU overwrites it in the same way. The bench ends a CU early on a half-0 beat and on a half-1 beat of side A, each followed by a CU of another size.
 - In shift mode the hold registers are scan flops in the chains like the other data registers, and the macro clock gates are open. What shift leaves in a hold register or a macro is never read, because every functional CU starts from reset and writes each tile in full before it is read.
 
 At the ports the derivative cannot be told from the 1.4 ECO: the same beats give the same records, in the same cycles (FIGURE cu_cycles of the workload).
@@ -827,10 +829,10 @@ The 256x256 macro is 33.25 um wide, as wide as the 64x256 corner macros, so each
 
 - The signal pins of every fakeram lie on one 84 um (or 46.8 um) edge on M4, and each macro's pin edge faces the centre: u_pred_a's and u_source's at x 35.41, u_pred_b's and u_weight's at x 192.69. The 256x256 macro has 523 signal pins, one every 0.144 um (three M4 tracks) from y 0.05 to 83.74 of the macro, against 267 at 0.288 um on a 256x128 macro. rd_out takes the lower 37 um, wd_in the next 37 um, and the address, enables and clock the top 8 um.
 - M4 runs east-west, so every pin leaves on its own track straight into its read strip, and the two tracks between pins stay free. The strip lies beyond the 2.16 um halo, and no pin has to turn on M4 inside it. In the grades two facing pin edges fed one 20 um channel with 534 pins; here one edge with 523 pins opens into the centre, so the densest region has the same number of pins and room to escape on one side.
-- The read strip of a prediction macro holds its 256 read registers and the 128 hold registers, which feed only that macro's wd_in pins, directly or through one inverter. The floorplan finds both kinds by the macro's nets. With READ_STRIP_FILL at 0.5 the flops ask for 3.3 um, so the strip takes READ_STRIP_MIN, 5.4 um, and is about 31% filled by flops. It leaves room for the hold buffers on the macro's inputs.
+- The read strip of a prediction macro holds its 256 read registers and the 128 hold registers. The floorplan finds both kinds by the macro's nets: a read register's D is driven by rd_out, and a hold register reaches only the macro's wd_in, directly or through one inverter, besides any gate that returns to its own D. It stops if a prediction strip holds other than 128 hold registers (DR-65). With READ_STRIP_FILL at 0.5 the flops ask for 3.3 um, so the strip takes READ_STRIP_MIN, 5.4 um, and is about 31% filled by flops. It leaves room for the hold buffers on the macro's inputs.
 - The halos stay at 2.16 um. The corridor between each prediction macro and the corner macro above it is 7.44 um (3.1 um inside the halos), as in the grades, and holds the clock entry and the intake's head in the west and the register file's foot in the east.
 - The centre between the macros' halos is 152.96 um wide (112.6 um in the grades), 142.2 um once the read strips are taken out. The 20 um channels and the crossing of a second macro are gone, so the logic gets the space of the channels.
-- The chain strips, the chain pins and the tap grid are the grades'.
+- The chain strips and the chain pins are the grades'. The taps are placed from the start of each row segment, and the rows beside the prediction macros start at x 37.57 um instead of 57.78 um, so the tap columns in the centre move, and the south chain strip takes taps in alternate rows as the north strip does (DR-71). The chain-port cells are placed around them, so the chain arcs are the derivative's own and its views carry them.
 
 Buses
 ~~~~~
@@ -838,36 +840,38 @@ Buses
 A tile bus (256 bits a side) now leaves its strip straight into the centre, where it crossed u_pred_a1 or u_pred_b1 on M6 in the grades. The strip's east edge (x 42.97 um) is 15 um west of the grades' pair edge (57.76 um), so the lanes lie about 20 um nearer on average, less the spread of a wider centre.
 The west and east M6 pins over the prediction macros cross 33.25 um of macro instead of 16.72 um and then turn north to the intake or u_regs, as in the grades.
 The intake's 128-bit pred_word feeds four groups of pins as before (the hold register and the high half of wd_in on each side) instead of the wd_in pins of four macros.
-``make read-bus-wire`` measures the routed wire of the nets that each group of read strips drives. On run r36's layout (the 1.125 GHz grade, whose final DEF equals r37's and r39's) it reads 19,217 um on 389 nets for side A, 18,177 um on 385 nets for side B, 7,996 um on 162 for the source and 13,726 um on 300 for the weights, the figures of the record of run r38. We expect the tile buses to fall by 20 to 35% and the source and weight buses to stay within 10%.
+``make read-bus-wire`` measures each bus from its read registers (those whose D a macro drives) through the buffers and inverters that repair put on it, up to the logic that reads it. On run r36's layout (the 1.125 GHz grade, whose final DEF equals r37's and r39's) it reads 26,849 um for side A's 256 registers, 25,425 um for side B's, 18,615 um for the source's 160 and 18,845 um for the weights' 256. We expect the tile buses to fall by 20 to 35% and the source and weight buses to stay within 10%.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid, the supply pins, the feed points (signoff/gpm_refine.power.toml) and the eight strap offsets of a column are the grades'. The macro grid joins each macro's M4 bars to the M5 straps as before, with the 256x256 macro in its list.
-The IR check places 2.8 mW on each 256x256 macro, the same per side as two 256x128 macros at 1.4 mW and at the same density (1.0 mW per 1,000 um2 of macro). The instance power of the macros falls (below), so each side's macros draw about 5.0 mW in the check against 7.2 mW in the grades, over the same strip of core.
-The grades read 1.40% at the assumed grid and 1.47% at the worst offset (runs r36 and r37, VSS), so we expect 1.3 to 1.5% at the worst offset.
+The IR check adds the assumed 2.8 mW of the limits to each 256x256 macro's own power from its view, as it adds 1.4 mW to each 256x128 macro. The views charge the same energy on every clock edge whatever the macro's width (below), about 2.2 mW a prediction macro on the workload, so each side carries about 5.0 mW in the check (2.8 + 2.2) against 7.2 mW in the grades (2 x (1.4 + 2.2)), over 33.25 um of macro instead of the pair's 53.44 um (DR-69).
+The grades read 1.40% at the assumed grid and 1.47% at the worst offset (runs r36 and r37, VSS), so we expect 1.3 to 1.5% at the worst offset from sign-off. That figure rests on the views. ``make ir-margin`` runs the IR check at all eight offsets on a copy of the configuration with 5.0 mW on each 256x256 macro, which puts the grades' 7.2 mW on each side, and we give its worst figure beside sign-off's as the margin of a real macro.
 
 Clock
 ~~~~~
 
 The tree is the grades'. Four SRAM clock gates hang on the register tree instead of six, each with its driver beside the macro's clock pin at the top of the pin edge (about y 86 um for the prediction macros, y 140 um for the corner macros).
-The farthest macro clock pin is still u_weight's, about 243 um of Manhattan distance from the clock pin, and the farthest prediction clock pin (u_pred_b's) is about 230 um away, against u_pred_b0's 250 um in the grades.
+The farthest macro clock pin is still u_weight's, at (192.70, 140.22) about 244.4 um of Manhattan distance from clk_core at (0, 88.52). u_pred_b's is 195.3 um away (u_pred_b0's 211.9 um in the grades), u_pred_a's 38.0 um and u_source's 87.1 um (DR-72).
 With 256 more flops in the strips and two fewer macro leaves we expect insertion near the grades' 310.5 ps (run r37) and skew near 48 ps at SS, within 350 ps and 80 ps.
 
 Scan
 ~~~~
 
-The hold registers are 256 more flops for the chains (9,697 in all against 9,441), about 32 more a chain. They are stitched by place with the other flops of the strips, and the chains keep their ends, so the scan shift check flushes every chain as before.
+The hold registers are 256 more flops for the chains (9,697 in all against 9,441). They are on clk_core, and chain 0 is the only chain on clk_cfg, so they add about 37 flops to each of the seven clk_core chains (DR-74). They are stitched by place with the other flops of the strips, and the chains keep their ends, so the scan shift check flushes every chain as before.
 
 Spares
 ~~~~~~
 
-The spare plan of release 1.4 carries over unchanged: the same 17 clusters, cell mix and reach rule. The SRAM clusters of each side now sit among the registers of one wrapper (u_pred_a*/* and u_pred_b*/* match both plans), and the other regions do not move.
+The spare plan of release 1.4 carries over unchanged: the same 17 clusters, cell mix and reach rule. The SRAM clusters of each side now sit beside the registers of one wrapper (u_pred_a*/* and u_pred_b*/* match both plans), and the other regions do not move.
+A wrapper's 384 registers span about 58 um of its 5.4 um strip, so its cluster lies up to about 36 um from the farthest of them, over the 30 um reach of a NOR spare. A NOR leg to those registers goes through the cluster's BUFx2, as the reach rule allows (DR-73).
 
 Estimate
 ~~~~~~~~
 
-The macros' Liberty views give the same energy on every clock edge of either macro (1.345 pJ), so one 256x256 access costs what one 256x128 access costs and each side's macro power halves. This is a property of the kit's views, and the assumed 2.8 mW for the IR check keeps the real macro's share.
+The macros' Liberty views give the same energy on every clock edge of either macro (1.345 pJ) and the same leakage (128.9 uW), so in sign-off's power one 256x256 access costs what one 256x128 access costs and each side's macro power halves. That saving belongs to the views and not to the part, because a real 256x256 access costs about twice a 256x128's, and the power figures of the derivative rest on it (DR-69).
+Synthesis of the derivative (before the hold register's gate) gave 50,078 cells and 7,277.9 um2 of standard cells, 77.5 um2 over the patched copy, of which the gate removes the 256 AO32x1 multiplexers (29.9 um2).
 
 .. list-table:: Derivative against the 1.125 GHz grade (runs r36 and r39, same DEF)
    :header-rows: 1
@@ -878,12 +882,12 @@ The macros' Liberty views give the same energy on every clock edge of either mac
      - Basis
    * - cell area (um2)
      - 8,168.4
-     - 8,250 to 8,300 (goal 8,300)
-     - 256 hold flops as scan flops (93 um2) and two clock gates, and some more hold cells at the macro inputs
+     - 8,270 to 8,300 (goal 8,300)
+     - about 7,249 um2 from synthesis with the gate, the grade's layout increment of 1,001.2 um2, 18.7 um2 for the scan swap of the hold flops, and up to 20 um2 of hold cells on the held bits
    * - placed cells
      - 54,430
-     - 54,800 to 55,300 (goal 56,000)
-     - 256 flops, 622 more from the patched synthesis, hold cells
+     - 54,700 to 55,650 (goal 56,000)
+     - about 49,820 synthesized cells with the gate and the grade's layout increment (4,852), with the tree stage's spread of 459 cells
    * - cells added by the layout
      - 6,358
      - 6,200 to 6,900 (ceiling 7,000)
@@ -892,15 +896,15 @@ The macros' Liberty views give the same energy on every clock edge of either mac
      - 310.5, 48.0
      - 300 to 320, about 48 (350, 80)
      - the same trunk, two macro leaves fewer
-   * - tile-bus wire (um)
-     - 19,217 + 18,177
+   * - tile-bus wire, make read-bus-wire (um)
+     - 26,849 + 25,425
      - 20 to 35% less
      - no macro crossing, strips 15 um nearer the centre
    * - power at TT (mW)
      - 43.41
-     - 39 to 40.5 (goal 48.5)
-     - about 4.1 mW less in the prediction macros, 0.26 mW less macro leakage, up to 0.3 mW for the hold flops
+     - 39 to 40.5 (goal 48.5), resting on the views
+     - about 4.1 mW less in the prediction macros and 0.26 mW less macro leakage from the views, up to 0.5 mW for the hold flops
    * - IR drop, worst offset
      - 1.47%
-     - 1.3 to 1.5% (limit 2%)
-     - the same assumed macro power per side, less instance power
+     - 1.3 to 1.5% (limit 2%); about 1.5 to 1.7% with 5.0 mW a macro (make ir-margin)
+     - 5.0 mW a side in the check against 7.2 mW, from the views; the grades' current on a narrower macro

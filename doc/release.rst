@@ -1676,7 +1676,7 @@ The lock check was not applicable in the release clone, which lies outside the t
    * - wire of the tile read registers' nets (um)
      - 37,394
      - 5 to 20% less
-     - 32,066 (14% less)
+     - 32,066 (14% less); by ``make read-bus-wire`` (release 1.6) 52,274 against 42,386, 19% less
    * - IR drop, VDD / VSS at the assumed grid; worst of the seven other offsets
      - 1.41% (worse rail); 1.47%
      - 1.6 to 1.8% at the worst offset

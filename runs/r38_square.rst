@@ -100,7 +100,30 @@ The source and weight read nets came out shorter than the review feared (DR-64),
      -
      - 0%
 
-The wire figures sum the routed length of every net driven by a register in the read-register strips of the macros (a short script on the final databases, not committed), so they count the nets that repair left on each strip, which differ between the layouts.
+The wire figures above sum the routed length of every net driven by a cell in the read-register strips of the macros (a short script on the final databases, not committed then), so they count the nets that repair left on each strip, which differ between the layouts.
+That measure was later committed as ``make read-bus-wire`` in a corrected form, which follows each read register's bus (the registers whose D a macro drives) through the buffers and inverters that repair put on it and counts no other cell of the strips.
+Run on the same final databases it reads, for the 1.125 GHz grade (run r36, the same DEF as r37) and the derivative:
+
+.. list-table:: Read-bus wire by make read-bus-wire (um, read registers)
+   :header-rows: 1
+
+   * - Bus
+     - 1.125 GHz grade
+     - Derivative
+   * - side A tiles
+     - 26,849 (256)
+     - 18,385 (256), 32% less
+   * - side B tiles
+     - 25,425 (256)
+     - 24,001 (256), 6% less
+   * - source
+     - 18,615 (160)
+     - 13,937 (160), 25% less
+   * - weights
+     - 18,845 (256)
+     - 17,820 (256), 5% less
+
+The tile buses together are 19% shorter and the source and weight buses 15% shorter, against 14% and 41% by the first measure, so the derivative's gain lies mostly in side A and the source, which share the west edge's shorter reach to the logic.
 The global-route congestion stayed at the main part's level, with the tightest gcell at 121% in the west pin channel and 1.6% of the die above 100%, and detailed routing left no violation.
 
 After the sign-off, ``make GRADE=square ir-offsets-grade`` ran the IR check at the seven other offsets of a column of eight on this layout, and all passed:
