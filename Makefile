@@ -10,17 +10,24 @@ DESIGN_NAME := gpm_refine
 # product) and 1g25 (1.25 GHz). The derivative square is release 1.4's ECO
 # function at 1.125 GHz in a 1:1 outline, synthesized from the patched copy of
 # the sources (flow/eco_source.mk) and laid out anew, with no ECO of its own.
+# The derivative wide is the same function in the grades' outline with one
+# 256 x 256 prediction macro a side, four macros in all, synthesized from the
+# patched copy with its own change on top (flow/wide_source.mk).
 # A stage target builds the configuration that GRADE names, each in a build
 # folder, with constraints and a sign-off configuration of its own; signoff,
 # handoff, ir-offsets and ci go through every grade in GRADES and every
 # derivative in DERIVATIVES, and the ECO targets through GRADES.
 GRADES ?= 1g125 1g25
-DERIVATIVES ?= square
+DERIVATIVES ?= square wide
 BASES = $(GRADES) $(DERIVATIVES)
 GRADE ?= 1g125
-ifeq ($(filter $(GRADE),1g125 1g25 square),)
-$(error GRADE is 1g125, 1g25 or square, not '$(GRADE)')
+ifeq ($(filter $(GRADE),1g125 1g25 square wide),)
+$(error GRADE is 1g125, 1g25, square or wide, not '$(GRADE)')
 endif
+# A derivative's sources: the patched copy, or for wide the copy with its own change.
+DERIVATIVE := $(filter $(GRADE),square wide)
+DERIVATIVE_SOURCE := $(if $(filter wide,$(GRADE)),build/wide/source,$(if $(DERIVATIVE),build/eco/source))
+DERIVATIVE_SOURCE_STAGE := $(if $(filter wide,$(GRADE)),wide-source,$(if $(DERIVATIVE),eco-source))
 CONFIG_NAME := $(DESIGN_NAME)$(if $(filter-out 1g125,$(GRADE)),_$(GRADE))
 BUILD_DIR := build/$(CONFIG_NAME)
 LAYOUT_DIR := $(BUILD_DIR)
@@ -34,10 +41,13 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 # Synthesis maps to the flavours in SYNTH_VTS, which a grade's settings may widen.
 SYNTH_VTS ?= LVT RVT
 SLOW_LIBS = $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
-MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+# The SRAM macros of the configuration; a derivative's settings may name others.
+# They are read when used, because the grade's settings come later.
+MACROS = fakeram_256x128 fakeram7_64x256
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 # SOURCES
-DESIGN_JSON := $(if $(filter square,$(GRADE)),build/eco/source/design.json,design.json)
+DESIGN_JSON := $(if $(DERIVATIVE),$(DERIVATIVE_SOURCE)/design.json,design.json)
 # The macros' simulation models stay out: synthesis takes the macros from Liberty.
 # The list is read when it is used, because the patched copy may not exist yet
 # when make starts.
@@ -48,7 +58,7 @@ FUNC_SDC := constraints/$(CONFIG_NAME)_func.sdc
 FUNC_SDC_INPUTS := $(sort $(FUNC_SDC) constraints/$(DESIGN_NAME)_func.sdc)
 SHIFT_SDC := constraints/$(DESIGN_NAME)_shift.sdc
 
-export DESIGN_NAME SLOW_LIBS MACRO_LIBS RTL_FILES
+export DESIGN_NAME SLOW_LIBS MACROS MACRO_LIBS RTL_FILES
 
 # A stage depends on a stamp that holds a hash of its input files and settings.
 # The stamp is rewritten only when that hash changes, so a stage is redone when
@@ -69,7 +79,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: $(if $(filter square,$(GRADE)),eco-source) FORCE
+$(SYNTH_DIR)/inputs.sha: $(DERIVATIVE_SOURCE_STAGE) FORCE
 	$(if $(RTL_FILES),,$(error $(DESIGN_JSON) lists no RTL files))
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC_INPUTS) tools/synth.tcl,$(SYNTH) $(SLOW_LIBS) $(MACRO_LIBS))
 
@@ -84,6 +94,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 include flow/flow.mk
 include flow/back_end.mk
 include flow/eco_source.mk
+include flow/wide_source.mk
 include flow/eco_layout.mk
 # The grade's own settings override those of flow/config.mk and flow/back_end.mk.
 -include flow/grade_$(GRADE).mk
@@ -129,7 +140,7 @@ bench:
 
 # Each grade and derivative through global placement, its equivalence, early
 # sign-off and floorplan check, side by side.
-ci: bench eco-ci proof proof-slots proof-slots-mutant macro-idle-check
+ci: bench eco-ci $(if $(filter wide,$(DERIVATIVES)),wide-ci) proof proof-slots proof-slots-mutant macro-idle-check
 	$(MAKE) -j $(words $(BASES)) $(addprefix ci-grade-,$(BASES))
 
 ci-grade-%:
@@ -148,7 +159,7 @@ ifneq ($(HANDOFF_FROM),)
 ROUTED_FINAL = $(HANDOFF_FROM)/final
 ROUTED_VIEWS = $(HANDOFF_FROM)/views
 ROUTED_STAGES =
-else ifeq ($(GRADE),square)
+else ifneq ($(DERIVATIVE),)
 ROUTED_FINAL = $(FINAL_DIR)
 ROUTED_VIEWS = $(VIEWS_DIR)
 ROUTED_STAGES = final views
@@ -177,8 +188,10 @@ include tests/formal/slot_order.mk
 # ECO=1 points the sign-off run, the own measurements, the IR offsets and the
 # pictures at the grade's ECO layout, ECO=0 at its base.
 ECO ?= 0
-ifeq ($(ECO)$(GRADE),1square)
-$(error the derivative square has no ECO layout)
+ifeq ($(ECO),1)
+ifneq ($(DERIVATIVE),)
+$(error the derivative $(GRADE) has no ECO layout)
+endif
 endif
 ifeq ($(ECO),1)
 CHECK_NAME        := $(CONFIG_NAME)_eco
@@ -197,7 +210,7 @@ CHECK_FINAL_STAGE := final
 CHECK_VIEWS_STAGE := views
 CHECK_SYNTH        = $(SYNTH_NETLIST)
 CHECK_SYNTH_STAGE := synth
-CHECK_RESET        = $(if $(filter square,$(GRADE)),RESET_RTL=$(ECO_SOURCE)/rtl RESET_TB=$(ECO_SOURCE)/tests/reset/reset_x_tb.sv)
+CHECK_RESET        = $(if $(DERIVATIVE),RESET_RTL=$(DERIVATIVE_SOURCE)/rtl RESET_TB=$(DERIVATIVE_SOURCE)/tests/reset/reset_x_tb.sv)
 endif
 CHECK_CONFIG := signoff/$(CHECK_NAME).toml
 OWN_DIR      := build/own_checks/$(CHECK_NAME)
@@ -223,6 +236,9 @@ abutment: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE)
 # views/, which are not built here; by default both grades' ECO layouts. The column runs at the slower grade's clock.
 MIXED_LAYOUTS ?= build/eco/$(DESIGN_NAME) build/eco/$(DESIGN_NAME)_1g25
 MIXED_PERIOD ?= 888.9
+# The wide derivative shares the grades' columns: it is timed against the
+# 1.125 GHz grade's ECO layout in both orders.
+WIDE_MIXED_LAYOUTS := build/$(DESIGN_NAME)_wide build/eco/$(DESIGN_NAME)
 
 mixed-column:
 	$(if $(filter 2,$(words $(MIXED_LAYOUTS))),,$(error MIXED_LAYOUTS names two build folders))
@@ -260,6 +276,19 @@ leakage: $(CHECK_FINAL_STAGE)
 	LEAKAGE_DB=$(CHECK_FINAL)/$(DESIGN_NAME).odb LEAKAGE_SDC=$(FUNC_SDC) LEAKAGE_OUT=$(OWN_DIR)/leakage/leakage.txt \
 	  $(PNR) scripts/leakage.tcl > $(OWN_DIR)/leakage/leakage.log 2>&1 || { tail -n 20 $(OWN_DIR)/leakage/leakage.log; exit 1; }
 	@cat $(OWN_DIR)/leakage/leakage.txt
+
+# READ BUS WIRE
+# Routed wire of the nets driven from each group of SRAM read strips, to
+# compare macro placements. WIRE_DB can name another layout's database.
+WIRE_DB ?= $(CHECK_FINAL)/$(DESIGN_NAME).odb
+
+read-bus-wire: $(if $(filter $(CHECK_FINAL)/$(DESIGN_NAME).odb,$(WIRE_DB)),$(CHECK_FINAL_STAGE))
+	@mkdir -p $(OWN_DIR)/wire
+	WIRE_DB=$(WIRE_DB) WIRE_OUT=$(OWN_DIR)/wire/read_bus_wire.txt $(PNR) scripts/read_bus_wire.tcl \
+	  > $(OWN_DIR)/wire/read_bus_wire.log 2>&1 || { tail -n 20 $(OWN_DIR)/wire/read_bus_wire.log; exit 1; }
+	@cat $(OWN_DIR)/wire/read_bus_wire.txt
+
+.PHONY: read-bus-wire
 
 # SPARE CELLS
 # Each spare cell of the place stage's list in its place, fixed and kept from
@@ -409,7 +438,7 @@ ir-offsets-grade: $(CHECK_FINAL_STAGE)
 layouts:
 	$(MAKE) -j $(words $(BASES)) $(addprefix layout-grade-,$(BASES))
 
-layout-grade-%: $(if $(DERIVATIVES),eco-source)
+layout-grade-%: $(if $(DERIVATIVES),eco-source) $(if $(filter wide,$(DERIVATIVES)),wide-source)
 	@mkdir -p build
 	$(MAKE) GRADE=$* final views > build/layout_$*.log 2>&1 || { tail -n 40 build/layout_$*.log; exit 1; }
 	@echo "grade $*: layout done"
@@ -444,6 +473,7 @@ signoff: layouts
 	$(MAKE) eco-layouts || failed=1; \
 	$(MAKE) ECO=1 signoff-grades || failed=1; \
 	$(if $(filter 2,$(words $(GRADES))),$(MAKE) mixed-column || failed=1;) \
+	$(if $(and $(filter wide,$(DERIVATIVES)),$(filter 1g125,$(GRADES))),$(MAKE) mixed-column MIXED_LAYOUTS="$(WIDE_MIXED_LAYOUTS)" || failed=1;) \
 	$(MAKE) macro-idle-check || failed=1; \
 	$(MAKE) proof || failed=1; \
 	$(MAKE) proof-slots || failed=1; \
@@ -503,7 +533,7 @@ released-abutment: $(ROUTED_STAGES)
 handoff-grade: $(ROUTED_STAGES) released-abutment handoff-sdc
 	$(if $(HANDOFF_FROM),@[ "$$(basename $(abspath $(HANDOFF_FROM)))" = $(CONFIG_NAME) ] \
 	  || { echo "HANDOFF_FROM $(HANDOFF_FROM) is not a build of $(CONFIG_NAME)"; exit 1; })
-	$(PYTHON_EXE) flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)$(if $(filter square,$(GRADE)), --cell $(CONFIG_NAME))
+	$(PYTHON_EXE) flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)$(if $(DERIVATIVE), --cell $(CONFIG_NAME))
 
 # One package for each grade and derivative, each with its own manifest.
 # HANDOFF_FROM names one configuration's kept build, so it goes with GRADES
@@ -523,7 +553,7 @@ PIN_TABLE ?= doc/pins.rst
 
 pin-table: $(filter views,$(ROUTED_STAGES))
 	python3 scripts/pin_table.py --lef $(ROUTED_VIEWS)/$(DESIGN_NAME).lef --run "$(PIN_TABLE_RUN)" \
-	  --config flow/config.mk --title $(if $(filter square,$(GRADE)),$(CONFIG_NAME),$(DESIGN_NAME)) --out $(PIN_TABLE)
+	  --config flow/config.mk --title $(if $(DERIVATIVE),$(CONFIG_NAME),$(DESIGN_NAME)) --out $(PIN_TABLE)
 
 .PHONY: pin-table
 
@@ -536,7 +566,7 @@ PICTURE_DIR := build/pictures/$(CONFIG_NAME)
 define unit_picture
 	@mkdir -p $(PICTURE_DIR)
 	@$(PYTHON_EXE) flow/unit_picture.py --def $(ROUTED_FINAL)/$(DESIGN_NAME).def --width $(1) --out $(PICTURE_DIR)/$(2) \
-	  $(if $(HANDOFF_FROM)$(filter square,$(GRADE)),,--spares-used $(ECO_MAP_DIR)/spares_used.txt) \
+	  $(if $(HANDOFF_FROM)$(DERIVATIVE),,--spares-used $(ECO_MAP_DIR)/spares_used.txt) \
 	  > $(PICTURE_DIR)/$(basename $(2)).log 2>&1 || { tail -n 20 $(PICTURE_DIR)/$(basename $(2)).log; exit 1; }
 	@tail -n 1 $(PICTURE_DIR)/$(basename $(2)).log
 endef

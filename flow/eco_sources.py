@@ -8,6 +8,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--copy", nargs="+", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--overlay", nargs="*", default=[],
+                    help="folders whose files are copied over the copy, at the same paths, before the patches")
 parser.add_argument("patches", nargs="*")
 args = parser.parse_args()
 
@@ -19,6 +21,17 @@ for item in args.copy:
         shutil.copytree(item, os.path.join(args.out, item), ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
     else:
         shutil.copy2(item, os.path.join(args.out, item))
+
+# OVERLAY
+# New files of a derivative (a module in a file of its own) join the copy at
+# the same path below their folder, so that a patch can list them.
+for folder in args.overlay:
+    for root, _, files in os.walk(folder):
+        for name in files:
+            source = os.path.join(root, name)
+            target = os.path.join(args.out, os.path.relpath(source, folder))
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copy2(source, target)
 
 # PATCHES
 for patch in args.patches:

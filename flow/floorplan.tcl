@@ -6,13 +6,34 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # MACROS BY QUERY
-set macro_masters {
-  u_pred_a0 fakeram_256x128
-  u_pred_a1 fakeram_256x128
-  u_pred_b0 fakeram_256x128
-  u_pred_b1 fakeram_256x128
-  u_source  fakeram7_64x256
-  u_weight  fakeram7_64x256
+# Each side's prediction tiles are in a pair of 256 x 128 macros (pairs), or in
+# one 256 x 256 macro (single) in the derivative wide.
+set macro_plan pairs
+if {[info exists ::env(MACRO_PLAN)]} {
+  set macro_plan [setting MACRO_PLAN]
+}
+if {$macro_plan eq "pairs"} {
+  set macro_masters {
+    u_pred_a0 fakeram_256x128
+    u_pred_a1 fakeram_256x128
+    u_pred_b0 fakeram_256x128
+    u_pred_b1 fakeram_256x128
+    u_source  fakeram7_64x256
+    u_weight  fakeram7_64x256
+  }
+  set west_lower {u_pred_a0 u_pred_a1}
+  set east_lower {u_pred_b0 u_pred_b1}
+} elseif {$macro_plan eq "single"} {
+  set macro_masters {
+    u_pred_a  fakeram7_256x256
+    u_pred_b  fakeram7_256x256
+    u_source  fakeram7_64x256
+    u_weight  fakeram7_64x256
+  }
+  set west_lower {u_pred_a}
+  set east_lower {u_pred_b}
+} else {
+  error "MACRO_PLAN is pairs or single, not $macro_plan"
 }
 foreach {role master_name} $macro_masters {
   set found {}
@@ -80,7 +101,7 @@ set core_height [expr {(-2.0 * $margin * ($aspect - 1.0) + sqrt(4.0 * $margin * 
 # The prediction pair and the corner macro above it share one edge of the core,
 # with a corridor between them for the clock entry, intake and register file.
 set stack_height 0.0
-foreach {lower upper} {u_pred_a0 u_source u_pred_b0 u_weight} {
+foreach {lower upper} [list [lindex $west_lower 0] u_source [lindex $east_lower 0] u_weight] {
   set height [expr {double([[$macro($lower) getMaster] getHeight] + [[$macro($upper) getMaster] getHeight]) / $dbu
                     + [setting CORRIDOR_MIN]}]
   set stack_height [expr {max($stack_height, $height)}]
@@ -140,22 +161,33 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 #   u_pred_b0  R0  south-east corner, pins west into the pin channel
 #   u_pred_b1  MY  across the channel, pins east facing u_pred_b0
 #   u_weight   R0  north-east corner, pins west towards the logic
+# With one prediction macro a side, u_pred_a (MY) and u_pred_b (R0) take the
+# south corners under the corner macros, pins facing the centre.
 set core [$block getCoreArea]
 set core_left [$core xMin]
 set core_right [$core xMax]
 set core_bottom [$core yMin]
 set core_top [$core yMax]
 set channel [expr {round([setting MACRO_PIN_CHANNEL] * $dbu)}]
-set pred_width [[$macro(u_pred_a0) getMaster] getWidth]
+set pred_width [[$macro([lindex $west_lower 0]) getMaster] getWidth]
 set m4_origin [lindex [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] 0]
 
-foreach {role orient x_edge y_edge} [list \
+if {$macro_plan eq "pairs"} {
+  set macro_places [list \
     u_pred_a0 MY $core_left bottom \
     u_pred_a1 R0 [expr {$core_left + $pred_width + $channel}] bottom \
     u_source  MY $core_left top \
     u_pred_b0 R0 [expr {$core_right - $pred_width}] bottom \
     u_pred_b1 MY [expr {$core_right - 2 * $pred_width - $channel}] bottom \
-    u_weight  R0 [expr {$core_right - [[$macro(u_weight) getMaster] getWidth]}] top] {
+    u_weight  R0 [expr {$core_right - [[$macro(u_weight) getMaster] getWidth]}] top]
+} else {
+  set macro_places [list \
+    u_pred_a  MY $core_left bottom \
+    u_source  MY $core_left top \
+    u_pred_b  R0 [expr {$core_right - $pred_width}] bottom \
+    u_weight  R0 [expr {$core_right - [[$macro(u_weight) getMaster] getWidth]}] top]
+}
+foreach {role orient x_edge y_edge} $macro_places {
   set master [$macro($role) getMaster]
 
   # Snap the macro into the core until its first signal pin sits on an M4 track.
@@ -309,7 +341,7 @@ set corridor_extra {}
 if {[info exists ::env(PIN_CORRIDOR_EXTRA)]} {
   set corridor_extra [setting PIN_CORRIDOR_EXTRA]
 }
-set corridor_bottom [expr {max([[$macro(u_pred_a0) getBBox] yMax], [[$macro(u_pred_a1) getBBox] yMax]) + round($halo * $dbu)}]
+set corridor_bottom [expr {[tcl::mathfunc::max {*}[lmap role $west_lower {[$macro($role) getBBox] yMax}]] + round($halo * $dbu)}]
 set corridor_top [expr {[[$macro(u_source) getBBox] yMin] - round($halo * $dbu)}]
 set slots [free_tracks [setting PIN_LAYER_CORRIDOR] y $corridor_bottom $corridor_top]
 place_edge_pins $west_corridor [setting PIN_LAYER_CORRIDOR] west [pick_evenly $slots [llength $west_corridor]]
@@ -338,7 +370,7 @@ foreach name [lsearch -all -inline -glob $port_names {s_axi_*}] {
   }
 }
 
-set corridor_bottom [expr {max([[$macro(u_pred_b0) getBBox] yMax], [[$macro(u_pred_b1) getBBox] yMax]) + round($halo * $dbu)}]
+set corridor_bottom [expr {[tcl::mathfunc::max {*}[lmap role $east_lower {[$macro($role) getBBox] yMax}]] + round($halo * $dbu)}]
 set corridor_top [expr {[[$macro(u_weight) getBBox] yMin] - round($halo * $dbu)}]
 set slots [free_tracks [setting PIN_LAYER_CORRIDOR] y $corridor_bottom $corridor_top]
 place_edge_pins $east_corridor [setting PIN_LAYER_CORRIDOR] east [pick_evenly $slots [llength $east_corridor]]
@@ -394,6 +426,46 @@ global_connect
 # for the flops at READ_STRIP_FILL and leaves the rest of the channel to hold
 # buffers and logic. The strip is never narrower than a few flops side by side.
 set halo_dbu [expr {round($halo * $dbu)}]
+
+proc feeds_only {flop target} {
+  # Loads that may share a holder's output: the macro, one inverter in front
+  # of it, and a gate whose output returns to the holder's own D (an enable
+  # multiplexer).
+  set own_d [[$flop findITerm D] getNet]
+  set cells [list $flop]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach cell $cells {
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set load_cell [$load getInst]
+          if {$load eq $output || $load_cell eq $target || $load_cell eq $flop || $load_cell in $next} {
+            continue
+          }
+          set returns 0
+          foreach pin [$load_cell getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] eq $own_d} {
+              set returns 1
+            }
+          }
+          if {$returns} {
+            continue
+          }
+          if {$depth == 1 || [llength [[$load_cell getMaster] getMTerms]] > 4} {
+            return 0
+          }
+          lappend next $load_cell
+        }
+      }
+    }
+    set cells $next
+  }
+  return 1
+}
+
 foreach {role master_name} $macro_masters {
   set readers {}
   set reader_area 0
@@ -413,6 +485,44 @@ foreach {role master_name} $macro_masters {
     error "$role: no flop takes its read data"
   }
 
+  # A 256 x 256 macro has no write mask, so its wrapper holds the first half
+  # of a tile in flops that feed only this macro's wd_in, directly or through
+  # one inverter. They join the strip, so that the macro's input hold is
+  # repaired on short wires.
+  set holders 0
+  if {$macro_plan eq "single" && [string match u_pred_* $role]} {
+    foreach iterm [$macro($role) getITerms] {
+      if {![regexp {^wd_in} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver ""
+      foreach pin [[$iterm getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver ne "" && ![regexp {^SDFH} [[$driver getMaster] getName]]
+          && [llength [[$driver getMaster] getMTerms]] <= 4} {
+        set inputs [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]} }]
+        set driver ""
+        if {[llength $inputs] == 1} {
+          foreach pin [[lindex $inputs 0] getITerms] {
+            if {[$pin isOutputSignal]} {
+              set driver [$pin getInst]
+            }
+          }
+        }
+      }
+      if {$driver eq "" || ![regexp {^SDFH} [[$driver getMaster] getName]] || $driver in $readers
+          || ![feeds_only $driver $macro($role)]} {
+        continue
+      }
+      lappend readers $driver
+      incr reader_area [expr {[[$driver getMaster] getWidth] * [[$driver getMaster] getHeight]}]
+      incr holders
+    }
+  }
+
   set box [$macro($role) getBBox]
   set width [expr {max($reader_area / ([setting READ_STRIP_FILL] * [$box dy]), [setting READ_STRIP_MIN] * $dbu)}]
   set width [expr {int(ceil($width / [$site getWidth])) * [$site getWidth]}]
@@ -427,7 +537,10 @@ foreach {role master_name} $macro_masters {
   foreach flop $readers {
     $region addInst $flop
   }
-  puts "$role: [llength $readers] read flops in a [format %.2f [expr {double($width) / $dbu}]] um strip"
+  puts "$role: [llength $readers] read flops ($holders holding a half) in a [format %.2f [expr {double($width) / $dbu}]] um strip"
+  if {$macro_plan eq "single" && [string match u_pred_* $role] && $holders != 128} {
+    error "$role: $holders flops hold a half of its wd_in, 128 planned"
+  }
 }
 
 # CHAIN REGISTERS

@@ -11,7 +11,7 @@ PYTHON_EXE    ?= python3
 
 LIB_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
              SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
-MACROS     = fakeram_256x128 fakeram7_64x256
+MACROS     ?= fakeram_256x128 fakeram7_64x256
 
 export LIB_FILES   = $(foreach vt,$(FLOW_VTS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt)VT,$(LIB_GROUPS)))) \
                      $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)

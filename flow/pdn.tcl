@@ -43,7 +43,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [setting PDN_M67_CUT_PITCH
 
 # MACRO GRID
 # The fakerams bring their supply as horizontal M4 bars across the whole macro.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [setting MACROS] \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid sram -layers {M4 M5}
 

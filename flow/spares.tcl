@@ -44,8 +44,8 @@ set spare_regions {
   lanes       {g_lane*}                                  clk_core 1
   split_rank  {u_split_rank/*}                           clk_core 1
   blend_satd  {u_blend_satd/*}                           clk_core 1
-  sram_west   {u_pred_a0/* u_pred_a1/*}                  clk_core 1
-  sram_east   {u_pred_b0/* u_pred_b1/*}                  clk_core 1
+  sram_west   {u_pred_a*/*}                              clk_core 1
+  sram_east   {u_pred_b*/*}                              clk_core 1
 }
 
 # TARGET POINTS

@@ -25,7 +25,7 @@ UNITS = [
     ("sequencer", ("u_sequencer/",), 0xC2B280),
     ("registers", ("u_regs/",), 0xF99379),
     ("record counters", ("u_counters/",), 0xE6007E),
-    ("SRAM read registers", ("u_pred_a0/", "u_pred_a1/", "u_pred_b0/", "u_pred_b1/", "u_source/", "u_weight/"),
+    ("SRAM read registers", ("u_pred_a0/", "u_pred_a1/", "u_pred_b0/", "u_pred_b1/", "u_pred_a/", "u_pred_b/", "u_source/", "u_weight/"),
      0x7FB2B8),
     ("reset pipes", ("u_core_reset/", "u_cfg_reset/"), 0x654522),
 ]

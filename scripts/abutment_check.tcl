@@ -91,8 +91,9 @@ if {[info exists ::env(ABUTMENT_METHOD)]} {
         read_liberty $lib
       }
     }
-    read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-    read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+    foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x256} {
+      read_liberty $platform/lib/NLDM/$macro.lib
+    }
     if {$method eq "alone"} {
       read_verilog [expr {$side eq "u_north" && $mixed ? "$work_dir/gpm_refine_north.v" \
         : [find_one [dict get $layout_final $side] gpm_refine.v "netlist"]}]

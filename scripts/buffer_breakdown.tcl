@@ -45,8 +45,9 @@ foreach corner $corners {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${name}_nldm_$ending
     }
   }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+  foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x256} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
 }
 read_db $database
 if {!$estimate} {

@@ -118,20 +118,30 @@ if {$utilization < $band_low || $utilization > $band_high} {
 }
 
 # MACROS
-set macro_plan {
-  u_pred_a0 fakeram_256x128 MY west  bottom 0
-  u_pred_a1 fakeram_256x128 R0 west  bottom 1
-  u_source  fakeram7_64x256 MY west  top    0
-  u_pred_b0 fakeram_256x128 R0 east  bottom 0
-  u_pred_b1 fakeram_256x128 MY east  bottom 1
-  u_weight  fakeram7_64x256 R0 east  top    0
+if {[info exists config(MACRO_PLAN)] && $config(MACRO_PLAN) eq "single"} {
+  set macro_plan {
+    u_pred_a  fakeram7_256x256 MY west  bottom 0
+    u_source  fakeram7_64x256  MY west  top    0
+    u_pred_b  fakeram7_256x256 R0 east  bottom 0
+    u_weight  fakeram7_64x256  R0 east  top    0
+  }
+} else {
+  set macro_plan {
+    u_pred_a0 fakeram_256x128 MY west  bottom 0
+    u_pred_a1 fakeram_256x128 R0 west  bottom 1
+    u_source  fakeram7_64x256 MY west  top    0
+    u_pred_b0 fakeram_256x128 R0 east  bottom 0
+    u_pred_b1 fakeram_256x128 MY east  bottom 1
+    u_weight  fakeram7_64x256 R0 east  top    0
+  }
 }
 set channel_width [expr {round($config(MACRO_PIN_CHANNEL) * $dbu)}]
 set m4 [$tech findLayer M4]
 set m4_tracks [[$block findTrackGrid $m4] getGridY]
 set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
-if {[llength $macros] != 6} {
-  miss "[llength $macros] macros, six planned"
+set planned [expr {[llength $macro_plan] / 6}]
+if {[llength $macros] != $planned} {
+  miss "[llength $macros] macros, $planned planned"
 }
 foreach {role master_name orient side edge slot} $macro_plan {
   set found {}

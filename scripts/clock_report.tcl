@@ -37,8 +37,9 @@ foreach corner $corners {
       read_liberty -corner $corner $lib
     }
   }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+  foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x256} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
 }
 if {[string match *.odb $design]} {
   read_db $design
@@ -47,8 +48,9 @@ if {[string match *.odb $design]} {
   foreach flavor {R L SL SRAM} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeram_256x128.lef
-  read_lef $platform/lef/fakeram7_64x256.lef
+  foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x256} {
+    read_lef $platform/lef/$macro.lef
+  }
   read_def $design
 }
 if {$estimate} {

@@ -18,8 +18,9 @@ switch -glob -- $design {
     foreach flavor {R L SL SRAM} {
       read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram_256x128.lef
-    read_lef $platform/lef/fakeram7_64x256.lef
+    foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x256} {
+      read_lef $platform/lef/$macro.lef
+    }
     if {[string match *.def $design]} {
       read_def $design
     } else {
