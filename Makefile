@@ -236,9 +236,8 @@ abutment: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE)
 # views/, which are not built here; by default both grades' ECO layouts. The column runs at the slower grade's clock.
 MIXED_LAYOUTS ?= build/eco/$(DESIGN_NAME) build/eco/$(DESIGN_NAME)_1g25
 MIXED_PERIOD ?= 888.9
-# The wide derivative shares the grades' columns: it is timed against the
-# 1.125 GHz grade's ECO layout in both orders.
-WIDE_MIXED_LAYOUTS := build/$(DESIGN_NAME)_wide build/eco/$(DESIGN_NAME)
+# The wide derivative shares the grades' columns, so make signoff also times
+# it against each grade's ECO layout in both orders.
 
 mixed-column:
 	$(if $(filter 2,$(words $(MIXED_LAYOUTS))),,$(error MIXED_LAYOUTS names two build folders))
@@ -473,7 +472,7 @@ signoff: layouts
 	$(MAKE) eco-layouts || failed=1; \
 	$(MAKE) ECO=1 signoff-grades || failed=1; \
 	$(if $(filter 2,$(words $(GRADES))),$(MAKE) mixed-column || failed=1;) \
-	$(if $(and $(filter wide,$(DERIVATIVES)),$(filter 1g125,$(GRADES))),$(MAKE) mixed-column MIXED_LAYOUTS="$(WIDE_MIXED_LAYOUTS)" || failed=1;) \
+	$(if $(filter wide,$(DERIVATIVES)),$(foreach grade,$(GRADES),$(MAKE) mixed-column MIXED_LAYOUTS="build/$(DESIGN_NAME)_wide build/eco/$(DESIGN_NAME)$(if $(filter-out 1g125,$(grade)),_$(grade))" || failed=1;)) \
 	$(MAKE) macro-idle-check || failed=1; \
 	$(MAKE) proof || failed=1; \
 	$(MAKE) proof-slots || failed=1; \

@@ -306,24 +306,24 @@ for {set band 0} {$band < $bands} {incr band} {
   }
   set chain [lindex $core_chains $band 0]
   set port [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
-  set taken NULL
+  set end_flop NULL
   for {set other 0} {$other < $bands} {incr other} {
     set ends [ends_of [lindex $band_flops $other]]
     if {[llength $ends] < 2} {
       continue
     }
     foreach flop $ends {
-      if {$taken eq "NULL" || [distance $flop $port] < [distance $taken $port]} {
-        set taken $flop
+      if {$end_flop eq "NULL" || [distance $flop $port] < [distance $end_flop $port]} {
+        set end_flop $flop
         set donor $other
       }
     }
   }
-  if {$taken eq "NULL"} {
+  if {$end_flop eq "NULL"} {
     error "chain $chain: no flop with a reset in its band, and no band has one to spare"
   }
-  lset band_flops $donor [lsearch -all -inline -exact -not [lindex $band_flops $donor] $taken]
-  set last_of($band) $taken
+  lset band_flops $donor [lsearch -all -inline -exact -not [lindex $band_flops $donor] $end_flop]
+  set last_of($band) $end_flop
 
   # Hand on, lowest or highest first
   set step [expr {$donor > $band ? 1 : -1}]
@@ -338,7 +338,7 @@ for {set band 0} {$band < $bands} {incr band} {
       lset band_flops $to [concat [lindex $band_flops $to] [list [lindex $flops 0]]]
     }
   }
-  puts "Scan stitch: chain $chain ends on [$taken getName] from chain [lindex $core_chains $donor 0]"
+  puts "Scan stitch: chain $chain ends on [$end_flop getName] from chain [lindex $core_chains $donor 0]"
 }
 
 for {set band 0} {$band < $bands} {incr band} {
