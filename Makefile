@@ -425,6 +425,43 @@ ir-offsets-grade: $(CHECK_FINAL_STAGE)
 
 .PHONY: ir-offsets-grade
 
+# IR MARGIN
+# The IR check at the assumed grid and every other strap offset with
+# IR_MARGIN_MW on each macro of the kind IR_MARGIN_MACRO, in copies of the
+# locked limits and the configuration (a derivative's settings name them).
+IR_MARGIN_MACRO ?=
+IR_MARGIN_MW ?=
+IR_MARGIN_DIR := build/ir_margin/$(CHECK_NAME)
+LIMITS_FILE := signoff/$(CONFIG_NAME).limits.toml
+
+ir-margin: $(CHECK_FINAL_STAGE)
+	$(if $(and $(IR_MARGIN_MACRO),$(IR_MARGIN_MW)),,$(error the settings of $(GRADE) name no IR_MARGIN_MACRO and IR_MARGIN_MW))
+	@mkdir -p $(IR_MARGIN_DIR)
+	@sed 's/^macro_mw\.$(IR_MARGIN_MACRO) *= *[0-9.]*/macro_mw.$(IR_MARGIN_MACRO) = $(IR_MARGIN_MW)/' $(LIMITS_FILE) > $(IR_MARGIN_DIR)/limits.toml
+	@grep -q '^macro_mw\.$(IR_MARGIN_MACRO) = $(IR_MARGIN_MW)' $(IR_MARGIN_DIR)/limits.toml \
+	  || { echo "$(LIMITS_FILE) gives no macro_mw.$(IR_MARGIN_MACRO)"; exit 1; }
+	@cp $(FEED_POINTS) $(IR_MARGIN_DIR)/power_0.toml
+	@for offset in $(IR_OFFSETS); do \
+	  python3 scripts/feed_points.py --offset $$offset $(CHECK_FINAL)/$(DESIGN_NAME).def $(IR_MARGIN_DIR)/power_$$offset.toml > /dev/null; \
+	done
+	@for offset in 0 $(IR_OFFSETS); do \
+	  sed -e 's#$(LIMITS_FILE)#$(IR_MARGIN_DIR)/limits.toml#' -e 's#$(FEED_POINTS)#$(IR_MARGIN_DIR)/power_'$$offset'.toml#' $(CHECK_CONFIG) \
+	    > $(IR_MARGIN_DIR)/$(DESIGN_NAME)_ir_$$offset.toml; \
+	  grep -q '$(IR_MARGIN_DIR)/limits.toml' $(IR_MARGIN_DIR)/$(DESIGN_NAME)_ir_$$offset.toml \
+	    || { echo "$(CHECK_CONFIG) does not include $(LIMITS_FILE)"; exit 1; }; \
+	done
+	@pids=""; \
+	for offset in 0 $(IR_OFFSETS); do \
+	  $(SIGNOFF) run $(IR_MARGIN_DIR)/$(DESIGN_NAME)_ir_$$offset.toml -j 2 -v --only ir --out build/signoff/ir_margin_$(CHECK_NAME)_$$offset \
+	    > $(IR_MARGIN_DIR)/ir_$$offset.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for offset in 0 $(IR_OFFSETS); do echo "$(IR_MARGIN_MW) mW a $(IR_MARGIN_MACRO), straps $$offset um north:"; \
+	  grep -h "drop/\|^FAIL\|^SIGNOFF" $(IR_MARGIN_DIR)/ir_$$offset.log; done; \
+	exit $$failed
+
+.PHONY: ir-margin
+
 # SIGN-OFF
 # Both grades' base layouts side by side, and for each grade, side by side,
 # the whole sign-off run, its power breakdown and own measurements; then the

@@ -3,7 +3,7 @@
 # macro a side in place of each pair of 256 x 128 macros, four macros in all.
 # It is synthesized from the patched copy with its own change (flow/wide_source.mk).
 include = ["signoff/gpm_refine_wide.limits.toml", "signoff/gpm_refine.power.toml", "signoff/gpm_refine_wide.common.toml",
-           "signoff/gpm_refine.dropin.toml"]
+           "signoff/gpm_refine_wide.dropin.toml"]
 design = "build/wide/source/design.json"
 
 # clk_cfg is divided from the source of clk_core at the top, rising edges aligned
