@@ -347,10 +347,10 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
      - A holder is a register whose output reaches the macro's wd_in directly or through one inverter, where every other load is a gate whose output returns to the register's own D. The floorplan stops when a prediction strip of MACRO_PLAN single holds other than 128 holders. The read-bus measurement counts only registers whose D a macro drives, and follows their nets through repair's buffers and inverters.
      - The floorplan log of the first layout of the derivative (256 read flops and 128 holders a side), make check-floorplan and make read-bus-wire on that layout.
    * - DR-66
-     - The plan and the interface note say that the testbench fails on any access of a macro between a half-0 write and its half-1 write. The only such check is three immediate assertions in the wrapper under ifndef SYNTHESIS, and the sign-off bench is built without assertions enabled, so none of them can fire. The netlist runs carry no check at all, and the bench may not reach inside the design.
+     - The plan and the interface note say that the testbench fails on any access of a macro between a half-0 write and its half-1 write. The only such check is three immediate assertions in the wrapper under ifndef SYNTHESIS, which a simulator may compile out unless assertions are enabled. The netlist runs carry no check at all, and the bench may not reach inside the design.
      - medium
-     - The three checks become plain procedural code, an if with $error for each, in the same region, and a bench run fails on any $error. A run with a copy of the sequencer that issues a tile read inside a held window shows that the check fires. The interface note says that the check sits in the wrapper and runs on the RTL.
-     - The derivative's bench with the checks as plain code, and the run of the altered sequencer recorded in runs/.
+     - The checks become plain procedural code, an if with $error for each, in the same region, so that they run whatever the simulator's settings, and a bench run fails on any $error. A fourth check fails when half 0 touches the macro. Runs with copies of the sequencer and the wrapper that break each rule show that the checks fire. The interface note says that the check sits in the wrapper and runs on the RTL.
+     - The derivative's bench with the checks as plain code (every run of make wide-bench), and the runs of the altered copies (runs/r43_wide_checks.rst).
    * - DR-67
      - The planned test of a core reset between two halves cannot fail on the hazard that it covers. Whatever edge between n + 1 and m + 2 the reset first acts at, the next CU writes every tile that it reads, so no record differs, and none would differ if the wrapper wrote a stale half into the macro. The framing test has one early job_last on a half-0 beat, in side B, and none in side A's predictions.
      - low

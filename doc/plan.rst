@@ -790,7 +790,7 @@ We worked the hazard through cycle by cycle with the intake and the sequencer as
 - Cycle n: the intake accepts half 0 of tile j of offset k, and pred_write_request is high with select {side, 0}. At n + 1 the sequencer's low write and the address are registered, and at n + 2 the hold register holds the beat. The macro does nothing.
 - Cycles n + 1 to m - 1: the job stream may be idle, and nothing touches the side's macro, because tile reads never overlap prediction writes. The intake writes predictions only while it holds the prediction claim, which it takes at the first prediction beat of a CU and which the sequencer releases at the last tile read of refinement, and a CU is evaluated only once its intake is complete.
 - Cycle m: half 1 is accepted. At m + 1 the high write is registered with the same address ({k, j}), and at m + 2 the macro holds the whole tile.
-- A read of a word whose half 0 is held would return the macro's old word in both halves, because the hold register is not forwarded. The sequencer never issues one (above). A check in the wrapper, plain procedural code outside synthesis, fails the simulation with an error when a read or a second half-0 write comes while a half is held, or when half 1 comes without a held half or at another address (DR-66). It runs in every bench run on the RTL.
+- A read of a word whose half 0 is held would return the macro's old word in both halves, because the hold register is not forwarded. The sequencer never issues one (above). A check in the wrapper, plain procedural code outside synthesis, fails the simulation with an error when half 0 touches the macro, a read comes while a half is held, or half 1 comes without a held half or at another address (DR-66). A second half 0, after a CU cut short or a core reset, is not an error. It runs in every bench run on the RTL, because the bench may not look inside the design.
 - A core reset between the halves clears the intake's phase and the sequencer's enable and write registers, so a half-1 write registered at the reset edge is dropped. The hold register keeps its beat and the macro keeps its old word. The next CU writes half 0 of every tile before half 1, so the stale beat never reaches the macro, and no CU reads a tile that it has not written in full. The records cannot show a stale half, so the bench sweeps the reset's first edge over every cycle from the half-0 request to three cycles after the half-1 request, with 0, 1 and 5 idle cycles between the halves, on both sides, with the wrapper's check armed, and matches the next CU against the model (DR-67).
 - A CU that ends in a framing error drops the claim with a half held. The next CU overwrites it in the same way. The bench ends a CU early on a half-0 beat and on a half-1 beat of side A, each followed by a CU of another size.
 - In shift mode the hold registers are scan flops in the chains like the other data registers, and the macro clock gates are open. What shift leaves in a hold register or a macro is never read, because every functional CU starts from reset and writes each tile in full before it is read.

@@ -36,4 +36,9 @@ wide-bench: wide-source
 	$(SIGNOFF) run $(WIDE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/wide_bench
 	$(SIGNOFF) run $(WIDE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/wide_mutants
 
-.PHONY: wide-source wide-ci wide-bench
+# Every bench run of the derivative on its RTL, with SRAM models that flip
+# rd_out after an idle edge: no reader may use rd_out after one.
+wide-idle-check: wide-source
+	IDLE_DESIGN=$(WIDE_SOURCE)/design.json IDLE_WORK=build/own_checks/wide_idle SIM="$(SIM)" scripts/macro_idle_check.sh
+
+.PHONY: wide-source wide-ci wide-bench wide-idle-check

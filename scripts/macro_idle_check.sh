@@ -5,8 +5,13 @@ set -euo pipefail
 # with SRAM models that flip rd_out after each edge with ce_in low.
 # A pass shows that no reader uses rd_out after an idle edge, so a gated macro
 # clock, which holds rd_out instead, changes nothing that the ports show.
+# IDLE_DESIGN names a design.json instead, whose files, bench and runs are
+# taken as listed, for a derivative whose sources are a patched copy.
 work=${IDLE_WORK:-build/own_checks/macro_idle}
-reference=${IDLE_RTL:?IDLE_RTL names the folder of the release 1.1 RTL}
+design=${IDLE_DESIGN:-}
+if [ -z "$design" ]; then
+  reference=${IDLE_RTL:?IDLE_RTL names the folder of the release 1.1 RTL}
+fi
 
 fail() {
   echo "macro_idle_check: FAIL: $1" >&2
@@ -16,7 +21,11 @@ fail() {
 if [ -z "${SIM:-}" ]; then
   fail "no simulator command (SIM)"
 fi
-if ! compgen -G "$reference/rtl/*.v" > /dev/null; then
+if [ -n "$design" ]; then
+  if [ ! -f "$design" ]; then
+    fail "$design does not exist"
+  fi
+elif ! compgen -G "$reference/rtl/*.v" > /dev/null; then
   fail "no RTL files in $reference/rtl"
 fi
 
@@ -25,7 +34,31 @@ source scripts/cell_models.sh
 cell_models "$work"
 
 # FILES AND RUNS
-if ! python3 - design.json "$reference" "$work" <<'PYTHON'
+if [ -n "$design" ]; then
+  if ! python3 - "$design" "$work" <<'PYTHON'
+import glob, json, os, sys
+
+design_file, work = sys.argv[1:]
+design = json.load(open(design_file))
+bench = design["bench"]
+missing = [name for name in design["files"] + bench["files"] if not os.path.isfile(name)]
+if missing:
+    sys.exit(f"{design_file} names missing files: {' '.join(missing)}")
+with open(f"{work}/files.f", "w") as files:
+    for model in sorted(glob.glob(f"{work}/cells/*.v")):
+        print(f"-v {model}", file=files)
+    for folder in design["inc"] + bench["inc"]:
+        print(f"+incdir+{folder}", file=files)
+    for name in design["files"] + bench["files"]:
+        print(name, file=files)
+with open(f"{work}/runs.txt", "w") as runs:
+    for run in bench["plusargs"]:
+        print(run, file=runs)
+PYTHON
+  then
+    fail "$design could not be read"
+  fi
+elif ! python3 - design.json "$reference" "$work" <<'PYTHON'
 import json, os, sys
 
 design_file, reference, work = sys.argv[1:]

@@ -30,6 +30,15 @@ if [ -z "$simulator" ]; then
   exit 1
 fi
 
+# SRAM MODELS
+macros=${MACROS:-fakeram_256x128 fakeram7_64x256}
+for macro in $macros; do
+  if [ ! -f "models/$macro.v" ]; then
+    echo "reset_xcheck: FAIL: no model models/$macro.v for the macro $macro" >&2
+    exit 1
+  fi
+done
+
 # CELL MODELS
 source scripts/cell_models.sh
 cell_models "$work"
@@ -39,8 +48,9 @@ cell_models "$work"
   for model in "$work"/cells/*.v; do
     echo "-v $model"
   done
-  echo "models/fakeram_256x128.v"
-  echo "models/fakeram7_64x256.v"
+  for macro in $macros; do
+    echo "models/$macro.v"
+  done
   if [ -n "$netlist" ]; then
     echo "$netlist"
   else

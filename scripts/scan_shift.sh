@@ -13,6 +13,15 @@ if [ ! -f "$netlist" ]; then
   exit 1
 fi
 
+# SRAM MODELS
+macros=${MACROS:-fakeram_256x128 fakeram7_64x256}
+for macro in $macros; do
+  if [ ! -f "models/$macro.v" ]; then
+    echo "scan_shift: FAIL: no model models/$macro.v for the macro $macro" >&2
+    exit 1
+  fi
+done
+
 # CELL MODELS
 source scripts/cell_models.sh
 cell_models "$work"
@@ -28,8 +37,9 @@ fi
   for model in "$work"/cells/*.v; do
     echo "-v $model"
   done
-  echo "models/fakeram_256x128.v"
-  echo "models/fakeram7_64x256.v"
+  for macro in $macros; do
+    echo "models/$macro.v"
+  done
   echo "$netlist"
   echo "tests/scan/scan_shift_tb.sv"
 } > "$work/files.f"
