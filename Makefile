@@ -140,7 +140,7 @@ bench:
 
 # Each grade and derivative through global placement, its equivalence, early
 # sign-off and floorplan check, side by side.
-ci: bench eco-ci $(if $(filter wide,$(DERIVATIVES)),wide-ci wide-idle-check) proof proof-slots proof-slots-mutant macro-idle-check
+ci: bench eco-ci $(if $(filter wide,$(DERIVATIVES)),wide-ci wide-idle-check wide-variants) proof proof-slots proof-slots-mutant macro-idle-check
 	$(MAKE) -j $(words $(BASES)) $(addprefix ci-grade-,$(BASES))
 
 ci-grade-%:
@@ -511,7 +511,7 @@ signoff: layouts
 	$(if $(filter 2,$(words $(GRADES))),$(MAKE) mixed-column || failed=1;) \
 	$(if $(filter wide,$(DERIVATIVES)),$(foreach grade,$(GRADES),$(MAKE) mixed-column MIXED_LAYOUTS="build/$(DESIGN_NAME)_wide build/eco/$(DESIGN_NAME)$(if $(filter-out 1g125,$(grade)),_$(grade))" || failed=1;)) \
 	$(MAKE) macro-idle-check || failed=1; \
-	$(if $(filter wide,$(DERIVATIVES)),$(MAKE) wide-idle-check || failed=1;) \
+	$(if $(filter wide,$(DERIVATIVES)),$(MAKE) wide-idle-check || failed=1; $(MAKE) wide-variants || failed=1;) \
 	$(MAKE) proof || failed=1; \
 	$(MAKE) proof-slots || failed=1; \
 	$(MAKE) proof-slots-mutant || failed=1; \

@@ -41,4 +41,9 @@ wide-bench: wide-source
 wide-idle-check: wide-source
 	IDLE_DESIGN=$(WIDE_SOURCE)/design.json IDLE_WORK=build/own_checks/wide_idle SIM="$(SIM)" scripts/macro_idle_check.sh
 
-.PHONY: wide-source wide-ci wide-bench wide-idle-check
+# Copies of the sources that break one rule of the held half each, every one
+# of which must fail (tests/wide/variants.sh)
+wide-variants: wide-source
+	SIM="$(SIM)" VARIANT_SOURCE=$(WIDE_SOURCE) tests/wide/variants.sh
+
+.PHONY: wide-source wide-ci wide-bench wide-idle-check wide-variants

@@ -74,16 +74,17 @@ module gpm_sram_256x256 (
     wire high_half_write = high_enable & high_write;
     wire macro_read = macro_enable & ~high_write;
 
-    // Plain code rather than assertions, so that it runs in every simulation.
+    // Plain code rather than assertions, so that it runs in every simulation,
+    // and $fatal, since some simulators carry on after $error.
     always @(posedge clk) begin
         if (low_half_write === 1'b1 && high_enable === 1'b0 && macro_enable !== 1'b0)
-            $error("gpm_sram_256x256: macro accessed for half 0 at 0x%02h", address);
+            $fatal(1, "gpm_sram_256x256: macro accessed for half 0 at 0x%02h", address);
         if (macro_read === 1'b1 && (check_held === 1'b1 || low_half_write === 1'b1))
-            $error("gpm_sram_256x256: read of 0x%02h while half 0 of 0x%02h is held", address, check_address);
+            $fatal(1, "gpm_sram_256x256: read of 0x%02h while half 0 of 0x%02h is held", address, check_address);
         if (high_half_write === 1'b1 && (check_held !== 1'b1 || low_half_write !== 1'b0))
-            $error("gpm_sram_256x256: half 1 written at 0x%02h with no half 0 held", address);
+            $fatal(1, "gpm_sram_256x256: half 1 written at 0x%02h with no half 0 held", address);
         if (high_half_write === 1'b1 && check_held === 1'b1 && check_address !== address)
-            $error("gpm_sram_256x256: half 1 written at 0x%02h, half 0 held for 0x%02h", address, check_address);
+            $fatal(1, "gpm_sram_256x256: half 1 written at 0x%02h, half 0 held for 0x%02h", address, check_address);
         if (low_half_write === 1'b1) begin
             check_held <= 1'b1;
             check_address <= address;
