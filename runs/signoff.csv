@@ -79,3 +79,16 @@ gpm_refine_square,setup_slack_ns,0.023288
 gpm_refine_square,synth_cells,50194
 gpm_refine_square,timed_endpoints,49552
 gpm_refine_square,wire_length_um,429866
+gpm_refine_wide,bench_cu_cycles,2291
+gpm_refine_wide,cell_area_um2,8183.62
+gpm_refine_wide,core_area_um2,30934.8
+gpm_refine_wide,die_area_um2,32517.4
+gpm_refine_wide,excepted_endpoints,0
+gpm_refine_wide,exceptions,1
+gpm_refine_wide,hold_slack_ns,0.009123
+gpm_refine_wide,period_ns,0.8889
+gpm_refine_wide,power_mw,38.3472
+gpm_refine_wide,setup_slack_ns,0.022313
+gpm_refine_wide,synth_cells,50084
+gpm_refine_wide,timed_endpoints,50792
+gpm_refine_wide,wire_length_um,409564
