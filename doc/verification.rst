@@ -289,6 +289,53 @@ What the proof does not cover:
 - The cut units, which the proof replaces by free outputs. A result that holds for any outputs of theirs holds for the real units, but the covers may use outputs that those units never give.
 - The netlists of the ECO on the spares, which equivalence checking and the patched testbench cover.
 
+Release 1.6: the wide derivative
+--------------------------------
+
+The wide derivative runs the patched bench on its own sources (build/wide/source, ``make wide-source``), whose only change is the prediction wrapper with one 256x256 macro a side.
+The bench may not look inside the design, so the held half is checked by the wrapper itself, in plain code outside synthesis that ends an RTL run with an error when:
+
+- half 0 touches the macro,
+- a read comes while a half is held,
+- half 1 comes with no half held, or at another address than the held one.
+
+A second half 0 is allowed, because a CU cut short by job_last or a core reset between the halves leaves a half held that the next CU's half 0 replaces.
+The netlist runs carry no such check, and they and the model's records cover the function.
+
+Four tests of the held half join existing runs, so that the bench keeps sign-off's twelve runs (design review, DR-67):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - What it does
+   * - held_gap
+     - sizes, ties, selection, random
+     - 3 to 8 idle cycles on the job stream before every half 1, over the eight sizes CUs (936 tiles a side with a gap)
+   * - held_joined
+     - sizes, ties, selection, random
+     - no gaps, every half 1 on the beat after its half 0 (936 a side), and 1,864 tiles following the one before with no gap
+   * - held_reset
+     - reset_cfg, reset_both
+     - 36 core resets whose first edge is swept from the edge after half 0 is taken to three edges after half 1, with 0, 1 and 5 idle cycles between the halves, on both sides and with passing records in the FIFO; each CU is sent again and matched against the model
+   * - held_early
+     - framing, busy
+     - job_last on a half-0 beat and on a half-1 beat of side A, each followed by a CU of another size
+
+With the gaps off, the feeder behaves and draws random numbers exactly as before, so the existing checks and their figures are unchanged (FIGURE cu_cycles 2291).
+On the derivative's RTL the bench passed its twelve runs, and sign-off reached 99.67% of the lines (913 of 916) and 98.88% of the branches (529 of 535).
+It caught 28 of 30 mutants over all modules and 18 of 20 in control logic.
+Three survivors are the unreachable ones of 1.0.
+The fourth holds u_pred_b's low write at 1, so that the hold register loads on every edge. The intake's pred_word changes only on prediction beats, so in the edge before every half-1 write it still holds half 0, and the register takes the same word. Only the register's clock power changes, so no test can catch it.
+
+Each wrapper check was seen to fail on copies of the RTL that break its rule (run r43): a sequencer that raises the high enable after each half 0, one that drops the low enable, a half-1 address with bit 0 flipped, and a wrapper that writes half 0 straight to the macro, which the records alone did not show.
+A wrapper that forwards nothing for half 0 failed on the records.
+The new tests were seen to fail on a feeder that ignores the gaps, random gaps in the joined test, a reset one edge early or two edges late, a CU not sent again after the reset, and job_last one beat off.
+
+The four-state reset check runs on the derivative's RTL and both netlists with the 256x256 model (MACROS from the derivative's settings), the SRAM gate check finds its four macros each behind its own gate, and ``make wide-idle-check`` runs every bench run on the derivative's RTL with models that flip rd_out after an idle edge.
+The macro clocks are gated, so in the workload the models flip only twice a prediction macro. A copy with the four macro clocks ungated passed all twelve runs with 4,318 flips a prediction macro.
+
 Own checks
 ----------
 

@@ -482,3 +482,47 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,168.4 / 8,202.5 / 8,153.4
      - 54,430 / 55,780 / 55,120
      - :doc:`r39_release`
+   * - r40
+     - d2b5483
+     - trial of the wide derivative to global route (make GRADE=wide global_route), before the hold register took its gate: the scan stitch stopped once on a name clash (fixed), then no gcell above 100% and -36.2 ps before repair, met by sizing
+     - -36.2 (before repair), +10.3 after
+     - -104
+     -
+     - 0
+     -
+     -
+     -
+     - :doc:`r40_wide_trial`
+   * - r41
+     - bc35e5b
+     - first layout and sign-off of the wide derivative: make GRADE=wide final views, signoff-grade; SIGNOFF FAIL on cell area 8,304.8 over 8,300, the frozen frame and the unfinished held-half tests; added cells 7,009 over 7,000 (875 hold cells into SRAM inputs)
+     - +23.9
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 and 0
+     - 8,304.8
+     - 55,592
+     - :doc:`r41_wide_first`
+   * - r42
+     - c53537e
+     - the wide derivative with SRAM clocks two levels ahead: make GRADE=wide final views, signoff-grade with --record at 2f0d865 (SIGNOFF PASS, 29 checks, every own measurement, exit 0), mixed column with both grades in both orders, ir-offsets-grade (worst 1.22%)
+     - +22.3
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 and 0
+     - 8,183.6
+     - 54,554
+     - :doc:`r42_wide_signoff`
+   * - r43
+     - 2f0d865
+     - make wide-variants: nine copies of the derivative that break one rule each all fail, after the held-half checks were changed from $error to $fatal
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r43_wide_checks`
