@@ -256,7 +256,7 @@ Everything above holds for it except what this section says, and its figures com
 - A top times each instance on its own views. The derivative's clock insertion at SS is 334.4 ps at its latest register, and its four SRAM clock pins come about 46 ps ahead of the mean arrival at its registers (the earliest, u_pred_a's, at 257.3 ps), so that a hold register beside its macro needs few hold cells. Its skew with the SRAM clock pins is 77.0 ps, within the 80 ps of the specification.
 - It has four SRAM macros: two fakeram7_256x256 and the two fakeram7_64x256 corner macros. The GDS holds them as empty cells, as it holds the grades' six.
 - The block draws 38.7 mW at TT on the workload (7.8 mW of it the assumed macro power, 2 x 2.8 + 2 x 1.1), about 55 mA from each of VDD and VSS at 0.7 V, against 43.4 mW in the 1.125 GHz grade. The difference rests on the kit's SRAM views, which charge a 256x256 access as a 256x128 one, so a top should budget the grade's figure for this slot.
-- Its IR drop at the assumed grid is 1.02% on VDD and 0.98% on VSS (run r42), and ``make ir-offsets`` gives the drop at the seven other offsets of a column, which are the grades' (2.56 to 17.92 um): every offset stays within 2%, the worst 1.22% on VSS with the straps 17.92 um north of the assumed grid. ``make ir-margin`` repeats the eight with 5.0 mW on each 256x256 macro, the grades' current per side.
+- Its IR drop at the assumed grid is 1.02% on VDD and 0.98% on VSS (run r42), and ``make ir-offsets`` gives the drop at the seven other offsets of a column, which are the grades' (2.56 to 17.92 um): every offset stays within 2%, the worst 1.22% on VSS with the straps 17.92 um north of the assumed grid. ``make ir-margin`` repeats the eight with 5.0 mW on each 256x256 macro, the grades' current per side, and the worst is then 1.25% (VDD, 7.68 um, run r42).
 - Its hand-off package in build/handoff/gpm_refine_wide names the cell gpm_refine_wide in every view, as the square derivative's does, so a top can hold it beside either grade in one column.
 
 Hand-off package

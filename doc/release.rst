@@ -1703,3 +1703,85 @@ Open
 - No ECO layout of the derivative exists, so its spares and the estimate of its masks are untried.
 - The derivative cannot share a column with the 1.6:1 part (:doc:`integration`), so an encoder core takes one or the other.
 - Unchanged from 1.4.1: the fast grade's hooks serve read-data bits 0 to 3 only, the SRAM views are typical-only, three unreachable mutant survivors, and ``make equiv-1v1`` is a diagnosis that fails by design on the six SRAM clock pins.
+
+Release 1.6
+-----------
+
+Release 1.6 adds gpm_refine_wide, a derivative that holds each side's prediction tiles in one 256x256 SRAM macro (fakeram7_256x256) instead of a pair of 256x128 macros, so it has four SRAM macros.
+It has release 1.4's ECO function (STATUS.BUSY, ID 0x47504D03) at 1.125 GHz and takes the grades' slot: the same outline, pins, supply straps and grid, which its drop-in check holds to 1.1's frame, so it may share their columns (:doc:`plan`, wide derivative, and :doc:`integration`, wide derivative).
+The five configurations of release 1.5 are unchanged. Their floorplans and placements were rebuilt with the changed scripts and came out byte-identical to r39's, and the later stages did not rerun, so their final DEFs are r39's.
+
+Changes
+~~~~~~~
+
+- The derivative (``GRADE=wide``, in ``DERIVATIVES``): its sources are the patched copy of the ECO with its own change on top (flow/wide_source.mk), the new prediction wrapper in wide/overlay/rtl/gpm_sram_256x256.v and patches of the top, the design file and the bench in wide/. flow/grade_wide.mk holds the settings that differ (MACROS, MACRO_PLAN single, SRAM_CLOCK_LEAD 2 and the IR margin), and signoff/gpm_refine_wide.toml includes its locked limits with the goals of the estimate and a drop-in check against 1.1's frame without the 256x128 macros.
+- The wrapper holds half 0 of a tile in a register behind its own clock gate and writes the whole word with half 1, and checks in simulation that half 0 leaves the macro idle, that no read comes while a half is held and that half 1 comes at the held address. Four bench tests cover gaps between the halves, joined halves, a core reset swept over every edge between them and early job_last (:doc:`verification`). ``make wide-variants`` shows each check and test failing on a copy that breaks its rule.
+- The floorplan places one prediction macro a side under the corner macro, both pin edges facing the centre, and puts each wrapper's 256 read and 128 hold registers in its read strip. The macro grid, the flow's views and the checks take the configuration's macros from MACROS. The released floorplans are unchanged.
+- The plan of the derivative and its review (DR-65 to DR-74) landed before its first layout run. The review found the hold registers missing from the strip, checks that could not fire, a reset test that could not fail, the cell area at its goal, IR figures that rest on the SRAM views, and no rule for shared columns, and the plan carries the fixes.
+- ``make read-bus-wire`` measures the routed wire of each SRAM read bus through repair's buffers. It replaces the uncommitted script of run r38, whose record it corrects.
+- ``make ir-margin`` repeats the IR check at every strap offset with more power on a macro kind, for the derivative 5.0 mW on each 256x256 macro.
+- ``make signoff`` also times the derivative abutted to each grade's ECO layout in both orders, and runs its idle-edge bench and its rule-breaking copies. ``make ci`` takes it through its bench, placement, equivalence, ``signoff --early`` and the floorplan check.
+- The scan stitch's reset-flop trade, which no earlier layout had reached, used a variable name that the spare placement held as an array. The derivative's first placement reached it.
+- The README's table keeps the configurations of the current release, and the columns of release 1.3 moved to Release 1.3 figures above.
+
+The derivative
+~~~~~~~~~~~~~~
+
+A trial to global route (run r40, runs/r40_wide_trial.rst) found no congestion above 100% and the setup miss before repair at -36.2 ps against -64.5 ps in the grade.
+The first full run, r41 (runs/r41_wide_first.rst), missed the cell-area goal by 4.8 um2 and the ceiling of added cells by 9, with 875 hold cells into the SRAM inputs, because the hold registers sit beside the macros' pins.
+Run r42 (runs/r42_wide_signoff.rst) clocks the macros two tree levels ahead of their registers and passed sign-off with the record, with every own measurement passing.
+
+.. list-table:: The derivative against the 1.125 GHz grade (run r36) and the estimate
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz grade
+     - Estimate
+     - Derivative, r42
+   * - cell area (um2); placed cells
+     - 8,168.4; 54,430
+     - 8,270 to 8,300; 54,700 to 55,650
+     - 8,183.6; 54,554
+   * - cells added by the flow, spares aside; hold cells
+     - 6,358; 1,674
+     - 6,200 to 6,900
+     - 5,739; 1,238
+   * - clk_core insertion, skew at SS (ps)
+     - 310.5, 48.0
+     - 300 to 320, about 48
+     - 334.4, 77.0
+   * - tile-bus wire (um)
+     - 52,274
+     - 20 to 35% less
+     - 41,521 (21% less)
+   * - source and weight bus wire (um)
+     - 37,460
+     - within 10%
+     - 48,369 (29% more)
+   * - power at TT (mW)
+     - 43.41
+     - 39 to 40.5
+     - 38.35
+   * - IR drop at the assumed grid, worse rail; worst offset
+     - 1.40%; 1.47%
+     - 1.3 to 1.5%
+     - 1.02%; 1.22% (VSS, 17.92 um)
+   * - IR drop with 5.0 mW on each 256x256 macro, worst offset
+     -
+     - 1.5 to 1.7%
+     - 1.25% (VDD, 7.68 um); 1.24% at the assumed grid
+
+What rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Power, energy and IR drop rest on the SRAM views, which charge a 256x256 access as a 256x128 one and every clock edge alike. The derivative's lower power is the views', not the part's (DR-69), and make ir-margin gives the drop with the grades' macro current per side.
+- The SRAM views are typical-only and derated by 10%, as for the grades.
+
+Open
+~~~~
+
+- The release run of release 1.6 (``make release-run`` on all six configurations, ``make ir-offsets`` and ``make handoff``) has not been run. The derivative was signed off in the working checkout (run r42), and release 1.6 has no tag yet.
+- The derivative's skew with the SRAM clock pins is 77.0 ps against the 80 ps limit, the price of clocking its macros ahead of the hold registers.
+- 272 setup buffers of the derivative lie on the scan-enable tree, whose setup the flow's constraints leave out; the cause is not known.
+- One mutant of the derivative survives besides the three of 1.0: the hold register's enable held at 1, which changes no output (:doc:`verification`).
+- No ECO was tried on the derivative.

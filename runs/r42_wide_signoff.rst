@@ -108,3 +108,5 @@ After the sign-off, ``make GRADE=wide ir-offsets-grade`` ran the IR check at the
     straps 17.92 um north:  drop/VDD 1.1409 %, drop/VSS 1.2216 %
 
 The worst point at most offsets is a clock leaf buffer of the east read strip (about x 185 to 189 um, y 93 to 106 um), between u_pred_b and u_weight, where both macros' M4 bars meet the strip's registers.
+
+``make GRADE=wide ir-margin`` then ran the same eight offsets with 5.0 mW assumed on each 256x256 macro, which puts the grades' 7.2 mW on each side (DR-69), in 18 minutes. All passed, and the worst was 1.25% on VDD with the straps 7.68 um north of the assumed grid (1.10% VDD and 1.24% VSS at the assumed grid), against the plan's estimate of 1.5 to 1.7%. The worst point moved to u_pred_b's macro at most offsets.
