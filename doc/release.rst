@@ -1730,6 +1730,7 @@ The derivative
 A trial to global route (run r40, runs/r40_wide_trial.rst) found no congestion above 100% and the setup miss before repair at -36.2 ps against -64.5 ps in the grade.
 The first full run, r41 (runs/r41_wide_first.rst), missed the cell-area goal by 4.8 um2 and the ceiling of added cells by 9, with 875 hold cells into the SRAM inputs, because the hold registers sit beside the macros' pins.
 Run r42 (runs/r42_wide_signoff.rst) clocks the macros two tree levels ahead of their registers and passed sign-off with the record, with every own measurement passing.
+A second sign-off of the same layout with the release bars (``--release``, commit 6edcddb) passed too, with the record compared (30 checks), and ``make handoff`` built the derivative's package.
 
 .. list-table:: The derivative against the 1.125 GHz grade (run r36) and the estimate
    :header-rows: 1
@@ -1780,7 +1781,7 @@ What rests on estimates
 Open
 ~~~~
 
-- The release run of release 1.6 (``make release-run`` on all six configurations, ``make ir-offsets`` and ``make handoff``) has not been run. The derivative was signed off in the working checkout (run r42), and release 1.6 has no tag yet.
+- The release run of release 1.6 (``make release-run`` on all six configurations, ``make ir-offsets`` and ``make handoff``) has not been run. The derivative was signed off, with and without the release bars, in the working checkout (run r42), and release 1.6 has no tag yet.
 - The derivative's skew with the SRAM clock pins is 77.0 ps against the 80 ps limit, the price of clocking its macros ahead of the hold registers.
 - 272 setup buffers of the derivative lie on the scan-enable tree, whose setup the flow's constraints leave out; the cause is not known.
 - One mutant of the derivative survives besides the three of 1.0: the hold register's enable held at 1, which changes no output (:doc:`verification`).

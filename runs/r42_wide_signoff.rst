@@ -110,3 +110,12 @@ After the sign-off, ``make GRADE=wide ir-offsets-grade`` ran the IR check at the
 The worst point at most offsets is a clock leaf buffer of the east read strip (about x 185 to 189 um, y 93 to 106 um), between u_pred_b and u_weight, where both macros' M4 bars meet the strip's registers.
 
 ``make GRADE=wide ir-margin`` then ran the same eight offsets with 5.0 mW assumed on each 256x256 macro, which puts the grades' 7.2 mW on each side (DR-69), in 18 minutes. All passed, and the worst was 1.25% on VDD with the straps 7.68 um north of the assumed grid (1.10% VDD and 1.24% VSS at the assumed grid), against the plan's estimate of 1.5 to 1.7%. The worst point moved to u_pred_b's macro at most offsets.
+
+A second sign-off of the same layout with the release bars, ``signoff run signoff/gpm_refine_wide.toml -j 7 --release`` at commit 6edcddb (41 minutes), passed with the record compared against runs/signoff.csv:
+
+::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS gpm_refine_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make handoff GRADES= DERIVATIVES=wide`` then built build/handoff/gpm_refine_wide, 12 files and the manifest, with the cell named gpm_refine_wide in every view.

@@ -506,7 +506,7 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - :doc:`r41_wide_first`
    * - r42
      - c53537e
-     - the wide derivative with SRAM clocks two levels ahead: make GRADE=wide final views, signoff-grade with --record at 2f0d865 (SIGNOFF PASS, 29 checks, every own measurement, exit 0), mixed column with both grades in both orders, ir-offsets-grade (worst 1.22%)
+     - the wide derivative with SRAM clocks two levels ahead: make GRADE=wide final views, signoff-grade with --record at 2f0d865 (SIGNOFF PASS, 29 checks, every own measurement, exit 0), mixed column with both grades in both orders, ir-offsets-grade (worst 1.22%), ir-margin (worst 1.25%), then the same layout with --release at 6edcddb (SIGNOFF PASS, 30 checks) and its hand-off package
      - +22.3
      - 0
      - +9.1 (FF)

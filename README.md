@@ -53,7 +53,9 @@ The bases' figures, the ECO's paths and the spares by kind and region are in doc
 Release 1.6 is in progress at the commit of this README. The wide derivative gpm_refine_wide is built from the patched copy of the sources with its own prediction wrapper (wide/), and the five configurations of release 1.5 are unchanged: their floorplans and placements, rebuilt with the changed scripts, are byte-identical to r39's, and no later stage reran.
 The derivative's plan and its review (DR-65 to DR-74) landed before its first layout run. A trial to global route (r40) showed no congestion. The first full run (r41) missed the cell-area goal by 4.8 um2 and the ceiling of added cells by 9, with 875 hold cells into the SRAM inputs. Run r42 clocks the macros two tree levels ahead of their registers and gave SIGNOFF PASS (29 checks) with the record, every own measurement passing, the mixed column with both grades in both orders, and IR within 2% at all eight strap offsets (worst 1.22%) (runs/r42_wide_signoff.rst). The column of the table comes from r42.
 `make wide-variants` shows each check of the held half failing on a copy that breaks its rule (run r43).
-Not yet done for 1.6: the release run (`make release-run` on all six configurations, `make ir-offsets`, `make handoff`) and so SIGNOFF PASS with --release from a clean clone, and the tag.
+On the same layout, `signoff run signoff/gpm_refine_wide.toml --release` at commit 6edcddb gave SIGNOFF PASS with the release bars and the record compared (30 checks), `make ir-margin` passed at all eight offsets with 5.0 mW on each 256x256 macro (worst 1.25%), and `make handoff GRADES= DERIVATIVES=wide` built the derivative's package (12 files and the manifest, cell gpm_refine_wide).
+CI (`.ci/run`) passed on a clean clone of 6edcddb with an empty HOME in 1,054 s on an idle machine, within the 20-minute aim.
+Not yet done for 1.6: the release run (`make release-run` on all six configurations, `make ir-offsets`, `make handoff`) from a clean clone, and the tag.
 
 Release 1.5 is commit abed5aa (tag v1.5). It adds the square derivative gpm_refine_square beside the two grades of release 1.4.1, whose RTL, settings and layouts it leaves as they are (doc/release.rst, Release 1.5).
 The derivative's plan and its review (DR-58 to DR-64) landed before its first layout run, r38, which met every limit, goal and own measurement with SIGNOFF PASS and recorded its figures (runs/r38_square.rst).
