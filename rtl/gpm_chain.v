@@ -2,6 +2,7 @@
 module gpm_chain (
     input         clk,
     input         rst,
+    input         rst_next,             // rst in the next cycle
 
     input         chain_s_valid,
     input  [63:0] chain_s_data,
@@ -133,7 +134,7 @@ module gpm_chain (
             if (grant_start)
                 wait_done <= 1'b1;
             credits_owed <= credits_owed + (grant_start ? 4'd8 : 4'd0) + {3'd0, send_pass} - {3'd0, grant};
-            credit_out <= grant;
+            credit_out <= grant & ~rst_next;    // no credit while rst is asserted
             if (grant)
                 granted <= 1'b1;
         end

@@ -2,6 +2,7 @@
 module gpm_intake (
     input          clk,
     input          rst,
+    input          rst_next,            // rst in the next cycle
 
     input          job_valid,
     output         job_ready,
@@ -120,7 +121,7 @@ module gpm_intake (
         end else begin
             if (~live)
                 live_count <= live_count + 2'd1;
-            job_ready_q <= live & ready_next;
+            job_ready_q <= live & ready_next & ~rst_next;   // low while rst is asserted
             if (accept) begin
                 if (job_last)
                     beat_index <= 10'd0;

@@ -45,18 +45,22 @@ module gpm_refine #(
     // RESETS
 
     wire rst_core;
+    wire rst_core_next;
     wire rst_cfg;
+    wire rst_cfg_next;
 
     gpm_reset_pipe u_core_reset (
-        .clk     (clk_core),
-        .reset_n (rst_core_n),
-        .reset   (rst_core)
+        .clk        (clk_core),
+        .reset_n    (rst_core_n),
+        .reset      (rst_core),
+        .reset_next (rst_core_next)
     );
 
     gpm_reset_pipe u_cfg_reset (
-        .clk     (clk_cfg),
-        .reset_n (rst_cfg_n),
-        .reset   (rst_cfg)
+        .clk        (clk_cfg),
+        .reset_n    (rst_cfg_n),
+        .reset      (rst_cfg),
+        .reset_next (rst_cfg_next)
     );
 
     // REGISTERS
@@ -71,6 +75,7 @@ module gpm_refine #(
     gpm_regs u_regs (
         .clk           (clk_cfg),
         .rst           (rst_cfg),
+        .rst_next      (rst_cfg_next),
         .s_axi_awvalid (s_axi_awvalid),
         .s_axi_awready (s_axi_awready),
         .s_axi_awaddr  (s_axi_awaddr),
@@ -136,6 +141,7 @@ module gpm_refine #(
     gpm_intake u_intake (
         .clk                  (clk_core),
         .rst                  (rst_core),
+        .rst_next             (rst_core_next),
         .job_valid            (job_valid),
         .job_ready            (job_ready),
         .job_data             (job_data),
@@ -532,6 +538,7 @@ module gpm_refine #(
     gpm_chain u_chain (
         .clk            (clk_core),
         .rst            (rst_core),
+        .rst_next       (rst_core_next),
         .chain_s_valid  (chain_s_valid),
         .chain_s_data   (chain_s_data),
         .chain_s_credit (chain_s_credit),

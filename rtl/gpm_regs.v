@@ -2,6 +2,7 @@
 module gpm_regs (
     input          clk,
     input          rst,
+    input          rst_next,            // rst in the next cycle
 
     input          s_axi_awvalid,
     output         s_axi_awready,
@@ -42,7 +43,7 @@ module gpm_regs (
 
     // CHANNEL STATE
 
-    reg        live;                    // readies held low just after reset
+    reg        live;                    // readies held low in and just after reset
     reg        address_held;
     reg [9:0]  held_address;
     reg        data_held;
@@ -74,7 +75,7 @@ module gpm_regs (
             write_response <= 1'b0;
             read_response <= 1'b0;
         end else begin
-            live <= 1'b1;
+            live <= ~rst_next;              // readies low while rst is asserted
 
             if (write_fire)
                 address_held <= 1'b0;
