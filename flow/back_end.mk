@@ -59,7 +59,7 @@ FINAL_SETTINGS = $(PNR) $(KLAYOUT) $(SIGNOFF_CORNERS) $(SS_LIB_FILES) $(TT_LIB_F
 
 # VIEW SETTINGS
 export VIEW_CORNERS   = $(SIGNOFF_CORNERS)
-export ABSTRACT_BLOAT = 0          # shapes as drawn, so that no obstruction closes a reserved M7 track
+export ABSTRACT_BLOAT = 0          # shapes as drawn, replaced by flow/abstract_obs.py
 VIEWS_SETTINGS = $(PNR) $(PYTHON_EXE) $(VIEW_CORNERS) $(SS_LIB_FILES) $(TT_LIB_FILES) $(FF_LIB_FILES) \
                  $(ABSTRACT_BLOAT) $(PHYSICAL_CELLS)
 
@@ -149,7 +149,8 @@ $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: $(FINAL_DIR)/$(DE
 # SDC and SPEF.
 VIEWS_DIR    = $(LAYOUT_DIR)/views
 VIEWS_INPUTS = $(FINAL_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk \
-               flow/corners.tcl flow/setup_vts.tcl flow/views.tcl flow/check_m7_tracks.py
+               flow/corners.tcl flow/setup_vts.tcl flow/views.tcl flow/check_m7_tracks.py \
+               flow/abstract_obs.py flow/check_abstract.py
 
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 
@@ -162,4 +163,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/inputs.sha
 	  STAGE_DIR=$(@D) CORNERS=$$corner INPUT_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(FINAL_DIR) \
 	    $(PNR) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -n 40 $(@D)/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON_EXE) flow/check_m7_tracks.py --lef $@ > $(@D)/m7_tracks.rpt || { cat $(@D)/m7_tracks.rpt; exit 1; }
+	$(PYTHON_EXE) flow/abstract_obs.py --lef $(@D)/$(DESIGN_NAME)_drawn.lef --tech-lef $(TECH_LEF) --out $@ \
+	  > $(@D)/abstract.log || { cat $(@D)/abstract.log; rm -f $@; exit 1; }
+	$(PYTHON_EXE) flow/check_abstract.py --lef $@ --tech-lef $(TECH_LEF) > $(@D)/abstract.rpt \
+	  || { cat $(@D)/abstract.rpt; rm -f $@; exit 1; }

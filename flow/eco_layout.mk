@@ -96,7 +96,8 @@ $(ECO_FINAL_DIR)/$(DESIGN_NAME).def $(ECO_FINAL_DIR)/$(DESIGN_NAME).v: $(ECO_FIN
 
 ECO_VIEWS_DIR    = $(ECO_BUILD)/views
 ECO_VIEWS_INPUTS = $(ECO_FINAL_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC_INPUTS) flow/config.mk flow/grade_$(GRADE).mk \
-                   flow/corners.tcl flow/setup_vts.tcl flow/views.tcl flow/check_m7_tracks.py
+                   flow/corners.tcl flow/setup_vts.tcl flow/views.tcl flow/check_m7_tracks.py \
+                   flow/abstract_obs.py flow/check_abstract.py
 
 eco-views: $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef
 
@@ -109,7 +110,10 @@ $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef: $(ECO_VIEWS_DIR)/inputs.sha
 	  STAGE_DIR=$(@D) CORNERS=$$corner INPUT_DB=$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(ECO_FINAL_DIR) \
 	    $(PNR) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -n 40 $(@D)/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON_EXE) flow/check_m7_tracks.py --lef $@ > $(@D)/m7_tracks.rpt || { cat $(@D)/m7_tracks.rpt; exit 1; }
+	$(PYTHON_EXE) flow/abstract_obs.py --lef $(@D)/$(DESIGN_NAME)_drawn.lef --tech-lef $(TECH_LEF) --out $@ \
+	  > $(@D)/abstract.log || { cat $(@D)/abstract.log; rm -f $@; exit 1; }
+	$(PYTHON_EXE) flow/check_abstract.py --lef $@ --tech-lef $(TECH_LEF) > $(@D)/abstract.rpt \
+	  || { cat $(@D)/abstract.rpt; rm -f $@; exit 1; }
 
 endif
 

@@ -21,8 +21,10 @@ write_timing_model -corner $corner -library_name ${design}_$corner $out_dir/${de
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
 # These do not depend on the corner and are written once, from the slow session.
+# The abstract keeps the drawn shapes, whose obstructions flow/abstract_obs.py
+# then replaces by the closed layers.
 if {$corner eq [lindex [setting VIEW_CORNERS] 0]} {
-  write_abstract_lef -bloat_factor [setting ABSTRACT_BLOAT] $out_dir/$design.lef
+  write_abstract_lef -bloat_factor [setting ABSTRACT_BLOAT] $out_dir/${design}_drawn.lef
   write_verilog -remove_cells [setting PHYSICAL_CELLS] $out_dir/$design.v
   write_sdc $out_dir/$design.sdc
   foreach name [glob $final_dir/${design}_*.spef] {
