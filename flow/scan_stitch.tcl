@@ -133,10 +133,33 @@ proc has_reset {flop} {
   return 0
 }
 
-# A chain's last flop needs a reset, and a QN that drives no other port.
+# A chain's last flop needs a reset, and a QN that drives no other port, even
+# through buffers and inverters. The chain port stage moves every other load of
+# a chain port register's QN behind a tap, and scan_out's buffer is kept.
+proc drives_port {net depth} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_port [$output getNet] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc can_end {flop} {
   set net [[$flop findITerm QN] getNet]
-  return [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [has_reset $flop]}]
+  return [expr {$net ne "NULL" && ![drives_port $net 3] && [has_reset $flop]}]
 }
 
 proc distance {inst box} {
