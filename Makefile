@@ -492,12 +492,14 @@ signoff-grade: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE) feed-points
 	$(MAKE) GRADE=$(GRADE) ECO=$(ECO) power-breakdown
 	$(MAKE) -k GRADE=$(GRADE) ECO=$(ECO) own-checks
 
-# The grades' runs go side by side, each on SIGNOFF_CORES threads, with a log
-# of their own; a failing run prints its end. Every own measurement runs even
-# when one of them fails.
+# The grades' runs go side by side, at most SIGNOFF_JOBS at a time and each on
+# SIGNOFF_CORES threads, with a log of their own; a failing run prints its end.
+# Every own measurement runs even when one of them fails.
+SIGNOFF_JOBS := 3
+
 signoff-grades:
 	@mkdir -p build
-	$(MAKE) -j $(words $(if $(filter 1,$(ECO)),$(GRADES),$(BASES))) $(addprefix signoff-grade-,$(if $(filter 1,$(ECO)),$(GRADES),$(BASES)))
+	$(MAKE) -j $(SIGNOFF_JOBS) $(addprefix signoff-grade-,$(if $(filter 1,$(ECO)),$(GRADES),$(BASES)))
 
 signoff-grade-%:
 	$(MAKE) GRADE=$* ECO=$(ECO) signoff-grade > build/signoff_$*$(if $(filter 1,$(ECO)),_eco).log 2>&1 \
