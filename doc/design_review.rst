@@ -74,7 +74,7 @@ The last column names the bench run (``test=NAME`` in design.json), sign-off che
    * - DR-11
      - The top pipelines rst_core_n along a 1.2 mm column with no bound on the release difference. An upper instance released 12 cycles before the lower one grants its eight credits while the lower one's counter is still held at zero, so they are lost for good and the column hangs. A collector that is not reset with the column does the same.
      - high
-     - The collector shares the column's rst_core_n, neighbors must be released within 16 cycles of each other (:doc:`integration`), and each receiver waits 32 cycles after its own release before granting its first credit.
+     - The collector shares the column's rst_core_n, neighbors must be released within 16 cycles of each other (:doc:`integration`), and each receiver grants its first credit late enough to cover that difference (:doc:`interface`, Credits).
      - test=reset_core (neighbor releases up to 16 cycles apart in either order, all eight credits arriving).
    * - DR-12
      - The north neighbor withholds its credits for longer than a CU, so the sequencer holds the first CU's record in its record state while two legal CUs and an illegal one follow it and passing records keep coming. The longest block in the bench was 1,500 cycles, so a slot freed before its record left, a record sent twice or lost, or job_ready taking the wrong CU would have gone unseen.

@@ -27,6 +27,7 @@ Power and metal
 - The block uses M1 to M7. Its supply pins are narrow vertical M7 straps (VDD and VSS), and M8 and M9 belong to the top, which brings power down from them.
 - The straps are 0.032 um wide, one of each rail every 5.76 um, with VSS and VDD 0.192 um apart (the first pair at 2.176 and 2.368 um from the west edge), and run the core height from 2.151 to 140.409 um (39 of each rail, run r09).
 - Every third M7 track over the block carries no block metal, for buses that cross the column. The free tracks are those at 0.016 um + n x 0.192 um from the block's west edge (M7 pitch 0.064 um).
+- The top may route over the block only on those reserved M7 tracks. The abstract obstructs M1 to M6 over the whole block and M7 everywhere else, and leaves each signal pin a notch of one spacing on its own layer for access from the edge.
 - The block's static IR drop is computed with feed points where the top's M8 straps cross the block's M7 supply pins. We assume an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the block's south edge (scripts/feed_points.py writes the points into the sign-off configuration), which gives 273 feed points a rail (run r09).
 - The block keeps its drop within 2% of the supply on each rail and uses 1.34% on VDD and 1.60% on VSS (run r09), 1.33% and 1.58% in release 1.1 (run r14), and 1.42% on the worse rail in release 1.2 (run r19). The top's own drop adds to that, so the top must budget its share of the supply against what the block uses.
 - The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each. The block draws 50.3 mW at TT on the workload (run r09), 50.5 mW in release 1.1 (run r14) and 43.3 mW in release 1.2 (run r19). The 1.2 figure rests on the SRAM views, which charge every clock edge and nothing for an access, and 1.2 gates each macro's clock with its chip enable (:doc:`release`).
@@ -92,7 +93,8 @@ Resets
 
 - rst_core_n and rst_cfg_n are synchronous and active low. Each is registered at the block's pin.
 - rst_core_n must stay low for at least 16 clk_core cycles and rst_cfg_n for at least 8 clk_cfg cycles.
-- Every instance of a column, the job-stream senders of those instances and the collector at the column's north end must share one rst_core_n. The top may pipeline it along the column, but the releases at two neighbors (and at the top instance and the collector) must lie within 16 clk_core cycles of each other. Each receiver waits 32 cycles after its own release before granting its first credit, so that no credit is granted to a sender that is still in reset.
+- Every instance of a column, the job-stream senders of those instances and the collector at the column's north end must share one rst_core_n. The top may pipeline it along the column, but the releases at two neighbors (and at the top instance and the collector) must lie within 16 clk_core cycles of each other. The first credit grant comes late enough that no credit is granted to a sender that is still in reset (:doc:`interface`, Credits).
+- Each job-stream sender takes its instance's rst_core_n with no pipeline stage between them.
 - The first job beat after a core reset must be a descriptor.
 - After power-up or a scan test, rst_core_n must be asserted no later than rst_cfg_n is released. Otherwise a core in an unknown state can send records that the counters of release 1.1 (RECORDS, ERRORS) count and keep through the core reset.
 - The SRAM contents are undefined after a scan test, as after power-up, because scan_en opens the macros' clock gates (release 1.2) while the shift drives their inputs.
@@ -103,7 +105,7 @@ Result chain
 - chain_s_valid, chain_s_data[63:0] and chain_s_credit are on the south edge, and chain_n_valid, chain_n_data[63:0] and chain_n_credit on the north edge, all on M5, so abutted instances connect straight across the shared edge.
 - Every chain signal is registered at both edges. The input and output budgets to the abutted neighbor are 311 ps each, counted from the mean clock arrival at the block's registers.
 - The south chain registers are clocked no later than the north ones and at most 25 ps earlier. They lead by 10.3 to 11.8 ps (run r09).
-- The collector at the north end must behave as a north neighbor: it starts with its credit grant 32 cycles after its release, grants at most eight credits, and returns one for each record that it takes.
+- The collector at the north end must behave as a north neighbor: it grants its first credit no earlier than the block does after the same release (:doc:`interface`, Credits), grants at most eight credits, holds its credit output low while it is in reset, and returns one credit for each record that it takes.
 
 Job stream, registers and scan
 ------------------------------
@@ -278,7 +280,7 @@ Its port budgets count from the register whose clock arrival is nearest the mean
      - merged layout, standard cells from the kit's GDS, the six SRAM macros as empty cells
      - final
    * - gpm_refine.lef
-     - abstract with the pins, the M7 supply straps and the block's metal as drawn
+     - abstract with the pins and the M7 supply straps, M1 to M6 obstructed over the whole block and M7 but for the reserved tracks
      - views
    * - gpm_refine.v
      - gate-level netlist without fill, decap and tap cells

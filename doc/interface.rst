@@ -135,18 +135,23 @@ Job stream
 A beat is transferred in each clk_core cycle in which job_valid and job_ready are both high.
 Once the sender raises job_valid it holds job_valid, job_data and job_last stable until the beat is transferred.
 job_ready can fall in any cycle without a transfer, and the sender must not wait for job_ready before raising job_valid.
+Apart from the cycles of a reset and those after it given below, job_ready is high for the first beat of a CU whenever a descriptor slot is free, and for every later descriptor and source beat and every prediction beat after the first.
 
 The block accepts the descriptor and source of a CU while the CU before it is still being evaluated or refined, because both have double buffers.
 It takes the predictions of a CU only after the CU before it has finished its refinement, so job_ready stays low at the first prediction beat until then.
 A CU with an illegal size waits only for a descriptor slot, which keeps its error record in CU order, and is then consumed at full rate through its job_last.
 In a sustained stream of 16x16 CUs, with job_valid always high and credits always available, a record leaves at most 2,400 cycles after the previous one, and the first record at most 2,400 cycles after the first beat.
+A CU of any size offered alone, with credits available, has its record at most 2,400 cycles after its first beat.
 
 There are two descriptor slots, and a CU holds its slot until its record has left on chain_n.
 When both are held, the next descriptor waits, and job_ready rises for it in the cycle after the record of the earlier of the two CUs is on chain_n.
 A record that waits for a credit therefore holds back the descriptor of the second CU after it, but not the predictions of the CU right after it, which wait only for the refinement.
 
 After rst_core_n, the first beat that the block accepts is taken as a descriptor.
-job_ready is low from the fifth clk_core edge after rst_core_n falls until at least four cycles after it rises. A beat offered in the four cycles after rst_core_n falls may still be accepted, and is dropped with the CU in flight.
+The core logic is in reset from the fourth clk_core edge that samples rst_core_n low.
+job_ready falls at the third such edge, so it is low in the cycle that ends at the fourth and in every cycle of the reset.
+A beat can therefore still be accepted at the first three edges that sample rst_core_n low, and is dropped with the CU in flight.
+After the reset, job_ready is high from the cycle after the seventh clk_core edge that samples rst_core_n high.
 
 Result chain
 ------------
@@ -157,17 +162,19 @@ A record is transferred in a cycle in which chain_n_valid is high, and the sende
 Credits
 ~~~~~~~
 
-- The credit counter for the north neighbor resets to zero, counts one for each cycle in which chain_n_credit is high, and counts down by one for each record sent. The block sends only while it holds a credit.
-- The receive FIFO holds eight records. Once the core reset has ended, the block waits 32 cycles and then grants its eight credits to the south neighbor, one a cycle, on chain_s_credit. After that it returns one credit each time a record leaves the FIFO.
-- chain_s_credit and chain_n_valid are low from the fifth clk_core edge after rst_core_n falls, and chain_s_valid is ignored from then until the first credit has been granted.
-- The wait of 32 cycles covers a difference of up to 16 cycles between the releases of rst_core_n at neighboring instances, which :doc:`integration` requires. A credit granted while the south neighbor is still in reset would be lost for good and would hang the column.
+- The credit counter for the north neighbor resets to zero, counts one for each cycle in which chain_n_credit is high, and counts down by one for each record sent. After a reset it counts chain_n_credit from the cycle that ends at the fourth clk_core edge that samples rst_core_n high. The block sends only while it holds a credit.
+- A credit is held from the second cycle after the one in which chain_n_credit carries it.
+- The receive FIFO holds eight records. After a reset, chain_s_credit is high in the eight cycles after the 36th clk_core edge that samples rst_core_n high, which grants the south neighbor its eight credits. After that the block returns one credit each time a record leaves the FIFO.
+- chain_s_credit falls at the third clk_core edge that samples rst_core_n low, so it is low in the cycle that ends at the fourth, at which the core logic's reset takes effect, and in every cycle of the reset. chain_n_valid falls at that fourth edge, and chain_s_valid is ignored from then until the first credit has been granted.
+- The first grant comes late enough to cover a difference of up to 16 cycles between the releases of rst_core_n at neighboring instances, which :doc:`integration` requires. A credit granted while the south neighbor is still in reset would be lost for good and would hang the column.
 
 Priority and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 Records from the south have strict priority over the local record.
-The local record leaves only in a cycle in which the FIFO is empty, the south input register holds nothing and a credit is held.
-A record on chain_s in cycle c is on chain_n in cycle c + 3 whenever a credit is held at that time, so a passing record is never delayed by a local one.
+The local record is loaded into the north output register only in a cycle in which the FIFO is empty, the south input register holds nothing and a credit is held, and is on chain_n in the next cycle.
+A record on chain_s in cycle c is on chain_n in cycle c + 3 whenever a credit is held in cycle c + 2.
+A passing record that is on chain_s in the cycle in which the local record is loaded goes after it, and waits for another credit when the local record took the last one.
 Passing records keep their order, and local records keep theirs.
 While no credit is held, the local record waits in the block, and passing records wait in the FIFO and then at the south neighbor, which gets no credit back until a record has left the FIFO.
 The chain_n outputs and the chain_s inputs are registered at the pins.
@@ -237,7 +244,7 @@ A write updates only the bytes whose wstrb bit is set.
      - bits 15:0 the number of error records that this instance has sent on chain_n, held at 65,535 once reached; bits 31:16 the tag of the last error record sent, 0 before the first
      - the count and the tag
 
-FRAME_ERR is set after the beat that shows the fault has been accepted and before the error record leaves on chain_n. It keeps its value through rst_core_n and is cleared by rst_cfg_n.
+FRAME_ERR is set after the beat that shows the fault has been accepted and before the error record leaves on chain_n. For an error CU that rst_core_n drops before its record leaves, FRAME_ERR may or may not be set. It keeps its value through rst_core_n and is cleared by rst_cfg_n.
 
 RECORDS and ERRORS exist from release 1.1 on, which ID 0x47504D02 tells apart from release 1.0 (0x47504D01), where 0x030 and 0x034 are unmapped and read 0.
 Writes to them are ignored.
@@ -288,7 +295,7 @@ A write to STATUS acts only on FRAME_ERR, so a 1 in bit 1 is ignored whatever th
 
 The resets act on BUSY as follows:
 
-- rst_core_n drops every CU that the block holds, with no record. The fourth clk_core edge that samples rst_core_n low, which also takes job_ready low, clears BUSY, and it stays 0 until the first beat accepted after the reset. A beat accepted in the cycles before that edge raises BUSY until then, and one accepted at that edge leaves BUSY at 0. Both are dropped with the rest.
+- rst_core_n drops every CU that the block holds, with no record. The fourth clk_core edge that samples rst_core_n low clears BUSY, and it stays 0 until the first beat accepted after the reset. A beat accepted at one of the three edges before it raises BUSY until then, and is dropped with the rest. No beat is accepted at that edge, because job_ready is low in the cycle that it ends.
 - rst_cfg_n leaves BUSY and the CUs untouched. The first read that the slave accepts after rst_cfg_n returns the core's BUSY, as any other read does.
 - After power-up or a scan test, BUSY is undefined until rst_core_n has cleared it.
 
@@ -296,11 +303,12 @@ AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
 - The slave holds one write and one read at a time. awready is high when no write address is held and no write response is pending, and wready likewise for write data.
-- The address and the data can come in either order, or together. The write takes effect at the clk_cfg edge at which the later of the two handshakes completes, and bvalid rises after that edge and stays high until bready.
-- arready is high when no read response is pending. The read data are taken at the edge of the AR handshake, and rvalid rises after it and stays high until rready.
+- The address and the data can come in either order, or together. The write takes effect at the clk_cfg edge at which the later of the two handshakes completes, and bvalid rises at that edge and stays high until bready.
+- arready is high when no read response is pending. The read data are taken at the edge of the AR handshake, and rvalid rises at it and stays high until rready.
 - A read whose AR handshake is at the same edge at which a write to the same register takes effect returns the value before the write.
 - A FRAME_ERR set and a write of 1 to it at the same edge leave it set.
-- awready, wready, arready, bvalid and rvalid are low from the fifth clk_cfg edge after rst_cfg_n falls. The ready outputs stay low for at least two clk_cfg cycles after it rises.
+- The register logic is in reset from the fourth clk_cfg edge that samples rst_cfg_n low. awready, wready and arready fall at the third such edge, so they are low in the cycle that ends at the fourth and in every cycle of the reset, and no handshake completes at that edge. bvalid and rvalid fall at the fourth edge.
+- After the reset, awready, wready and arready are high from the clk_cfg cycle after the fourth clk_cfg edge that samples rst_cfg_n high, and follow the rules above from then.
 
 Staging, commit and snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,7 +353,7 @@ Where requests meet
      - the read returns the value before the write
    * - AW before W, W before AW, or both together
      - the same write, taking effect when the later one is accepted
-   * - write of FRAME_ERR and an error record at one edge
+   * - write of 1 to FRAME_ERR at the edge at which an error sets it
      - FRAME_ERR stays set
    * - source write for the next CU against a read of the source macro for the current CU
      - the write takes the port and the read waits one cycle; no result changes
