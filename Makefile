@@ -499,7 +499,7 @@ SIGNOFF_JOBS := 3
 
 signoff-grades:
 	@mkdir -p build
-	$(MAKE) -j $(SIGNOFF_JOBS) $(addprefix signoff-grade-,$(if $(filter 1,$(ECO)),$(GRADES),$(BASES)))
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-grade-,$(if $(filter 1,$(ECO)),$(GRADES),$(BASES)))
 
 signoff-grade-%:
 	$(MAKE) GRADE=$* ECO=$(ECO) signoff-grade > build/signoff_$*$(if $(filter 1,$(ECO)),_eco).log 2>&1 \
