@@ -220,7 +220,7 @@ BUSY and ID 0x47504D03 are a patch of the RTL, the model and the bench in eco/, 
 The patched bench keeps a reference of BUSY that follows the ports: it counts a CU in at the edge that accepts its first beat and out at the transfer edge of its own record on chain_n, and drops every CU at the edge at which the core reset acts.
 Every read of STATUS anywhere in the bench is checked against that reference as it stood before the read's AR edge, and outside core resets also against the CUs that the case still has outstanding.
 The busy test reads STATUS at the edge at which BUSY rises and falls and one and two edges after, between jobs while records pass from the south, around error CUs (one of them an illegal CU whose error record leaves before its job_last), and after writes of 0x2, 0xFFFFFFFE and 0x3 to STATUS.
-The busy_reset test asserts rst_core_n alone three times in mid-traffic, with reads where the reset acts, during it and in the first cycle after it, a beat accepted two edges before the reset acts and one at that edge, and rst_cfg_n alone with the core busy and idle, and reads ID after each reset.
+The busy_reset test asserts rst_core_n alone three times in mid-traffic, with reads where the reset acts, during it and in the first cycle after it, a beat accepted two edges before the reset acts and one offered at that edge, which is refused, and rst_cfg_n alone with the core busy and idle, and reads ID after each reset.
 Sign-off allows twelve runs, so busy runs with framing and busy_reset with reset_core.
 The model gains the new ID and STATUS fields and a reference of BUSY over a stream, with unit tests that ``make eco-model`` runs before the bench.
 
@@ -288,6 +288,28 @@ What the proof does not cover:
 - The time before the first core reset, in which BUSY is undefined.
 - The cut units, which the proof replaces by free outputs. A result that holds for any outputs of theirs holds for the real units, but the covers may use outputs that those units never give.
 - The netlists of the ECO on the spares, which equivalence checking and the patched testbench cover.
+
+Release 1.6: ready and credit outputs in a reset
+------------------------------------------------
+
+Each reset passes three registers, so the logic is in reset from the fourth edge that samples its pin low (E4 on clk_core, C4 on clk_cfg).
+job_ready, the three AXI readies and chain_s_credit used to be cleared by that edge, so each was still high in the cycle that ends at it.
+In a column whose upper instance is released 16 cycles after the lower one, a credit granted at the upper instance's E4 was counted by the lower one, whose reset had just ended, and the record sent on it was lost.
+The RTL now clears those registers one cycle ahead, on the reset pipeline's value for the next cycle (:doc:`interface`, Job stream, Credits and AXI4-Lite behaviour).
+
+tb/gpm_refine_tb.sv is locked, so the new checks and tests are a patch of the bench, eco/40_reset_edges.patch, which follows the ECO's patches in the copy.
+They therefore run on both ECO configurations and on both derivatives, every configuration that is delivered, and the bases run the locked bench, which passes on the mended RTL unchanged.
+
+- At every edge at which a reset acts, job_ready and chain_s_credit (clk_core) or awready, wready and arready (clk_cfg) must be low, in every run and every reset, the power-up reset included.
+- The south neighbor may never hold more credits than the block has free places, counting its records still inside the block.
+- The column test puts the block in the place of the upper instance. The design stands once in a sign-off bench, so the south neighbor plays the lower instance, whose reset leads by 16 cycles and which counts the block's credits again from the edge at which the block's reset acts, and the north neighbor plays the collector. Both resets last 16 cycles. The collector returns credits slowly, so the block's FIFO is still sending lower records as its reset acts. The lower instance then sends at once after its reset in one pass, and waits for the block's grant and sends more records than the block can pass in a second, and every record must reach the collector once and in order. The stand-in sends about two cycles sooner after its reset than a real block would.
+- The reset_edge test offers, each in exactly the cycle that ends at E4 or C4, a beat in the middle of a 16x16 CU, a descriptor to an idle block for a legal and for an illegal CU, and a write and a read together (twice). None may be taken, the CUs are sent again and checked, the registers read their reset values, and no response may follow.
+- The busy_reset test offered a beat at E4 and expected it taken. It now expects it refused, with BUSY low.
+
+The column run is ``chain,chain_block,column`` and the reset_edge test runs with reset_core and busy_reset, so the bench keeps its twelve runs.
+On the RTL before the mend, with the ECO's patches and this one, both new runs failed in the simulator (11 and 27 failures), first at the power-up reset ("job_ready x and chain_s_credit x", "awready x, wready x and arready x") and then at each later reset ("job_ready 1 and chain_s_credit 0 at an edge at which rst_core_n acts").
+The same tests on a copy of the base bench, with the error limit raised, gave "south neighbor holds 8 credits with 1 of its records in the block, which has 8 places", "1 passing records never arrived", "beat taken at the edge at which rst_core_n acts", "descriptor taken at the edge at which rst_core_n acts" and "AW 1, W 1 and AR 1 taken at the edge at which rst_cfg_n acts".
+The second pass of the column test alone, on that RTL, ended with nine records in the block against eight places and a passing record out of order.
 
 Release 1.6: the wide derivative
 --------------------------------
