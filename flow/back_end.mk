@@ -44,8 +44,9 @@ ROUTE_SETTINGS = $(PNR) $(PYTHON_EXE) $(CLOCK_TRUNK_LAYERS) $(FILL_CELLS)
 
 # HOLD ECO SETTINGS
 export ECO_HOLD_MARGIN = 3           # ps on extracted routes; sign-off read FF hold 1.8 ps under this stage's extraction (r14), a flat pair none under one block
+export ECO_SETUP_MARGIN = 3          # ps at SS on extracted routes, under which the stage repairs setup once more
 ECO_SETTINGS = $(PNR) $(PYTHON_EXE) $(REPAIR_CORNERS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(CLOCK_TRUNK_LAYERS) \
-               $(FILL_CELLS) $(ECO_HOLD_MARGIN) $(RCX_RULES)
+               $(FILL_CELLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(RCX_RULES)
 
 # FINAL SETTINGS
 export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -81,6 +81,28 @@ write_hold_endpoints $out_dir/hold_endpoints.tsv ff 60
 set report [open $out_dir/hold_eco.rpt w]
 puts $report [format "before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 remove_fillers
+
+# SETUP ON EXTRACTED ROUTES
+# Setup repair on global routes can leave a few picoseconds that extraction
+# shows at SS. Such a layout gets one round of sizing, buffering and flavour
+# swaps here. Pin swaps and gate copies are left out, because they move loads
+# between nets whose wires would stay. A resized cell is freed to be legalized,
+# and only the changed cells' nets are routed again.
+if {[sta::worst_slack -max] < [setting ECO_SETUP_MARGIN]} {
+  set locked [lock_cells]
+  global_route -start_incremental
+  repair_setup -setup_margin [setting ECO_SETUP_MARGIN] -sequence size,buffer,vt_swap
+  foreach inst $locked {
+    if {[dict get $::masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts $report [format "after setup repair, on the old routes' parasitics: setup %.1f ps" [sta::worst_slack -max]]
+  puts $report "[route_changes $locked] nets routed again"
+  annotate_extracted
+  puts $report [format "after setup repair, extracted: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
 set locked [lock_cells]
 global_route -start_incremental
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]
