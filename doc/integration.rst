@@ -27,7 +27,7 @@ Power and metal
 - The block uses M1 to M7. Its supply pins are narrow vertical M7 straps (VDD and VSS), and M8 and M9 belong to the top, which brings power down from them.
 - The straps are 0.032 um wide, one of each rail every 5.76 um, with VSS and VDD 0.192 um apart (the first pair at 2.176 and 2.368 um from the west edge), and run the core height from 2.151 to 140.409 um (39 of each rail, run r09).
 - Every third M7 track over the block carries no block metal, for buses that cross the column. The free tracks are those at 0.016 um + n x 0.192 um from the block's west edge (M7 pitch 0.064 um).
-- The top may route over the block only on those reserved M7 tracks. The abstract obstructs M1 to M6 over the whole block and M7 everywhere else, and leaves each signal pin a notch of one spacing on its own layer for access from the edge.
+- The top may route over the block only on those reserved M7 tracks. The abstract obstructs M1 to M6 over the whole block and M7 everywhere else, and leaves around each signal pin a notch of four tracks and one spacing on the pin's layer and on the layers above and below, for access from the edge. An instance half a track off the top's M4 and M6 grid, as every other instance of a column is, routed in a trial top with every pin reached and no violation.
 - The block's static IR drop is computed with feed points where the top's M8 straps cross the block's M7 supply pins. We assume an M8 strap of each rail every 20 um, VDD at 10 + 20n um and VSS at 20 + 20n um above the block's south edge (scripts/feed_points.py writes the points into the sign-off configuration), which gives 273 feed points a rail (run r09).
 - The block keeps its drop within 2% of the supply on each rail and uses 1.34% on VDD and 1.60% on VSS (run r09), 1.33% and 1.58% in release 1.1 (run r14), and 1.42% on the worse rail in release 1.2 (run r19). The top's own drop adds to that, so the top must budget its share of the supply against what the block uses.
 - The SRAM macros are assumed to draw 1.4 mW (256x128) and 1.1 mW (64x256) each. The block draws 50.3 mW at TT on the workload (run r09), 50.5 mW in release 1.1 (run r14) and 43.3 mW in release 1.2 (run r19). The 1.2 figure rests on the SRAM views, which charge every clock edge and nothing for an access, and 1.2 gates each macro's clock with its chip enable (:doc:`release`).

@@ -392,6 +392,6 @@ These scripts cover what the sign-off command does not measure, and each was see
      - every pin of the abstract on one die edge, the edge that the interface gives it and the layer that the settings give that edge, M4 only beside no macro, and each north chain pin at the x of its south twin
    * - flow/check_abstract.py
      - views, eco-views
-     - no place in the abstract where a minimum-width wire of M1 to M7 fits between the obstructions with its spacing, other than the reserved M7 tracks and a notch around each signal pin, no obstruction within one spacing of a signal pin, and no M7 metal on or beside a reserved track
+     - no place in the abstract where a minimum-width wire of M1 to M7 fits between the obstructions with its spacing, other than the reserved M7 tracks and the notches around each signal pin, no obstruction within one spacing of a signal pin, and no M7 metal on or beside a reserved track
 
 The reset check takes its RTL folder from RESET_RTL and its work folder from RESET_WORK, and the scan check its work folder from SCAN_WORK, so that a second layout can be checked without overwriting the results of the first.

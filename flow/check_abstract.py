@@ -3,11 +3,11 @@ import sys
 
 import klayout.db as kdb
 
-from abstract_obs import CLOSED_LAYERS, RESERVED_LAYER, DBU, read_abstract, reserved_channels, tech_rules, to_dbu
+from abstract_obs import CLOSED_LAYERS, RESERVED_LAYER, DBU, notches, read_abstract, reserved_channels, tech_rules, to_dbu
 from check_m7_tracks import faults, lef_spans
 
-# The abstract may leave open only the reserved M7 tracks and a notch around each
-# signal pin. A place where a wire of the layer's minimum width fits between the
+# The abstract may leave open only the reserved M7 tracks and the notches around
+# each signal pin. A place where a wire of the layer's minimum width fits between the
 # obstructions, with the minimum spacing on both sides, is an open track; any
 # other than those is a fault, and so is an obstruction within one spacing of a
 # signal pin on its own layer.
@@ -76,8 +76,8 @@ def main():
             centres = open_area.sized(0, -clearance, 2)
 
         allowed = kdb.Region()
-        for _, box in pins.get(layer, []):
-            allowed.insert(box.enlarged(rules[layer]["spacing"] + 1, rules[layer]["spacing"] + 1))
+        for box in notches(pins, rules, layer):
+            allowed.insert(box.enlarged(1, 1))
         if layer == RESERVED_LAYER:
             for low, high in reserved_channels(size[0], rules):
                 allowed.insert(kdb.Box(low, 0, high, size[1]))
