@@ -230,6 +230,22 @@ abutment: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE)
 	ABUTMENT_FINAL=$(CHECK_FINAL) ABUTMENT_VIEWS=$(CHECK_VIEWS) ABUTMENT_TIMER="$(PNR)" \
 	  ABUTMENT_WORK=$(OWN_DIR)/abutment ABUTMENT_PERIOD=$(CLOCK_PERIOD_PS) tclsh scripts/abutment_check.tcl
 
+# ABSTRACT TRIAL
+# A top routed to every pin of the hand-off abstract, with the instance on the
+# top's grid and half a track off it. A pin with no access point or a router
+# violation fails.
+TRIAL_OFFSETS := 0 0.032
+
+abstract-trial: $(CHECK_VIEWS_STAGE)
+	@for offset in $(TRIAL_OFFSETS); do \
+	  TRIAL_WORK=$(OWN_DIR)/abstract_trial/$$offset TRIAL_OFFSET=$$offset TRIAL_THREADS=4 \
+	    TRIAL_LEFS="$(LEF_FILES)" TRIAL_ABSTRACT=$(CHECK_VIEWS)/$(DESIGN_NAME).lef TRIAL_CELL=$(DESIGN_NAME) \
+	    TRIAL_SITE=asap7sc7p5t TRIAL_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	    $(PNR) scripts/abstract_trial.tcl > $(OWN_DIR)/abstract_trial_$$offset.log 2>&1 \
+	    || { grep -h "ERROR\|Error\|abstract_trial" $(OWN_DIR)/abstract_trial_$$offset.log | cut -c1-300; exit 1; }; \
+	  grep -h "^abstract_trial:" $(OWN_DIR)/abstract_trial_$$offset.log; \
+	done
+
 # MIXED COLUMN
 # Two abutted instances of different layouts, each of them south once, flat and
 # on the views. MIXED_LAYOUTS names two kept build folders with final/ and
@@ -621,5 +637,5 @@ readme-picture: $(filter final,$(ROUTED_STAGES))
 clean:
 	rm -rf $(BUILD_DIR) build/signoff/$(CONFIG_NAME) $(OWN_DIR) $(HANDOFF_DIR)
 
-.PHONY: equiv equiv-synth equiv-1v1 reference-1v1 macro-idle-check early check-floorplan bench ci clean
+.PHONY: abstract-trial equiv equiv-synth equiv-1v1 reference-1v1 macro-idle-check early check-floorplan bench ci clean
 include scripts/release.mk

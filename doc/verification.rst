@@ -390,6 +390,9 @@ These scripts cover what the sign-off command does not measure, and each was see
    * - scripts/pin_table.py
      - pin-table
      - every pin of the abstract on one die edge, the edge that the interface gives it and the layer that the settings give that edge, M4 only beside no macro, and each north chain pin at the x of its south twin
+   * - scripts/abstract_trial.tcl
+     - abstract-trial
+     - a top with one instance of the hand-off abstract and a wire from every pin to a port on its edge, routed on M2 to M7 with the instance on the top's grid and half a track off it, with every pin reached and no router violation
    * - flow/check_abstract.py
      - views, eco-views
      - no place in the abstract where a minimum-width wire of M1 to M7 fits between the obstructions with its spacing, other than the reserved M7 tracks and the notches around each signal pin, no obstruction within one spacing of a signal pin, and no M7 metal on or beside a reserved track
