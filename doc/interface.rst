@@ -305,8 +305,7 @@ AXI4-Lite behaviour
 - The slave holds one write and one read at a time. awready is high when no write address is held and no write response is pending, and wready likewise for write data.
 - The address and the data can come in either order, or together. The write takes effect at the clk_cfg edge at which the later of the two handshakes completes, and bvalid rises at that edge and stays high until bready.
 - arready is high when no read response is pending. The read data are taken at the edge of the AR handshake, and rvalid rises at it and stays high until rready.
-- A read whose AR handshake is at the same edge at which a write to the same register takes effect returns the value before the write.
-- A FRAME_ERR set and a write of 1 to it at the same edge leave it set.
+- Requests that meet at one edge, such as a read and a write of one register, are in Where requests meet below.
 - The register logic is in reset from the fourth clk_cfg edge that samples rst_cfg_n low. awready, wready and arready fall at the third such edge, so they are low in the cycle that ends at the fourth and in every cycle of the reset, and no handshake completes at that edge. bvalid and rvalid fall at the fourth edge.
 - After the reset, awready, wready and arready are high from the clk_cfg cycle after the fourth clk_cfg edge that samples rst_cfg_n high, and follow the rules above from then.
 
