@@ -1707,13 +1707,28 @@ Open
 Release 1.6
 -----------
 
-Release 1.6 adds gpm_refine_wide, a derivative that holds each side's prediction tiles in one 256x256 SRAM macro (fakeram7_256x256) instead of a pair of 256x128 macros, so it has four SRAM macros.
-It has release 1.4's ECO function (STATUS.BUSY, ID 0x47504D03) at 1.125 GHz and takes the grades' slot: the same outline, pins, supply straps and grid, which its drop-in check holds to 1.1's frame, so it may share their columns (:doc:`plan`, wide derivative, and :doc:`integration`, wide derivative).
-The five configurations of release 1.5 are unchanged. Their floorplans and placements were rebuilt with the changed scripts and came out byte-identical to r39's, and the later stages did not rerun, so their final DEFs are r39's.
+Release 1.6 lays out every configuration anew with two mends that concern all of them, and adds gpm_refine_wide.
+
+- The ready and credit outputs (job_ready, awready, wready, arready and chain_s_credit) are low in every cycle in which the reset of the logic behind them is asserted. Before, each was still high in the cycle that ends at the edge at which the reset takes effect, so a beat, an access or a credit there was dropped, and in a column at the stated limits of the reset (releases 16 cycles apart, resets 16 cycles long) a record could be lost or a sender could hold nine credits against eight places.
+- The abstract closes M1 to M7 over the block but for the reserved M7 tracks, with a notch around each signal pin. Before, it obstructed only the block's drawn metal, so every free track between the block's wires was open to the top's router.
+- gpm_refine_wide holds each side's prediction tiles in one 256x256 SRAM macro (fakeram7_256x256) instead of a pair of 256x128 macros, so it has four SRAM macros. It has release 1.4's ECO function (STATUS.BUSY, ID 0x47504D03) at 1.125 GHz and takes the grades' slot: the same outline, pins, supply straps and grid, which its drop-in check holds to 1.1's frame, so it may share their columns (:doc:`plan`, wide derivative, and :doc:`integration`, wide derivative).
+
+Both grades keep the structure of release 1.4: a base laid out from rtl/ with its spare cells, and release 1.4's ECO mapped onto that base's spares with metal and vias only. The ECO was mapped again onto the new bases by the same scripts.
+
+Release 1.6 is commit c5dd70e (tag v1.6).
+The release run r45 (runs/r45_release.rst) cloned it beside the locked files with no build folder and ran ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars, the lock and the record on all six configurations, every own measurement, the mixed column of six pairs, both idle-edge benches, the rule-breaking copies and both proofs, and ``make signoff`` exited 0.
+It was stopped a few minutes into ``make ir-offsets``, which ran with ``make handoff`` in the working checkout on the same DEFs (run r44).
 
 Changes
 ~~~~~~~
 
+- The reset pipeline gives its value one cycle ahead (reset_next), and the registers behind the ready and credit outputs clear on it. The outputs stay registered, and nothing changes after a reset ends. :doc:`interface` gives the edges around each reset.
+- flow/abstract_obs.py writes the abstract's obstructions from the drawn one, and flow/check_abstract.py fails the views stage on an open track other than the reserved ones and the pin notches, on an obstruction within one spacing of a signal pin, and on M7 metal at a reserved track.
+- The ECO stage on the routed database repairs setup once more, by sizing, buffering and flavour swaps, where extraction reads less than 3 ps of setup at SS. Only the 1.25 GHz base reached it (-1.1 ps, then +3.7 ps).
+- A scan chain ends on no flop that drives a port through buffers or inverters, which the new reset net led the wide derivative's placement to.
+- The tests of the reset edges are a patch of the bench (eco/40_reset_edges.patch), because tb/gpm_refine_tb.sv is locked. They run on both ECO configurations and both derivatives (:doc:`verification`).
+- The interface and the integration notes give the edges after each reset, the credit and priority rules, job_ready for every beat, the bound for a lone CU, the AXI responses, FRAME_ERR for a dropped error CU and the senders' reset exactly, and say that the top may route over the block only on the reserved M7 tracks.
+- ``make signoff`` signs off at most three configurations at a time (SIGNOFF_JOBS) and starts the rest after one fails.
 - The derivative (``GRADE=wide``, in ``DERIVATIVES``): its sources are the patched copy of the ECO with its own change on top (flow/wide_source.mk), the new prediction wrapper in wide/overlay/rtl/gpm_sram_256x256.v and patches of the top, the design file and the bench in wide/. flow/grade_wide.mk holds the settings that differ (MACROS, MACRO_PLAN single, SRAM_CLOCK_LEAD 2 and the IR margin), and signoff/gpm_refine_wide.toml includes its locked limits with the goals of the estimate and a drop-in check against 1.1's frame without the 256x128 macros.
 - The wrapper holds half 0 of a tile in a register behind its own clock gate and writes the whole word with half 1, and checks in simulation that half 0 leaves the macro idle, that no read comes while a half is held and that half 1 comes at the held address. Four bench tests cover gaps between the halves, joined halves, a core reset swept over every edge between them and early job_last (:doc:`verification`). ``make wide-variants`` shows each check and test failing on a copy that breaks its rule.
 - The floorplan places one prediction macro a side under the corner macro, both pin edges facing the centre, and puts each wrapper's 256 read and 128 hold registers in its read strip. The macro grid, the flow's views and the checks take the configuration's macros from MACROS. The released floorplans are unchanged.
@@ -1772,6 +1787,35 @@ A second sign-off of the same layout with the release bars (``--release``, commi
      - 1.5 to 1.7%
      - 1.25% (VDD, 7.68 um); 1.24% at the assumed grid
 
+Layouts of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run r44 (runs/r44_reset_edges.rst) laid out and signed off all six configurations in the working checkout with the record, and the release run r45 (runs/r45_release.rst) rebuilt them from a clean clone of c5dd70e with every final DEF equal byte for byte.
+The derivative's column above (r42) is the layout before the mends. In the new one its insertion and skew came to 333.6 and 58.3 ps, its cells added to 6,934 and its hold cells to 1,750, and its cell area to 8,247.2 um2 (README, table).
+The bases of the grades, which are not delivered, signed off as follows in r45.
+
+.. list-table:: The grades' bases, run r45
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz base
+     - 1.25 GHz base
+   * - setup slack SS / TT / FF (ps)
+     - +21.6 / +198.8 / +277.9
+     - +9.0 / +159.7 / +224.1
+   * - hold slack SS / TT / FF (ps)
+     - +30.1 / +17.6 / +8.7
+     - +19.2 / +11.5 / +5.8
+   * - cell area (um2); placed cells
+     - 8,153.6; 54,740
+     - 8,362.5; 57,552
+   * - cells added by the flow, spares aside; hold cells
+     - 6,842; 1,788
+     - 6,301; 1,742
+   * - power at TT (mW); IR drop at the assumed grid
+     - 43.36; 1.54%
+     - 48.67; 1.61%
+
 What rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1781,8 +1825,11 @@ What rests on estimates
 Open
 ~~~~
 
-- The release run of release 1.6 (``make release-run`` on all six configurations, ``make ir-offsets`` and ``make handoff``) has not been run. The derivative was signed off, with and without the release bars, in the working checkout (run r42), and release 1.6 has no tag yet.
-- The derivative's skew with the SRAM clock pins is 77.0 ps against the 80 ps limit, the price of clocking its macros ahead of the hold registers.
-- 272 setup buffers of the derivative lie on the scan-enable tree, whose setup the flow's constraints leave out; the cause is not known.
+- The release run r45 was stopped after sign-off, so ``make ir-offsets``, ``make handoff`` and the pictures ran in the working checkout on the same DEFs, and ``make ir-margin`` was not run again on the wide derivative's new layout.
+- The 1.25 GHz grade keeps 9.0 ps of setup at SS in sign-off after the setup round on its extracted routes, against 14.2 ps in release 1.4.1.
+- Cells added by the flow came to 6,842 in the 1.125 GHz grade and 6,934 in the wide derivative, against the ceiling of 7,000, and the wide derivative's clock-tree slew at SS to 58.3 ps against 60 ps. The square derivative's IR drop at its worst strap offset is 1.91% against 2%.
+- The column test's lower instance is a bench model, because a sign-off bench holds the design once, and the bases run the locked bench without the new tests (:doc:`verification`).
+- The trial top of the abstract holds one instance; a column with the top's buses on the reserved tracks has not been routed.
+- 272 setup buffers of the derivative lay on the scan-enable tree in r42, whose setup the flow's constraints leave out; the cause is not known, and the new layout was not measured for it.
 - One mutant of the derivative survives besides the three of 1.0: the hold register's enable held at 1, which changes no output (:doc:`verification`).
 - No ECO was tried on the derivative.

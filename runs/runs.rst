@@ -526,3 +526,25 @@ Cell area is the standard cells' area without the macros, as the figures line of
      -
      -
      - :doc:`r43_wide_checks`
+   * - r44
+     - c5dd70e
+     - all six configurations with the mended reset edges and the closed abstract in the working checkout: make layouts, make eco-layouts, make signoff with --record (bench, coverage, gate-level simulation and mutants of the four configurations on the patched bench again after the busy test was corrected), the wide derivative's chain-end fault and the 1.25 GHz base's setup round on the extracted routes
+     - +4.6 (1.25 GHz, before the setup round; +9.0 after it)
+     - 0
+     - +5.8 (FF, 1.25 GHz)
+     - 0
+     - 0 and 0
+     - 8,105.5 to 8,342.6
+     - 53,750 to 57,284
+     - :doc:`r44_reset_edges`
+   * - r45
+     - c5dd70e
+     - release run of 1.6 from a clean clone beside the locked files: make signoff with --release on all six configurations (SIGNOFF PASS each, lock and record compared, every own measurement, mixed column of six pairs, idle-edge benches, rule-breaking copies, both proofs, exit 0), every final DEF equal to r44's; stopped in make ir-offsets, which ran in the working checkout with make handoff
+     - +9.0 (1.25 GHz)
+     - 0
+     - +5.8 (FF, 1.25 GHz)
+     - 0
+     - 0 and 0
+     - 8,105.5 to 8,362.5
+     - 53,750 to 57,552
+     - :doc:`r45_release`
