@@ -337,7 +337,7 @@ A commit takes effect on a clk_cfg edge, which is also a clk_core edge. For the 
 
 Each reset acts on the two sets as follows:
 
-- rst_cfg_n sets the staging and the active set to 0 at one clk_cfg edge, the same edge that takes the AXI ready and valid outputs low. A CU whose second descriptor beat is accepted after that edge copies zeros until the next commit.
+- rst_cfg_n sets the staging and the active set to 0 at the fourth clk_cfg edge that samples it low, the edge at which bvalid and rvalid fall. A CU whose second descriptor beat is accepted after that edge copies zeros until the next commit.
 - rst_core_n changes neither set.
 
 Where requests meet

@@ -415,14 +415,14 @@ An asserted reset opens every clock gate of the lanes and the blend unit, so tha
      - What it does alone
    * - rst_core_n
      - 16 clk_core cycles
-     - drops the CU in flight and any CU already accepted, with no record; empties the chain FIFO and drops the records in it; clears the credit counter; holds job_ready, chain_n_valid and chain_s_credit low from the fifth edge after the pin falls. The register file, both sets included, STATUS and the record counters keep their values.
+     - drops the CU in flight and any CU already accepted, with no record; empties the chain FIFO and drops the records in it; clears the credit counter; takes job_ready, chain_n_valid and chain_s_credit low and holds them low through the reset, at the edges that :doc:`interface` gives (Job stream and Credits). The register file, both sets included, STATUS and the record counters keep their values.
    * - rst_cfg_n
      - 8 clk_cfg cycles
-     - returns the registers to their defaults, the staging and the active set alike, clears the record counters on clk_core, and the AXI channels to idle, dropping a write or read in progress without a response; holds the AXI ready and valid outputs low from the fifth clk_cfg edge after the pin falls. The core goes on, and keeps the register copies of the CUs that it holds.
+     - returns the registers to their defaults, the staging and the active set alike, clears the record counters on clk_core, and the AXI channels to idle, dropping a write or read in progress without a response; takes the AXI ready and valid outputs low and holds them low through the reset, at the edges that :doc:`interface` gives (AXI4-Lite behaviour). The core goes on, and keeps the register copies of the CUs that it holds.
 
 The minimum lengths cover the pin register, the pipeline, the clock gates' latch and the double buffer's handshakes with margin.
 When both are asserted, each domain does what it does alone.
-After rst_core_n rises, job_ready stays low for at least four cycles, the first beat accepted is taken as a descriptor, and chain credits are granted as described in :doc:`interface`.
+What the block does after rst_core_n rises (when job_ready rises again, which beat is taken as a descriptor, and when the south neighbor's credits are granted) is given in :doc:`interface` (Job stream and Credits).
 
 Scan
 ----

@@ -293,23 +293,19 @@ Release 1.6: ready and credit outputs in a reset
 ------------------------------------------------
 
 Each reset passes three registers, so the logic is in reset from the fourth edge that samples its pin low (E4 on clk_core, C4 on clk_cfg).
-job_ready, the three AXI readies and chain_s_credit used to be cleared by that edge, so each was still high in the cycle that ends at it.
-In a column whose upper instance is released 16 cycles after the lower one, a credit granted at the upper instance's E4 was counted by the lower one, whose reset had just ended, and the record sent on it was lost.
-The RTL now clears those registers one cycle ahead, on the reset pipeline's value for the next cycle (:doc:`interface`, Job stream, Credits and AXI4-Lite behaviour).
+The registers behind job_ready, the three AXI readies and chain_s_credit clear on the reset pipeline's value for the next cycle, so each output is low in the cycle that ends at E4 or C4 and through the reset (:doc:`interface`, Job stream, Credits and AXI4-Lite behaviour).
 
-tb/gpm_refine_tb.sv is locked, so the new checks and tests are a patch of the bench, eco/40_reset_edges.patch, which follows the ECO's patches in the copy.
-They therefore run on both ECO configurations and on both derivatives, every configuration that is delivered, and the bases run the locked bench, which passes on the mended RTL unchanged.
+tb/gpm_refine_tb.sv is locked, so the checks and tests of these edges are a patch of the bench, eco/40_reset_edges.patch, which follows the ECO's patches in the copy.
+They therefore run on both ECO configurations and on both derivatives, every configuration that is delivered; the bases run the locked bench.
 
 - At every edge at which a reset acts, job_ready and chain_s_credit (clk_core) or awready, wready and arready (clk_cfg) must be low, in every run and every reset, the power-up reset included.
 - The south neighbor may never hold more credits than the block has free places, counting its records still inside the block.
 - The column test puts the block in the place of the upper instance. The design stands once in a sign-off bench, so the south neighbor plays the lower instance, whose reset leads by 16 cycles and which counts the block's credits again from the edge at which the block's reset acts, and the north neighbor plays the collector. Both resets last 16 cycles. The collector returns credits slowly, so the block's FIFO is still sending lower records as its reset acts. The lower instance then sends at once after its reset in one pass, and waits for the block's grant and sends more records than the block can pass in a second, and every record must reach the collector once and in order. The stand-in sends about two cycles sooner after its reset than a real block would.
 - The reset_edge test offers, each in exactly the cycle that ends at E4 or C4, a beat in the middle of a 16x16 CU, a descriptor to an idle block for a legal and for an illegal CU, and a write and a read together (twice). None may be taken, the CUs are sent again and checked, the registers read their reset values, and no response may follow.
-- The busy_reset test offered a beat at E4 and expected it taken. It now expects it refused, with BUSY low.
+- The busy_reset test offers a beat at E4 and expects it refused, with BUSY low.
 
 The column run is ``chain,chain_block,column`` and the reset_edge test runs with reset_core and busy_reset, so the bench keeps its twelve runs.
-On the RTL before the mend, with the ECO's patches and this one, both new runs failed in the simulator (11 and 27 failures), first at the power-up reset ("job_ready x and chain_s_credit x", "awready x, wready x and arready x") and then at each later reset ("job_ready 1 and chain_s_credit 0 at an edge at which rst_core_n acts").
-The same tests on a copy of the base bench, with the error limit raised, gave "south neighbor holds 8 credits with 1 of its records in the block, which has 8 places", "1 passing records never arrived", "beat taken at the edge at which rst_core_n acts", "descriptor taken at the edge at which rst_core_n acts" and "AW 1, W 1 and AR 1 taken at the edge at which rst_cfg_n acts".
-The second pass of the column test alone, on that RTL, ended with nine records in the block against eight places and a passing record out of order.
+The always-on check, the credit check, the column test and the reset_edge test each failed on the RTL of release 1.5, whose five registers clear at E4 or C4 (:doc:`../runs/r44_reset_edges`, The new tests on the RTL of release 1.5).
 
 Release 1.6: the wide derivative
 --------------------------------

@@ -68,6 +68,19 @@ The ECO's busy_reset test offered a beat at the edge at which the core reset act
 Every configuration that runs the patched bench (both ECOs and both derivatives) failed bench, coverage, gate-level simulation and mutants on it in the first sign-off.
 eco/40_reset_edges.patch, which also carries the new tests (:doc:`../doc/verification`), now expects the beat to be refused, and those four checks passed in a second run on each of the four configurations (``signoff run ... --record --only lock,design,bench,coverage,mutants,gatesim``).
 
+The new tests on the RTL of release 1.5
+---------------------------------------
+
+Before the mend, the five registers cleared at the edge at which their reset acts, so each output was still high in the cycle that ends at it.
+In a column whose upper instance is released 16 cycles after the lower one, a credit granted at the upper instance's E4 was counted by the lower one, whose reset had just ended, and the record sent on it was lost.
+eco/40_reset_edges.patch was run in the simulator on that RTL before the mend was committed:
+
+- with the ECO's patches, both new runs failed (11 and 27 failures), first at the power-up reset ("job_ready x and chain_s_credit x", "awready x, wready x and arready x") and then at each later reset ("job_ready 1 and chain_s_credit 0 at an edge at which rst_core_n acts");
+- on a copy of the base bench with the same tests and the error limit raised: "south neighbor holds 8 credits with 1 of its records in the block, which has 8 places", "1 passing records never arrived", "beat taken at the edge at which rst_core_n acts", "descriptor taken at the edge at which rst_core_n acts" and "AW 1, W 1 and AR 1 taken at the edge at which rst_cfg_n acts";
+- the second pass of the column test alone ended with nine records in the block against eight places and a passing record out of order.
+
+The locked base bench passes on the mended RTL unchanged.
+
 The abstract
 ------------
 

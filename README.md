@@ -52,7 +52,7 @@ The bases' figures, the ECO's paths and the spares by kind and region are in doc
 
 Release 1.6 is commit c5dd70e (tag v1.6). It lays out all six configurations anew from rtl/ and the patches, with two mends that concern every one of them, and adds the wide derivative gpm_refine_wide (doc/release.rst, Release 1.6).
 
-- The registers behind job_ready, awready, wready, arready and chain_s_credit clear one cycle ahead of the reset, so each output is low in every cycle in which its logic's reset is asserted. Before, a beat, an access or a credit at the edge at which the reset takes effect was dropped, and a column reset at the stated limits could lose a record. The interface gives the edges around each reset (doc/interface.rst).
+- The registers behind job_ready, awready, wready, arready and chain_s_credit clear one cycle ahead of the reset, so each output is low in every cycle in which its logic's reset is asserted. The interface gives the edges around each reset (doc/interface.rst).
 - The abstract obstructs M1 to M6 over the whole block and M7 but for the reserved tracks, with a notch around each signal pin on its layer and the layers beside it. The views stage fails on any other open track (flow/check_abstract.py), and `make abstract-trial` routes a top to every pin on the top's grid and half a track off it.
 - The tests of the reset edges (an always-on check of the five outputs at every edge at which a reset acts, a column reset at the stated limits, and offers at that edge) are a patch of the bench, eco/40_reset_edges.patch, because tb/gpm_refine_tb.sv is locked. They run on the four delivered configurations, and each failed on the RTL before the mend.
 
