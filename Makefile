@@ -222,8 +222,13 @@ SS_SPEF = $(CHECK_FINAL)/$(DESIGN_NAME)_ss.spef
 slvt-share: $(CHECK_FINAL_STAGE)
 	SLVT_INPUT=$(CHECK_FINAL)/$(DESIGN_NAME).def $(PNR) scripts/slvt_share.tcl
 
+# The clock report times sign-off's own extraction of the layout, which the
+# sign-off run leaves in its folder: at the wide derivative's SRAM clock gates
+# the flow's extraction read 2.5 ps less slew (run r46).
+CLOCK_RUN ?= build/signoff/$(CHECK_NAME)
+
 clock-report: $(CHECK_FINAL_STAGE)
-	CLOCK_INPUT=$(CHECK_FINAL)/$(DESIGN_NAME).def CLOCK_SPEF=$(SS_SPEF) CLOCK_SDC=$(FUNC_SDC) \
+	CLOCK_INPUT=$(CLOCK_RUN)/layout/final.def CLOCK_SPEF=$(CLOCK_RUN)/parasitics/SS.spef CLOCK_SDC=$(FUNC_SDC) \
 	  CLOCK_SLEW_SDCS="$(FUNC_SDC) $(SHIFT_SDC)" $(PNR) scripts/clock_report.tcl
 
 abutment: $(CHECK_FINAL_STAGE) $(CHECK_VIEWS_STAGE)

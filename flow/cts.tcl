@@ -242,10 +242,35 @@ foreach entry $sram_pins {
     if {[llength $inputs] != 1} break
     set parent [get_nets -of_objects $inputs]
   }
+  # From more than one level up, the parent is a net that spans a quarter of
+  # the block, and the macros at its edges stretched it: the wide derivative's
+  # three gates on one such net read 60.8 ps of clock slew at SS in sign-off's
+  # extraction (run r46). So the pin takes a copy of the parent's driver,
+  # beside that driver on its input net, and the parent keeps the loads that
+  # the tree builder gave it. The pin's clock passes as many stages as before.
+  set feed $parent
+  set copied ""
+  set parent_driver [get_pins -of_objects $parent -filter "direction == output"]
+  if {[setting SRAM_CLOCK_LEAD] > 1 && $parent_driver ne "" && [get_full_name $parent] ni [list $tree_net $cfg_net]} {
+    set copied [get_property $parent_driver instance]
+    set copied_inputs [get_pins -of_objects $copied -filter "direction == input"]
+    if {[llength $copied_inputs] == 1} {
+      set feed [get_nets -of_objects $copied_inputs]
+    } else {
+      set copied ""
+    }
+  }
+  connect_pin $feed [get_pins $pin_name]
+  # The copy is a tree buffer like the one it copies, which the global-route
+  # stage may resize for slew.
+  if {$copied ne ""} {
+    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [get_property $copied ref_name] \
+      -location [microns [location [$block findITerm [get_full_name $parent_driver]]]] \
+      -buffer_name sram_parent -net_name sram_parent
+  }
   # A macro's clock gate stands in for the leaf: it goes midway from that
   # register to the macro, and a driver beside the macro's pin takes its load.
   # An ICGx4 driving the pin itself reached 92 ps of slew on extracted routes.
-  connect_pin $parent [get_pins $pin_name]
   set gate [get_property [get_pins $pin_name] instance]
   if {[get_full_name $gate] in $sram_gates} {
     set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
@@ -260,8 +285,9 @@ foreach entry $sram_pins {
       -location [microns [location [$block findITerm [get_full_name $best]]]] \
       -buffer_name sram_clock -net_name sram_clock]
   }
+  set through [expr {$copied eq "" ? "" : ", through a copy of [get_full_name $copied]"}]
   puts "$pin_name: own leaf beside [get_full_name $leaf], under [get_full_name $parent],\
- [format %.1f [expr {$best_distance / $dbu}]] um from the nearest register"
+ [format %.1f [expr {$best_distance / $dbu}]] um from the nearest register$through"
 }
 estimate_parasitics -placement
 set register_span(clk_core) [arrival_stats $core_registers ss]

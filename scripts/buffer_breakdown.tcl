@@ -271,6 +271,7 @@ set groups {
     {tree buffers}
     {chain branches: heads, repeaters, taps and leaves}
     {SRAM clock leaves}
+    {copies of the tree buffer above an SRAM clock}
     {delay buffers of branch balance}
   }
   {port buffers} {
@@ -348,6 +349,9 @@ foreach inst $added {
     }
     {^sram_clock\d+$} {
       lassign {{clock tree} {SRAM clock leaves}} section row
+    }
+    {^sram_parent\d+$} {
+      lassign {{clock tree} {copies of the tree buffer above an SRAM clock}} section row
     }
     {^(clock_balance|chain_delay)\d+$} {
       lassign {{clock tree} {delay buffers of branch balance}} section row

@@ -6,8 +6,12 @@ proc setting {name default} {
   return $default
 }
 set design [setting CLOCK_INPUT build/gpm_refine/final/gpm_refine.def]
-# The TT and FF files stand beside the SS one, with _tt and _ff for _ss.
-set spef [setting CLOCK_SPEF build/gpm_refine/final/gpm_refine_ss.spef]
+# The TT and FF files stand beside the SS one, with _tt and _ff for _ss, or
+# TT.spef and FF.spef for SS.spef as sign-off writes its extraction.
+set spef [setting CLOCK_SPEF build/signoff/gpm_refine/parasitics/SS.spef]
+proc corner_spef {spef corner} {
+  return [string map [list _ss.spef _$corner.spef /SS.spef /[string toupper $corner].spef] $spef]
+}
 set sdc [setting CLOCK_SDC constraints/gpm_refine_func.sdc]
 set slew_sdcs [setting CLOCK_SLEW_SDCS {constraints/gpm_refine_func.sdc constraints/gpm_refine_shift.sdc}]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -17,7 +21,7 @@ set chain_early_limit 25.0
 
 # SPEF "estimate" times a tree from its placement alone, before routing.
 set estimate [expr {$spef eq "estimate"}]
-foreach file [concat $design $sdc $slew_sdcs [expr {$estimate ? {} : [lmap corner {ss tt ff} { string map [list _ss.spef _$corner.spef] $spef }]}]] {
+foreach file [concat $design $sdc $slew_sdcs [expr {$estimate ? {} : [lmap corner {ss tt ff} { corner_spef $spef $corner }]}]] {
   if {![file exists $file]} {
     puts "clock_report: FAIL: $file does not exist"
     exit 1
@@ -58,7 +62,7 @@ if {$estimate} {
   estimate_parasitics -placement
 } else {
   foreach corner $corners {
-    read_spef -corner $corner [string map [list _ss.spef _$corner.spef] $spef]
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
 }
 
@@ -233,6 +237,28 @@ proc clock_path_limit {pin corner} {
 }
 
 set tree_pins [clock_tree_pins]
+
+# Every driver of the trees must have its wires from the SPEF, or its slew
+# would be that of a bare pin.
+if {!$estimate} {
+  sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set unannotated [lrange [split [string trim $text] "\n"] 1 end]
+  set unannotated [lmap line $unannotated { string trim $line }]
+  set drivers [lmap port {clk_core clk_cfg} { get_full_name [get_ports $port] }]
+  foreach pin $tree_pins {
+    if {[get_property $pin direction] eq "output"} { lappend drivers [get_full_name $pin] }
+  }
+  set bare 0
+  foreach driver $drivers {
+    if {$driver in $unannotated} { incr bare }
+  }
+  if {![regexp {Found (\d+) unannotated} $text]} {
+    lappend failures "the parasitic annotation report could not be read"
+  } elseif {$bare} {
+    lappend failures "$bare of the trees' [llength $drivers] drivers have no parasitics in the SPEF"
+  }
+  puts "  tree drivers         [llength $drivers]  ($bare without parasitics)"
+}
 set ::no_driving_cell 0
 foreach mode_sdc $slew_sdcs {
   regexp {_([a-z]+)\.sdc$} $mode_sdc - mode
