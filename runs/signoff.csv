@@ -80,15 +80,15 @@ gpm_refine_square,synth_cells,49038
 gpm_refine_square,timed_endpoints,49552
 gpm_refine_square,wire_length_um,423805
 gpm_refine_wide,bench_cu_cycles,2291
-gpm_refine_wide,cell_area_um2,8247.21
+gpm_refine_wide,cell_area_um2,8247.03
 gpm_refine_wide,core_area_um2,30934.8
 gpm_refine_wide,die_area_um2,32517.4
 gpm_refine_wide,excepted_endpoints,0
 gpm_refine_wide,exceptions,1
-gpm_refine_wide,hold_slack_ns,0.006657
+gpm_refine_wide,hold_slack_ns,0.007063
 gpm_refine_wide,period_ns,0.8889
-gpm_refine_wide,power_mw,38.5431
-gpm_refine_wide,setup_slack_ns,0.022368
+gpm_refine_wide,power_mw,38.578
+gpm_refine_wide,setup_slack_ns,0.019315
 gpm_refine_wide,synth_cells,49861
 gpm_refine_wide,timed_endpoints,50792
-gpm_refine_wide,wire_length_um,403587
+gpm_refine_wide,wire_length_um,403850
