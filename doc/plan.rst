@@ -855,6 +855,7 @@ Clock
 The tree is the grades'. Four SRAM clock gates hang on the register tree instead of six, each with its driver beside the macro's clock pin at the top of the pin edge (about y 86 um for the prediction macros, y 140 um for the corner macros).
 The farthest macro clock pin is still u_weight's, at (192.70, 140.22) about 244.4 um of Manhattan distance from clk_core at (0, 88.52). u_pred_b's is 195.3 um away (u_pred_b0's 211.9 um in the grades), u_pred_a's 38.0 um and u_source's 87.1 um (DR-72).
 With 256 more flops in the strips and two fewer macro leaves we expect insertion near the grades' 310.5 ps (run r37) and skew near 48 ps at SS, within 350 ps and 80 ps.
+The layout clocks each macro's gate from two tree levels above the leaf of its nearest register (SRAM_CLOCK_LEAD 2, run r42), through a copy of that level's driver placed beside it, so that the gates at the block's edges do not stretch the register tree's level-two nets, whose far clock pins would pass the SDC's 60 ps clock-path limit at SS (run r46).
 
 Scan
 ~~~~

@@ -379,7 +379,7 @@ These scripts cover what the sign-off command does not measure, and each was see
      - SLVT share of cells, at most 25%
    * - scripts/clock_report.tcl
      - clock-report
-     - clk_core insertion and skew at SS with the SRAM clock pins, and the arrival of each south chain register against its north twin
+     - on sign-off's own extraction of the layout: clk_core insertion and skew at SS with the SRAM clock pins, the arrival of each south chain register against its north twin, and the slew of every pin of both clock trees, buffers, gates and clock pins, against the SDC's clock-path limit in each mode at SS, TT and FF; it fails when a driver of the trees has no parasitics
    * - scripts/abutment_check.tcl
      - abutment
      - two stacked instances, every chain path timed on the hand-off Liberty views and flat with both SPEFs, within 10 ps at SS, TT and FF, and the slew of every chain net within the last slew index of its receiving pins' tables and the max_transition of the SS view, and no negative slack over the whole flat pair, whose worst setup and hold are reported against one instance alone
