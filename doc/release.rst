@@ -1827,9 +1827,69 @@ Open
 
 - The release run r45 was stopped after sign-off, so ``make ir-offsets``, ``make handoff`` and the pictures ran in the working checkout on the same DEFs, and ``make ir-margin`` was not run again on the wide derivative's new layout.
 - The 1.25 GHz grade keeps 9.0 ps of setup at SS in sign-off after the setup round on its extracted routes, against 14.2 ps in release 1.4.1.
-- Cells added by the flow came to 6,842 in the 1.125 GHz grade and 6,934 in the wide derivative, against the ceiling of 7,000, and the wide derivative's clock-tree slew at SS to 58.3 ps against 60 ps. The square derivative's IR drop at its worst strap offset is 1.91% against 2%.
+- Cells added by the flow came to 6,842 in the 1.125 GHz grade and 6,934 in the wide derivative, against the ceiling of 7,000, and the wide derivative's clock-tree slew at SS to 58.3 ps against 60 ps on the flow's extraction; on sign-off's extraction two of its clock pins read 60.8 and 60.7 ps, over the limit, which release 1.6.1 mends. The square derivative's IR drop at its worst strap offset is 1.91% against 2%.
 - The column test's lower instance is a bench model, because a sign-off bench holds the design once, and the bases run the locked bench without the new tests (:doc:`verification`).
 - The trial top of the abstract holds one instance; a column with the top's buses on the reserved tracks has not been routed.
 - 272 setup buffers of the derivative lay on the scan-enable tree in r42, whose setup the flow's constraints leave out; the cause is not known, and the new layout was not measured for it.
 - One mutant of the derivative survives besides the three of 1.0: the hold register's enable held at 1, which changes no output (:doc:`verification`).
 - No ECO was tried on the derivative.
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 is release 1.6 with the wide derivative's clock tree mended, so that every pin of its clock trees keeps under the SDC's clock-path slew limit of 60 ps at SS on sign-off's own extraction.
+In release 1.6 the clock report read 58.3 ps on the flow's extraction, and on sign-off's extraction of the same layout the clock pins of u_source's and u_pred_a's SRAM clock gates read 60.8 and 60.7 ps in both modes; sign-off's electrical check lists no clock pin (run r46).
+The RTL, the constraints, the patches, the sign-off configurations and the layouts of the grades and of the square derivative are release 1.6's.
+
+Release 1.6.1 is commit b4eda22 (tag v1.6.1), signed off by the release run r47 (runs/r47_release.rst).
+
+Changes
+~~~~~~~
+
+- flow/cts.tcl: where an SRAM's clock starts more than one tree level above the leaf of its nearest register (the wide derivative's SRAM_CLOCK_LEAD of 2), the macro's clock gate or leaf takes its clock from a copy of that level's driver, placed beside the driver on its input net. The gates at the block's edges no longer stretch the register tree's level-2 nets, and the macro's clock passes as many stages as before. The grades and the square derivative have a lead of one level, and the branch does not run for them.
+- The clock report (``make clock-report``) times sign-off's own extraction of the layout, which the sign-off run leaves in its folder (``CLOCK_RUN``), instead of the flow's SPEF, and fails when a driver of the clock trees has no parasitics there. Its insertion, skew, chain-lead and slew figures of every configuration come from sign-off's extraction from this release on.
+- The buffer report counts the copies in a row of their own under the clock tree.
+
+The wide derivative
+~~~~~~~~~~~~~~~~~~~
+
+The layout keeps release 1.6's synthesis and placement and is laid out anew from the clock tree on (run r46).
+
+.. list-table:: The wide derivative in releases 1.6 and 1.6.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.6.1 (r46, r47)
+   * - worst clock-tree slew at SS, sign-off's extraction
+     - 60.8 ps, 2 pins over 60 ps
+     - 47.2 ps
+   * - clk_core insertion, skew at SS (clock report, sign-off's extraction)
+     - 333.5, 56.4 ps
+     - 334.4, 60.8 ps
+   * - sign-off setup slack at SS; hold slack at FF
+     - +22.4; +6.7 ps
+     - +19.3; +7.1 ps
+   * - cells added by the flow, spares aside; hold cells
+     - 6,934; 1,750
+     - 6,544; 1,889
+   * - cell area; power at TT
+     - 8,247.2 um2; 38.54 mW
+     - 8,247.0 um2; 38.58 mW
+
+Of the hold cells, 735 lie on paths into the SRAM inputs against 615 before, and setup repair took 2,351 cells against 2,879 (make buffer-report).
+
+The release run
+~~~~~~~~~~~~~~~
+
+The release run r47 (runs/r47_release.rst) cloned b4eda22 beside the locked files with no build folder and ran ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars, the lock and the record on all six configurations, every own measurement, the mixed column of six pairs, both idle-edge benches, the rule-breaking copies and both proofs, and ``make signoff`` exited 0.
+The final DEFs of the grades' bases and ECOs and of the square derivative equal release 1.6's byte for byte, so their figures are release 1.6's but for the clock report's, which now come from sign-off's extraction (README, table).
+It then ran ``make ir-offsets`` (42 offsets within 2%, the wide derivative's worst 1.14%), ``make handoff`` (four packages) and the pictures, and every step exited 0.
+
+Open
+~~~~
+
+- Sign-off's electrical check lists no clock pin against the SDC's clock-path slew limit, and the clock report is the project's check of it. The 1.25 GHz grade's worst clock pin reads 58.3 ps at SS on sign-off's extraction, 1.7 ps under the limit.
+- The flow's own extraction, from which the hand-off SPEF and timing views are written and on which the flow's stages repair, reads 2.1 to 3.7 ps less clock-tree slew than sign-off's at the worst pin of each delivered configuration (runs r45 to r47).
+- runs/signoff.csv holds run r44's figures of the 1.25 GHz base and ECO from before their setup round, which the release runs compare within 2%.
+- ``make ir-margin`` was not run on the wide derivative's layouts of releases 1.6 and 1.6.1; the other open items of release 1.6 stand.

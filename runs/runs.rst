@@ -548,3 +548,25 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,105.5 to 8,362.5
      - 53,750 to 57,552
      - :doc:`r45_release`
+   * - r46
+     - 5fd546c, b4eda22
+     - the wide derivative's clock pins against the SDC's clock-path slew limit on sign-off's extraction: release 1.6's layout at 60.8 ps (two pins over in each mode, clock report on sign-off's extraction FAIL), the tree stage's copies of the driver above an SRAM clock, the new layout signed off with --record (SIGNOFF PASS, every own measurement, 47.2 ps)
+     - +19.3
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 and 0
+     - 8,247.0
+     - 55,151
+     - :doc:`r46_wide_clock_slew`
+   * - r47
+     - b4eda22
+     - release run of 1.6.1 from a clean clone beside the locked files: make signoff with --release on all six configurations (SIGNOFF PASS each, lock and record compared, every own measurement, mixed column of six pairs, idle-edge benches, rule-breaking copies, both proofs, exit 0), five final DEFs equal to release 1.6's and the wide derivative's to r46's; then make ir-offsets (42 offsets within 2%), make handoff (four packages) and the pictures, every step exit 0
+     - +9.0 (1.25 GHz)
+     - 0
+     - +5.8 (FF, 1.25 GHz)
+     - 0
+     - 0 and 0
+     - 8,105.5 to 8,362.5
+     - 53,750 to 57,552
+     - :doc:`r47_release`

@@ -5,16 +5,17 @@ For each luma CU of 8x8 to 16x16 samples it takes a descriptor, the source block
 The accelerator places eight of these in each column, abutted north to south. Both grades take the same slot, with the same ports, pins, outline, power grid and function.
 Release 1.5 adds gpm_refine_square, a derivative with release 1.4's ECO function at 1.125 GHz in a 1:1 outline of 179.712 x 179.280 um for columns 181 um wide, which forms columns of its own (doc/integration.rst, Square derivative).
 Release 1.6 lays out every configuration anew, with every ready and credit output low in each cycle in which its logic's reset is asserted and an abstract that closes the block to the top's router but for the reserved M7 tracks, and adds gpm_refine_wide, the same function at 1.125 GHz in the grades' slot with one 256x256 prediction SRAM a side, four SRAM macros in all, which may share the grades' columns (doc/integration.rst, Wide derivative).
+Release 1.6.1 lays out the wide derivative anew from its clock tree on, with the same synthesis and placement, so that no pin of its clock trees passes the SDC's 60 ps clock-path slew limit on sign-off's own extraction, and leaves every other configuration as it is (doc/release.rst, Release 1.6.1).
 
-![routed layout of the 1.125 GHz grade's ECO of release 1.6, cells coloured by unit, spare cells marked](runs/routed_r44_1g125_small.png)
+![routed layout of the 1.125 GHz grade's ECO of releases 1.6 and 1.6.1, cells coloured by unit, spare cells marked](runs/routed_r44_1g125_small.png)
 
-The picture is the routed layout of the 1.125 GHz grade's ECO of release 1.6 (run r44, whose final DEF the release run r45 rebuilt byte for byte), drawn by flow/unit_picture.py (`make readme-picture`): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, the logic in the centre coloured by unit, the chain strips at the middle of the south and north edges, and the spare cells as squares, red where the ECO used them and light blue where they are left.
-runs/units_r44_1g125.png and runs/units_r44_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`), and runs/units_r44_square.png and runs/units_r44_wide.png the derivatives' layouts.
+The picture is the routed layout of the 1.125 GHz grade's ECO of releases 1.6 and 1.6.1 (run r44, whose final DEF the release runs r45 and r47 rebuilt byte for byte), drawn by flow/unit_picture.py (`make readme-picture`): the four prediction SRAMs on the west and east edges, the source and weight SRAMs in the north corners, the logic in the centre coloured by unit, the chain strips at the middle of the south and north edges, and the spare cells as squares, red where the ECO used them and light blue where they are left.
+runs/units_r44_1g125.png and runs/units_r44_1g25.png are the two grades' ECO layouts at full size, with a legend (`make unit-picture`), and runs/units_r44_square.png and runs/units_r47_wide.png the derivatives' layouts.
 
 Release 1.4 has 357 spare cells in 17 clusters in the base layout of both grades (361 in the fast grade, with four read-data hooks), and a metal-only ECO on that base that adds STATUS bit 1 (BUSY) and changes ID to 0x47504D03 (doc/interface.rst). The ECO adds, removes, moves and resizes no cell, and routes only the nets that it touches.
 Release 1.4.1 is release 1.4 with two changes of the layout flow's tree stage that bring the two own measurements that 1.4 missed under their ceilings (doc/release.rst, Release 1.4.1).
 
-| Target | Limit or goal | 1.6 ECO at 1.125 GHz (r44, r45) | 1.6 ECO at 1.25 GHz (r45) | 1.6 square derivative at 1.125 GHz (r44, r45) | 1.6 wide derivative at 1.125 GHz (r44, r45) |
+| Target | Limit or goal | 1.6.1 ECO at 1.125 GHz (r47) | 1.6.1 ECO at 1.25 GHz (r47) | 1.6.1 square derivative at 1.125 GHz (r47) | 1.6.1 wide derivative at 1.125 GHz (r46, r47) |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | clk_core period |  | 888.9 ps | 800.0 ps | 888.9 ps | 888.9 ps |
@@ -22,33 +23,45 @@ Release 1.4.1 is release 1.4 with two changes of the layout flow's tree stage th
 | nets rerouted by the ECO | 60 | 40 | 44 |  |  |
 | masks changed by the ECO | metal and vias only | M1 to M7, V1 to V6 | M1 to M7, V1 to V6 | estimate M1 to M5, V1 to V4 (no trial) | no ECO |
 | spare cells used by the ECO, left |  | 17, 340 | 17 and the tie of the hooks, 343 | 0, 357 | 0, 357 |
-| cells added by the layout flow, spares aside (make buffer-report) | 7,000 at 1.125 GHz, 9,000 at 1.25 GHz | 6,842 | 6,301 | 5,933 | 6,934 |
-| placed cells | 56,000 at 1.125 GHz, 60,000 at 1.25 GHz | 54,740 | 57,552 | 53,750 | 55,268 |
-| hold cells, of which on scan shift paths | 2,500, 500 | 1,788, 80 | 1,742, 85 | 1,740, 78 | 1,750, 76 |
-| cell area | 8,300 um2 at 1.125 GHz, 8,600 um2 at 1.25 GHz | 8,153.6 um2 | 8,362.5 um2 | 8,105.5 um2 | 8,247.2 um2 |
-| power at TT on the workload (estimate, SRAM views typical-only) | 48.5 mW at 1.125 GHz, 51.5 mW at 1.25 GHz | 43.36 mW | 48.67 mW | 43.32 mW | 38.54 mW |
-| energy per 16x16 CU at TT | 95 nJ at 1.25 GHz | 88.3 nJ | 89.2 nJ | 88.2 nJ | 78.5 nJ |
+| cells added by the layout flow, spares aside (make buffer-report) | 7,000 at 1.125 GHz, 9,000 at 1.25 GHz | 6,842 | 6,301 | 5,933 | 6,544 |
+| placed cells | 56,000 at 1.125 GHz, 60,000 at 1.25 GHz | 54,740 | 57,552 | 53,750 | 55,151 |
+| hold cells, of which on scan shift paths | 2,500, 500 | 1,788, 80 | 1,742, 85 | 1,740, 78 | 1,889, 87 |
+| cell area | 8,300 um2 at 1.125 GHz, 8,600 um2 at 1.25 GHz | 8,153.6 um2 | 8,362.5 um2 | 8,105.5 um2 | 8,247.0 um2 |
+| power at TT on the workload (estimate, SRAM views typical-only) | 48.5 mW at 1.125 GHz, 51.5 mW at 1.25 GHz | 43.36 mW | 48.67 mW | 43.32 mW | 38.58 mW |
+| energy per 16x16 CU at TT | 95 nJ at 1.25 GHz | 88.3 nJ | 89.2 nJ | 88.2 nJ | 78.6 nJ |
 | power of the clock tree and gates at TT (make power-breakdown) | 5.8 mW at 1.25 GHz | 4.94 mW | 5.51 mW | 4.96 mW | 5.01 mW |
 | cycles between 16x16 records | 2,400 | 2,291 | 2,291 | 2,291 | 2,291 |
-| setup slack, func, SS / TT / FF | 0 | +21.6 / +198.8 / +277.6 ps | +9.0 / +159.7 / +223.8 ps | +22.0 / +227.6 / +286.5 ps | +22.4 / +225.8 / +294.2 ps |
-| hold slack, func and shift, SS / TT / FF | 0 | +30.1 / +17.6 / +8.7 ps | +19.2 / +11.5 / +5.8 ps | +31.7 / +17.7 / +9.7 ps | +27.3 / +16.3 / +6.7 ps |
-| clk_cfg paths of the ECO, BUSY and ID into the read data included, setup at SS / hold at FF (flow's final timing) | 0 | +69.2 / +11.4 ps | +63.3 / +11.4 ps | +139.8 / +11.1 ps | +98.5 / +7.8 ps |
+| setup slack, func, SS / TT / FF | 0 | +21.6 / +198.8 / +277.6 ps | +9.0 / +159.7 / +223.8 ps | +22.0 / +227.6 / +286.5 ps | +19.3 / +215.8 / +288.2 ps |
+| hold slack, func and shift, SS / TT / FF | 0 | +30.1 / +17.6 / +8.7 ps | +19.2 / +11.5 / +5.8 ps | +31.7 / +17.7 / +9.7 ps | +27.8 / +16.0 / +7.1 ps |
+| clk_cfg paths of the ECO, BUSY and ID into the read data included, setup at SS / hold at FF (flow's final timing) | 0 | +69.2 / +11.4 ps | +63.3 / +11.4 ps | +139.8 / +11.1 ps | +103.0 / +8.9 ps |
 | die, 1.6:1 outline frozen at RTL freeze | 32,518 um2 | 228.096 x 142.560 um, the base's ports, pins and outline ([frozen]) | the same | 179.712 x 179.280 um, 32,219 um2, 1:1 (limits 181 x 181 um) | 228.096 x 142.560 um, the grades' slot, 1.1's ports, pins and outline ([frozen]) |
 | SLVT share of cells | 25% | 0.00% | 19.94% | 0.00% | 0.00% |
 | leakage at TT and SS, standard cells |  | 0.025 and 0.257 mW | 0.120 and 0.807 mW | 0.025 and 0.257 mW | 0.024 and 0.252 mW |
-| clk_core insertion at SS, without derates | 350 ps | 310.2 ps | 312.0 ps | 299.7 ps | 333.6 ps |
-| clk_core skew at SS, SRAM clock pins included | 80 ps | 45.0 ps | 44.6 ps | 45.0 ps | 58.3 ps |
-| south chain registers against north | 0 to -25 ps | -10.3 to -12.7 ps | -10.7 to -13.0 ps | -11.2 to -13.5 ps | -10.7 to -12.8 ps |
-| clock-tree slew at SS (SDC clock-path limit) | 60 ps | 49.1 ps | 56.2 ps | 50.4 ps | 58.3 ps |
-| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.54%; 1.55% | 1.61%; 1.81% | 1.81%; 1.91% | 1.11%; 1.14% |
+| clk_core insertion at SS, without derates, sign-off's extraction (make clock-report) | 350 ps | 310.5 ps | 311.3 ps | 300.4 ps | 334.4 ps |
+| clk_core skew at SS, SRAM clock pins included | 80 ps | 43.7 ps | 42.5 ps | 45.5 ps | 60.8 ps |
+| south chain registers against north | 0 to -25 ps | -10.5 to -12.7 ps | -11.3 to -13.5 ps | -11.3 to -13.6 ps | -12.0 to -14.0 ps |
+| clock-tree slew at SS, every pin of both trees (SDC clock-path limit) | 60 ps | 51.9 ps | 58.3 ps | 52.5 ps | 47.2 ps |
+| static IR drop, worse rail, fed at the top's M8 straps; worst of the seven other offsets | 2% | 1.54%; 1.55% | 1.61%; 1.81% | 1.81%; 1.91% | 1.06%; 1.14% |
 | abutment, views against flat timing, SS / TT / FF | 10 ps | 1.0 / 0.4 / 0.8 ps | 1.0 / 0.5 / 0.7 ps | 0.7 / 0.4 / 0.6 ps | 1.1 / 0.4 / 0.6 ps |
-| chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 29.8 ps | 31.6 ps | 27.4 ps | 29.2 ps |
-| worst hold of two abutted instances flat at FF, against one alone |  | 9.2 ps, the same | 5.9 ps, the same | 9.9 ps, the same | 8.4 ps, the same |
+| chain-net slew of two abutted instances at SS | 319 ps (receiving pins) | 29.8 ps | 31.6 ps | 27.4 ps | 25.3 ps |
+| worst hold of two abutted instances flat at FF, against one alone |  | 9.2 ps, the same | 5.9 ps, the same | 9.9 ps, the same | 9.0 ps, the same |
 | router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 
 The bases' figures, the ECO's paths and the spares by kind and region are in doc/release.rst, and the figures of 1.2 and earlier releases there too.
 
 ## Status
+
+Release 1.6.1 is commit b4eda22 (tag v1.6.1). It is release 1.6 with the wide derivative laid out anew from its clock tree on, with the same synthesis and placement (doc/release.rst, Release 1.6.1).
+
+- Where an SRAM's clock starts more than one tree level above the leaf of its nearest register, as in the wide derivative, the tree stage feeds the macro's clock gate through a copy of that level's driver placed beside it, so that the gates at the block's edges no longer stretch the register tree's level-2 nets. The wide derivative's worst clock-tree slew at SS is 47.2 ps on sign-off's extraction, against the SDC's clock-path limit of 60 ps.
+- The clock report (`make clock-report`) times sign-off's own extraction of each layout, which the sign-off run leaves in its folder, and fails when a driver of the clock trees has no parasitics in it. Its four rows of the table come from that extraction in every configuration.
+
+The release run r47 (`make release-run`, runs/r47_release.rst) cloned b4eda22 into a new folder beside the locked files with no build folder and ran `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS with the release bars, the lock and the record on all six configurations, every own measurement passing on the six layouts, the mixed column of six pairs, both idle-edge benches, the wide derivative's rule-breaking copies and both proofs, and `make signoff` exited 0.
+It then ran `make ir-offsets` (42 offsets within 2%, the worst 1.55% in the 1.125 GHz grade, 1.81% in the 1.25 GHz grade, 1.91% in the square derivative and 1.14% in the wide derivative), `make handoff` (four packages) and the pictures, and every step exited 0 (9,836 s in all).
+The final DEFs of the grades' bases and ECOs and of the square derivative equal release 1.6's byte for byte (run r45's checksums), and the wide derivative's equals run r46's.
+Run r46 (runs/r46_wide_clock_slew.rst) rebuilt release 1.6's wide layout, on which sign-off's extraction puts the clock pins of two SRAM clock gates at 60.8 and 60.7 ps in both modes, mended the tree stage and signed off the new layout with the record.
+CI (`.ci/run`) passed on a clean clone of b4eda22 with an empty HOME in 739 s while the release run used the machine.
+The commits after b4eda22 add the records, pictures and documents; none changes a layout or a sign-off figure.
 
 Release 1.6 is commit c5dd70e (tag v1.6). It lays out all six configurations anew from rtl/ and the patches, with two mends that concern every one of them, and adds the wide derivative gpm_refine_wide (doc/release.rst, Release 1.6).
 
@@ -81,9 +94,11 @@ Earlier releases are rebuilt from their tags in a clean clone with an empty buil
 
 Open:
 
-- `make ir-offsets`, `make handoff` and the pictures of release 1.6 ran in the working checkout on DEFs equal to the release run's, not in the release clone, which was stopped after sign-off.
 - The 1.25 GHz grade keeps 9.0 ps of setup at SS in sign-off (+3.6 ps in the flow's own timing of the flat pair) after the setup round on its extracted routes, against 14.2 ps in release 1.4.1.
-- Cells added by the layout flow came close to the ceiling of 7,000 in the 1.125 GHz grade (6,842) and the wide derivative (6,934), against 6,358 and 5,739 in their earlier layouts, after a new synthesis and placement of an RTL change of three gates. The wide derivative's clock-tree slew at SS is 58.3 ps against the 60 ps limit, and the square derivative's IR drop at its worst strap offset 1.91% against 2%.
+- Cells added by the layout flow came close to the ceiling of 7,000 in the 1.125 GHz grade (6,842, against 6,358 in its earlier layout) after a new synthesis and placement of an RTL change of three gates; the wide derivative adds 6,544. The square derivative's IR drop at its worst strap offset is 1.91% against 2%.
+- Sign-off's electrical check lists no clock pin against the SDC's clock-path slew limit: it passed release 1.6's wide layout with two clock pins over it. The clock report is the project's check of that limit, on sign-off's extraction. The 1.25 GHz grade's worst clock pin is 58.3 ps at SS (u_source's SRAM clock gate), 1.7 ps under the limit.
+- The flow's own extraction, from which the hand-off SPEF and timing views are written and on which its stages repair, reads less slew on the clock trees than sign-off's: at the worst pin of each delivered configuration 2.1 to 3.7 ps less (49.1, 56.2, 50.4 and 43.5 ps against 51.9, 58.3, 52.5 and 47.2 ps, runs r45, r46 and r47).
+- runs/signoff.csv holds run r44's figures of the 1.25 GHz base and ECO, from before the setup round on their extracted routes (cell area 8,342.63 against 8,362.49 um2 since), and the release runs r45 and r47 compared them within 2%.
 - The column test puts the block in the upper instance's place with a bench model as the lower one, because a sign-off bench may hold the design once, and that model sends about two cycles sooner after its reset than a real block would. The bases' bench is the locked one, which does not run the new tests.
 - The trial top of the abstract holds one instance. A column with the top's own buses on the reserved M7 tracks has not been routed.
 - The wide derivative's weight bus, 52% longer than the grade's, and the 272 setup buffers on its scan-enable tree were measured on r42's layout and not again. Its power and IR drop rest on the SRAM views, which charge a 256x256 access as a 256x128 one; `make ir-margin` was not run again on the new layout (worst 1.25% on r42's).
@@ -125,7 +140,7 @@ It runs the testbench, coverage and mutants through `signoff`, the patched bench
 
 A stage target (`synth`, `place`, ... `final`, `views`) builds the base of the grade that `GRADE` names: `GRADE=1g125` (the default, build/gpm_refine) or `GRADE=1g25` (build/gpm_refine_1g25), or a derivative with `GRADE=square` (build/gpm_refine_square), which synthesizes the patched copy of the sources, or `GRADE=wide` (build/gpm_refine_wide), which synthesizes that copy with the change in wide/ (`make wide-source`, build/wide/source).
 The ECO's stages (`eco-source`, `eco-synth`, `eco-map`, `eco-route`, `eco-final`, `eco-views`) apply the patches in eco/ to a copy of the sources in build/eco/source, synthesize it, put the change onto the base's spare cells (flow/eco_busy_id.tcl), route the touched nets again and extract, in build/eco/gpm_refine and build/eco/gpm_refine_1g25.
-`make signoff` builds both grades' bases side by side to GDS and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), and side by side, at most three configurations at a time (SIGNOFF_JOBS), runs the whole sign-off (signoff/gpm_refine.toml, signoff/gpm_refine_1g25.toml), sorts the power by group against the grade's ceilings (`make power-breakdown`) and runs the own measurements (`make own-checks`: SLVT share, clock report, abutment, scan shift, four-state reset, the buffer report with its ceilings, the SRAM gate check, leakage at SS and TT, and the spare report).
+`make signoff` builds both grades' bases side by side to GDS and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), and side by side, at most three configurations at a time (SIGNOFF_JOBS), runs the whole sign-off (signoff/gpm_refine.toml, signoff/gpm_refine_1g25.toml), sorts the power by group against the grade's ceilings (`make power-breakdown`) and runs the own measurements (`make own-checks`: SLVT share, clock report, abutment, scan shift, four-state reset, the buffer report with its ceilings, the SRAM gate check, leakage at SS and TT, and the spare report). The clock report reads the extraction that the sign-off run leaves in build/signoff, so it runs after sign-off.
 The two derivatives are built and signed off beside them (signoff/gpm_refine_square.toml, signoff/gpm_refine_wide.toml) with the same own measurements.
 It then builds both ECOs and does the same with their configurations (signoff/gpm_refine_eco.toml, signoff/gpm_refine_1g25_eco.toml), times the two ECO layouts abutted in both orders, and the wide derivative with each of them (`make mixed-column`), and runs the idle-edge benches, the wide derivative's rule-breaking copies, the proof of the counters and the proof of the slot order (`make proof-slots`, with `make proof-slots-mutant`).
 `ECO=1` points a sign-off or own-measurement target at the grade's ECO layout, `SIGNOFF_FLAGS=--release` applies the release bars, and `GRADES=1g25 DERIVATIVES=` limits `signoff`, `handoff` and `ir-offsets` to one grade.
