@@ -255,7 +255,7 @@ It takes the slot of the two grades: the same outline (228.096 x 142.560 um), po
 Everything above holds for it except what this section says, and its figures come from run r42 (:doc:`release`, Release 1.6) where a line names no other run.
 
 - It may share a column with either grade, in any order, at 1.125 GHz (888.9 ps), and every instance keeps the column pitch of 142.560 um. ``make signoff`` times it abutted to each grade's ECO layout in both orders. On every chain path the views agree with flat timing within 1.1 ps, with at least 343.6 ps of setup at SS and 103.6 ps of hold at FF (wide south of the 1.125 GHz grade). Two derivatives abutted keep at least 361.1 ps of setup and 117.3 ps of hold.
-- A top times each instance on its own views. In release 1.6.1 the derivative's clock insertion at SS is 334.4 ps at its latest register, and its four SRAM clock pins come 29 to 41 ps ahead of the mean arrival at its registers (the earliest, u_pred_b's, at 273.6 ps). Its skew with the SRAM clock pins is 60.8 ps, within the 80 ps of the specification, and no pin of its clock trees passes 47.2 ps of slew at SS (clock report on sign-off's extraction, run r47).
+- A top times each instance on its own views. In release 1.6.1 the derivative's clock insertion at SS is 334.4 ps at its latest register, and its four SRAM clock pins come 31 to 43 ps ahead of the mean arrival at its registers (316.9 ps; the earliest, u_pred_b's, at 273.6 ps). Its skew with the SRAM clock pins is 60.8 ps, within the 80 ps of the specification, and no pin of its clock trees passes 47.2 ps of slew at SS (clock report on sign-off's extraction, run r47).
 - It has four SRAM macros: two fakeram7_256x256 and the two fakeram7_64x256 corner macros. The GDS holds them as empty cells, as it holds the grades' six.
 - The block draws 38.7 mW at TT on the workload (7.8 mW of it the assumed macro power, 2 x 2.8 + 2 x 1.1), about 55 mA from each of VDD and VSS at 0.7 V, against 43.4 mW in the 1.125 GHz grade. The difference rests on the kit's SRAM views, which charge a 256x256 access as a 256x128 one, so a top should budget the grade's figure for this slot.
 - Its IR drop at the assumed grid is 1.02% on VDD and 0.98% on VSS (run r42), and ``make ir-offsets`` gives the drop at the seven other offsets of a column, which are the grades' (2.56 to 17.92 um): every offset stays within 2%, the worst 1.22% on VSS with the straps 17.92 um north of the assumed grid. ``make ir-margin`` repeats the eight with 5.0 mW on each 256x256 macro, the grades' current per side, and the worst is then 1.25% (VDD, 7.68 um, run r42).
