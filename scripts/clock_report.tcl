@@ -192,6 +192,50 @@ if {[lindex $worst_late 0] ne ""} {
   }
 }
 
+# ARRIVAL BY CORNER
+# Earliest, mean and latest arrival from the ideal edge at the pin, at each
+# corner, for the top's balancing: the late arrival of the rising edge, as the
+# insertion above reads it at SS.
+proc rise_arrival {pin corner} {
+  sta::with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
+    return ""
+  }
+  return $late
+}
+set core_registers {}
+foreach pin $sinks {
+  if {[get_full_name $pin] ni $memory_pins} {
+    lappend core_registers $pin
+  }
+}
+set arrival_groups [list clk_core $core_registers "SRAM clock pins" [get_pins $memory_pins] \
+                      clk_cfg [all_registers -clock clk_cfg -clock_pins]]
+puts "  arrival by corner (ps, late rising edge, no derates)"
+foreach corner $corners {
+  foreach {title pins} $arrival_groups {
+    set times {}
+    set missing {}
+    foreach pin $pins {
+      set time [rise_arrival $pin $corner]
+      if {$time eq ""} {
+        lappend missing [get_full_name $pin]
+        continue
+      }
+      lappend times [expr {$time - $origin}]
+    }
+    if {[llength $missing]} {
+      lappend failures "[llength $missing] of the [llength $pins] pins of $title have no arrival at $corner, [lindex $missing 0] among them"
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set times [lsort -real $times]
+    puts [format "    %-16s %s %5d pins  earliest %6.1f  mean %6.1f  latest %6.1f" $title $corner [llength $times] \
+      [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+  }
+}
+
 # CLOCK-PATH SLEW
 # Every pin of the trees: buffers and gates, in and out, and the clock pins of
 # registers and SRAMs. Each mode's SDC is read whole, drivers included, as
