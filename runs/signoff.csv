@@ -26,33 +26,33 @@ gpm_refine-eco,synth_cells,49692
 gpm_refine-eco,timed_endpoints,49432
 gpm_refine-eco,wire_length_um,439518
 gpm_refine_1g25,bench_cu_cycles,2291
-gpm_refine_1g25,cell_area_um2,8342.63
+gpm_refine_1g25,cell_area_um2,8362.49
 gpm_refine_1g25,core_area_um2,30934.8
-gpm_refine_1g25,cu_energy_nj,89.1558
+gpm_refine_1g25,cu_energy_nj,89.2074
 gpm_refine_1g25,die_area_um2,32517.4
 gpm_refine_1g25,excepted_endpoints,0
 gpm_refine_1g25,exceptions,1
 gpm_refine_1g25,hold_slack_ns,0.005774
 gpm_refine_1g25,period_ns,0.8
-gpm_refine_1g25,power_mw,48.6446
+gpm_refine_1g25,power_mw,48.6727
 gpm_refine_1g25,setup_slack_ns,0.009032
 gpm_refine_1g25,synth_cells,51937
 gpm_refine_1g25,timed_endpoints,49552
-gpm_refine_1g25,wire_length_um,435824
+gpm_refine_1g25,wire_length_um,436130
 gpm_refine_1g25_eco,bench_cu_cycles,2291
-gpm_refine_1g25_eco,cell_area_um2,8342.63
+gpm_refine_1g25_eco,cell_area_um2,8362.49
 gpm_refine_1g25_eco,core_area_um2,30934.8
-gpm_refine_1g25_eco,cu_energy_nj,89.161
+gpm_refine_1g25_eco,cu_energy_nj,89.2109
 gpm_refine_1g25_eco,die_area_um2,32517.4
 gpm_refine_1g25_eco,excepted_endpoints,0
 gpm_refine_1g25_eco,exceptions,1
 gpm_refine_1g25_eco,hold_slack_ns,0.005774
 gpm_refine_1g25_eco,period_ns,0.8
-gpm_refine_1g25_eco,power_mw,48.6474
+gpm_refine_1g25_eco,power_mw,48.6747
 gpm_refine_1g25_eco,setup_slack_ns,0.009032
 gpm_refine_1g25_eco,synth_cells,51848
 gpm_refine_1g25_eco,timed_endpoints,49552
-gpm_refine_1g25_eco,wire_length_um,437440
+gpm_refine_1g25_eco,wire_length_um,437746
 gpm_refine_eco,bench_cu_cycles,2291
 gpm_refine_eco,cell_area_um2,8153.56
 gpm_refine_eco,core_area_um2,30934.8
