@@ -612,7 +612,8 @@ PIN_TABLE_RUN ?= RUN?
 PIN_TABLE ?= doc/pins.rst
 
 pin-table: $(filter views,$(ROUTED_STAGES))
-	python3 scripts/pin_table.py --lef $(ROUTED_VIEWS)/$(DESIGN_NAME).lef --run "$(PIN_TABLE_RUN)" \
+	python3 scripts/pin_table.py --lef $(ROUTED_VIEWS)/$(DESIGN_NAME).lef --macros-lef $(ROUTED_VIEWS)/$(DESIGN_NAME)_drawn.lef \
+	  --run "$(PIN_TABLE_RUN)" \
 	  --config flow/config.mk --title $(if $(DERIVATIVE),$(CONFIG_NAME),$(DESIGN_NAME)) --out $(PIN_TABLE)
 
 .PHONY: pin-table

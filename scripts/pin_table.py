@@ -66,9 +66,10 @@ def read_abstract(lef):
     return size, pins
 
 
-def read_macro_boxes(lef):
-    """Macros as their M1 obstructions. Standard cells leave only thin rails on M1, so
-    a rectangle more than 10 um on both sides is a macro."""
+def read_macro_boxes(lef, size):
+    """Macros as their M1 obstructions in a drawn abstract. Standard cells leave only
+    thin rails on M1, so a rectangle more than 10 um on both sides is a macro, and one
+    that covers the whole core (a closed abstract) is not."""
     boxes = []
     inside = False
     layer = None
@@ -82,7 +83,8 @@ def read_macro_boxes(lef):
             layer = words[1]
         elif inside and layer == "M1" and words[0] == "RECT":
             x1, y1, x2, y2 = (float(value) for value in words[1:5])
-            if x2 - x1 > 10 and y2 - y1 > 10:
+            covers_core = x2 - x1 > 0.9 * size[0] and y2 - y1 > 0.9 * size[1]
+            if x2 - x1 > 10 and y2 - y1 > 10 and not covers_core:
                 boxes.append((x1, y1, x2, y2))
     return boxes
 
@@ -108,6 +110,8 @@ def in_corridor(shape, edge, width, boxes, core_margin):
 def main():
     parser = argparse.ArgumentParser(description="Writes the pin table of the abstract and checks the pin edges and layers.")
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--macros-lef", help="abstract whose M1 obstructions show the macros, if not --lef: "
+                        "the views stage's drawn abstract, since the delivered one obstructs M1 over the whole block")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--run", default="RUN?")
@@ -126,7 +130,9 @@ def main():
     if not size or not pins:
         sys.exit(f"pin_table: FAIL: no macro size or no pins in {args.lef}")
     width, height = size
-    boxes = read_macro_boxes(args.lef)
+    boxes = read_macro_boxes(args.macros_lef or args.lef, size)
+    if not boxes:
+        sys.exit(f"pin_table: FAIL: no macro in the M1 obstructions of {args.macros_lef or args.lef}")
 
     # CHECKS
     faults = []
