@@ -590,16 +590,23 @@ released-abutment: $(ROUTED_STAGES)
 	  ABUTMENT_TIMER="$(PNR)" ABUTMENT_PERIOD=$(CLOCK_PERIOD_PS) tclsh scripts/abutment_check.tcl
 
 # A kept build must be this grade's: its folder is named after the configuration.
+# A derivative's cell is named after it. The grades' cells keep the flow's
+# name, so that either grade drops into a top unchanged; HANDOFF_CELL renames
+# one of them for a top that holds both.
+HANDOFF_CELL ?= $(if $(DERIVATIVE),$(CONFIG_NAME))
+
 handoff-grade: $(ROUTED_STAGES) released-abutment handoff-sdc
 	$(if $(HANDOFF_FROM),@[ "$$(basename $(abspath $(HANDOFF_FROM)))" = $(CONFIG_NAME) ] \
 	  || { echo "HANDOFF_FROM $(HANDOFF_FROM) is not a build of $(CONFIG_NAME)"; exit 1; })
-	$(PYTHON_EXE) flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)$(if $(DERIVATIVE), --cell $(CONFIG_NAME))
+	$(PYTHON_EXE) flow/handoff.py $(HANDOFF_DIR) $(HANDOFF_PARTS)$(if $(HANDOFF_CELL), --cell $(HANDOFF_CELL))
 
 # One package for each grade and derivative, each with its own manifest.
-# HANDOFF_FROM names one configuration's kept build, so it goes with GRADES
-# set to that one and DERIVATIVES empty, or the reverse.
+# HANDOFF_FROM names one configuration's kept build, and HANDOFF_CELL one
+# configuration's cell, so each goes with GRADES set to that one and
+# DERIVATIVES empty, or the reverse.
 handoff:
 	$(if $(and $(HANDOFF_FROM),$(filter-out 1,$(words $(BASES)))),$(error HANDOFF_FROM needs one configuration in GRADES and DERIVATIVES))
+	$(if $(and $(HANDOFF_CELL),$(filter-out 1,$(words $(BASES)))),$(error HANDOFF_CELL needs one configuration in GRADES and DERIVATIVES))
 	for grade in $(BASES); do $(MAKE) GRADE=$$grade handoff-grade || exit 1; done
 
 .PHONY: handoff handoff-grade handoff-sdc released-abutment
