@@ -379,13 +379,13 @@ These scripts cover what the sign-off command does not measure, and each was see
      - SLVT share of cells, at most 25%
    * - scripts/clock_report.tcl
      - clock-report
-     - on sign-off's own extraction of the layout: clk_core insertion and skew at SS with the SRAM clock pins, the arrival of each south chain register against its north twin, and the slew of every pin of both clock trees, buffers, gates and clock pins, against the SDC's clock-path limit in each mode at SS, TT and FF; it fails when a driver of the trees has no parasitics
+     - on sign-off's own extraction of the layout: clk_core insertion and skew at SS with the SRAM clock pins, the arrival of each south chain register against its north twin, the earliest, mean and latest arrival at the registers and SRAM clock pins of both clocks at SS, TT and FF, and the slew of every pin of both clock trees, buffers, gates and clock pins, against the SDC's clock-path limit in each mode at SS, TT and FF; it fails when a driver of the trees has no parasitics or a register's arrival cannot be read
    * - scripts/abutment_check.tcl
      - abutment
      - two stacked instances, every chain path timed on the hand-off Liberty views and flat with both SPEFs, within 10 ps at SS, TT and FF, and the slew of every chain net within the last slew index of its receiving pins' tables and the max_transition of the SS view, and no negative slack over the whole flat pair, whose worst setup and hold are reported against one instance alone
    * - scripts/pin_table.py
      - pin-table
-     - every pin of the abstract on one die edge, the edge that the interface gives it and the layer that the settings give that edge, M4 only beside no macro, and each north chain pin at the x of its south twin
+     - every pin of the abstract on one die edge, the edge that the interface gives it and the layer that the settings give that edge, M4 only beside no macro (the macros read from the drawn abstract of the views stage), and each north chain pin at the x of its south twin
    * - scripts/abstract_trial.tcl
      - abstract-trial
      - a top with one instance of the hand-off abstract and a wire from every pin to a port on its edge, routed on M2 to M7 with the instance on the top's grid and half a track off it, with every pin reached and no router violation

@@ -570,3 +570,14 @@ Cell area is the standard cells' area without the macros, as the figures line of
      - 8,105.5 to 8,362.5
      - 53,750 to 57,552
      - :doc:`r47_release`
+   * - r48
+     - eefda5c, 6100ef1, 67d9103
+     - release 1.6.1's layouts read again, no layout built: the 1.25 GHz grade's base and ECO signed off with --record on r47's layouts (SIGNOFF PASS, every own measurement, figures equal to r47's), the clock report's arrival by corner of the four delivered configurations, make ir-margin on the wide derivative (worst 1.25%), the pin tables written again with the mended script, a 1.25 GHz package with its cell renamed
+     - +9.0 (1.25 GHz)
+     - 0
+     - +5.8 (FF, 1.25 GHz)
+     - 0
+     - 0 and 0
+     - 8,362.5 (1.25 GHz)
+     - 57,552 (1.25 GHz)
+     - :doc:`r48_records`

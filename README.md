@@ -61,7 +61,8 @@ It then ran `make ir-offsets` (42 offsets within 2%, the worst 1.55% in the 1.12
 The final DEFs of the grades' bases and ECOs and of the square derivative equal release 1.6's byte for byte (run r45's checksums), and the wide derivative's equals run r46's.
 Run r46 (runs/r46_wide_clock_slew.rst) rebuilt release 1.6's wide layout, on which sign-off's extraction puts the clock pins of two SRAM clock gates at 60.8 and 60.7 ps in both modes, mended the tree stage and signed off the new layout with the record.
 CI (`.ci/run`) passed on a clean clone of b4eda22 with an empty HOME in 739 s while the release run used the machine.
-The commits after b4eda22 add the records, pictures and documents; none changes a layout or a sign-off figure.
+The commits after b4eda22 add the records, pictures and documents, and none changes a layout or a sign-off figure. Among them, the integration notes now state release 1.6.1's figures for the four delivered configurations, the clock report also gives the clock arrival at SS, TT and FF, `make pin-table` reads the macros from the drawn abstract (it failed on every closed abstract of release 1.6 and 1.6.1), and `HANDOFF_CELL` renames one configuration's cell for a top that holds both grades.
+Run r48 (runs/r48_records.rst) read r47's layouts again: the 1.25 GHz grade's base and ECO signed off with the record (SIGNOFF PASS, figures equal to r47's), the arrival tables, `make ir-margin` on the wide derivative (worst 1.25%), the pin tables and a renamed 1.25 GHz package.
 
 Release 1.6 is commit c5dd70e (tag v1.6). It lays out all six configurations anew from rtl/ and the patches, with two mends that concern every one of them, and adds the wide derivative gpm_refine_wide (doc/release.rst, Release 1.6).
 
@@ -98,10 +99,9 @@ Open:
 - Cells added by the layout flow came close to the ceiling of 7,000 in the 1.125 GHz grade (6,842, against 6,358 in its earlier layout) after a new synthesis and placement of an RTL change of three gates; the wide derivative adds 6,544. The square derivative's IR drop at its worst strap offset is 1.91% against 2%.
 - Sign-off's electrical check lists no clock pin against the SDC's clock-path slew limit: it passed release 1.6's wide layout with two clock pins over it. The clock report is the project's check of that limit, on sign-off's extraction. The 1.25 GHz grade's worst clock pin is 58.3 ps at SS (u_source's SRAM clock gate), 1.7 ps under the limit.
 - The flow's own extraction, from which the hand-off SPEF and timing views are written and on which its stages repair, reads less slew on the clock trees than sign-off's: at the worst pin of each delivered configuration 2.1 to 3.7 ps less (49.1, 56.2, 50.4 and 43.5 ps against 51.9, 58.3, 52.5 and 47.2 ps, runs r45, r46 and r47).
-- runs/signoff.csv holds run r44's figures of the 1.25 GHz base and ECO, from before the setup round on their extracted routes (cell area 8,342.63 against 8,362.49 um2 since), and the release runs r45 and r47 compared them within 2%.
 - The column test puts the block in the upper instance's place with a bench model as the lower one, because a sign-off bench may hold the design once, and that model sends about two cycles sooner after its reset than a real block would. The bases' bench is the locked one, which does not run the new tests.
 - The trial top of the abstract holds one instance. A column with the top's own buses on the reserved M7 tracks has not been routed.
-- The wide derivative's weight bus, 52% longer than the grade's, and the 272 setup buffers on its scan-enable tree were measured on r42's layout and not again. Its power and IR drop rest on the SRAM views, which charge a 256x256 access as a 256x128 one; `make ir-margin` was not run again on the new layout (worst 1.25% on r42's).
+- The wide derivative's weight bus, 52% longer than the grade's, and the 272 setup buffers on its scan-enable tree were measured on r42's layout and not again. Its power and IR drop rest on the SRAM views, which charge a 256x256 access as a 256x128 one; `make ir-margin` with 5.0 mW on each 256x256 macro gives at most 1.25% (run r48).
 - The grades' ECO changes the masks of M1 to M7 and V1 to V6, not M2 to M5 as planned: every via onto a spare's pin puts a shape on M1, and the router takes M6 and M7 again for the touched nets that run there in the base (the read address). Only the touched nets differ from the base (the route stage's list), and the frozen table holds M8, M9, V7 and V8.
 - No ECO was tried on the derivatives, so their spares and the plan's estimate of the masks that a change of release 1.4's size would take (M1 to M5, V1 to V4) are untried.
 - The square derivative cannot share a column with the 1.6:1 parts, whose chain pins lie elsewhere.
@@ -146,7 +146,7 @@ It then builds both ECOs and does the same with their configurations (signoff/gp
 `ECO=1` points a sign-off or own-measurement target at the grade's ECO layout, `SIGNOFF_FLAGS=--release` applies the release bars, and `GRADES=1g25 DERIVATIVES=` limits `signoff`, `handoff` and `ir-offsets` to one grade.
 `make release-run RELEASE_DIR=DIR` clones a commit (`RELEASE_COMMIT`, HEAD by default) into the new folder DIR and runs there, with a log and a summary, `make signoff SIGNOFF_FLAGS=--release`, `make ir-offsets`, `make handoff` and the pictures of every configuration (scripts/release_run.sh).
 
-`make handoff` collects what the top needs from each grade's ECO layout in build/handoff/gpm_refine and build/handoff/gpm_refine_1g25, and from each derivative's layout in build/handoff/gpm_refine_square and build/handoff/gpm_refine_wide with its cell renamed after it, each with its own manifest of checksums, as the integration notes describe.
+`make handoff` collects what the top needs from each grade's ECO layout in build/handoff/gpm_refine and build/handoff/gpm_refine_1g25, and from each derivative's layout in build/handoff/gpm_refine_square and build/handoff/gpm_refine_wide with its cell renamed after it, each with its own manifest of checksums, as the integration notes describe. Both grades' cells keep the name gpm_refine; `HANDOFF_CELL=NAME` with one configuration in `GRADES` and `DERIVATIVES` renames its cell.
 `make spare-report` lists the spare cells of a layout by kind and region, used or left, and fails on one that is missing, moved or not kept from repair.
 `make buffer-report` counts the cells that the layout flow added after synthesis, by cause, and fails over the grade's ceilings (`BUFFER_LAYOUT=DIR` reads the final folder of a kept build), and `make buffer-stages` does the same on the placed, tree and global-route databases.
 `make path-classes` sorts the setup endpoints under a threshold by the units of their worst paths, at a stage that `CLASSES_STAGE` names.
