@@ -105,7 +105,7 @@ Clocks
      - 47.2 ps, u_weight's SRAM clock gate
 
 For the top's balancing, the clock arrival at the block's registers from an ideal edge at the pin is as below: the late arrival of the rising edge without derates, on sign-off's extraction (the clock report's arrival by corner, run r48 on run r47's layouts).
-The timing views carry the same latencies in their arcs.
+The timing views carry the clock latencies in their arcs, from the flow's own extraction, which reads slightly less clock-tree slew than sign-off's (Timing views).
 
 .. list-table:: Clock arrival at the registers and SRAM clock pins, earliest / mean / latest (ps, run r48)
    :header-rows: 1
