@@ -67,6 +67,31 @@ The script alone on the delivered abstract now fails with "no macro in the M1 ob
 
 ``make handoff GRADES=1g25 DERIVATIVES= HANDOFF_FROM=build/eco/gpm_refine_1g25 HANDOFF_CELL=gpm_refine_1g25`` (commit 67d9103), into a folder of its own, ran the abutment check (PASS) and wrote 12 files and the manifest, named gpm_refine_1g25 in the GDS, LEF, Liberty, netlist, SPEF and SDC.
 
+The two extractions
+-------------------
+
+The flow's extraction reads 2.1 to 3.7 ps less clock-tree slew than sign-off's at the worst pin of each delivered configuration (README, open items).
+On the net that feeds the 1.25 GHz ECO's worst pin (clknet_2_0_0_clk_core_tree30784, 9 pins, into u_source's SRAM clock gate) the two SPEFs give:
+
+.. list-table:: clknet_2_0_0_clk_core_tree30784, 1.25 GHz ECO
+   :header-rows: 1
+
+   * - SPEF
+     - Total capacitance
+     - Coupling
+     - Resistance, sum of the segments
+   * - flow, final stage
+     - 17.64 fF
+     - 1.71 fF
+     - 2,737 ohm
+   * - sign-off's extraction (OpenROAD 26Q2)
+     - 18.68 fF
+     - 2.50 fF
+     - 2,770 ohm
+
+The layout tool, reading the final DEF with the kit's LEFs as sign-off does and extracting with the same rules file, gives 17.64 fF and 1.71 fF again, with or without a process corner defined, so the difference lies in the two extractors and not in the database that the flow extracts from.
+The flow's SPEF, the hand-off views and the flow's repairs keep the layout tool's extraction; the clock report reads sign-off's.
+
 Not run
 -------
 

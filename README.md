@@ -98,7 +98,7 @@ Open:
 - The 1.25 GHz grade keeps 9.0 ps of setup at SS in sign-off (+3.6 ps in the flow's own timing of the flat pair) after the setup round on its extracted routes, against 14.2 ps in release 1.4.1.
 - Cells added by the layout flow came close to the ceiling of 7,000 in the 1.125 GHz grade (6,842, against 6,358 in its earlier layout) after a new synthesis and placement of an RTL change of three gates; the wide derivative adds 6,544. The square derivative's IR drop at its worst strap offset is 1.91% against 2%.
 - Sign-off's electrical check lists no clock pin against the SDC's clock-path slew limit: it passed release 1.6's wide layout with two clock pins over it. The clock report is the project's check of that limit, on sign-off's extraction. The 1.25 GHz grade's worst clock pin is 58.3 ps at SS (u_source's SRAM clock gate), 1.7 ps under the limit.
-- The flow's own extraction, from which the hand-off SPEF and timing views are written and on which its stages repair, reads less slew on the clock trees than sign-off's: at the worst pin of each delivered configuration 2.1 to 3.7 ps less (49.1, 56.2, 50.4 and 43.5 ps against 51.9, 58.3, 52.5 and 47.2 ps, runs r45, r46 and r47).
+- The flow's own extraction, from which the hand-off SPEF and timing views are written and on which its stages repair, reads less slew on the clock trees than sign-off's: at the worst pin of each delivered configuration 2.1 to 3.7 ps less (49.1, 56.2, 50.4 and 43.5 ps against 51.9, 58.3, 52.5 and 47.2 ps, runs r45, r46 and r47). The two extractors read the same layout and rules differently: on the net that feeds the 1.25 GHz grade's worst pin, 17.6 fF against 18.7 fF, most of it coupling (1.7 against 2.5 fF), and the layout tool gives its own figure again when it reads the final DEF as sign-off does (run r48).
 - The column test puts the block in the upper instance's place with a bench model as the lower one, because a sign-off bench may hold the design once, and that model sends about two cycles sooner after its reset than a real block would. The bases' bench is the locked one, which does not run the new tests.
 - The trial top of the abstract holds one instance. A column with the top's own buses on the reserved M7 tracks has not been routed.
 - The wide derivative's weight bus, 52% longer than the grade's, and the 272 setup buffers on its scan-enable tree were measured on r42's layout and not again. Its power and IR drop rest on the SRAM views, which charge a 256x256 access as a 256x128 one; `make ir-margin` with 5.0 mW on each 256x256 macro gives at most 1.25% (run r48).
